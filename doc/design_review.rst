@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. A second reading of the
+plan and the requirements later raised four more cases (C1 to C4). Each row
+below gives the failing case as found, its severity, the fix now in
+:doc:`plan`, and the bench run or flow run that covers it. Bench runs are
+named by their `+test=` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A prefetch read issues, and the next edge is stalled. The SRAM model
+       drives unknown read data after that edge, so the window later loads
+       X. A link word that arrives during a stall is never written, because
+       the grid buffer's `ce_in` followed `en`.
+     - serious
+     - `ce_in = (en AND prefetch read) OR link write`. Link writes ignore
+       `en`. A pending read waits for `en` and then wins the port, the link
+       word waits in the link register with `grid_ready` low, and read data
+       is taken on the edge after the read whatever `en` is.
+     - `stalls` (two seeds): grid streaming with random gaps while output
+       backpressure stalls the pipeline on 30% of cycles and in bursts of
+       one to four cycles, bit-exact. The bench cannot see prefetch reads,
+       so stalls right after a read are hit by the random pattern, not
+       forced.
+   * - R2
+     - The kit's SRAM model ORs each write into the old word, so a second
+       grid or a LUT reload reads old OR new. An access with an unreset
+       address during reset turns the whole array unknown.
+     - serious
+     - Simulations use the kit's model with its write corrected to an
+       overwrite. Every `ce_in` is qualified by a reset slot-valid bit.
+     - `config`: a LUT reload and a different grid for every frame,
+       bit-exact in Verilator and in the four-state simulator.
+   * - R3
+     - `pix_in_ready` and the enable came from the occupancy register at the
+       east edge and crossed the die in one cycle, with a gate, against the
+       west port's 400 ps budget.
+     - serious
+     - A three-word output queue. The enable is a register whose next value
+       is `occupancy + incoming <= 2`, replicated for each region, and the
+       west copy drives `pix_in_ready` through one gate.
+     - `stalls` (no word lost or repeated), `workload` (one pixel a cycle),
+       the queue's occupancy assertion, and the enable slack record in
+       runs/ with `pix_in_ready` as its own group.
+   * - R4
+     - The window for a line's first cell was filled before its grid rows
+       were checked, so line 0 of a new frame used the old frame's rows.
+       After reset or leaving bypass nothing filled the window.
+     - serious
+     - The prefetcher fills the first two columns of a line only once both
+       rows are in the buffer with the frame's tag, then sends a credit to
+       the head, which holds a line's first pixel until it has one. The
+       check applies only to frames in which the local unit is active.
+     - `grid` (grid late at a frame start, frames back to back, bypass with
+       no grid stream), `config` (local unit enabled after reset and again
+       mid-stream).
+   * - R5
+     - A 4096 x 2160 frame of one bin counts 8,847,360 and wraps a 23-bit
+       count. Bins cleared only on readout carry power-up contents.
+     - minor
+     - Counts saturate at 2^23 - 1 and clear at reset and on readout.
+     - The model's saturation test, and `status` (first packet after reset
+       checked exactly).
+   * - R6
+     - The output flags came from unreset queue registers and were unknown
+       until the first word.
+     - minor
+     - The queue's valid and flag bits reset.
+     - The bench's check that no control output is unknown after reset, in
+       the four-state simulator.
+   * - R7
+     - The local offset was clamped like a code, so an offset of -100 left a
+       pixel of 2000 unchanged.
+     - minor
+     - The offset stays signed. Each channel plus the offset is clamped.
+     - `config` and the model's rounding tests, with negative offsets.
+   * - R8
+     - The enable trunk ran over the LUT row, where repeaters fit only in
+       the channels, and a clock root in a corner gave a tree of about
+       380 um.
+     - minor
+     - The enable copies' inputs run above the row, and the clock enters
+       through the middle channel of the LUT row.
+     - The enable slack record and the clock skew and insertion figures
+       after the clock tree (not built yet).
+   * - C1
+     - Grids were not paired with pixel frames. With the local unit in
+       bypass a streaming fabric filled the ring and stalled, and after an
+       enable the stored rows never matched the frame count.
+     - serious
+     - In bypass the ring is empty and `grid_ready` low. After an enable
+       the link discards words until `grid_sof`, and that grid belongs to
+       the next frame. Row slots carry a parity tag.
+     - `config` (enabled, disabled for one frame, enabled again), `grid`
+       (words before the first `grid_sof` are discarded).
+   * - C2
+     - `pix_in_ready` fell one cycle too late after an accepted end of
+       frame, so the next frame's first pixel was taken ahead of the status
+       packet.
+     - serious
+     - The accept register's next value takes `pix_in_valid`, `pix_in_eof`
+       and `pix_in_cfg` from the pins.
+     - `workload` and `status`, which offer the next frame's first pixel
+       in the cycle after the end of frame.
+   * - C3
+     - Pixels right behind the packet that enabled the local unit were
+       accepted before the head saw the new mode, and reached the local
+       unit with an empty window.
+     - serious
+     - `pix_in_ready` is low for 8 enabled cycles after every configuration
+       packet, the head decodes `local_en` itself, and the local enable
+       takes effect at a frame start.
+     - `config` and `midframe`, whose pixels follow the packets with no gap.
+   * - C4
+     - Nothing marked the end of a grid row, so a 61-node row was read as
+       65 nodes and the next row shifted by four cells.
+     - serious
+     - A `grid_eol` input marks each row's last node. The buffer stores each
+       row's length, and the prefetcher takes a line's last column from it.
+     - `config` (frames of 100 x 70 and 64 x 1 pixels, rows of 3 and 2
+       nodes), `stalls` (rows of 3 nodes).

@@ -1,0 +1,433 @@
+Bodrog-TMO specification
+========================
+
+Bodrog-TMO is the HDR tone and color-volume mapper at the end of the main
+video path of the television SoC, ahead of panel compensation. It takes one
+12-bit PQ-coded RGB pixel per clock at 1.125 GHz and passes it through four
+units in a fixed-latency pipeline: statistics, tone, local and gamut. It is
+built as one flat hard macro (`bodrog_tmo`) on ASAP7 with nine
+fakeram_256x128 SRAMs and about 50,000 standard cells.
+
+This document is the specification. The ports, registers, packet formats and
+the outcome of every conflict on a shared resource are in
+:doc:`interface`. The findings of the plan review and the tests that cover
+them are in :doc:`design_review`.
+
+Data flow
+---------
+
+Words enter on the `pix_in_` stream at the west edge, one per cycle at most.
+A word is a pixel, or a configuration word when `pix_in_cfg` is high. Every
+accepted word takes one slot of the pipeline. A slot may also hold a status
+word, which the head inserts after a frame, or nothing (a bubble, from a gap
+in `pix_in_valid` or from the head holding the input).
+
+Each unit handles the words that belong to it and passes all other words
+unchanged, with the same latency. Configuration therefore takes effect
+exactly between the pixels that surround it in the input stream, with one
+exception for the local unit's enable (see `Local unit`_).
+
+We decode configuration at each unit's own stage. A unit watches every
+configuration packet go by, keeps the target of the current packet, and acts
+on the data words addressed to it. No decoded field is broadcast across the
+die.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - S0
+     - head
+     - input port register
+   * - S1
+     - head
+     - word decode, pixel coordinates, histogram bin, status insertion
+   * - S2
+     - tone, statistics
+     - segment, fraction and knot read; histogram update and readout
+   * - S3
+     - tone
+     - weighted sum
+   * - S4
+     - tone
+     - round and clamp
+   * - S5
+     - local
+     - luminance, bin and fraction; window select
+   * - S6
+     - local
+     - offset gather (eight values)
+   * - S7
+     - local
+     - interpolation along luminance (four products)
+   * - S8
+     - local
+     - interpolation along x (two products)
+   * - S9
+     - local
+     - interpolation along y (one product)
+   * - S10
+     - local
+     - round, add to each channel, clamp
+   * - S11
+     - gamut
+     - node index, fractions, bank addresses and slots
+   * - S12
+     - gamut
+     - SRAM read (the SRAM's own input register)
+   * - S13
+     - gamut
+     - slot select and read hold
+   * - S14
+     - gamut
+     - tetrahedron select, vertex select and weights
+   * - S15
+     - gamut
+     - twelve products
+   * - S16
+     - gamut
+     - sum, round and clamp
+   * - Q0
+     - output
+     - output queue head, which drives `pix_out_`
+
+A pixel accepted at the input port on clock edge 0 is in S0 after edge 0 and
+in Q0 after edge 17. With `pix_out_ready` high it is transferred at the
+output port on edge 18. The latency is therefore 18 cycles, against the
+specification's limit of 22. It is the same for every pixel, in every bypass
+setting, and with or without bubbles ahead of it. Stalls add their own
+length and nothing else.
+
+Every unit has a bypass. A unit in bypass passes pixels unchanged, with the
+same latency as when it is enabled.
+
+Arithmetic
+----------
+
+All codes are unsigned 12-bit. Every interpolation uses 8-bit fractions whose
+weights sum to 256 per axis, keeps full precision, and rounds once, half up,
+at its end. Rounding half up of a signed sum `s` over a divisor `2^n` is
+`floor((s + 2^(n-1)) / 2^n)`, an arithmetic right shift. Every unit's output
+codes clamp to 0..4095.
+
+Histogram bin
+  `bin = max(R, G, B) >> 6`, from the pixel as it arrives at the input port,
+  so the histogram has 64 bins of 64 codes.
+
+Tone
+  `KNOTS = 2^k + 1` with `k` of 5, 6 or 7 (33, 65 or 129 knots, 12-bit
+  unsigned each). For a channel code `c`:
+
+  - segment `i = c >> (12 - k)`;
+  - fraction `f = (c mod 2^(12-k)) << (k - 4)`, which is 8 bits;
+  - `t = (K[i] * (256 - f) + K[i+1] * f + 128) >> 8`, clamped to 0..4095.
+
+  The same curve serves the three channels. `K[i]` and `K[i+1]` always lie
+  one in the even half and one in the odd half of the table.
+
+Local
+  From the tone output (R, G, B) and the pixel's coordinates (x, y):
+
+  - luminance `Y = (67 R + 174 G + 15 B + 128) >> 8`;
+  - luminance bin `l = Y >> 9` (0..7), upper bin `h = min(l + 1, 7)`, and
+    fraction `fz = (Y >> 1) & 255`; bin 7 interpolates with itself;
+  - cell `cx = x >> 6`, `cy = y >> 6`, fractions `fx = (x & 63) << 2`,
+    `fy = (y & 63) << 2`;
+  - the four nodes `N00 = (cx, cy)`, `N10 = (cx+1, cy)`,
+    `N01 = (cx, cy+1)` and `N11 = (cx+1, cy+1)`, each holding eight signed
+    12-bit offsets `v[0..7]`;
+  - `a_n = v_n[l] * (256 - fz) + v_n[h] * fz` for each node n;
+  - `b0 = a_00 * (256 - fx) + a_10 * fx`, `b1 = a_01 * (256 - fx) + a_11 * fx`;
+  - `s = b0 * (256 - fy) + b1 * fy`, a signed 36-bit sum;
+  - `offset = (s + 2^23) >> 24`, arithmetic, in -2048..2047;
+  - each channel out is `clamp(c + offset, 0, 4095)`.
+
+  The offset itself is never clamped, only each channel plus the offset.
+
+Gamut
+  The LUT has 17 x 17 x 17 nodes, each a 12-bit R, G and B. For a channel
+  code `c` the node index is `c >> 8` (0..15) and the fraction `c & 255`.
+  With indices (r, g, b) and fractions (fr, fg, fb), corner `Cxyz` is node
+  `(r + x, g + y, b + z)`. With `rg = fr >= fg`, `gb = fg >= fb` and
+  `rb = fr >= fb` the tetrahedron and its weights are:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - condition
+       - vertices V0, V1, V2, V3
+       - weights w0, w1, w2, w3
+     * - rg and gb
+       - C000, C100, C110, C111
+       - 256 - fr, fr - fg, fg - fb, fb
+     * - rg, not gb, rb
+       - C000, C100, C101, C111
+       - 256 - fr, fr - fb, fb - fg, fg
+     * - rg, not gb, not rb
+       - C000, C001, C101, C111
+       - 256 - fb, fb - fr, fr - fg, fg
+     * - not rg, gb, rb
+       - C000, C010, C110, C111
+       - 256 - fg, fg - fr, fr - fb, fb
+     * - not rg, gb, not rb
+       - C000, C010, C011, C111
+       - 256 - fg, fg - fb, fb - fr, fr
+     * - not rg, not gb
+       - C000, C001, C011, C111
+       - 256 - fb, fb - fg, fg - fr, fr
+
+  Each output channel is `(w0 V0 + w1 V1 + w2 V2 + w3 V3 + 128) >> 8` of
+  that channel of the vertices, clamped to 0..4095. The weights are 9 bits
+  (w0 can be 256) and always sum to 256.
+
+Memories
+--------
+
+All nine SRAMs are fakeram_256x128: 256 words of 128 bits, one port, 16.72 x
+84 um, every pin on the left edge in M4. The view has a typical corner only,
+with 218 ps clock to output and 50 ps setup and hold, and we time it with
+10% more at every corner. Each SRAM sits behind the wrapper `tmo_sram`.
+
+The kit's simulation model makes the read data unknown after any edge with
+`ce_in` low, turns the whole array unknown on an access with an unknown
+address or write enable, and ORs each write into the old word. The last is a
+fault of the model. We simulate with the kit's model with its write
+corrected to an overwrite, as the sign-off tool does, and keep its other
+behaviour. Every `ce_in` is qualified by a slot-valid bit that is reset, so
+no access is made with an unknown address.
+
+Gamut LUT banks
+  Eight banks, one for each parity pattern of the node indices. Node
+  (r, g, b) lies in bank `4 (r & 1) + 2 (g & 1) + (b & 1)`. With
+  `r' = r >> 1`, `g' = g >> 1` and `b' = b >> 1` (0..8), its word address is
+  `27 r' + 3 g' + b' / 3` (at most 242) and its slot in the word is
+  `b' mod 3`. Slot s holds the node in bits `[36 s + 35 : 36 s]`, with R in
+  the top 12 bits, then G, then B. Bits [127:108] are written as zero and not
+  read. The eight corners of any cube have eight different parity patterns,
+  so every pixel reads each bank exactly once.
+
+Grid buffer
+  One macro holds three grid rows as a ring of row slots. Slot `s` (0..2)
+  holds node column `n` (0..64) at address `65 s + n`; 195 words are used.
+  One word holds one node: offset `v[j]` in bits `[12 j + 11 : 12 j]`, bits
+  [127:96] zero.
+
+Enable and stall
+----------------
+
+The whole pipeline advances on one block enable `en`. `en` is a register
+whose next value is `occupancy + incoming <= 2`, where `occupancy` is the
+output queue's word count and `incoming` is 1 when `en` is high and S16
+holds a word that will enter the queue. It needs no port in the same cycle,
+never lets the three-word queue overflow, and stays high with
+`pix_out_ready` held high, so the block moves one pixel a cycle.
+
+`pix_out_ready` goes only to the queue's occupancy register and its word
+registers at the east edge. The queue is a shift register whose first entry
+(Q0) drives the `pix_out_` pins directly.
+
+The enable register is replicated, one copy for each region: input and
+head, tone and statistics, local, gamut, each pair of LUT banks, and the
+output queue. The copies have the same next-state logic and are kept through
+synthesis. Each copy reaches its region's clock gate enables, SRAM `ce_in`
+pins and the data registers without a clock gate within the same cycle.
+These are the enable's endpoint groups, together with `pix_in_ready`, and
+the run records give the worst setup slack of each.
+
+`pix_in_ready` is the west copy of `en` AND the head's registered accept
+condition, one gate after registers. Gaps in `pix_in_valid` travel down the
+pipeline as bubbles. Nothing but the output queue buffers a word.
+
+Gamut read hold
+  The LUT banks' `ce_in` follows `en`. If the pipeline stalls on the edge
+  after a read, the SRAM output becomes unknown. Each bank therefore has a
+  36-bit read-hold register after its slot select. It takes the selected
+  node on the first stalled edge after a read, and S13 takes the held copy
+  instead of the SRAM output when the pipeline moves again.
+
+Head
+----
+
+S0 registers each accepted word. S1 decodes it, counts pixel coordinates and
+computes the histogram bin. `x` counts pixels within a line and returns to 0
+after a pixel with `pix_in_eol`. `y` counts lines and returns to 0 after a
+pixel with `pix_in_eof`. Both are 0 after reset. Inputs must be well framed:
+a frame starts with `pix_in_sof` on its first pixel, every line ends with
+`pix_in_eol`, and the last pixel carries both `pix_in_eol` and `pix_in_eof`.
+Frames are at most 4096 pixels wide and 4096 lines tall.
+
+The head's accept register holds `pix_in_ready` low:
+
+- during reset;
+- from the cycle after an `pix_in_eof` pixel is accepted with statistics
+  enabled, until the 64 status words have been inserted. The next value of
+  the accept register is taken from `pix_in_valid`, `pix_in_eof` and
+  `pix_in_cfg` at the pins, so that no word is accepted behind such a pixel;
+- for 8 enabled cycles after the last word (`pix_in_eof`) of a
+  configuration packet is accepted, so that the packet has reached every
+  unit up to the local unit before the next word enters;
+- while the next accepted pixel would start a line of a frame in which the
+  local unit is active, and the local unit has not yet filled the window for
+  that line (the row check, see `Local unit`_).
+
+Statistics
+----------
+
+With statistics enabled, the head bins each pixel's largest input channel
+code into a 64-bin histogram of 23-bit counts. Counts saturate at
+`2^23 - 1`. The update is a read-modify-write at S2, so a bin that two
+pixels in a row hit counts both.
+
+After a pixel with `pix_in_eof` passes S1 with statistics enabled, the head
+inserts 64 status words into S1, one per enabled cycle, for bins 0 to 63.
+Each reads its bin at S2, carries the count to the output, and clears the
+bin in the same cycle. All counts are cleared by reset. The status packet
+therefore covers exactly the pixels of the frame since the last packet or
+reset. With statistics off, bins neither count nor clear, and no status
+packet follows a frame.
+
+Tone unit
+---------
+
+The curve is double-buffered. Configuration writes go to the shadow table;
+the packet's last word marks the shadow complete. When a pixel with
+`pix_in_sof` enters S2 and the shadow is complete, the active table takes
+the whole shadow table on that edge, and that pixel is the first one mapped
+by the new curve. The complete flag then clears. The flag is reset; the
+tables are not.
+
+The active table is `KNOTS` registers, split into an even half (`K[0]`,
+`K[2]`, ...) and an odd half. Each channel reads one knot from each half,
+so the six read ports see 33-entry and 32-entry selects at 65 knots.
+
+Local unit
+----------
+
+The local unit adds a signed offset interpolated from a grid of nodes, one
+node every 64 pixels in x and y, and eight luminance bins a node. For a
+frame of W x H pixels the grid has `ceil(W / 64) + 1` nodes a row and
+`ceil(H / 64) + 1` rows. The grid arrives on the 128-bit `grid_` link, row
+by row, `grid_sof` on the grid's first node and `grid_eol` on each row's
+last node.
+
+Link and grid buffer
+  The link register at the north edge takes a word when `grid_ready` is
+  high. It writes the word into the current row slot of the grid buffer
+  whenever the buffer's port is free. A row slot becomes free when the local
+  unit no longer needs its row. When the next row needs a slot and none is
+  free, the link register stays full and `grid_ready` stays low.
+
+Pairing of grids and frames
+  While the local unit is disabled, the grid buffer is empty and
+  `grid_ready` is low. Once it is enabled, the link discards words until one
+  with `grid_sof`. That grid belongs to the first pixel frame that starts
+  after the enable, and each later grid to the next frame. Each row slot is
+  tagged with its grid's parity. The user must start the grid stream with
+  the frame that follows the enabling packet, and send exactly the rows the
+  frame needs. Rows of a grid that arrive after its frame has passed the
+  local unit are discarded.
+
+Enable at frame boundaries
+  The local unit's enable takes effect at a frame boundary: a frame is
+  processed with the local unit active if the enable was set when its first
+  pixel was accepted. A change made mid-frame applies from the next frame.
+  The head and the local unit each decode the mode word at their own stage.
+
+Window and prefetch
+  The window holds node columns in a four-entry column queue. A column is
+  the two nodes `(n, cy)` and `(n, cy + 1)`. Pixels of cell `cx` use
+  columns `cx` and `cx + 1`. The prefetcher runs ahead of the pixels: it
+  reads the columns of each line in order from the grid buffer, two reads a
+  column, as long as the queue has room and both rows that the line needs
+  are complete in the buffer with the right tag. The last column of a line
+  is given by the stored row length.
+
+  A prefetch read issues only on a cycle with `en` high, so the grid
+  buffer's `ce_in` is `(en AND prefetch read) OR link write`. A pending read
+  waits through stalls and then wins the port; the link word waits in the
+  link register meanwhile. Read data is taken into the column queue on the
+  edge after the read, whatever `en` is.
+
+Row check
+  When the prefetcher has queued the first two columns of a line, it sends a
+  credit, tagged with its frame parity, to the head. The head counts the
+  credits of the frame it is admitting and spends one on the first pixel of
+  each line. It holds `pix_in_ready` low while the next pixel would start a
+  line and it has no credit. The check applies only to frames in which the
+  local unit is active. At the end of each active frame (its last pixel at
+  S5) the column queue is emptied, the frame's row slots are freed, and the
+  prefetcher starts on line 0 of the next frame.
+
+  In steady streaming the next line's first columns are fetched during the
+  current line's last cell, so lines may follow each other with no
+  blanking. At a frame start, after reset, and when the local unit is first
+  enabled, the fill waits for the grid rows and shows as `pix_in_ready` low,
+  never as a stall inside the pipeline.
+
+Gamut unit
+----------
+
+S11 computes the node indices and fractions, and for each bank the address
+and slot of the corner whose parity matches it. The address registers of
+each pair of banks sit in the channel between them. S12 is the SRAM read.
+S13 selects each bank's slot, with the read hold. S14 picks the tetrahedron
+from the three fraction comparisons, routes four of the eight bank outputs
+to V0..V3 and forms the weights. S15 forms the twelve products and S16 sums,
+rounds and clamps.
+
+LUT loads arrive as configuration packets. Three data words make one bank
+word, which the gamut unit writes in the slot of the packet's third word, at
+the stage where pixels read. A load therefore never meets a pixel read on
+the same bank.
+
+Reset
+-----
+
+`rst_n` is active low and asynchronous at the pin. It passes a two-flop
+synchronizer behind the wrapper `tmo_reset_sync`; its output resets the
+design synchronously, so reset needs running clocks, and it asserts and
+releases two to three cycles after the pin. Control state resets, and so do
+the valid and flag bits of every pipeline slot and of the output queue.
+Other datapath registers, the curve tables, the LUT and the grid buffer have
+no reset. During reset `pix_in_ready`, `grid_ready` and `pix_out_valid` are
+low. After reset every unit is in bypass and statistics are off.
+
+Scan and clock gating
+---------------------
+
+Every register is a scan register after layout. Eight chains are stitched by
+location, `scan_in[i]` to `scan_out[i]`, with `scan_en` shifting them at
+10 ns in the `shift` mode. `scan_out` is tied low in the RTL. No chain ends
+on the reset synchronizer's first stage.
+
+Every clock gate is an ICG cell behind the wrapper `tmo_clock_gate`, with
+its test enable on `scan_en`. Pipeline data registers sit behind clock gates
+enabled by `en` and their slot's valid bit. Valid and flag bits, and
+registers that must change while `en` is low, are plain registers with `en`
+or their own condition as a multiplexer enable.
+
+Clock and modes
+---------------
+
+There is one clock, `clk`, timed at SS, 0.63 V, 100 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - use
+   * - func
+     - 0.889 ns
+     - functional, setup uncertainty 27 ps, hold 8 ps
+   * - shift
+     - 10 ns
+     - scan shift
+
+Hold is met at SS and FF. The derates are 5% on cells and nets, early and
+late, and 10% on the SRAMs.
