@@ -1,0 +1,508 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+from tmo_model import (CODE_MAX, LUT_NODES, TARGET_CURVE, TARGET_LUT, TARGET_MODES, ModelError,
+                       TmoModel, config_header, lut_bank_words, node_code, pack_grid, pack_input,
+                       pixel_data, write_hex)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+KNOTS = 65
+
+
+# CURVES
+
+def curve_concave():
+    return [(2 * 4095 * 5 * i + 3 * i + 128) // (2 * (3 * i + 128)) for i in range(KNOTS)]
+
+
+def curve_s():
+    scale = 64 ** 3
+    return [(4095 * (i * 64 * 64 + 3 * i * i * 64 - 2 * i ** 3) + scale) // (2 * scale)
+            for i in range(KNOTS)]
+
+
+def curve_lifted():
+    return [160 + (3935 * (i * 64 + i * i) + 4096) // (2 * 64 * 64) for i in range(KNOTS)]
+
+
+def curve_clipped():
+    return [min(CODE_MAX, (4095 * 9 * i + 256) // 512) for i in range(KNOTS)]
+
+
+# LUT CONTENT
+
+MATRIX_WARM = ((1130, -70, -36), (-40, 1108, -44), (-24, -60, 1108))
+MATRIX_SOFT = ((980, 30, 14), (20, 990, 14), (10, 40, 974))
+
+
+def lut_table(matrix, seed, jitter):
+    rng = random.Random(seed)
+    table = {}
+    for r in range(LUT_NODES):
+        for g in range(LUT_NODES):
+            for b in range(LUT_NODES):
+                codes = (node_code(r), node_code(g), node_code(b))
+                node = []
+                for row in matrix:
+                    value = (row[0] * codes[0] + row[1] * codes[1] + row[2] * codes[2] + 512) >> 10
+                    value += rng.randint(-jitter, jitter)
+                    node.append(max(0, min(CODE_MAX, value)))
+                table[(r, g, b)] = tuple(node)
+    return lambda r, g, b: table[(r, g, b)]
+
+
+# GRIDS
+
+def grid_words(rng, width, height, limit=1500, extremes=False):
+    columns = -(-width // 64) + 1
+    rows = -(-height // 64) + 1
+    words = []
+    for row in range(rows):
+        for column in range(columns):
+            base = rng.randint(-limit, limit)
+            offsets = []
+            for _ in range(8):
+                draw = rng.randrange(100)
+                if draw < 8:
+                    offsets.append(limit)
+                elif draw < 16:
+                    offsets.append(-limit)
+                else:
+                    offsets.append(max(-limit, min(limit, base + rng.randint(-500, 500))))
+            if extremes and (row + column) % 3 == 0:
+                offsets[rng.randrange(8)] = -2048
+                offsets[rng.randrange(8)] = 2047
+            words.append(pack_grid(int(row == 0 and column == 0), int(column == columns - 1),
+                                   offsets))
+    return words
+
+
+# PIXEL CONTENT
+
+EDGE_CODES = (0, 1, 63, 64, 255, 256, 511, 512, 2047, 2048, 3839, 3840, 4032, 4094, 4095)
+
+
+def triangle(phase):
+    phase %= 8190
+    return phase if phase <= CODE_MAX else 8190 - phase
+
+
+def clamp(value):
+    return max(0, min(CODE_MAX, value))
+
+
+def full_pixels(rng, width, height):
+    pixels = []
+    run_left = 0
+    run_pixel = (0, 0, 0)
+    for y in range(height):
+        kind = y % 6 if height > 1 else rng.randrange(6)
+        for x in range(width):
+            if height == 1:
+                kind = (x // 8) % 6
+            if kind == 0:
+                pixel = (triangle(x * 8190 // width + y * 97), triangle(x * 53 + y * 8190 // height),
+                         triangle((width - x) * 61 + y * 29))
+            elif kind == 1:
+                pixel = (rng.randrange(4096), rng.randrange(4096), rng.randrange(4096))
+            elif kind == 2:
+                pixel = tuple(rng.choice(EDGE_CODES) for _ in range(3))
+            elif kind == 3:
+                fraction = rng.randrange(256)
+                first, second = rng.randrange(4096), rng.randrange(4096)
+                same = tuple((rng.randrange(16) << 8) | fraction for _ in range(3))
+                pixel = rng.choice(((first, first, first), (first, first, second),
+                                    (first, second, first), (second, first, first), same))
+            elif kind == 4:
+                if run_left == 0:
+                    run_left = rng.randint(1, 6)
+                    run_pixel = (rng.randrange(4096), rng.randrange(4096), rng.randrange(4096))
+                run_left -= 1
+                pixel = run_pixel
+            else:
+                level = rng.randrange(4096)
+                pixel = tuple(clamp(level + rng.randint(-40, 40)) for _ in range(3))
+            pixels.append(pixel)
+    return pixels
+
+
+def gray_pixels(rng, width, height):
+    pixels = []
+    for y in range(height):
+        for x in range(width):
+            level = triangle(x * 8190 // width + y * 8190 // max(height, 2) // 2 + 37 * y)
+            draw = rng.randrange(16)
+            if draw == 0:
+                pixel = (level, level, level)
+            elif draw == 1:
+                pixel = tuple(rng.choice((0, 4095)) for _ in range(3))
+            else:
+                level = clamp(level + rng.randint(-300, 300))
+                pixel = tuple(clamp(level + rng.randint(-48, 48)) for _ in range(3))
+            pixels.append(pixel)
+    return pixels
+
+
+def one_bin_pixels(rng, width, height, bin_index):
+    pixels = []
+    for _ in range(width * height):
+        top = bin_index * 64 + rng.randrange(64)
+        pixel = [rng.randint(0, top) for _ in range(3)]
+        pixel[rng.randrange(3)] = top
+        pixels.append(tuple(pixel))
+    return pixels
+
+
+def every_bin_pixels(rng, width, height):
+    pixels = []
+    for index in range(width * height):
+        if index % 5 == 4:
+            pixels.append((rng.randrange(4096), rng.randrange(4096), rng.randrange(4096)))
+            continue
+        bin_index = (index // 3) % 64
+        top = bin_index * 64 + rng.randrange(64)
+        pixel = [rng.randint(0, top) for _ in range(3)]
+        pixel[index % 3] = top
+        pixels.append(tuple(pixel))
+    return pixels
+
+
+# STREAM WORDS
+
+def packet(target, start, data):
+    header = config_header(target, start)
+    if not data:
+        return [pack_input(1, 1, 0, 1, header)]
+    words = [pack_input(1, 1, 0, 0, header)]
+    for index, value in enumerate(data):
+        words.append(pack_input(1, 0, 0, int(index == len(data) - 1), value))
+    return words
+
+
+def mode_value(tone=0, local=0, gamut=0, stats=0):
+    return tone | (local << 1) | (gamut << 2) | (stats << 3)
+
+
+def modes(tone=0, local=0, gamut=0, stats=0):
+    return packet(TARGET_MODES, 0, [mode_value(tone, local, gamut, stats)])
+
+
+def curve_packet(knots, start=0):
+    return packet(TARGET_CURVE, start, list(knots))
+
+
+def frame(pixels, width, inserts=None):
+    inserts = inserts or {}
+    words = []
+    last = len(pixels) - 1
+    for index, (red, green, blue) in enumerate(pixels):
+        words.extend(inserts.get(index, []))
+        words.append(pack_input(0, int(index == 0), int(index % width == width - 1),
+                                int(index == last), pixel_data(red, green, blue)))
+    return words
+
+
+def bank_word_data(slots):
+    return [pixel_data(*node) for node in slots]
+
+
+def full_lut_packets(lut_value):
+    words = []
+    for bank, bank_words in enumerate(lut_bank_words(lut_value)):
+        data = []
+        for slots in bank_words:
+            data.extend(bank_word_data(slots))
+        words.extend(packet(TARGET_LUT, bank << 8, data))
+    return words
+
+
+def lut_range_packets(lut_value, first, last):
+    words = []
+    for bank, bank_words in enumerate(lut_bank_words(lut_value)):
+        data = []
+        for slots in bank_words[first:last + 1]:
+            data.extend(bank_word_data(slots))
+        words.extend(packet(TARGET_LUT, (bank << 8) | first, data))
+    return words
+
+
+def needed_lut_words(trace):
+    needed = set()
+    for record in trace:
+        needed.update(record.get("corners", ()))
+    return sorted(needed)
+
+
+def lut_run_packets(lut_value, needed, gap=2):
+    # Short gaps between needed words are filled with their real contents, which
+    # saves a header for each.
+    banks = lut_bank_words(lut_value)
+    runs = []
+    for bank, address in needed:
+        if runs and runs[-1][0] == bank and address - runs[-1][2] <= gap + 1:
+            runs[-1][2] = address
+        else:
+            runs.append([bank, address, address])
+    words = []
+    for bank, first, last in runs:
+        data = []
+        for slots in banks[bank][first:last + 1]:
+            data.extend(bank_word_data(slots))
+        words.extend(packet(TARGET_LUT, (bank << 8) | first, data))
+    return words
+
+
+def dry_run(words, grid, lut_value):
+    model = TmoModel(grid, knots=KNOTS, trace=True)
+    model.preload_lut(lut_value)
+    model.run(words)
+    model.finish()
+    return model.trace
+
+
+# CASES
+
+def case_workload():
+    rng = random.Random(101)
+    lut = lut_table(MATRIX_WARM, 201, 24)
+    words = curve_packet(curve_concave()) + full_lut_packets(lut) + modes(1, 1, 1, 1)
+    grid = []
+    for _ in range(3):
+        words += frame(full_pixels(rng, 128, 64), 128)
+        grid += grid_words(rng, 128, 64)
+    return {"workload": (words, grid)}
+
+
+def case_stalls():
+    rng = random.Random(102)
+    lut = lut_table(MATRIX_WARM, 202, 24)
+    words = curve_packet(curve_s()) + full_lut_packets(lut) + modes(1, 1, 1, 1)
+    grid = []
+    for _ in range(2):
+        words += frame(full_pixels(rng, 128, 64), 128)
+        grid += grid_words(rng, 128, 64)
+    return {"stalls": (words, grid)}
+
+
+def case_config():
+    rng = random.Random(103)
+    lut = lut_table(MATRIX_WARM, 203, 24)
+    reload = lut_table(MATRIX_SOFT, 303, 32)
+    lifted = curve_lifted()
+    grid = []
+
+    words = curve_packet(curve_concave()) + full_lut_packets(lut) + modes(1, 1, 1, 1)
+
+    words += frame(full_pixels(rng, 100, 70), 100, {3500: curve_packet(curve_s())})
+    grid += grid_words(rng, 100, 70, extremes=True)
+
+    # LUT reload, a write that wraps from bank 7 to bank 0, and a packet whose
+    # two leftover words carry values that must never reach the table
+    words += modes(1, 0, 1, 1)
+    words += lut_range_packets(reload, 0, 80)
+    banks = lut_bank_words(reload)
+    wrap = bank_word_data([(4095, 0, 4095)] * 3) + bank_word_data(
+        [tuple(CODE_MAX - c for c in node) for node in banks[0][0]])
+    words += packet(TARGET_LUT, (7 << 8) | 255, wrap)
+    leftover = bank_word_data(banks[3][120]) + bank_word_data([(4095, 4095, 0)] * 2)[:2]
+    words += packet(TARGET_LUT, (3 << 8) | 120, leftover)
+
+    words += frame(full_pixels(rng, 64, 1), 64, {30: modes(1, 1, 1, 1)})
+
+    words += frame(full_pixels(rng, 100, 70), 100,
+                   {2000: curve_packet(lifted[:32]),
+                    5000: curve_packet(lifted[40:] + [4095, 4095, 4095], start=40)})
+    grid += grid_words(rng, 100, 70)
+
+    words += frame(full_pixels(rng, 64, 1), 64)
+    grid += grid_words(rng, 64, 1)
+
+    words += packet(TARGET_CURVE, 0, [])
+    words += frame(full_pixels(rng, 3, 130), 3)
+    grid += grid_words(rng, 3, 130, extremes=True)
+    return {"config": (words, grid)}
+
+
+def case_grid():
+    rng = random.Random(104)
+    lut = lut_table(MATRIX_WARM, 204, 24)
+    sizes = ((96, 64), (96, 64), (4096, 1))
+    contents = [gray_pixels(rng, width, height) for width, height in sizes]
+    grid = []
+    for _ in range(5):
+        offsets = [rng.randint(-1500, 1500) for _ in range(8)]
+        grid.append(pack_grid(0, rng.randrange(2), offsets))
+    for width, height in sizes:
+        grid += grid_words(rng, width, height)
+    bypass = full_pixels(rng, 64, 16)
+
+    def compose(lut_words):
+        words = curve_packet(curve_s()) + lut_words + modes(1, 1, 1, 1)
+        for (width, _), pixels in zip(sizes, contents):
+            words += frame(pixels, width)
+        words += modes(0, 0, 0, 0)
+        words += frame(bypass, 64)
+        return words
+
+    trace = dry_run(compose([]), grid, lut)
+    return {"grid": (compose(lut_run_packets(lut, needed_lut_words(trace))), grid)}
+
+
+def case_reset():
+    rng = random.Random(105)
+    lut = lut_table(MATRIX_WARM, 205, 24)
+    contents = [gray_pixels(rng, 128, 32) for _ in range(2)] + [full_pixels(rng, 64, 1)]
+    grid_a = grid_words(rng, 128, 32) + grid_words(rng, 128, 32) + grid_words(rng, 64, 1)
+
+    def compose_a(lut_words):
+        words = curve_packet(curve_concave()) + lut_words + modes(1, 1, 1, 1)
+        words += frame(contents[0], 128)
+        words += frame(contents[1], 128, {1024: curve_packet(curve_s())})
+        words += frame(contents[2], 64)
+        return words
+
+    trace = dry_run(compose_a([]), grid_a, lut)
+    words_a = compose_a(lut_run_packets(lut, needed_lut_words(trace)))
+
+    lut_b = lut_table(MATRIX_SOFT, 206, 32)
+    contents_b = (gray_pixels(rng, 96, 64), full_pixels(rng, 64, 1))
+    grid_b = grid_words(rng, 96, 64) + grid_words(rng, 64, 1)
+
+    def compose_b(lut_words):
+        words = curve_packet(curve_clipped()) + lut_words + modes(1, 1, 1, 1)
+        words += frame(contents_b[0], 96)
+        words += frame(contents_b[1], 64)
+        return words
+
+    trace = dry_run(compose_b([]), grid_b, lut_b)
+    words_b = compose_b(lut_run_packets(lut_b, needed_lut_words(trace)))
+    return {"reset/a": (words_a, grid_a), "reset/b": (words_b, grid_b)}
+
+
+def case_status():
+    rng = random.Random(106)
+    words = curve_packet(curve_concave()) + modes(1, 0, 0, 1)
+    words += frame(every_bin_pixels(rng, 64, 32), 64)
+    words += frame(one_bin_pixels(rng, 32, 16, 37), 32)
+    words += frame(one_bin_pixels(rng, 8, 4, 63) + one_bin_pixels(rng, 8, 4, 0), 8)
+    words += modes(1, 0, 0, 0)
+    words += frame(full_pixels(rng, 32, 16), 32)
+    words += modes(1, 0, 0, 1)
+    words += frame(full_pixels(rng, 64, 16), 64)
+    return {"status": (words, [])}
+
+
+def case_midframe():
+    rng = random.Random(107)
+    lut = lut_table(MATRIX_WARM, 207, 24)
+    width, height = 96, 48
+    contents = [gray_pixels(rng, width, height) for _ in range(3)]
+    rewrite_at = 3000
+    for index in range(rewrite_at - 4, rewrite_at + 4):
+        contents[0][index] = contents[0][rewrite_at - 4]
+    grid = grid_words(rng, width, height)
+
+    def compose(lut_words, rewrite):
+        words = curve_packet(curve_concave()) + lut_words + modes(1, 0, 1, 1)
+        # two data words in one modes packet, the last one wins
+        switch = packet(TARGET_MODES, 0, [mode_value(1, 1, 1, 1), mode_value(0, 1, 1, 1)])
+        words += frame(contents[0], width,
+                       {1500: switch, rewrite_at: rewrite, 3500: curve_packet(curve_s())})
+        words += frame(contents[1], width, {2000: modes(1, 0, 0, 0)})
+        words += frame(contents[2], width, {2400: modes(1, 0, 1, 1)})
+        return words
+
+    trace = dry_run(compose([], []), grid, lut)
+    bank, address = trace[rewrite_at - 1]["corners"][0]
+    inverted = [tuple(CODE_MAX - c for c in node)
+                for node in lut_bank_words(lut)[bank][address]]
+    rewrite = packet(TARGET_LUT, (bank << 8) | address, bank_word_data(inverted))
+    words = compose(lut_run_packets(lut, needed_lut_words(trace)), rewrite)
+    return {"midframe": (words, grid)}
+
+
+def case_bypass():
+    rng = random.Random(108)
+    words = frame(full_pixels(rng, 128, 32), 128)
+    words += frame(full_pixels(rng, 64, 1), 64)
+    # a packet with an unused target, then a curve that is swapped in but never used
+    words += packet(0, 0, [0xFFFFFFFFF, 0]) + packet(7, 0x1FF, [5])
+    words += curve_packet(curve_s())
+    words += frame(full_pixels(rng, 4096, 1), 4096)
+    words += frame(full_pixels(rng, 1, 64), 1)
+    return {"bypass": (words, [])}
+
+
+CASES = (case_workload, case_stalls, case_config, case_grid, case_reset, case_status,
+         case_midframe, case_bypass)
+
+
+# COVERAGE
+
+def coverage(trace):
+    gamut = [r for r in trace if "tetrahedron" in r]
+    local = [r for r in trace if "offset" in r]
+    return {
+        "tetrahedra": sorted({r["tetrahedron"] for r in gamut}),
+        "lum_bins": sorted({r["lum_bin"] for r in local}),
+        "clamp_low": sum(r["clamp_low"] for r in local),
+        "clamp_high": sum(r["clamp_high"] for r in local),
+        "offset_range": (min((r["offset"] for r in local), default=0),
+                         max((r["offset"] for r in local), default=0)),
+        "cells": len({(r["frame"],) + r["cell"] for r in local}),
+        "lut_words": len(needed_lut_words(gamut)),
+    }
+
+
+def check_coverage(name, summary, trace):
+    if not any("offset" in r for r in trace):
+        return
+    if summary["tetrahedra"] != list(range(6)):
+        raise ModelError("%s: tetrahedra hit %s" % (name, summary["tetrahedra"]))
+    if summary["lum_bins"] != list(range(8)):
+        raise ModelError("%s: luminance bins hit %s" % (name, summary["lum_bins"]))
+    if not summary["clamp_low"] or not summary["clamp_high"]:
+        raise ModelError("%s: local clamps not hit" % name)
+    low, high = summary["offset_range"]
+    if low >= 0 or high <= 0:
+        raise ModelError("%s: offsets of one sign only" % name)
+
+
+# OUTPUT
+
+def write_case(directory, words, grid, output):
+    os.makedirs(directory, exist_ok=True)
+    write_hex(os.path.join(directory, "pix_in.hex"), 11, words)
+    write_hex(os.path.join(directory, "grid.hex"), 25, grid)
+    write_hex(os.path.join(directory, "pix_out.hex"), 11, output)
+    write_hex(os.path.join(directory, "counts.hex"), 8, [len(words), len(grid), len(output)])
+
+
+def generate(out_directory, report=sys.stdout):
+    for case in CASES:
+        for name, (words, grid) in case().items():
+            model = TmoModel(grid, knots=KNOTS, trace=True)
+            output = model.run(words)
+            model.finish()
+            summary = coverage(model.trace)
+            check_coverage(name, summary, model.trace)
+            write_case(os.path.join(out_directory, name), words, grid, output)
+            if report:
+                report.write("%-9s in %6d  grid %4d  out %6d  frames %d  %s\n"
+                             % (name, len(words), len(grid), len(output),
+                                model.frame_index + 1, summary))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args()
+    generate(args.out, None if args.quiet else sys.stdout)
+
+
+if __name__ == "__main__":
+    main()
