@@ -1,0 +1,672 @@
+`timescale 1ns/1ps
+
+module bodrog_tmo_tb;
+
+  // LIMITS
+  localparam int MAX_INPUT_WORDS  = 65536;
+  localparam int MAX_GRID_WORDS   = 65536;
+  localparam int MAX_OUTPUT_WORDS = 131072;
+  localparam int MAX_FRAMES       = 4096;
+  localparam int MAX_LATENCY      = 22;
+  localparam int IDLE_LIMIT       = 20000;  // cycles without any transfer
+  localparam int DRAIN_CYCLES     = 300;
+  localparam int START_RESET      = 10;     // edges with rst_n low at the start
+  localparam int RESET_ACTED      = 4;      // edges from rst_n low until the outputs must be quiet
+  localparam int RELEASE_QUIET    = 2;      // edges after rst_n rises with the outputs still quiet
+  localparam int PACKET_HOLD      = 8;
+  localparam int STATUS_HOLD      = 64;
+  localparam int GRID_HOLD_BASE   = 200;
+  localparam int GRID_HOLD_SPREAD = 300;
+  localparam int GRID_HOLD_WAIT   = 4000;   // release a held grid start once the input stands still this long
+
+  // Case files are filled with ones before loading. Legal words have zeros in
+  // bits [39:36] (pixel words) or [99:98] (grid words), so a short file shows.
+  localparam logic [43:0] NO_WORD      = '1;
+  localparam logic [99:0] NO_GRID_WORD = '1;
+  localparam logic [31:0] NO_COUNT     = '1;
+
+  // CLOCK AND RESET
+  logic clk   = 1'b0;
+  logic rst_n = 1'b0;
+
+  // DESIGN PORTS
+  logic         scan_en      = 1'b0;
+  logic [7:0]   scan_in      = '0;
+  logic [7:0]   scan_out;
+  logic         pix_in_valid = 1'b0;
+  logic         pix_in_ready;
+  logic [35:0]  pix_in_data  = '0;
+  logic         pix_in_sof   = 1'b0;
+  logic         pix_in_eol   = 1'b0;
+  logic         pix_in_eof   = 1'b0;
+  logic         pix_in_cfg   = 1'b0;
+  logic         pix_out_valid;
+  logic         pix_out_ready = 1'b0;
+  logic [35:0]  pix_out_data;
+  logic         pix_out_sof;
+  logic         pix_out_eol;
+  logic         pix_out_eof;
+  logic         pix_out_status;
+  logic         grid_valid   = 1'b0;
+  logic         grid_ready;
+  logic [127:0] grid_data    = '0;
+  logic         grid_sof     = 1'b0;
+  logic         grid_eol     = 1'b0;
+
+  bodrog_tmo dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .pix_in_valid   (pix_in_valid),
+    .pix_in_ready   (pix_in_ready),
+    .pix_in_data    (pix_in_data),
+    .pix_in_sof     (pix_in_sof),
+    .pix_in_eol     (pix_in_eol),
+    .pix_in_eof     (pix_in_eof),
+    .pix_in_cfg     (pix_in_cfg),
+    .pix_out_valid  (pix_out_valid),
+    .pix_out_ready  (pix_out_ready),
+    .pix_out_data   (pix_out_data),
+    .pix_out_sof    (pix_out_sof),
+    .pix_out_eol    (pix_out_eol),
+    .pix_out_eof    (pix_out_eof),
+    .pix_out_status (pix_out_status),
+    .grid_valid     (grid_valid),
+    .grid_ready     (grid_ready),
+    .grid_data      (grid_data),
+    .grid_sof       (grid_sof),
+    .grid_eol       (grid_eol)
+  );
+
+  // CLOCK
+  initial begin
+    real period_ns;
+    int  period_ps;
+    real high_ns;
+    real low_ns;
+
+    period_ns = 0.889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ns = (period_ps / 2) / 1000.0;
+    low_ns = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  int    seed = 1;
+  int    input_gap_pct;
+  int    grid_gap_pct;
+  int    stall_pct;
+  int    burst_pct;
+  bit    grid_hold;
+  bit    ready_held;
+  bit    measure_rate;
+  bit    two_part;
+  int    max_cycles;
+
+  // CASE DATA
+  logic [43:0] input_words  [MAX_INPUT_WORDS];
+  logic [99:0] grid_words   [MAX_GRID_WORDS];
+  logic [43:0] output_words [MAX_OUTPUT_WORDS];
+  logic [31:0] counts       [3];
+  int          input_count;
+  int          grid_count;
+  int          output_count;
+  int          pixel_word   [MAX_INPUT_WORDS];  // input index of each pixel
+  int          pixel_count;
+  int          hold_after   [MAX_INPUT_WORDS];  // cycles the input must stay closed behind the word
+  int          local_start  [MAX_FRAMES];       // input index of the first pixel of each frame with the local unit on
+  int          local_frames;
+  string       case_dir;
+
+  // BENCH STATE
+  typedef enum {START, RUN, MID_RESET, DRAIN} phase_t;
+
+  phase_t      phase = START;
+  int          cycle = 0;
+  int          phase_edges = 0;
+  int          reset_length = START_RESET;
+  int          reset_edges = 0;      // consecutive edges with rst_n low
+  int          release_edges = 0;    // edges since rst_n rose
+  bit          reset_seen = 1'b0;
+  int          last_progress = 0;
+  int          part = 0;
+  int          reset_armed_cycle = -1;
+
+  int          input_index = 0;
+  int          grid_index = 0;
+  int          output_index = 0;
+  int          pixels_in = 0;
+  int          pixels_out = 0;
+  int          accept_cycle [MAX_INPUT_WORDS];
+  int          input_closed_until = 0;
+  bit          offer_first_input = 1'b0;
+  bit          offer_first_grid = 1'b0;
+
+  int          grid_sofs_taken = 0;
+  int          hold_released = -1;
+  int          hold_left = -1;
+  int          last_input_cycle = 0;
+  bit          hold_fallback_noted = 1'b0;
+
+  bit          held = 1'b0;
+  logic [43:0] held_word = '0;
+  int          burst_left = 0;
+
+  int          latency_first = 0;
+  int          latency_max = 0;
+  int          latency_samples = 0;
+  int          frame_first_cycle = -1;
+  int          frame_pixels = 0;
+  real         rate_sum = 0.0;
+  int          rate_frames = 0;
+
+  int          total_in = 0;
+  int          total_grid = 0;
+  int          total_out = 0;
+  int          stalled_cycles = 0;
+
+  // REPORTING
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $fatal(1, "%s", reason);
+  endtask
+
+  function automatic string describe(input logic [43:0] word);
+    return $sformatf("status %b sof %b eol %b eof %b data %h (R %h G %h B %h)", word[43], word[42],
+                     word[41], word[40], word[35:0], word[35:24], word[23:12], word[11:0]);
+  endfunction
+
+  function automatic bit chance(input int pct);
+    return pct > 0 && $urandom_range(99) < pct;
+  endfunction
+
+  // CASE LOADING
+  task automatic load_case(input string dir);
+    int local_en;
+    int stats_en;
+    logic [3:0] target;
+    logic [43:0] word;
+
+    case_dir = dir;
+    for (int i = 0; i < 3; i++)
+      counts[i] = NO_COUNT;
+    $readmemh({dir, "/counts.hex"}, counts);
+    for (int i = 0; i < 3; i++)
+      if ($isunknown(counts[i]) || counts[i] == NO_COUNT)
+        fail($sformatf("cannot read three counts from %s/counts.hex", dir));
+    if (counts[0] > MAX_INPUT_WORDS || counts[1] > MAX_GRID_WORDS || counts[2] > MAX_OUTPUT_WORDS)
+      fail($sformatf("case %s is larger than the bench's arrays", dir));
+    input_count = counts[0];
+    grid_count = counts[1];
+    output_count = counts[2];
+
+    for (int i = 0; i < input_count; i++)
+      input_words[i] = NO_WORD;
+    for (int i = 0; i < grid_count; i++)
+      grid_words[i] = NO_GRID_WORD;
+    for (int i = 0; i < output_count; i++)
+      output_words[i] = NO_WORD;
+    if (input_count > 0)
+      $readmemh({dir, "/pix_in.hex"}, input_words, 0, input_count - 1);
+    if (grid_count > 0)
+      $readmemh({dir, "/grid.hex"}, grid_words, 0, grid_count - 1);
+    if (output_count > 0)
+      $readmemh({dir, "/pix_out.hex"}, output_words, 0, output_count - 1);
+    for (int i = 0; i < input_count; i++)
+      if ($isunknown(input_words[i]) || input_words[i][39:36] != 4'h0)
+        fail($sformatf("%s/pix_in.hex: word %0d missing or malformed", dir, i));
+    for (int i = 0; i < grid_count; i++)
+      if ($isunknown(grid_words[i]) || grid_words[i][99:98] != 2'b00)
+        fail($sformatf("%s/grid.hex: word %0d missing or malformed", dir, i));
+    for (int i = 0; i < output_count; i++)
+      if ($isunknown(output_words[i]) || output_words[i][39:36] != 4'h0)
+        fail($sformatf("%s/pix_out.hex: word %0d missing or malformed", dir, i));
+
+    // Follow the mode register through the stream to know which frames
+    // close the input behind them and which frames take a grid.
+    local_en = 0;
+    stats_en = 0;
+    target = 4'h0;
+    pixel_count = 0;
+    local_frames = 0;
+    for (int i = 0; i < input_count; i++) begin
+      word = input_words[i];
+      hold_after[i] = 0;
+      if (word[43]) begin
+        if (word[42])
+          target = word[35:32];
+        else if (target == 4'd1) begin
+          local_en = int'(word[1]);
+          stats_en = int'(word[3]);
+        end
+        if (word[40])
+          hold_after[i] = PACKET_HOLD;
+      end else begin
+        pixel_word[pixel_count] = i;
+        pixel_count++;
+        if (word[42] && local_en != 0 && local_frames < MAX_FRAMES) begin
+          local_start[local_frames] = i;
+          local_frames++;
+        end
+        if (word[40] && stats_en != 0)
+          hold_after[i] = STATUS_HOLD;
+      end
+    end
+
+    input_index = 0;
+    grid_index = 0;
+    output_index = 0;
+    pixels_in = 0;
+    pixels_out = 0;
+    input_closed_until = 0;
+    grid_sofs_taken = 0;
+    hold_released = -1;
+    hold_left = -1;
+    held = 1'b0;
+    frame_first_cycle = -1;
+    frame_pixels = 0;
+
+    $display("CASE %s: %0d input words (%0d pixels), %0d grid words, %0d output words, %0d frames with the local unit on",
+             dir, input_count, pixel_count, grid_count, output_count, local_frames);
+  endtask
+
+  // SETTINGS
+  initial begin
+    int hold_setting;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+
+    case (test_name)
+      "workload", "bypass": begin
+        input_gap_pct = 0;  grid_gap_pct = 0;  stall_pct = 0;  burst_pct = 0;  grid_hold = 1'b0;
+      end
+      "stalls", "reset": begin
+        input_gap_pct = 20; grid_gap_pct = 30; stall_pct = 30; burst_pct = 5;  grid_hold = 1'b0;
+      end
+      "grid": begin
+        input_gap_pct = 10; grid_gap_pct = 10; stall_pct = 0;  burst_pct = 0;  grid_hold = 1'b1;
+      end
+      "midframe": begin
+        input_gap_pct = 10; grid_gap_pct = 10; stall_pct = 0;  burst_pct = 0;  grid_hold = 1'b0;
+      end
+      default: begin
+        input_gap_pct = 10; grid_gap_pct = 20; stall_pct = 15; burst_pct = 3;  grid_hold = 1'b0;
+      end
+    endcase
+    void'($value$plusargs("input_gap=%d", input_gap_pct));
+    void'($value$plusargs("grid_gap=%d", grid_gap_pct));
+    void'($value$plusargs("stall=%d", stall_pct));
+    void'($value$plusargs("burst=%d", burst_pct));
+    if ($value$plusargs("grid_hold=%d", hold_setting))
+      grid_hold = hold_setting != 0;
+    ready_held = stall_pct == 0 && burst_pct == 0;
+    measure_rate = test_name == "workload";
+    two_part = test_name == "reset";
+
+    if (two_part)
+      load_case({case_root, "/", test_name, "/a"});
+    else
+      load_case({case_root, "/", test_name});
+
+    max_cycles = 100000 + 8 * (input_count + grid_count + output_count);
+    if (two_part)
+      max_cycles = 2 * max_cycles;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+
+    $display("TEST %s seed %0d: input gaps %0d%%, grid gaps %0d%%, ready low %0d%% with bursts %0d%%, grid hold %0d",
+             test_name, seed, input_gap_pct, grid_gap_pct, stall_pct, burst_pct, grid_hold);
+  end
+
+  // TRANSFERS
+  task automatic take_input();
+    logic [43:0] word;
+
+    word = input_words[input_index];
+    if (cycle <= input_closed_until)
+      fail($sformatf("input word %0d accepted at cycle %0d, %0d cycles after word %0d that must close the input for %0d cycles",
+                     input_index, cycle, cycle - (input_closed_until - hold_after[input_index - 1]),
+                     input_index - 1, hold_after[input_index - 1]));
+    if (!word[43]) begin
+      accept_cycle[pixels_in] = cycle;
+      pixels_in++;
+    end
+    if (hold_after[input_index] > 0)
+      input_closed_until = cycle + hold_after[input_index];
+    input_index++;
+    total_in++;
+    last_progress = cycle;
+    last_input_cycle = cycle;
+  endtask
+
+  task automatic take_grid();
+    if (grid_words[grid_index][96])
+      grid_sofs_taken++;
+    grid_index++;
+    total_grid++;
+    last_progress = cycle;
+  endtask
+
+  task automatic report_mismatch(input logic [43:0] expected, input logic [43:0] actual);
+    string source;
+    int pixel;
+    int input_word;
+
+    source = $sformatf("status word of bin %0d", expected[29:24]);
+    if (!expected[43]) begin
+      pixel = pixels_out;
+      if (pixel < pixel_count) begin
+        input_word = pixel_word[pixel];
+        source = $sformatf("pixel %0d, input word %0d %h", pixel, input_word, input_words[input_word]);
+        if (pixel < pixels_in)
+          source = {source, $sformatf(" accepted at cycle %0d", accept_cycle[pixel])};
+      end
+    end
+    $display("MISMATCH output word %0d of %s at cycle %0d (%s)", output_index, case_dir, cycle, source);
+    $display("  expected %s", describe(expected));
+    $display("  got      %s", describe(actual));
+    for (int j = output_index - 8; j < output_index + 64; j++)
+      if (j >= 0 && j < output_count && j != output_index && output_words[j] === actual) begin
+        $display("  the word received equals expected word %0d", j);
+        break;
+      end
+    fail($sformatf("output word %0d differs from %s/pix_out.hex at cycle %0d (%s)", output_index, case_dir, cycle, source));
+  endtask
+
+  task automatic take_output(input logic [43:0] actual);
+    logic [43:0] expected;
+    int latency;
+
+    if (output_index >= output_count)
+      fail($sformatf("extra output word at cycle %0d after all %0d expected words of %s: %s",
+                     cycle, output_count, case_dir, describe(actual)));
+    expected = output_words[output_index];
+    if (actual !== expected)
+      report_mismatch(expected, actual);
+
+    if (!expected[43]) begin
+      if (pixels_out >= pixels_in)
+        fail($sformatf("output pixel %0d at cycle %0d before its input was accepted", pixels_out, cycle));
+      if (ready_held) begin
+        latency = cycle - accept_cycle[pixels_out];
+        if (latency_samples == 0)
+          latency_first = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+        latency_samples++;
+        if (latency != latency_first)
+          fail($sformatf("latency of pixel %0d (input word %0d) is %0d cycles, earlier pixels took %0d",
+                         pixels_out, pixel_word[pixels_out], latency, latency_first));
+        if (latency > MAX_LATENCY)
+          fail($sformatf("latency of %0d cycles exceeds the specification's limit of %0d", latency, MAX_LATENCY));
+      end
+
+      if (expected[42]) begin
+        frame_first_cycle = cycle;
+        frame_pixels = 0;
+      end
+      frame_pixels++;
+      if (expected[40] && frame_first_cycle >= 0) begin
+        rate_sum += real'(frame_pixels) / real'(cycle - frame_first_cycle + 1);
+        rate_frames++;
+        frame_first_cycle = -1;
+      end
+      pixels_out++;
+    end
+
+    output_index++;
+    total_out++;
+    last_progress = cycle;
+  endtask
+
+  // MID-TRAFFIC RESET
+  function automatic bit reset_due();
+    if (input_index >= input_count && output_index >= output_count)
+      return 1'b1;
+    if (output_index < output_count / 2)
+      return 1'b0;
+    if (reset_armed_cycle < 0)
+      reset_armed_cycle = cycle;
+    if (cycle - reset_armed_cycle > 2000)
+      return 1'b1;
+    return pix_out_valid === 1'b1 && pix_out_ready === 1'b0 && pix_in_valid === 1'b1 &&
+           (grid_valid === 1'b1 || grid_index >= grid_count);
+  endfunction
+
+  // GRID HOLD
+  // In the grid run each grid start waits until the pixel source offers the
+  // first pixel of the frame that the grid belongs to, and then some hundreds
+  // of cycles more, so the frame start always waits for its grid rows.
+  function automatic bit grid_released();
+    int hold_wait;
+
+    if (!grid_hold || !grid_words[grid_index][96] || hold_released == grid_index)
+      return 1'b1;
+    if (hold_left < 0) begin
+      hold_wait = cycle - last_input_cycle;
+      if (grid_sofs_taken < local_frames && input_index >= local_start[grid_sofs_taken])
+        hold_left = GRID_HOLD_BASE + $urandom_range(GRID_HOLD_SPREAD - 1);
+      else if (hold_wait > GRID_HOLD_WAIT) begin
+        if (!hold_fallback_noted)
+          $display("NOTE grid word %0d released at cycle %0d after the input stood still at word %0d for %0d cycles",
+                   grid_index, cycle, input_index, hold_wait);
+        hold_fallback_noted = 1'b1;
+        hold_left = GRID_HOLD_BASE;
+      end
+      return 1'b0;
+    end
+    if (hold_left > 0) begin
+      hold_left--;
+      return 1'b0;
+    end
+    hold_released = grid_index;
+    hold_left = -1;
+    return 1'b1;
+  endfunction
+
+  // SOURCES AND SINK
+  task automatic drive_inputs();
+    logic [43:0] word;
+    logic [99:0] node;
+    logic [63:0] noise;
+
+    noise = {$urandom, $urandom};
+    if (phase != START && phase != DRAIN && input_index < input_count &&
+        (offer_first_input || !chance(input_gap_pct))) begin
+      word = input_words[input_index];
+      pix_in_valid <= 1'b1;
+      pix_in_cfg   <= word[43];
+      pix_in_sof   <= word[42];
+      pix_in_eol   <= word[41];
+      pix_in_eof   <= word[40];
+      pix_in_data  <= word[35:0];
+    end else begin
+      pix_in_valid <= 1'b0;
+      pix_in_cfg   <= noise[36];
+      pix_in_sof   <= noise[37];
+      pix_in_eol   <= noise[38];
+      pix_in_eof   <= noise[39];
+      pix_in_data  <= noise[35:0];
+    end
+
+    noise = {$urandom, $urandom};
+    if (phase != START && phase != DRAIN && grid_index < grid_count && grid_released() &&
+        (offer_first_grid || !chance(grid_gap_pct))) begin
+      node = grid_words[grid_index];
+      grid_valid <= 1'b1;
+      grid_eol   <= node[97];
+      grid_sof   <= node[96];
+      grid_data  <= {32'h0, node[95:0]};
+    end else begin
+      grid_valid <= 1'b0;
+      grid_eol   <= noise[62];
+      grid_sof   <= noise[63];
+      grid_data  <= {32'h0, noise[31:0], $urandom, $urandom};
+    end
+
+    if (phase == DRAIN || ready_held)
+      pix_out_ready <= 1'b1;
+    else if (burst_left > 0) begin
+      pix_out_ready <= 1'b0;
+      burst_left--;
+    end else if (chance(burst_pct)) begin
+      pix_out_ready <= 1'b0;
+      burst_left = $urandom_range(3);
+    end else
+      pix_out_ready <= !chance(stall_pct);
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    if (ready_held && latency_samples > 0)
+      $display("FIGURE latency_cycles %0d", latency_max);
+    if (measure_rate) begin
+      if (rate_frames == 0)
+        fail("no whole frame was seen at the output to measure pixels per cycle");
+      $display("FIGURE pixels_per_cycle %0.4f", rate_sum / rate_frames);
+      $display("RATE averaged over %0d frames", rate_frames);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("RESULT %s: %0d input, %0d grid and %0d output transfers in %0d cycles, output stalled in %0d",
+             test_name, total_in, total_grid, total_out, cycle, stalled_cycles);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // CYCLE
+  always @(posedge clk) begin
+    bit          input_fire;
+    bit          grid_fire;
+    bit          output_fire;
+    logic [43:0] output_word;
+
+    // Seed here because each process draws from its own generator.
+    if (cycle == 0)
+      void'($urandom(seed));
+    cycle++;
+    phase_edges++;
+
+    // Sample the ports as they were before this edge.
+    input_fire  = pix_in_valid === 1'b1 && pix_in_ready === 1'b1;
+    grid_fire   = grid_valid === 1'b1 && grid_ready === 1'b1;
+    output_fire = pix_out_valid === 1'b1 && pix_out_ready === 1'b1;
+    output_word = {pix_out_status, pix_out_sof, pix_out_eol, pix_out_eof, 4'h0, pix_out_data};
+
+    if (rst_n === 1'b0) begin
+      reset_edges++;
+      release_edges = 0;
+    end else begin
+      reset_edges = 0;
+      if (release_edges < RELEASE_QUIET + 1)
+        release_edges++;
+    end
+    if (reset_edges >= RESET_ACTED)
+      reset_seen = 1'b1;
+
+    // PORT CHECKS
+    if (reset_seen && $isunknown({pix_in_ready, grid_ready, pix_out_valid, pix_out_sof, pix_out_eol,
+                                  pix_out_eof, pix_out_status}))
+      fail($sformatf("unknown control output at cycle %0d: pix_in_ready %b grid_ready %b pix_out_valid %b sof %b eol %b eof %b status %b",
+                     cycle, pix_in_ready, grid_ready, pix_out_valid, pix_out_sof, pix_out_eol,
+                     pix_out_eof, pix_out_status));
+    if (reset_edges >= RESET_ACTED || (reset_seen && release_edges > 0 && release_edges <= RELEASE_QUIET))
+      if (pix_in_ready !== 1'b0 || grid_ready !== 1'b0 || pix_out_valid !== 1'b0)
+        fail($sformatf("port active in reset at cycle %0d (%0d edges after rst_n %s): pix_in_ready %b grid_ready %b pix_out_valid %b",
+                       cycle, reset_edges > 0 ? reset_edges : release_edges, reset_edges > 0 ? "fell" : "rose",
+                       pix_in_ready, grid_ready, pix_out_valid));
+
+    // A word may vanish once the synchronized reset has asserted.
+    if (held && reset_edges < 3) begin
+      if (pix_out_valid !== 1'b1)
+        fail($sformatf("pix_out_valid fell at cycle %0d while output word %0d was stalled", cycle, output_index));
+      if (output_word !== held_word)
+        fail($sformatf("output word %0d changed at cycle %0d while stalled: was %s, now %s",
+                       output_index, cycle, describe(held_word), describe(output_word)));
+    end
+    held = reset_seen && pix_out_valid === 1'b1 && pix_out_ready === 1'b0;
+    held_word = output_word;
+    if (held)
+      stalled_cycles++;
+
+    if (phase == DRAIN && pix_out_valid !== 1'b0)
+      fail($sformatf("output word offered at cycle %0d after all %0d expected words: %s",
+                     cycle, output_count, describe(output_word)));
+
+    // TRANSFERS
+    if (input_fire) begin
+      take_input();
+      offer_first_input = 1'b0;
+    end
+    if (grid_fire) begin
+      take_grid();
+      offer_first_grid = 1'b0;
+    end
+    if (output_fire && reset_seen)
+      take_output(output_word);
+
+    // WATCHDOG
+    if (phase != START && cycle - last_progress > IDLE_LIMIT)
+      fail($sformatf("no transfer since cycle %0d (%0d cycles) at cycle %0d: input word %0d of %0d (valid %b ready %b), grid word %0d of %0d (valid %b ready %b), output word %0d of %0d",
+                     last_progress, IDLE_LIMIT, cycle, input_index, input_count, pix_in_valid, pix_in_ready, grid_index,
+                     grid_count, grid_valid, grid_ready, output_index, output_count));
+    if (cycle > max_cycles)
+      fail($sformatf("cycle limit of %0d reached: input word %0d of %0d, grid word %0d of %0d, output word %0d of %0d",
+                     max_cycles, input_index, input_count, grid_index, grid_count, output_index, output_count));
+
+    // PHASES
+    case (phase)
+      START:
+        if (phase_edges == reset_length) begin
+          rst_n <= 1'b1;
+          phase = RUN;
+          phase_edges = 0;
+          offer_first_input = 1'b1;
+          offer_first_grid = 1'b1;
+          last_input_cycle = cycle;
+          last_progress = cycle;
+        end
+      RUN:
+        if (two_part && part == 0 && reset_due()) begin
+          $display("RESET asserted at cycle %0d: input word %0d of %0d, grid word %0d of %0d, output word %0d of %0d",
+                   cycle, input_index, input_count, grid_index, grid_count, output_index, output_count);
+          rst_n <= 1'b0;
+          phase = MID_RESET;
+          phase_edges = 0;
+          reset_length = RESET_ACTED + $urandom_range(6);
+        end else if (input_index == input_count && grid_index == grid_count && output_index == output_count) begin
+          phase = DRAIN;
+          phase_edges = 0;
+        end
+      MID_RESET:
+        if (phase_edges == reset_length) begin
+          rst_n <= 1'b1;
+          part = 1;
+          load_case({case_root, "/", test_name, "/b"});
+          phase = RUN;
+          phase_edges = 0;
+          offer_first_input = 1'b1;
+          offer_first_grid = 1'b1;
+          last_input_cycle = cycle;
+          burst_left = 0;
+          last_progress = cycle;
+        end
+      DRAIN:
+        if (phase_edges == DRAIN_CYCLES)
+          finish_run();
+      default: ;
+    endcase
+
+    drive_inputs();
+  end
+
+endmodule
