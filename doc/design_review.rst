@@ -98,11 +98,13 @@ named by their `+test=` value.
        bypass a streaming fabric filled the ring and stalled, and after an
        enable the stored rows never matched the frame count.
      - serious
-     - In bypass the ring is empty and `grid_ready` low. After an enable
-       the link discards words until `grid_sof`, and that grid belongs to
-       the next frame. Row slots carry a parity tag.
-     - `config` (enabled, disabled for one frame, enabled again), `grid`
-       (words before the first `grid_sof` are discarded).
+     - While the unit is off and no active frame is in progress, the link
+       takes no word, so the ring stays empty in bypass. Grids pair with
+       active frames in link order, and the user sends grids only for active
+       frames. Row slots carry a parity tag.
+     - `config` (enabled, disabled for one frame, enabled again, with the
+       next grid sent before the enabling packet), `grid` (words before the
+       first `grid_sof` after reset are discarded).
    * - C2
      - `pix_in_ready` fell one cycle too late after an accepted end of
        frame, so the next frame's first pixel was taken ahead of the status

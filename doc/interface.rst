@@ -154,9 +154,11 @@ each frame with statistics enabled, the status packet follows the frame's
 last pixel.
 
 `pix_out_valid` stays high until the word is taken, and the word does not
-change meanwhile. `pix_in_ready` may fall at any time; the block does not
-need `pix_in_valid` to stay high, and a word offered while `pix_in_ready` is
-low is not taken.
+change meanwhile. The same rule binds the source at the input: once
+`pix_in_valid` is high, it must stay high with the word unchanged until the
+word is taken. The head relies on this to let a waiting configuration word
+past the row check. `pix_in_ready` may fall at any time. The grid link has
+no such rule, and `grid_valid` may fall before its word is taken.
 
 Configuration packets
 ---------------------
@@ -309,8 +311,12 @@ Where requests meet
        waits for rows that never come; `pix_in_ready` stays low until reset.
        The user must send whole grids.
    * - grid link
-     - words before the first `grid_sof` after an enable
+     - words before the first `grid_sof` after reset
      - Discarded.
+   * - grid link
+     - a grid that starts before the packet that disables the local unit
+     - Kept in the ring and used by the next active frame, since grids pair
+       with active frames in link order.
    * - grid link
      - extra rows after the frame has passed
      - Discarded until the next `grid_sof`.
@@ -322,6 +328,11 @@ Where requests meet
        are lost. Histogram counts, modes, the shadow complete flag, the grid
        ring and every tag return to their reset values; tables keep their
        contents.
+   * - row check
+     - a configuration packet after the last pixel of an active frame
+     - The row check holds pixels only. A configuration word waiting at the
+       pins is taken in the next cycle without a credit, so a packet that
+       disables the local unit after its last frame is not held for a grid.
    * - reset
      - an access in the first cycle after `rst_n` rises
      - `pix_in_ready` and `grid_ready` stay low until the synchronized

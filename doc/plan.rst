@@ -273,7 +273,13 @@ The head's accept register holds `pix_in_ready` low:
   unit up to the local unit before the next word enters;
 - while the next accepted pixel would start a line of a frame in which the
   local unit is active, and the local unit has not yet filled the window for
-  that line (the row check, see `Local unit`_).
+  that line (the row check, see `Local unit`_). A configuration word that is
+  waiting at the pins is exempt, because the accept register's next value
+  also takes `pix_in_valid` and `pix_in_cfg` from the pins, and the source
+  must hold an offered word until it is taken.
+
+`pix_in_ready` is also gated by the synchronized reset, so no word is taken
+in the first cycle of a reset.
 
 Statistics
 ----------
@@ -323,14 +329,16 @@ Link and grid buffer
   free, the link register stays full and `grid_ready` stays low.
 
 Pairing of grids and frames
-  While the local unit is disabled, the grid buffer is empty and
-  `grid_ready` is low. Once it is enabled, the link discards words until one
-  with `grid_sof`. That grid belongs to the first pixel frame that starts
-  after the enable, and each later grid to the next frame. Each row slot is
-  tagged with its grid's parity. The user must start the grid stream with
-  the frame that follows the enabling packet, and send exactly the rows the
-  frame needs. Rows of a grid that arrive after its frame has passed the
-  local unit are discarded.
+  Grids pair with active frames in link order: each frame in which the
+  local unit is active takes the next grid. Each row slot is tagged with its
+  grid's parity. While the local unit is disabled and no active frame is in
+  progress, the link takes no new word and `grid_ready` is low, so a fabric
+  that streams grids during bypass cannot fill the ring. A grid that has
+  started stays in the ring across a disable and is used by the next active
+  frame. After reset the link discards words until one with `grid_sof`.
+  The user sends one whole grid for each active frame, in order, and sends
+  no grid for a frame in which the local unit is not active. Rows of a grid
+  that arrive after its frame has passed the local unit are discarded.
 
 Enable at frame boundaries
   The local unit's enable takes effect at a frame boundary: a frame is

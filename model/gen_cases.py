@@ -9,27 +9,29 @@ from tmo_model import (CODE_MAX, LUT_NODES, TARGET_CURVE, TARGET_LUT, TARGET_MOD
                        pixel_data, write_hex)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-KNOTS = 65
+KNOTS = 129
+SEGMENTS = KNOTS - 1
 
 
 # CURVES
 
 def curve_concave():
-    return [(2 * 4095 * 5 * i + 3 * i + 128) // (2 * (3 * i + 128)) for i in range(KNOTS)]
+    return [(2 * 4095 * 5 * i + 3 * i + 2 * SEGMENTS) // (2 * (3 * i + 2 * SEGMENTS)) for i in range(KNOTS)]
 
 
 def curve_s():
-    scale = 64 ** 3
-    return [(4095 * (i * 64 * 64 + 3 * i * i * 64 - 2 * i ** 3) + scale) // (2 * scale)
+    scale = SEGMENTS ** 3
+    return [(4095 * (i * SEGMENTS * SEGMENTS + 3 * i * i * SEGMENTS - 2 * i ** 3) + scale) // (2 * scale)
             for i in range(KNOTS)]
 
 
 def curve_lifted():
-    return [160 + (3935 * (i * 64 + i * i) + 4096) // (2 * 64 * 64) for i in range(KNOTS)]
+    return [160 + (3935 * (i * SEGMENTS + i * i) + SEGMENTS * SEGMENTS) // (2 * SEGMENTS * SEGMENTS)
+            for i in range(KNOTS)]
 
 
 def curve_clipped():
-    return [min(CODE_MAX, (4095 * 9 * i + 256) // 512) for i in range(KNOTS)]
+    return [min(CODE_MAX, (4095 * 9 * i + 4 * SEGMENTS) // (8 * SEGMENTS)) for i in range(KNOTS)]
 
 
 # LUT CONTENT

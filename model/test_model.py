@@ -434,7 +434,7 @@ class CaseFileTest(unittest.TestCase):
                     lines = handle.read().split("\n")
                 self.assertEqual(lines[0], tm.GENERATED_LINE)
                 self.assertTrue(all(len(line) == digits for line in lines[1:-1]), file_name)
-            output, _ = tm.run_case(pixels_in, grid)
+            output, _ = tm.run_case(pixels_in, grid, knots=gen_cases.KNOTS)
             self.assertEqual(output, expected, name)
 
     def test_generator_is_repeatable(self):

@@ -149,6 +149,7 @@ module bodrog_tmo_tb;
   int          accept_cycle [MAX_INPUT_WORDS];
   int          input_closed_until = 0;
   bit          offer_first_input = 1'b0;
+  bit          input_taken = 1'b0;   // the word at the pins went in on the last edge
   bit          offer_first_grid = 1'b0;
 
   int          grid_sofs_taken = 0;
@@ -482,7 +483,8 @@ module bodrog_tmo_tb;
 
     noise = {$urandom, $urandom};
     if (phase != START && phase != DRAIN && input_index < input_count &&
-        (offer_first_input || !chance(input_gap_pct))) begin
+        (offer_first_input || (pix_in_valid === 1'b1 && !input_taken) || !chance(input_gap_pct))) begin
+      // An offered word stays at the pins until it is taken.
       word = input_words[input_index];
       pix_in_valid <= 1'b1;
       pix_in_cfg   <= word[43];
@@ -603,6 +605,7 @@ module bodrog_tmo_tb;
                      cycle, output_count, describe(output_word)));
 
     // TRANSFERS
+    input_taken = input_fire;
     if (input_fire) begin
       take_input();
       offer_first_input = 1'b0;

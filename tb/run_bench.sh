@@ -3,7 +3,7 @@
 set -eu
 
 cd "$(dirname "$0")/.."
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 rtl_list=${RTL_LIST:-rtl/files.f}
 cases=${CASES:-tests/cases}
 mkdir -p "$build/logs"
