@@ -1,0 +1,30 @@
+# SYNTHESIS
+# gatesyn runs tools/synth.tcl with the output folder, the file list and KNOTS as its words.
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_TOOL_FILES = $(SYNTH_SCRIPT) tools/tools.mk
+export SYNTH_EFFORT ?= medium
+# Synthesis aims at 92% of the period, which leaves room for the wires and buffers of placement, at the
+# default price of leaky cells. SLVT then stays near a twentieth of the cells.
+export SYNTH_FIGURES ?= leak_price 0.04 aim 0.92
+define run_synthesis
+	gatesyn $(SYNTH_SCRIPT) $(1) $(RTL_FILELIST) $(KNOTS) > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]' $(1)/synth.log
+endef
+
+# LAYOUT
+# laypnr takes the flow's OpenROAD scripts as they are.
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# EQUIVALENCE
+# eqcheck compares the placed netlist with the RTL, with scan_en held at 0 and the scan outputs taken off both.
+EQUIVALENCE_TOOL_FILES = tools/equivalence.sh tools/remove_ports.py tools/tools.mk
+define run_equivalence
+	tools/equivalence.sh $(1) $(2) $(3)
+endef
+export EQUIVALENCE_BUDGET = 1200
+
+# FOUR-STATE BENCH
+# poppy runs every bench test in four states.
+define run_bench_4state
+	tools/poppy_bench.sh
+endef
