@@ -1,0 +1,133 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD     = build/flow
+SYNTH     = $(BUILD)/synth
+FLOORPLAN = $(BUILD)/floorplan
+PLACE     = $(BUILD)/place
+EQUIV     = $(BUILD)/equivalence
+CHECK     = $(BUILD)/check
+SIGNOFF   = build/signoff
+CONFIG    = signoff/$(DESIGN).toml
+
+export FLOW_DIR = flow
+export CONSTRAINTS_DIR = constraints
+export SDC = constraints/func.sdc
+export MODES = func shift
+
+.PHONY: all synth floorplan place equivalence early check-floorplan test-check-floorplan \
+        lock bench ci clean FORCE
+all: place
+
+# STAGE INPUTS
+# A stage is redone when the content of its inputs changes. Each stamp holds a hash of the input files and
+# settings, and is rewritten only when that hash differs, so a new date alone redoes nothing. A stamp waits for
+# the stage before it (order only), so that it hashes that stage's new output.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^ *+/d' $(RTL_FILELIST) 2>/dev/null)
+SETTINGS = KNOTS=$(KNOTS) RTL_FILELIST=$(RTL_FILELIST) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FIGURES=$(SYNTH_FIGURES)
+LAYOUT_COMMON = flow/config.mk flow/libraries.tcl flow/parasitics.tcl flow/checks.tcl flow/srams.tcl flow/scan.tcl
+
+# SYNTHESIS
+$(SYNTH)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILELIST) $(RTL_FILES) $(SDC) flow/config.mk $(SYNTH_TOOL_FILES),$(SETTINGS))
+
+$(SYNTH)/$(DESIGN).v: $(SYNTH)/inputs.sha
+	rm -rf $(SYNTH)/stages
+	$(call run_synthesis,$(SYNTH))
+
+synth: $(SYNTH)/$(DESIGN).v
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+
+$(FLOORPLAN)/inputs.sha: FORCE | $(SYNTH)/$(DESIGN).v
+	$(call stamp,$(SYNTH)/$(DESIGN).v $(SDC) $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS))
+
+$(FLOORPLAN)/$(DESIGN).odb: $(FLOORPLAN)/inputs.sha
+	NETLIST=$(SYNTH)/$(DESIGN).v OUT_DIR=$(FLOORPLAN) \
+	    $(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN)/floorplan.log 2>&1 || { tail -n 30 $(FLOORPLAN)/floorplan.log; false; }
+	grep -E '^(OUTLINE|SCAN|PINS|CHECK)' $(FLOORPLAN)/floorplan.log
+
+floorplan: $(FLOORPLAN)/$(DESIGN).odb
+
+# PLACEMENT
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/enable_paths.tcl flow/constraints.tcl \
+                $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
+
+$(PLACE)/inputs.sha: FORCE | $(FLOORPLAN)/$(DESIGN).odb
+	$(call stamp,$(FLOORPLAN)/$(DESIGN).odb $(LAYOUT_COMMON) $(PLACE_SCRIPTS))
+
+$(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha
+	FLOORPLAN_DB=$(FLOORPLAN)/$(DESIGN).odb OUT_DIR=$(PLACE) \
+	    $(LAYOUT) flow/place.tcl > $(PLACE)/place.log 2>&1 || { tail -n 30 $(PLACE)/place.log; false; }
+	grep -E '^(SCAN|CHECK|worst slack|tns|ENABLE)' $(PLACE)/place.log
+	PLACED_DB=$@ $(LAYOUT) flow/constraints.tcl > $(PLACE)/constraints.log 2>&1 || { tail -n 30 $(PLACE)/constraints.log; false; }
+	grep -E '^CONSTRAINTS' $(PLACE)/constraints.log
+
+place: $(PLACE)/$(DESIGN).odb
+
+# EQUIVALENCE
+$(EQUIV)/inputs.sha: FORCE | $(PLACE)/$(DESIGN).odb
+	$(call stamp,$(PLACE)/$(DESIGN).odb $(RTL_FILELIST) $(RTL_FILES) $(EQUIVALENCE_TOOL_FILES),$(SETTINGS))
+
+$(EQUIV)/passed: $(EQUIV)/inputs.sha
+	$(call run_equivalence,$(PLACE)/$(DESIGN).v,$(SYNTH)/stages,$(EQUIV)/run)
+	touch $@
+
+equivalence: $(EQUIV)/passed
+
+# CHECKS
+early: $(PLACE)/$(DESIGN).odb
+	signoff run $(CONFIG) --early $(PLACE)/$(DESIGN).def --out $(SIGNOFF)/early
+
+check-floorplan: $(PLACE)/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --def $(PLACE)/$(DESIGN).def --config flow/config.mk \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+
+test-check-floorplan: $(PLACE)/$(DESIGN).odb
+	python3 scripts/test_check_floorplan.py --def $(PLACE)/$(DESIGN).def --config flow/config.mk \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --work $(CHECK)
+
+lock:
+	signoff lock
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF)/bench
+
+# Four-state runs of every bench test, for unknown control outputs after reset.
+bench-4state:
+	$(call run_bench_4state)
+
+model-test:
+	python3 -m unittest discover -s model
+
+# CI
+# Each step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS = lock model-test bench bench-4state place equivalence early check-floorplan test-check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	    else failed=$$((failed + 1)); result=FAILED; fi; \
+	    echo "=== $$step $$result in $$((SECONDS - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD) $(SIGNOFF)
+
+FORCE:

@@ -1,0 +1,56 @@
+# DESIGN
+export DESIGN       = bodrog_tmo
+export KNOTS       ?= 129
+export RTL_FILELIST ?= rtl/files.f
+export THREADS      = 8
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR             = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR             = $(PLATFORM_DIR)/lef
+
+# LVT comes first, so it gives the taps, ties and the flow's own buffers.
+VTS                 = LVT RVT SLVT
+vt_tag              = $(patsubst %VT,%,$(1))
+slow_libs           = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+export SLOW_LIBS    = $(foreach vt,$(VTS),$(call slow_libs,$(vt)))
+export SRAM_LIB     = $(LIB_DIR)/fakeram_256x128.lib
+export TECH_LEF     = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS    = $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+export SRAM_LEF     = $(LEF_DIR)/fakeram_256x128.lef
+export SRAM_MASTER  = fakeram_256x128
+export SITE         = asap7sc7p5t
+
+# SYNTHESIS
+# Flops without a scan twin (DFFHQx4, the falling-edge and asynchronous ones) and latches are barred, so that
+# every flop can become an SDFH after the floorplan. The x1p and xp cells are barred for routing, as in the kit.
+export DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
+# Repairs in the layout keep to the same cells, and never turn a scan flop into a plain one.
+export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*
+
+# FLOORPLAN
+# The core is sized from the synthesized area until RTL freeze. Then CORE_SIZE fixes it as width and height in um.
+export CORE_SIZE    =
+export UTILIZATION  = 54
+export ASPECT       = 1.5
+export CORE_MARGIN  = 2.16
+export MACRO_HALO   = 1.0
+export LUT_CHANNEL  = 16.2
+export TAP_CELL     = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL   = M5
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS  = M4-M7
+
+# PLACEMENT
+# The copies of the block enable, the tmo_enable instance's registers.
+export ENABLE_REGISTERS = u_enable.*
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS   = 8
+export MAX_FANOUT    = 24

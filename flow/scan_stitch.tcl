@@ -1,0 +1,105 @@
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+# Flops that a net reaches through buffers and inverters alone, as pairs of instance and pin.
+proc flops_behind {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master findMTerm SI] ne "NULL"} {
+                lappend found $inst [[$iterm getMTerm] getName]
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
+    }
+    return [$iterm getNet]
+}
+
+# RESET SYNCHRONIZER
+# Its first stage is the flop that rst_n reaches. The second stage follows it in its chain, so the first stage
+# feeds nothing but the second, and no chain ends on it.
+set first_stage ""
+set second_stage ""
+foreach {inst pin} [flops_behind [[$block findBTerm rst_n] getNet]] {
+    if {$pin eq "D"} { set first_stage $inst }
+}
+if {$first_stage eq ""} { error "no flop samples rst_n" }
+foreach {inst pin} [flops_behind [output_net $first_stage]] {
+    if {$pin eq "D"} { set second_stage $inst }
+}
+if {$second_stage eq ""} { error "nothing follows the synchronizer's first stage [$first_stage getName]" }
+
+# ORDER BY LOCATION
+# The flops are cut into upright strips of equal count, one a chain. Each chain runs up the west half of its strip
+# and down the east half, so that it starts and ends at the south edge, where the scan pins are.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || $inst eq $second_stage} continue
+    lappend flops [list $inst {*}[centre $inst]]
+}
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set strip [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set order {}
+    foreach flop [concat $up $down] {
+        lappend order [lindex $flop 0]
+        if {[lindex $flop 0] eq $first_stage} { lappend order $second_stage }
+    }
+    lappend chains $order
+}
+
+# STITCH
+set chain 0
+foreach order $chains {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $net
+    }
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst]
+    }
+
+    # scan_out leaves its tie cell for the chain's last flop.
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [regexp {^TIE} [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+        }
+        if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
+    }
+    $scan_out connect $net
+    puts "SCAN chain $chain: [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    incr chain
+}
