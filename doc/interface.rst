@@ -165,7 +165,9 @@ Configuration packets
 
 A packet is a run of words with `pix_in_cfg` high. Its first word, with
 `pix_in_sof`, is the header; its last word carries `pix_in_eof`. A word with
-both flags is a header with no data.
+both flags is a header with no data. A data word outside a packet (with no
+header since the last packet's end, or after reset) is ignored by every
+unit, and a header inside an open packet starts a new packet.
 
 .. list-table:: Header word
    :header-rows: 1

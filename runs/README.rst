@@ -1,0 +1,105 @@
+Runs
+====
+
+One line for each run that decided something. Figures are at SS with 5%
+OCV, 10% on the SRAMs and 27 ps setup uncertainty; clocks are ideal until
+the clock tree exists. The record of each run is in the file named in the
+first column. Runs marked "working tree" were made on files that landed in
+the commit named, with the change the record describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - :doc:`knots` (KNOTS 33)
+     - working tree, 8f3852e
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,651
+   * - :doc:`knots` (KNOTS 65)
+     - working tree, 8f3852e
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,983
+   * - :doc:`knots` (KNOTS 129)
+     - 8f3852e
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,659
+   * - :doc:`placement_889` (first settings, KNOTS 65)
+     - working tree, 8f3852e
+     - placement
+     - -102.8
+     - -2,606
+     - not repaired
+     - n/a
+     - n/a
+     - not kept
+   * - :doc:`placement_889` (final settings, KNOTS 65)
+     - working tree, 8f3852e
+     - placement
+     - +5.1
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 3,983 before scan
+   * - :doc:`placement_889` (KNOTS 129)
+     - 8f3852e
+     - placement
+     - +9.8
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 4,659 before scan
+   * - :doc:`equivalence`
+     - working tree, 8f3852e
+     - placement, equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`bench_faults`
+     - working tree, 7b72bdf
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`early_signoff`
+     - working tree, 8f3852e
+     - placement, early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+The placement picture (:file:`placement.png`) was written by
+``flow/picture.tcl`` from the placed DEF of commit 8f3852e at KNOTS 129.
