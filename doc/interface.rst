@@ -214,7 +214,9 @@ Modes (target 1)
 
 Curve (target 2)
   Data word n writes shadow knot `start + n` with bits [11:0]. Indices of
-  `KNOTS` and above are ignored. The packet's last word, data or header,
+  `KNOTS` and above are ignored, and the start index is compared in all 16
+  bits, so a packet that starts at `KNOTS` or above writes no knot. Its last
+  word still marks the shadow complete. The packet's last word, data or header,
   marks the shadow complete. The shadow becomes active at the next pixel with
   `pix_in_sof` (see :doc:`plan`, Tone unit).
 

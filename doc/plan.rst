@@ -372,8 +372,9 @@ Row check
   prefetcher starts on line 0 of the next frame.
 
   In steady streaming the next line's first columns are fetched during the
-  current line's last cell, so lines may follow each other with no
-  blanking. At a frame start, after reset, and when the local unit is first
+  current line's last cell. With `pix_out_ready` held high and no gaps at
+  the input, the pixels of a frame at least 64 pixels wide therefore leave
+  on consecutive cycles after its first pixel. At a frame start, after reset, and when the local unit is first
   enabled, the fill waits for the grid rows and shows as `pix_in_ready` low,
   never as a stall inside the pipeline.
 
@@ -402,7 +403,10 @@ design synchronously, so reset needs running clocks, and it asserts and
 releases two to three cycles after the pin. Control state resets, and so do
 the valid and flag bits of every pipeline slot and of the output queue.
 Other datapath registers, the curve tables, the LUT and the grid buffer have
-no reset. During reset `pix_in_ready`, `grid_ready` and `pix_out_valid` are
+no reset. A configuration word acts as it enters its unit's stage (S2 for
+the curve, S11 for the LUT). A word still ahead of that stage when the
+synchronized reset asserts is lost and writes nothing, and the tables keep
+every earlier write. During reset `pix_in_ready`, `grid_ready` and `pix_out_valid` are
 low. After reset every unit is in bypass and statistics are off.
 
 Scan and clock gating

@@ -4,9 +4,9 @@ import os
 import random
 import sys
 
-from tmo_model import (CODE_MAX, LUT_NODES, TARGET_CURVE, TARGET_LUT, TARGET_MODES, ModelError,
-                       TmoModel, config_header, lut_bank_words, node_code, pack_grid, pack_input,
-                       pixel_data, write_hex)
+from tmo_model import (CODE_MAX, LUT_NODES, MODE_STATS, TARGET_CURVE, TARGET_LUT, TARGET_MODES,
+                       ModelError, TmoModel, config_header, lut_bank_words, node_code, pack_grid,
+                       pack_input, pixel_data, read_case, write_hex)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KNOTS = 129
@@ -172,6 +172,28 @@ def every_bin_pixels(rng, width, height):
     return pixels
 
 
+def knot_pixels(rng, width, height, knots):
+    # Every other pixel sits on one of the given knots, exactly or within its
+    # two segments, so a change of that knot shows in the output.
+    pixels = []
+    for index in range(width * height):
+        if index % 2:
+            pixels.append((rng.randrange(4096), rng.randrange(4096), rng.randrange(4096)))
+            continue
+        pixel = []
+        for _ in range(3):
+            knot = rng.choice(knots)
+            code = 32 * knot + rng.choice((0, 0, -16, 8, 24))
+            pixel.append(clamp(code))
+        pixels.append(tuple(pixel))
+    return pixels
+
+
+def ramp_pixels(count):
+    return [(index % 4096, CODE_MAX - (16 * index) % 4096, (16 * index) % 4096)
+            for index in range(count)]
+
+
 # STREAM WORDS
 
 def packet(target, start, data):
@@ -182,6 +204,12 @@ def packet(target, start, data):
     for index, value in enumerate(data):
         words.append(pack_input(1, 0, 0, int(index == len(data) - 1), value))
     return words
+
+
+def stray_words(values):
+    # Configuration data words with no header before them; the last has eof.
+    return [pack_input(1, 0, 0, int(index == len(values) - 1), value)
+            for index, value in enumerate(values)]
 
 
 def mode_value(tone=0, local=0, gamut=0, stats=0):
@@ -265,6 +293,81 @@ def dry_run(words, grid, lut_value):
     return model.trace
 
 
+def require_change(name, words, variant, grid=(), lut_value=None):
+    # The variant is the stream as a design that mishandles the words would
+    # see it. It must give another output, or the case tests nothing.
+    outputs = []
+    for stream in (words, variant):
+        model = TmoModel(grid, knots=KNOTS)
+        if lut_value is not None:
+            model.preload_lut(lut_value)
+        outputs.append(model.run(stream))
+    if outputs[0] == outputs[1]:
+        raise ModelError("%s: the variant stream gives the same output" % name)
+
+
+# RESET PARTS
+# A part that ends in a curve packet is cut by a reset that the bench times
+# so that the packet's data word is held in S1 by a stalled output. The word
+# is never written, and the three pixels of the part's last frame are lost
+# in the output queue. The next part starts with the shadow that was left.
+
+TRAP_PIXELS = 3
+
+
+def trap_tail(pixels, knot, value):
+    return frame(pixels, TRAP_PIXELS) + packet(TARGET_CURVE, knot, [value])
+
+
+def trapped(words):
+    return bool(words[-1] >> 43)
+
+
+def run_part(words, grid, shadow=None):
+    model = TmoModel(grid, knots=KNOTS, trace=True, shadow=shadow)
+    if not trapped(words):
+        output = model.run(words)
+        model.finish()
+        return output, model
+    tail = words[-2 - TRAP_PIXELS:]
+    starts = [(word >> 43, (word >> 42) & 1) for word in tail[:TRAP_PIXELS]]
+    output = model.run(words[:-1])
+    if (starts != [(0, 1)] + [(0, 0)] * (TRAP_PIXELS - 1) or model.packet != TARGET_CURVE
+            or model.in_frame or model.modes & MODE_STATS or (tail[-2] >> 40) & 1):
+        raise ModelError("a cut part must end with a frame of %d pixels, statistics off, and a curve "
+                         "packet of one data word" % TRAP_PIXELS)
+    if model.grids_used != len(model.grids):
+        raise ModelError("%d grids sent, %d used" % (len(model.grids), model.grids_used))
+    return output[:-TRAP_PIXELS], model
+
+
+def run_parts(parts):
+    # parts: (name, words, grid) in order; a part after a cut one keeps its shadow
+    results = []
+    shadow = None
+    for name, words, grid in parts:
+        output, model = run_part(words, grid, shadow)
+        results.append((name, output, model))
+        shadow = model.shadow if trapped(words) else None
+    return results
+
+
+def replay(directory, names):
+    # Outputs of committed cases, with reset parts chained as above.
+    parts = []
+    for name in names:
+        words, grid, _ = read_case(os.path.join(directory, name))
+        parts.append((name, words, grid))
+    results = {}
+    chain = [part for part in parts if part[0].startswith("reset/")]
+    for name, output, _ in run_parts(chain):
+        results[name] = output
+    for name, words, grid in parts:
+        if name not in results:
+            results[name] = run_part(words, grid)[0]
+    return results
+
+
 # CASES
 
 def case_workload():
@@ -272,9 +375,9 @@ def case_workload():
     lut = lut_table(MATRIX_WARM, 201, 24)
     words = curve_packet(curve_concave()) + full_lut_packets(lut) + modes(1, 1, 1, 1)
     grid = []
-    for _ in range(3):
-        words += frame(full_pixels(rng, 128, 64), 128)
-        grid += grid_words(rng, 128, 64)
+    for width in (128, 64, 128, 128):
+        words += frame(full_pixels(rng, width, 64), width)
+        grid += grid_words(rng, width, 64)
     return {"workload": (words, grid)}
 
 
@@ -381,7 +484,30 @@ def case_reset():
 
     trace = dry_run(compose_b([]), grid_b, lut_b)
     words_b = compose_b(lut_run_packets(lut_b, needed_lut_words(trace)))
-    return {"reset/a": (words_a, grid_a), "reset/b": (words_b, grid_b)}
+
+    # Parts b and c are cut with a curve word for knot 25, then 74, held in
+    # S1. Parts c and d open with stray words and swap in the shadow that
+    # the reset left, with a header-only curve packet.
+    clipped = curve_clipped()
+    trap = [(4095, 0, 2048), (1000, 3000, 17), (64, 128, 4032)]
+    words_b += modes(1, 0, 0, 0) + trap_tail(trap, 25, CODE_MAX - clipped[25])
+    strays = stray_words([0xF, config_header(TARGET_MODES, 0), 0xF])
+    words_c = strays + packet(TARGET_CURVE, 0, []) + modes(1, 0, 0, 1)
+    words_c += frame(knot_pixels(rng, 32, 8, (24, 25, 26)), 32)
+    words_c += modes(1, 0, 0, 0) + trap_tail(trap, 74, CODE_MAX - clipped[74])
+    words_d = strays + packet(TARGET_CURVE, 0, []) + modes(1, 0, 0, 0)
+    words_d += frame(knot_pixels(rng, 32, 8, (25, 73, 74, 75)), 32)
+
+    parts = [("reset/a", words_a, grid_a), ("reset/b", words_b, grid_b),
+             ("reset/c", words_c, []), ("reset/d", words_d, [])]
+    shadow = run_part(words_b, grid_b)[1].shadow
+    for knot, later in ((25, words_c), (74, words_d)):
+        written = list(shadow)
+        written[knot] = CODE_MAX - clipped[knot]
+        outputs = [TmoModel(knots=KNOTS, shadow=table).run(later) for table in (shadow, written)]
+        if outputs[0] == outputs[1]:
+            raise ModelError("reset: a write of knot %d would not show" % knot)
+    return {name: (words, grid) for name, words, grid in parts}
 
 
 def case_status():
@@ -390,6 +516,19 @@ def case_status():
     words += frame(every_bin_pixels(rng, 64, 32), 64)
     words += frame(one_bin_pixels(rng, 32, 16, 37), 32)
     words += frame(one_bin_pixels(rng, 8, 4, 63) + one_bin_pixels(rng, 8, 4, 0), 8)
+
+    # Curve packets that start at or above KNOTS write nothing, though they
+    # mark the shadow complete. 0x103 aliases knot 3 in the low eight bits,
+    # and 64 words from 200 would reach knots 0 to 7 in an 8-bit pointer.
+    concave = curve_concave()
+    aliased = [CODE_MAX - concave[3 + n] for n in range(6)]
+    wrapped = [CODE_MAX - concave[n % 8] for n in range(64)]
+    ramp = frame(ramp_pixels(256), 32)
+    words_before = list(words)
+    words += packet(TARGET_CURVE, 0x103, aliased) + packet(TARGET_CURVE, 200, wrapped) + ramp
+    require_change("status", words, words_before + packet(TARGET_CURVE, 3, aliased) + ramp)
+    require_change("status", words, words_before + packet(TARGET_CURVE, 0, wrapped[56:]) + ramp)
+
     words += modes(1, 0, 0, 0)
     words += frame(full_pixels(rng, 32, 16), 32)
     words += modes(1, 0, 0, 1)
@@ -407,7 +546,22 @@ def case_midframe():
         contents[0][index] = contents[0][rewrite_at - 4]
     grid = grid_words(rng, width, height)
 
-    def compose(lut_words, rewrite):
+    # A frame of four grid rows whose local enable is cleared at line 20. Its
+    # last row can only enter the ring after line 64, so the link must keep
+    # taking it while local_en is low.
+    tall_width, tall_height = 16, 132
+    tall = gray_pixels(rng, tall_width, tall_height)
+    grid += grid_words(rng, tall_width, tall_height)
+
+    # A first pixel whose red code reads as a curve header (target 2, knot
+    # 40), then two stray data words inside the frame. No unit may take them.
+    stray_frame = gray_pixels(rng, 32, 8)
+    stray_frame[0] = (0x250, 0x100, 40)
+    shadow = curve_s()
+    strays = stray_words([CODE_MAX - shadow[40], CODE_MAX - shadow[41]])
+    after = knot_pixels(rng, 32, 8, (39, 40, 41, 42))
+
+    def compose(lut_words, rewrite, stray_variant=None):
         words = curve_packet(curve_concave()) + lut_words + modes(1, 0, 1, 1)
         # two data words in one modes packet, the last one wins
         switch = packet(TARGET_MODES, 0, [mode_value(1, 1, 1, 1), mode_value(0, 1, 1, 1)])
@@ -415,6 +569,10 @@ def case_midframe():
                        {1500: switch, rewrite_at: rewrite, 3500: curve_packet(curve_s())})
         words += frame(contents[1], width, {2000: modes(1, 0, 0, 0)})
         words += frame(contents[2], width, {2400: modes(1, 0, 1, 1)})
+        words += modes(1, 1, 1, 1)
+        words += frame(tall, tall_width, {20 * tall_width: modes(1, 0, 1, 1)})
+        words += frame(stray_frame, 32, {100: stray_variant or strays})
+        words += frame(after, 32)
         return words
 
     trace = dry_run(compose([], []), grid, lut)
@@ -422,13 +580,17 @@ def case_midframe():
     inverted = [tuple(CODE_MAX - c for c in node)
                 for node in lut_bank_words(lut)[bank][address]]
     rewrite = packet(TARGET_LUT, (bank << 8) | address, bank_word_data(inverted))
-    words = compose(lut_run_packets(lut, needed_lut_words(trace)), rewrite)
+    lut_words = lut_run_packets(lut, needed_lut_words(trace))
+    words = compose(lut_words, rewrite)
+    header = pack_input(1, 1, 0, 0, config_header(TARGET_CURVE, 40))
+    require_change("midframe", words, compose(lut_words, rewrite, [header] + strays), grid, lut)
     return {"midframe": (words, grid)}
 
 
 def case_bypass():
     rng = random.Random(108)
-    words = frame(full_pixels(rng, 128, 32), 128)
+    words = stray_words([0xF, config_header(TARGET_CURVE, 0), 0xF])
+    words += frame(full_pixels(rng, 128, 32), 128)
     words += frame(full_pixels(rng, 64, 1), 64)
     # a packet with an unused target, then a curve that is swapped in but never used
     words += packet(0, 0, [0xFFFFFFFFF, 0]) + packet(7, 0x1FF, [5])
@@ -485,10 +647,8 @@ def write_case(directory, words, grid, output):
 
 def generate(out_directory, report=sys.stdout):
     for case in CASES:
-        for name, (words, grid) in case().items():
-            model = TmoModel(grid, knots=KNOTS, trace=True)
-            output = model.run(words)
-            model.finish()
+        parts = [(name, words, grid) for name, (words, grid) in case().items()]
+        for (name, words, grid), (_, output, model) in zip(parts, run_parts(parts)):
             summary = coverage(model.trace)
             check_coverage(name, summary, model.trace)
             write_case(os.path.join(out_directory, name), words, grid, output)

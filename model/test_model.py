@@ -15,8 +15,8 @@ from tmo_model import ModelError, TmoModel, pack_grid, pack_input, pixel_data
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ("workload", "stalls", "config", "grid", "reset/a", "reset/b", "status",
-              "midframe", "bypass")
+CASE_NAMES = ("workload", "stalls", "config", "grid", "reset/a", "reset/b", "reset/c", "reset/d",
+              "status", "midframe", "bypass")
 
 
 # STREAM HELPERS
@@ -390,6 +390,35 @@ class ConfigurationTest(unittest.TestCase):
         self.assertEqual(model.lut[0][0], ((5, 6, 7),) * 3)
         self.assertEqual(model.lut[0][1], ((0, 0, 1536), (0, 0, 2048), (0, 0, 2560)))
 
+    def test_stray_words_ignored(self):
+        knots = identity_knots()
+        stray = gen_cases.stray_words([15, 4095])
+        words = stray + packet(2, 0, knots) + modes(tone=1) + frame([(0x250, 0x100, 40)], 1)
+        words += stray + packet(1, 0, [1]) + stray + frame([(2560, 0, 0)], 1)
+        output, model = tm.run_case(words, [])
+        self.assertEqual(model.stray_words, 6)
+        self.assertEqual(model.modes, 1)
+        self.assertFalse(model.shadow_complete)
+        self.assertEqual(model.shadow[40], 2560)
+        self.assertEqual(pixels_of(output), [(592, 256, 40), (2560, 0, 0)])
+
+    def test_header_inside_packet_restarts(self):
+        knots = identity_knots()
+        # the LUT packet's staged word is dropped, the curve packet that cuts it in wins
+        words = packet(2, 0, knots) + packet(3, 0, [pixel_data(9, 9, 9)] * 2)[:-1]
+        words += packet(2, 10, [7, 8]) + modes(tone=1) + frame([(640, 704, 0)], 1)
+        output, model = tm.run_case(words, [])
+        self.assertEqual(model.lut[0][0], None)
+        self.assertEqual(pixels_of(output), [(7, 8, 0)])
+
+    def test_start_at_or_above_knots(self):
+        knots = identity_knots()
+        words = packet(2, 0, knots) + modes(tone=1) + frame([(192, 0, 4032)], 1)
+        words += packet(2, 0x103, [1] * 6) + packet(2, 65, [2]) + frame([(192, 0, 4032)], 1)
+        output, model = tm.run_case(words, [])
+        self.assertEqual(model.shadow, knots)
+        self.assertEqual(pixels_of(output), [(192, 0, 4032)] * 2)
+
     def test_unknown_target_ignored(self):
         words = packet(0, 0, [15]) + packet(9, 3, [15, 15]) + frame([(1, 2, 3)], 1)
         output, model = tm.run_case(words, [])
@@ -419,11 +448,30 @@ class UnwrittenTest(unittest.TestCase):
             tm.run_case(modes(local=1) + frame([(0, 0, 0)] * 4, 4), [])
 
 
+class ResetPartTest(unittest.TestCase):
+
+    def test_cut_part_keeps_shadow(self):
+        knots = [min(32 * i, 4095) for i in range(129)]
+        trap = [(1, 1, 1)] * gen_cases.TRAP_PIXELS
+        first = packet(2, 0, knots) + modes(tone=1) + frame([(800, 800, 800)], 1)
+        first += gen_cases.trap_tail(trap, 25, 4000)
+        second = gen_cases.stray_words([15]) + packet(2, 0, []) + modes(tone=1) + frame([(800, 0, 0)], 1)
+        results = gen_cases.run_parts([("a", first, []), ("b", second, [])])
+        self.assertEqual(pixels_of(results[0][1]), [(800, 800, 800)])
+        self.assertEqual(pixels_of(results[1][1]), [(800, 0, 0)])
+
+    def test_cut_part_shape(self):
+        words = packet(2, 0, [0] * 129) + frame([(1, 1, 1)] * 4, 4) + packet(2, 25, [1])
+        with self.assertRaises(ModelError):
+            gen_cases.run_part(words, [])
+
+
 # CASE FILES
 
 class CaseFileTest(unittest.TestCase):
 
     def test_cases_replay(self):
+        outputs = gen_cases.replay(CASES, CASE_NAMES)
         for name in CASE_NAMES:
             directory = os.path.join(CASES, name)
             pixels_in, grid, expected = tm.read_case(directory)
@@ -434,8 +482,7 @@ class CaseFileTest(unittest.TestCase):
                     lines = handle.read().split("\n")
                 self.assertEqual(lines[0], tm.GENERATED_LINE)
                 self.assertTrue(all(len(line) == digits for line in lines[1:-1]), file_name)
-            output, _ = tm.run_case(pixels_in, grid, knots=gen_cases.KNOTS)
-            self.assertEqual(output, expected, name)
+            self.assertEqual(outputs[name], expected, name)
 
     def test_generator_is_repeatable(self):
         scratch = os.path.join(ROOT, "build", "model")

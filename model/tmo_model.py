@@ -207,7 +207,7 @@ def split_grids(grid_words):
 
 class TmoModel:
 
-    def __init__(self, grid_words=(), knots=65, trace=False):
+    def __init__(self, grid_words=(), knots=65, trace=False, shadow=None):
         if knots not in (33, 65, 129):
             raise ModelError("KNOTS must be 33, 65 or 129")
         self.knots = knots
@@ -215,13 +215,14 @@ class TmoModel:
 
         self.modes = 0
         self.histogram = [0] * BINS
-        self.shadow = [None] * knots
+        self.shadow = list(shadow) if shadow is not None else [None] * knots
         self.active = [None] * knots
         self.shadow_complete = False
         self.lut = [[None] * 256 for _ in range(LUT_BANKS)]
 
         self.packet = None
         self.packet_start = 0
+        self.stray_words = 0
         self.packet_count = 0
         self.lut_slots = []
 
@@ -255,15 +256,16 @@ class TmoModel:
     # CONFIGURATION
 
     def _config(self, sof, eof, data):
+        # A header always opens a new packet, and a data word with no open
+        # packet is dropped, eof included.
         if sof:
-            if self.packet is not None:
-                raise ModelError("packet header inside an open packet")
             self.packet = (data >> 32) & 0xF
             self.packet_start = data & 0xFFFF
             self.packet_count = 0
             self.lut_slots = []
         elif self.packet is None:
-            raise ModelError("configuration word outside a packet")
+            self.stray_words += 1
+            return
         else:
             self._config_data(data)
 

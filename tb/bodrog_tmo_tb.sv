@@ -18,6 +18,10 @@ module bodrog_tmo_tb;
   localparam int GRID_HOLD_BASE   = 200;
   localparam int GRID_HOLD_SPREAD = 300;
   localparam int GRID_HOLD_WAIT   = 4000;   // release a held grid start once the input stands still this long
+  localparam int RESET_PARTS      = 4;      // streams a to d of the reset run
+  localparam int TRAP_PIXELS      = 3;      // pixels that fill the output queue ahead of a trapped word
+  localparam int TRAP_ENTRY       = 16;     // edges from the last of them to the trapped word's acceptance
+  localparam int TRAP_RESET       = 20;     // edges from the last of them to rst_n low
 
   // Case files are filled with ones before loading. Legal words have zeros in
   // bits [39:36] (pixel words) or [99:98] (grid words), so a short file shows.
@@ -110,6 +114,7 @@ module bodrog_tmo_tb;
   bit    ready_held;
   bit    measure_rate;
   bit    two_part;
+  bit    check_gaps;
   int    max_cycles;
 
   // CASE DATA
@@ -125,6 +130,7 @@ module bodrog_tmo_tb;
   int          hold_after   [MAX_INPUT_WORDS];  // cycles the input must stay closed behind the word
   int          local_start  [MAX_FRAMES];       // input index of the first pixel of each frame with the local unit on
   int          local_frames;
+  bit          trap_end;                        // the stream ends in a curve word that the reset must catch in S1
   string       case_dir;
 
   // BENCH STATE
@@ -162,6 +168,12 @@ module bodrog_tmo_tb;
   logic [43:0] held_word = '0;
   int          burst_left = 0;
 
+  bit          trap_stall = 1'b0;
+  int          trap_last_pixel = -1;  // edge that took the last pixel ahead of the trapped word
+
+  int          last_pixel_out = -1;
+  int          out_line = 0;
+
   int          latency_first = 0;
   int          latency_max = 0;
   int          latency_samples = 0;
@@ -191,10 +203,11 @@ module bodrog_tmo_tb;
   endfunction
 
   // CASE LOADING
-  task automatic load_case(input string dir);
+  task automatic load_case(input string dir, input bit cut);
     int local_en;
     int stats_en;
     logic [3:0] target;
+    bit packet_open;
     logic [43:0] word;
 
     case_dir = dir;
@@ -233,24 +246,29 @@ module bodrog_tmo_tb;
         fail($sformatf("%s/pix_out.hex: word %0d missing or malformed", dir, i));
 
     // Follow the mode register through the stream to know which frames
-    // close the input behind them and which frames take a grid.
+    // close the input behind them and which frames take a grid. Data words
+    // outside a packet are ignored, as in the design.
     local_en = 0;
     stats_en = 0;
     target = 4'h0;
+    packet_open = 1'b0;
     pixel_count = 0;
     local_frames = 0;
     for (int i = 0; i < input_count; i++) begin
       word = input_words[i];
       hold_after[i] = 0;
       if (word[43]) begin
-        if (word[42])
+        if (word[42]) begin
           target = word[35:32];
-        else if (target == 4'd1) begin
+          packet_open = 1'b1;
+        end else if (packet_open && target == 4'd1) begin
           local_en = int'(word[1]);
           stats_en = int'(word[3]);
         end
-        if (word[40])
+        if (word[40]) begin
           hold_after[i] = PACKET_HOLD;
+          packet_open = 1'b0;
+        end
       end else begin
         pixel_word[pixel_count] = i;
         pixel_count++;
@@ -263,11 +281,30 @@ module bodrog_tmo_tb;
       end
     end
 
+    // A cut stream ends with a frame of TRAP_PIXELS pixels, statistics off,
+    // then a curve header and one data word. Those pixels are lost in the
+    // reset and are not in the expected output.
+    trap_end = cut && input_count > TRAP_PIXELS + 2 && input_words[input_count - 1][43];
+    if (trap_end) begin
+      word = input_words[input_count - 2];
+      if (!(word[43] && word[42] && !word[40] && word[35:32] == 4'd2) || input_words[input_count - 1][42] ||
+          !input_words[input_count - 1][40] || stats_en != 0)
+        fail($sformatf("%s does not end with a curve packet of one data word after a frame with statistics off", dir));
+      for (int i = input_count - 2 - TRAP_PIXELS; i < input_count - 2; i++)
+        if (input_words[i][43] || input_words[i][42] != (i == input_count - 2 - TRAP_PIXELS) ||
+            input_words[i][40] != (i == input_count - 3))
+          fail($sformatf("%s: the last frame before the final curve packet must have %0d pixels", dir, TRAP_PIXELS));
+    end
+    trap_stall = 1'b0;
+    trap_last_pixel = -1;
+
     input_index = 0;
     grid_index = 0;
     output_index = 0;
     pixels_in = 0;
     pixels_out = 0;
+    last_pixel_out = -1;
+    out_line = 0;
     input_closed_until = 0;
     grid_sofs_taken = 0;
     hold_released = -1;
@@ -278,6 +315,8 @@ module bodrog_tmo_tb;
 
     $display("CASE %s: %0d input words (%0d pixels), %0d grid words, %0d output words, %0d frames with the local unit on",
              dir, input_count, pixel_count, grid_count, output_count, local_frames);
+    if (trap_end)
+      $display("CASE %s ends with a curve word that the reset catches in S1", dir);
   endtask
 
   // SETTINGS
@@ -313,16 +352,17 @@ module bodrog_tmo_tb;
       grid_hold = hold_setting != 0;
     ready_held = stall_pct == 0 && burst_pct == 0;
     measure_rate = test_name == "workload";
+    check_gaps = ready_held && input_gap_pct == 0 && grid_gap_pct == 0 && !grid_hold;
     two_part = test_name == "reset";
 
     if (two_part)
-      load_case({case_root, "/", test_name, "/a"});
+      load_case({case_root, "/", test_name, "/a"}, 1'b0);
     else
-      load_case({case_root, "/", test_name});
+      load_case({case_root, "/", test_name}, 1'b0);
 
     max_cycles = 100000 + 8 * (input_count + grid_count + output_count);
     if (two_part)
-      max_cycles = 2 * max_cycles;
+      max_cycles = RESET_PARTS * max_cycles;
     void'($value$plusargs("max_cycles=%d", max_cycles));
 
     $display("TEST %s seed %0d: input gaps %0d%%, grid gaps %0d%%, ready low %0d%% with bursts %0d%%, grid hold %0d",
@@ -342,6 +382,11 @@ module bodrog_tmo_tb;
       accept_cycle[pixels_in] = cycle;
       pixels_in++;
     end
+    if (trap_end && input_index == input_count - 3)
+      trap_last_pixel = cycle;
+    if (trap_end && input_index >= input_count - 2 && cycle != trap_last_pixel + TRAP_ENTRY + input_index - input_count + 1)
+      fail($sformatf("input word %0d taken at cycle %0d, %0d cycles after the last pixel ahead of it, but offered to enter after %0d",
+                     input_index, cycle, cycle - trap_last_pixel, TRAP_ENTRY + input_index - input_count + 1));
     if (hold_after[input_index] > 0)
       input_closed_until = cycle + hold_after[input_index];
     input_index++;
@@ -412,6 +457,18 @@ module bodrog_tmo_tb;
           fail($sformatf("latency of %0d cycles exceeds the specification's limit of %0d", latency, MAX_LATENCY));
       end
 
+      // With ready held and no input gaps, pixels that follow each other
+      // in the input leave on consecutive cycles, across lines as well.
+      if (expected[42])
+        out_line = 0;
+      if (check_gaps && !expected[42] && pixels_out > 0 && pixel_word[pixels_out] == pixel_word[pixels_out - 1] + 1 &&
+          cycle != last_pixel_out + 1)
+        fail($sformatf("output pixel %0d (input word %0d, line %0d of its frame) left at cycle %0d, %0d cycles after the pixel before it",
+                       pixels_out, pixel_word[pixels_out], out_line, cycle, cycle - last_pixel_out));
+      last_pixel_out = cycle;
+      if (expected[41])
+        out_line++;
+
       if (expected[42]) begin
         frame_first_cycle = cycle;
         frame_pixels = 0;
@@ -475,6 +532,26 @@ module bodrog_tmo_tb;
     return 1'b1;
   endfunction
 
+  // TRAPPED CURVE WORD
+  // The stream's last frame enters an empty pipeline with pix_out_ready
+  // low. Its last pixel fills the three-word queue TRAP_ENTRY + 1 edges after
+  // its acceptance and the pipeline stops there, so a word accepted
+  // TRAP_ENTRY edges after it stays in S1 until the reset.
+  function automatic bit trap_allows();
+    int left;
+
+    left = input_count - input_index;
+    if (!trap_end || left > TRAP_PIXELS + 2)
+      return 1'b1;
+    if (left > 2) begin
+      if (output_index < output_count)
+        return 1'b0;
+      trap_stall = 1'b1;
+      return 1'b1;
+    end
+    return trap_last_pixel >= 0 && cycle >= trap_last_pixel + TRAP_ENTRY - left;
+  endfunction
+
   // SOURCES AND SINK
   task automatic drive_inputs();
     logic [43:0] word;
@@ -482,8 +559,9 @@ module bodrog_tmo_tb;
     logic [63:0] noise;
 
     noise = {$urandom, $urandom};
-    if (phase != START && phase != DRAIN && input_index < input_count &&
-        (offer_first_input || (pix_in_valid === 1'b1 && !input_taken) || !chance(input_gap_pct))) begin
+    if (phase != START && phase != DRAIN && input_index < input_count && trap_allows() &&
+        (offer_first_input || (pix_in_valid === 1'b1 && !input_taken) ||
+         (trap_end && input_index >= input_count - TRAP_PIXELS - 2) || !chance(input_gap_pct))) begin
       // An offered word stays at the pins until it is taken.
       word = input_words[input_index];
       pix_in_valid <= 1'b1;
@@ -516,7 +594,9 @@ module bodrog_tmo_tb;
       grid_data  <= {32'h0, noise[31:0], $urandom, $urandom};
     end
 
-    if (phase == DRAIN || ready_held)
+    if (trap_stall)
+      pix_out_ready <= 1'b0;
+    else if (phase == DRAIN || ready_held)
       pix_out_ready <= 1'b1;
     else if (burst_left > 0) begin
       pix_out_ready <= 1'b0;
@@ -639,13 +719,15 @@ module bodrog_tmo_tb;
           last_progress = cycle;
         end
       RUN:
-        if (two_part && part == 0 && reset_due()) begin
-          $display("RESET asserted at cycle %0d: input word %0d of %0d, grid word %0d of %0d, output word %0d of %0d",
-                   cycle, input_index, input_count, grid_index, grid_count, output_index, output_count);
-          rst_n <= 1'b0;
-          phase = MID_RESET;
-          phase_edges = 0;
-          reset_length = RESET_ACTED + $urandom_range(6);
+        if (two_part && part < RESET_PARTS - 1) begin
+          if (trap_end ? input_index == input_count && cycle >= trap_last_pixel + TRAP_RESET : reset_due()) begin
+            $display("RESET asserted at cycle %0d: input word %0d of %0d, grid word %0d of %0d, output word %0d of %0d",
+                     cycle, input_index, input_count, grid_index, grid_count, output_index, output_count);
+            rst_n <= 1'b0;
+            phase = MID_RESET;
+            phase_edges = 0;
+            reset_length = RESET_ACTED + $urandom_range(6);
+          end
         end else if (input_index == input_count && grid_index == grid_count && output_index == output_count) begin
           phase = DRAIN;
           phase_edges = 0;
@@ -653,8 +735,8 @@ module bodrog_tmo_tb;
       MID_RESET:
         if (phase_edges == reset_length) begin
           rst_n <= 1'b1;
-          part = 1;
-          load_case({case_root, "/", test_name, "/b"});
+          part++;
+          load_case($sformatf("%s/%s/%c", case_root, test_name, 8'h61 + part), part < RESET_PARTS - 1);
           phase = RUN;
           phase_edges = 0;
           offer_first_input = 1'b1;
