@@ -103,7 +103,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF)/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF)/bench
 
 # Four-state runs of every bench test, for unknown control outputs after reset.
 bench-4state:
@@ -114,7 +114,8 @@ model-test:
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = lock model-test bench bench-4state place equivalence early check-floorplan test-check-floorplan
+CI_STEPS = lock model-test bench bench-4state place equivalence early check-floorplan test-check-floorplan \
+            scan-shift test-scan-shift
 
 ci:
 	@passed=0; failed=0; \
@@ -131,3 +132,21 @@ clean:
 	rm -rf $(BUILD) $(SIGNOFF)
 
 FORCE:
+
+# SCAN SHIFT
+# The chains are traced in a netlist and a random pattern is shifted through all of them at once. SCAN_NETLIST
+# names a later stage's netlist; the stitcher's lengths still come from placement.
+SCAN = build/scan
+SCAN_NETLIST ?= $(PLACE)/$(DESIGN).v
+SCAN_STITCH_REPORT ?= $(PLACE)/place.log
+SCAN_ARGS = --top $(DESIGN) --chains $(SCAN_CHAINS) --liberty $(SLOW_LIBS) \
+            --sram-model $(PLATFORM_DIR)/verilog/$(SRAM_MASTER).v --simulator tools/scan_sim.sh
+
+.PHONY: scan-shift test-scan-shift
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_ARGS) --netlist $(SCAN_NETLIST) \
+	    --stitch-report $(SCAN_STITCH_REPORT) --work $(SCAN)/run
+
+test-scan-shift:
+	python3 scripts/test_scan_shift.py --netlist $(SCAN_NETLIST) --stitch-report $(SCAN_STITCH_REPORT) \
+	    --work $(SCAN)/faults -- $(SCAN_ARGS)

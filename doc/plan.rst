@@ -417,6 +417,10 @@ location, `scan_in[i]` to `scan_out[i]`, with `scan_en` shifting them at
 10 ns in the `shift` mode. `scan_out` is tied low in the RTL. No chain ends
 on the reset synchronizer's first stage.
 
+The SRAM enables are not blocked during shift, so scan test leaves the LUT
+and grid buffer contents undefined. Firmware reloads the tables after scan
+test, as it does after reset.
+
 Every clock gate is an ICG cell behind the wrapper `tmo_clock_gate`, with
 its test enable on `scan_en`. Pipeline data registers sit behind clock gates
 enabled by `en` and their slot's valid bit. Valid and flag bits, and
