@@ -67,4 +67,5 @@ do the rest. `build/` holds every result and is never committed.
 - [Specification](doc/plan.rst)
 - [Interface](doc/interface.rst)
 - [Design review](doc/design_review.rst)
+- [Integration notes](doc/integration.rst)
 - [Runs](runs/README.rst)
