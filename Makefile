@@ -10,6 +10,11 @@ BUILD     = build/flow
 SYNTH     = $(BUILD)/synth
 FLOORPLAN = $(BUILD)/floorplan
 PLACE     = $(BUILD)/place
+CTS       = $(BUILD)/cts
+GROUTE    = $(BUILD)/groute
+ROUTE     = $(BUILD)/route
+FINAL     = $(BUILD)/final
+VIEWS     = $(BUILD)/views
 EQUIV     = $(BUILD)/equivalence
 CHECK     = $(BUILD)/check
 SIGNOFF   = build/signoff
@@ -20,7 +25,7 @@ export CONSTRAINTS_DIR = constraints
 export SDC = constraints/func.sdc
 export MODES = func shift
 
-.PHONY: all synth floorplan place equivalence early check-floorplan test-check-floorplan \
+.PHONY: all synth floorplan place cts groute route final views signoff equivalence early check-floorplan test-check-floorplan \
         lock bench ci clean FORCE
 all: place
 
@@ -76,6 +81,96 @@ $(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha
 	grep -E '^CONSTRAINTS' $(PLACE)/constraints.log
 
 place: $(PLACE)/$(DESIGN).odb
+
+# CLOCK TREE
+CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/sram_clocks.tcl flow/clock_report.tcl flow/timing_report.tcl \
+              flow/scan_enable.tcl flow/enable_paths.tcl flow/checks.tcl scripts/check_clock_tree.py \
+              $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
+
+$(CTS)/inputs.sha: FORCE | $(PLACE)/$(DESIGN).odb
+	$(call stamp,$(PLACE)/$(DESIGN).odb $(LAYOUT_COMMON) $(CTS_SCRIPTS))
+
+$(CTS)/$(DESIGN).odb: $(CTS)/inputs.sha
+	PLACED_DB=$(PLACE)/$(DESIGN).odb OUT_DIR=$(CTS) \
+	    $(LAYOUT) flow/cts.tcl > $(CTS)/cts.log 2>&1 || { tail -n 30 $(CTS)/cts.log; false; }
+	grep -E '^(CLOCK|TIMING|tns|ENABLE|SCAN|CHECK)' $(CTS)/cts.log
+	python3 scripts/check_clock_tree.py $(CTS)/clock_arrivals.tsv --max-skew $(CLOCK_SKEW_LIMIT) \
+	    --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE)
+
+cts: $(CTS)/$(DESIGN).odb
+
+# GLOBAL ROUTE
+GROUTE_SCRIPTS = flow/global_route.tcl flow/corners.tcl flow/timing_report.tcl flow/enable_paths.tcl flow/checks.tcl \
+                 $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
+
+$(GROUTE)/inputs.sha: FORCE | $(CTS)/$(DESIGN).odb
+	$(call stamp,$(CTS)/$(DESIGN).odb $(LAYOUT_COMMON) $(GROUTE_SCRIPTS))
+
+$(GROUTE)/$(DESIGN).odb: $(GROUTE)/inputs.sha
+	CTS_DB=$(CTS)/$(DESIGN).odb OUT_DIR=$(GROUTE) \
+	    $(LAYOUT) flow/global_route.tcl > $(GROUTE)/groute.log 2>&1 || { tail -n 30 $(GROUTE)/groute.log; false; }
+	grep -E '^(TIMING|tns|ENABLE|CHECK)|GRT-(9038|9011|0018)' $(GROUTE)/groute.log
+
+groute: $(GROUTE)/$(DESIGN).odb
+
+# DETAILED ROUTE
+ROUTE_SCRIPTS = flow/detail_route.tcl flow/corners.tcl flow/timing_report.tcl flow/checks.tcl \
+                $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
+
+$(ROUTE)/inputs.sha: FORCE | $(GROUTE)/$(DESIGN).odb
+	$(call stamp,$(GROUTE)/$(DESIGN).odb $(LAYOUT_COMMON) $(ROUTE_SCRIPTS))
+
+$(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha
+	GROUTE_DB=$(GROUTE)/$(DESIGN).odb OUT_DIR=$(ROUTE) \
+	    $(LAYOUT) flow/detail_route.tcl > $(ROUTE)/route.log 2>&1 || { tail -n 30 $(ROUTE)/route.log; false; }
+	grep -E '^CHECK|DRT-0199' $(ROUTE)/route.log | tail -n 4
+	test ! -s $(ROUTE)/drc.rpt || { echo "router violations left in $(ROUTE)/drc.rpt"; false; }
+
+route: $(ROUTE)/$(DESIGN).odb
+
+# FINAL DATABASE, GDS AND PICTURE
+FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/timing_report.tcl flow/enable_paths.tcl flow/checks.tcl \
+                flow/scan_enable.tcl flow/picture.tcl scripts/def2gds.py
+CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(FINAL)/inputs.sha: FORCE | $(ROUTE)/$(DESIGN).odb
+	$(call stamp,$(ROUTE)/$(DESIGN).odb $(LAYOUT_COMMON) $(FINAL_SCRIPTS))
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
+	ROUTED_DB=$(ROUTE)/$(DESIGN).odb OUT_DIR=$(FINAL) \
+	    $(LAYOUT) flow/finish.tcl > $(FINAL)/final.log 2>&1 || { tail -n 30 $(FINAL)/final.log; false; }
+	grep -E '^(TIMING|tns|ENABLE|SCAN|CHECK|Design area)' $(FINAL)/final.log
+	python3 scripts/def2gds.py --def $(FINAL)/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) --allow-empty '$(SRAM_MASTER)' \
+	    --top $(DESIGN) -o $@
+	DEF=$(FINAL)/$(DESIGN).def PNG=$(FINAL)/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; false; }
+
+final: $(FINAL)/$(DESIGN).gds
+
+# HAND-OFF VIEWS
+VIEW_SCRIPTS = flow/views.tcl flow/timing_view.tcl flow/corners.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
+
+$(VIEWS)/inputs.sha: FORCE | $(FINAL)/$(DESIGN).gds
+	$(call stamp,$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).v $(LAYOUT_COMMON) $(VIEW_SCRIPTS))
+
+# Each corner's timing view is written in a session of its own, from an SDC without set_driving_cell.
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
+	FINAL_DB=$(FINAL)/$(DESIGN).odb OUT_DIR=$(VIEWS) \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS)/views.log 2>&1 || { tail -n 30 $(VIEWS)/views.log; false; }
+	cp $(FINAL)/$(DESIGN).v $(VIEWS)/$(DESIGN).v
+	sed '/set_driving_cell/d' $(CONSTRAINTS_DIR)/func.sdc > $(VIEWS)/func_model.sdc
+	for corner in slow fast; do \
+	    FINAL_DB=$(FINAL)/$(DESIGN).odb VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/func_model.sdc OUT_DIR=$(VIEWS) \
+	        $(LAYOUT) flow/timing_view.tcl > $(VIEWS)/timing_$$corner.log 2>&1 || { tail -n 30 $(VIEWS)/timing_$$corner.log; exit 1; }; \
+	done
+	ls $(VIEWS)
+
+views: $(VIEWS)/$(DESIGN).lef
+
+# SIGN-OFF
+signoff: $(FINAL)/$(DESIGN).gds
+	signoff run $(CONFIG) --out $(SIGNOFF)/$(DESIGN)
 
 # EQUIVALENCE
 $(EQUIV)/inputs.sha: FORCE | $(PLACE)/$(DESIGN).odb

@@ -19,6 +19,7 @@ slow_libs           = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
                       $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
                       $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
 export SLOW_LIBS    = $(foreach vt,$(VTS),$(call slow_libs,$(vt)))
+export FAST_LIBS    = $(subst _SS_,_FF_,$(SLOW_LIBS))
 export SRAM_LIB     = $(LIB_DIR)/fakeram_256x128.lib
 export TECH_LEF     = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS    = $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
@@ -54,3 +55,28 @@ export ENABLE_REGISTERS = u_enable.*
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS   = 8
 export MAX_FANOUT    = 24
+
+# CLOCK TREE
+export CLOCK_PORT   = clk
+export CTS_MAX_SKEW = 30
+# The SRAM clocks lead the registers that launch into them by SRAM_CLOCK_LEAD ps. Each is tapped from the
+# register tree through a buffer of its own, taken first as SRAM_CLOCK_TAP_DELAY ps with its wire at SS, and
+# trimmed among SRAM_CLOCK_BUFFERS, the first of which is tried first.
+export SRAM_CLOCK_LEAD      = 50
+export SRAM_CLOCK_TOLERANCE = 15
+export SRAM_CLOCK_TAP_DELAY = 65
+export SRAM_CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
+                              BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_R
+# Registers on port paths stay within 5% of the period of the mean clock arrival, which the budgets count from.
+export BUDGET_PORTS     = pix_in_* grid_* pix_out_*
+export PORT_SKEW_WINDOW = 44
+export CLOCK_SKEW_LIMIT = 60
+export HOLD_MARGIN      = 15
+
+# ROUTING
+# Global routing reserves a share of each layer for detailed routing. M2 and M3 carry the pin access and fill
+# first in the LUT channels and the logic band, so they keep more.
+export ROUTE_ADJUSTMENTS = M2 0.3 M3 0.2 M4-M7 0.1
+# Each Vt has its own implant, so each needs its own fillers.
+fillers             = FILLER FILLERxp5 DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1
+export FILL_CELLS   = $(foreach vt,$(VTS),$(foreach cell,$(fillers),$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))

@@ -1,0 +1,67 @@
+# Early and late clock arrival at a pin in one scene, from the rising edge of the clock.
+proc clock_arrival {pin scene} {
+    set clock [get_name [lindex [all_clocks] 0]]
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no clock arrival at [get_full_name $pin] in $scene"
+    }
+    return [list $early $late]
+}
+
+# Registers that take data from the named ports or drive them, as clock pins.
+proc port_registers {inputs outputs} {
+    set found {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port]} continue
+        foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"] {
+            dict set found [get_full_name $pin] $pin
+        }
+    }
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} continue
+        foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"] {
+            dict set found [get_full_name $pin] $pin
+        }
+    }
+    return [dict values $found]
+}
+
+# One line for each register, clock gate and SRAM clock pin at both corners of the first mode: its kind, the SRAM it
+# launches into if any, and the early and late arrival in ps.
+proc write_clock_arrivals {file launch_registers} {
+    set port_pins [port_registers [get_ports -filter "direction == input" $::env(BUDGET_PORTS)] \
+                       [get_ports -filter "direction == output" $::env(BUDGET_PORTS)]]
+    set kinds [dict create]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {$master eq $::env(SRAM_MASTER)} {
+            dict set kinds [get_full_name $pin] [list $pin sram [get_full_name $cell]]
+        } elseif {[string match ICG* $master]} {
+            dict set kinds [get_full_name $pin] [list $pin gate -]
+        } else {
+            dict set kinds [get_full_name $pin] [list $pin register -]
+        }
+    }
+    foreach pin $port_pins { dict set kinds [get_full_name $pin] [list $pin port_register -] }
+
+    set out [open $file w]
+    puts $out "pin\tkind\tsram\tscene\tearly\tlate"
+    foreach corner {slow fast} {
+        set scene [lindex $::env(MODES) 0]_$corner
+        dict for {name entry} $kinds {
+            lassign $entry pin kind sram
+            puts $out [join [list $name $kind $sram $scene {*}[clock_arrival $pin $scene]] \t]
+        }
+        dict for {sram pins} $launch_registers {
+            foreach name $pins {
+                puts $out [join [list $name launch $sram $scene {*}[clock_arrival [get_pins $name] $scene]] \t]
+            }
+        }
+    }
+    close $out
+}

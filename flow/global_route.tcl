@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/enable_paths.tcl
+source $::env(FLOW_DIR)/timing_report.tcl
+
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_modes
+source $::env(FLOW_DIR)/parasitics.tcl
+
+# GLOBAL ROUTE
+foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) { set_global_routing_layer_adjustment $layers $adjustment }
+global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_scene_slacks ROUTED
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repaired.rpt
+check_placement -verbose
+check_supplies
+
+# REPORTS
+estimate_parasitics -global_routing
+report_scene_slacks REPAIRED
+report_checks -path_delay max -group_path_count 10 -format end > $::env(OUT_DIR)/endpoints.txt
+report_checks -path_delay min -group_path_count 10 -format end >> $::env(OUT_DIR)/endpoints.txt
+report_enable_paths
+
+write_db $::env(OUT_DIR)/$::env(DESIGN).odb
+write_def $::env(OUT_DIR)/$::env(DESIGN).def
