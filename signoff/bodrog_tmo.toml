@@ -26,15 +26,15 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer tmo_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer's flops take their scan inputs, and rst_n is held inactive by the tester"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and are stitched into eight chains after placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["grid_data[96]", "grid_data[97]", "grid_data[98]", "grid_data[99]", "grid_data[100]", "grid_data[101]", "grid_data[102]", "grid_data[103]", "grid_data[104]", "grid_data[105]", "grid_data[106]", "grid_data[107]", "grid_data[108]", "grid_data[109]", "grid_data[110]", "grid_data[111]", "grid_data[112]", "grid_data[113]", "grid_data[114]", "grid_data[115]", "grid_data[116]", "grid_data[117]", "grid_data[118]", "grid_data[119]", "grid_data[120]", "grid_data[121]", "grid_data[122]", "grid_data[123]", "grid_data[124]", "grid_data[125]", "grid_data[126]", "grid_data[127]"]
+reason = "the grid link carries one node in bits [95:0]; bits [127:96] are specified as ignored"
