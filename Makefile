@@ -26,7 +26,7 @@ export SDC = constraints/func.sdc
 export MODES = func shift
 
 .PHONY: all synth floorplan place cts groute route final views signoff equivalence early check-floorplan test-check-floorplan \
-        lock bench ci clean FORCE
+        lock bench ci clean FORCE signoff-run own-floorplan own-clock-tree own-enable-slack own-scan-shift bench-4state model-test
 all: place
 
 # STAGE INPUTS
@@ -169,8 +169,41 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 views: $(VIEWS)/$(DESIGN).lef
 
 # SIGN-OFF
-signoff: $(FINAL)/$(DESIGN).gds
-	signoff run $(CONFIG) --out $(SIGNOFF)/$(DESIGN)
+# The sign-off tool runs whole on the final layout, then the project's own checks of the targets that it does not
+# measure. Each step runs even when an earlier one failed, and the last line counts them.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_STEPS = signoff-run own-floorplan own-clock-tree own-enable-slack bench-4state own-scan-shift
+
+signoff-run: $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF)/$(DESIGN)
+
+own-floorplan: $(FINAL)/$(DESIGN).gds
+	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def --config flow/config.mk \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+
+own-clock-tree: $(CTS)/$(DESIGN).odb
+	python3 scripts/check_clock_tree.py $(CTS)/clock_arrivals.tsv --max-skew $(CLOCK_SKEW_LIMIT) \
+	    --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE)
+
+# The enable's worst setup slack by endpoint group on the final layout, the record of the specification's
+# requirement 8.
+own-enable-slack: $(FINAL)/$(DESIGN).gds
+	grep -E '^ENABLE' $(FINAL)/final.log | tee $(FINAL)/enable_slack.txt
+	test $$(grep -c 'worst slack' $(FINAL)/enable_slack.txt) -eq 4
+
+own-scan-shift: $(FINAL)/$(DESIGN).gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	    else failed=$$((failed + 1)); result=FAILED; fi; \
+	    echo "=== $$step $$result"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # EQUIVALENCE
 $(EQUIV)/inputs.sha: FORCE | $(PLACE)/$(DESIGN).odb

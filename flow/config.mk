@@ -35,8 +35,9 @@ export DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* 
 export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*
 
 # FLOORPLAN
-# The core is sized from the synthesized area until RTL freeze. Then CORE_SIZE fixes it as width and height in um.
-export CORE_SIZE    =
+# The core was sized from the synthesized area until RTL freeze. CORE_SIZE now fixes it as width and height in um:
+# the frozen RTL at KNOTS = 129 gave this core at 54% utilization, for a die of 230.256 x 153.360 um.
+export CORE_SIZE    = 225.936 149.040
 export UTILIZATION  = 54
 export ASPECT       = 1.5
 export CORE_MARGIN  = 2.16

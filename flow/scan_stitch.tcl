@@ -89,15 +89,30 @@ foreach order $chains {
         set net [output_net $inst]
     }
 
-    # scan_out leaves its tie cell for the chain's last flop.
+    # scan_out leaves its tie cell for the chain's last flop. Synthesis may
+    # have put a buffer between the two, so the dead cells are removed back to
+    # the tie. A net left behind under the port's name would read as a second
+    # driver of scan_out in a written netlist.
     set tied [$scan_out getNet]
     $scan_out disconnect
-    if {$tied ne "NULL"} {
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        set driver ""
+        set loads 0
         foreach iterm [$tied getITerms] {
-            set driver [$iterm getInst]
-            if {[$iterm isOutputSignal] && [regexp {^TIE} [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
         }
-        if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
+        if {$loads > 0 || $driver eq "" || ![regexp {^(TIE|BUF|INV|HB)} [[$driver getMaster] getName]]} break
+        set upstream "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set upstream [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tied
+        set tied $upstream
     }
     $scan_out connect $net
     puts "SCAN chain $chain: [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
