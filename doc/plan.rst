@@ -427,6 +427,47 @@ enabled by `en` and their slot's valid bit. Valid and flag bits, and
 registers that must change while `en` is low, are plain registers with `en`
 or their own condition as a multiplexer enable.
 
+Floorplan
+---------
+
+The RTL is frozen, and the outline with it. The frozen RTL at KNOTS = 129
+synthesizes to 28,743 cells of 4,659 um2. Scan flops add 600 um2, taps about
+242 um2, and the nine SRAMs 12,640 um2 (16.72 x 84 um each), 18,141 um2 in
+all. At 54% utilization that asks for a core of 33,594 um2. For a 3:2 die
+with 2.16 um margins, and with the core height snapped to 2.16 um so that
+SRAMs flush with the core's edges put their pins on tracks, the core is
+225.936 x 149.040 um and the die 230.256 x 153.360 um. The die is less than
+two SRAM heights (168 um) tall.
+
+- The eight LUT banks form one row along the south edge, flush with the
+  core's east and south edges, in bank order from west to east. Each pair
+  has bank 2p mirrored, pins facing east, and bank 2p+1 with pins facing
+  west, across a channel of 16.2 um. The row is 8 x 16.72 + 4 x 16.2 =
+  198.6 um long, leaving 27.4 um of core west of it.
+- The grid buffer sits at the north edge in that west strip, pins facing
+  east toward the local unit. Its lower 19 um overlaps the LUT row's height,
+  and 10.7 um of routing space separates its pins from bank 0's back.
+- Pins: `pix_in_` on the west edge, `pix_out_` on the east edge above the
+  LUT row, `grid_` on the north edge, and `clk`, `rst_n` and `scan_` on the
+  south edge. The clock pin enters through the channel of banks 2 and 3.
+- Signals route on M2 to M7. The power grid has rails on M1 and M2, M5
+  straps every 10.8 um, M6 and M7 straps every 21.6 um, and 1.6 um straps
+  on M8 and M9 every 21.6 um. The block's supply pins are the M9 straps.
+  Over each SRAM, M5 straps every 2.16 um cross its M4 supply pins.
+
+The clock tree is rooted at the clock pin near the die's centre. Each SRAM's
+clock is a buffer taken from the branch of the registers that launch into
+it, so that it leads them by about 50 ps at SS (the SRAM's hold of 55 ps
+with the derate is then met at its inputs, and the read gets the same
+margin). On the final layout of commit 4f833e9 the insertion delay is about
+330 ps at SS, the skew at the registers about 25 ps, and the SRAM lead 40
+to 52 ps.
+
+The tightest port budget is `pix_out_ready`: of 889 ps, 578 ps are used
+outside and 27 ps by uncertainty, which leaves 284 ps for the input buffer,
+the select of the queue's registers and setup. Only the queue's registers
+at the east edge see it.
+
 Clock and modes
 ---------------
 

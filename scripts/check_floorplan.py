@@ -164,6 +164,9 @@ class Checker:
         area = 0.0
         missing = set()
         for name, (master, *_rest) in self.design.components.items():
+            # Filler and decap cells of a routed layout fill the free rows.
+            if master.startswith(("FILLER", "DECAP")):
+                continue
             if master not in self.sizes:
                 missing.add(master)
                 continue
@@ -289,12 +292,18 @@ class Checker:
                         nets.append(pin_net[(inst, "Y")])
             return found, seen
 
+        # A routed layout has a buffer on every port, so rst_n is traced through
+        # buffers to the synchronizer's first stage.
         first_stage = None
-        reset_net = pin_net.get(("PIN", "rst_n"))
-        if reset_net:
-            for inst, pin in self.design.nets[reset_net]:
+        reset_nets = [pin_net.get(("PIN", "rst_n"))]
+        while reset_nets and first_stage is None:
+            reset_net = reset_nets.pop()
+            for inst, pin in self.design.nets.get(reset_net, []):
+                master = self.design.components.get(inst, ("",))[0]
                 if pin == "D" and inst in flops:
                     first_stage = inst
+                elif master.startswith(("BUF", "HB")) and pin == "A" and (inst, "Y") in pin_net:
+                    reset_nets.append(pin_net[(inst, "Y")])
         if first_stage is None:
             faults.append("no scan flop samples rst_n")
         chained = set()
