@@ -50,8 +50,8 @@ named by their `+test=` value.
        is `occupancy + incoming <= 2`, replicated for each region, and the
        west copy drives `pix_in_ready` through one gate.
      - `stalls` (no word lost or repeated), `workload` (one pixel a cycle),
-       the queue's occupancy assertion, and the enable slack record in
-       runs/ with `pix_in_ready` as its own group.
+       the queue's occupancy assertion, and the enable slack record of the
+       final layout, with `pix_in_ready` as its own group.
    * - R4
      - The window for a line's first cell was filled before its grid rows
        were checked, so line 0 of a new frame used the old frame's rows.
@@ -91,8 +91,9 @@ named by their `+test=` value.
      - minor
      - The enable copies' inputs run above the row, and the clock enters
        through the middle channel of the LUT row.
-     - The enable slack record and the clock skew and insertion figures
-       after the clock tree (not built yet).
+     - The enable slack record (``make own-enable-slack``) and the clock
+       skew, insertion and SRAM lead figures (``make own-clock-tree``) on
+       the final layout.
    * - C1
      - Grids were not paired with pixel frames. With the local unit in
        bypass a streaming fabric filled the ring and stalled, and after an

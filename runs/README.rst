@@ -100,6 +100,54 @@ the commit named, with the change the record describes.
      - n/a
      - n/a
      - n/a
+   * - :doc:`clock_tree`
+     - 1a27cf6
+     - clock tree
+     - +2.5
+     - 0
+     - +13.9 (FF)
+     - n/a
+     - n/a
+     - not recorded
+   * - :doc:`route`
+     - 1a27cf6
+     - detailed route
+     - +33.4
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0 (router)
+     - 5,965
+   * - :doc:`signoff_1`
+     - 1a27cf6
+     - whole sign-off: fail
+     - +38.6
+     - 0
+     - +9.0
+     - 0
+     - 2 rules
+     - 5,965
+   * - :doc:`signoff_2`
+     - 4f833e9
+     - whole sign-off: fail (IR drop 3.53%)
+     - +15.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 6,002
+   * - :doc:`signoff_3`
+     - 7870cad
+     - whole sign-off: pass
+     - +6.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6,012
 
-The placement picture (:file:`placement.png`) was written by
-``flow/picture.tcl`` from the placed DEF of commit 8f3852e at KNOTS 129.
+The layout picture (:file:`layout.png`) was written by ``flow/picture.tcl``
+from the final DEF of commit 7870cad. :file:`signoff.csv` was written by the
+sign-off tool's ``--record`` option in the run of :doc:`signoff_3`. Slacks
+from the sign-off runs are the tool's own, with extracted parasitics; the
+others are the flow's.
