@@ -23,7 +23,7 @@ def mutate_chain(text):
 def mutate_keepout(text):
     bank = re.search(r"- u_\S*bank\\?\[0\\?\]\S* \S+ \+ FIXED \( (-?\d+) (-?\d+) \)", text)
     x, y = int(bank.group(1)) + 16720 + 100, int(bank.group(2)) + 5400
-    pattern = r"(- \S+ BUFx\S+ \+ PLACED \( )-?\d+ -?\d+( \) \S+ ;)"
+    pattern = r"(- \S+ (?:BUF|INV)x\S+ (?:\+ SOURCE \S+ )?\+ PLACED \( )-?\d+ -?\d+( \) \S+ ;)"
     return re.sub(pattern, lambda match: f"{match.group(1)}{x} {y}{match.group(2)}", text, count=1)
 
 
