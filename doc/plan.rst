@@ -459,9 +459,9 @@ The clock tree is rooted at the clock pin near the die's centre. Each SRAM's
 clock is a buffer taken from the branch of the registers that launch into
 it, so that it leads them by about 50 ps at SS (the SRAM's hold of 55 ps
 with the derate is then met at its inputs, and the read gets the same
-margin). On the final layout of commit 4f833e9 the insertion delay is about
-330 ps at SS, the skew at the registers about 25 ps, and the SRAM lead 40
-to 52 ps.
+margin). On the final layout of commit 7870cad the insertion delay is
+339 ps at SS and 187 ps at FF, the skew at the registers 45 ps at SS, and
+the SRAM lead 43 to 51 ps at SS.
 
 The tightest port budget is `pix_out_ready`: of 889 ps, 578 ps are used
 outside and 27 ps by uncertainty, which leaves 284 ps for the input buffer,

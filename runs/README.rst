@@ -137,7 +137,7 @@ the commit named, with the change the record describes.
      - 0
      - 6,002
    * - :doc:`signoff_3`
-     - 7870cad
+     - 7870cad, and c6f27c2 from a clean clone
      - whole sign-off: pass
      - +6.6
      - 0

@@ -114,3 +114,16 @@ Not checked, or checked only in part:
   chip top's own drop adds to it.
 - At FF the SRAM clock lead is -14 to +27 ps, not the planned 50 ps; hold
   repair covers it, and sign-off's hold at FF passes.
+
+A clean rebuild followed: ``make signoff`` in a fresh clone of commit
+c6f27c2, with an empty build folder and an empty HOME, rebuilt synthesis,
+layout, GDS and views and ran the whole sign-off in 24 minutes. It gave the
+same figures to the last digit (setup +6.551 ps, hold +9.192 ps, power
+72.013 mW), and its record check, now comparing against
+``runs/signoff.csv``, passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS bodrog_tmo: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SCAN PASS 8 chains, 8229 flops (11 s)
+   6 passed, 0 failed

@@ -10,12 +10,12 @@ macro on ASAP7 with nine fakeram_256x128 SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-The whole sign-off passes on the routed layout of commit 7870cad
-(`make signoff`: SIGNOFF PASS, then 6 of 6 of the project's own checks).
-That run reused the build folder of the working tree; a rebuild from a clean
-checkout is recorded in [runs](runs/README.rst) when it has been made. The
-RTL and the outline are frozen: core 225.936 x 149.040 um, die
-230.256 x 153.360 um.
+The design is signed off. `make signoff` from a clean checkout of commit
+c6f27c2 rebuilt every result to the GDS and the hand-off views in 24
+minutes, gave SIGNOFF PASS (29 checks, the record included), and then passed
+6 of 6 of the project's own checks, with the same figures as the run of
+commit 7870cad ([record](runs/signoff_3.rst)). The RTL and the outline are
+frozen: core 225.936 x 149.040 um, die 230.256 x 153.360 um.
 
 ## Targets and results
 
