@@ -141,8 +141,10 @@ transfer happens on an edge where both valid and ready are high.
      - north
      - last node of a grid row
 
-Every output leaves a register, except `pix_in_ready`, which is one AND gate
-after two registers. Every input enters a register.
+Every output leaves a register, except `pix_in_ready` and `grid_ready`,
+which are each one AND gate after registers (the enable, the accept or link
+state, and the synchronized reset). Every input enters a register, and the
+layout puts one buffer on each port.
 
 Pixel stream
 ------------

@@ -146,8 +146,9 @@ the commit named, with the change the record describes.
      - 0
      - 6,012
 
-The layout picture (:file:`layout.png`) was written by ``flow/picture.tcl``
-from the final DEF of commit 7870cad. :file:`signoff.csv` was written by the
+The layout picture (:file:`layout.png`) and the placement picture
+(:file:`placement.png`) were written by ``flow/picture.tcl`` from the final
+and the placed DEF of commit 7870cad. :file:`signoff.csv` was written by the
 sign-off tool's ``--record`` option in the run of :doc:`signoff_3`. Slacks
 from the sign-off runs are the tool's own, with extracted parasitics; the
 others are the flow's.
