@@ -65,3 +65,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 22
+
+# OUTLINE
+# Frozen with the RTL: a die of 230.256 x 153.360 um, 3:2 at 54% utilization with the SRAMs.
+[[goal]]
+figure = "die_area_um2"
+min = 35312.0
+max = 35312.1
