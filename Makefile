@@ -26,7 +26,8 @@ export SDC = constraints/func.sdc
 export MODES = func shift
 
 .PHONY: all synth floorplan place cts groute route final views signoff equivalence early check-floorplan test-check-floorplan \
-        lock bench ci clean FORCE signoff-run own-floorplan own-clock-tree own-enable-slack own-scan-shift bench-4state model-test
+        lock bench ci clean FORCE signoff-run own-floorplan own-clock-tree own-enable-slack own-scan-shift bench-4state model-test \
+        lint test-lint
 all: place
 
 # STAGE INPUTS
@@ -240,9 +241,32 @@ bench-4state:
 model-test:
 	python3 -m unittest discover -s model
 
+# LINT
+# Verilator reads the RTL with the kit's SRAM model and the clock gate's model. Every waiver stands in rtl/lint.vlt
+# with its reason. Verilator does not warn of a variable index that can pass the end of an array, such as a two-bit
+# index into three entries. The equivalence step's check of the reference's unknowns finds those.
+LINT = build/lint
+LINT_COMMAND = verilator --lint-only -Wall --top-module $(DESIGN) -GKNOTS=$(KNOTS)
+LINT_MODELS = $(PLATFORM_DIR)/verilog/$(SRAM_MASTER).v tb/cells/ICGx2_ASAP7_75t_L.sv
+
+lint:
+	$(LINT_COMMAND) rtl/lint.vlt -f $(RTL_FILELIST) $(LINT_MODELS)
+
+# A copy of the RTL with a constant index past the end of occupied_q has to fail lint with SELRANGE.
+test-lint:
+	rm -rf $(LINT)/fault
+	mkdir -p $(LINT)/fault
+	cp rtl/*.sv rtl/lint.vlt $(LINT)/fault/
+	sed 's/if (~occupied_q\[0\]) begin/if (~occupied_q[3]) begin/' rtl/tmo_grid_link.sv > $(LINT)/fault/tmo_grid_link.sv
+	grep -q 'occupied_q\[3\]' $(LINT)/fault/tmo_grid_link.sv || { echo "test-lint: the fault was not planted"; false; }
+	sed 's@^rtl/@$(LINT)/fault/@' $(RTL_FILELIST) > $(LINT)/fault/files.f
+	if $(LINT_COMMAND) $(LINT)/fault/lint.vlt -f $(LINT)/fault/files.f $(LINT_MODELS) > $(LINT)/fault/lint.log 2>&1; then \
+	    echo "test-lint: lint passed the planted fault"; false; fi
+	grep -E '^%Warning-SELRANGE: .*/tmo_grid_link.sv:' $(LINT)/fault/lint.log
+
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = lock model-test bench bench-4state place equivalence early check-floorplan test-check-floorplan \
+CI_STEPS = lock model-test lint test-lint bench bench-4state place equivalence early check-floorplan test-check-floorplan \
             scan-shift test-scan-shift
 
 ci:

@@ -229,7 +229,9 @@ module tmo_grid_link (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) row_open_q |-> occupied_q[row_slot_q]);
+  // The open row's slot is decoded to one hot, so a slot number of 3 fails
+  // the check instead of reading past the end of occupied_q.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) row_open_q |-> |(occupied_q & (3'b001 << row_slot_q)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) node_q <= ROW_NODES);
 
   // BUFFER WRITE

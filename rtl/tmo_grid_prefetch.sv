@@ -37,6 +37,7 @@ module tmo_grid_prefetch (
   logic [2:0] bottom_hit;
   logic [1:0] top_slot;
   logic [1:0] bottom_slot;
+  logic [6:0] top_length;
   logic       rows_ready_q;
   logic [1:0] top_slot_q;
   logic [1:0] bottom_slot_q;
@@ -80,6 +81,11 @@ module tmo_grid_prefetch (
     end
     top_slot    = top_hit[2] ? 2'd2 : {1'b0, top_hit[1]};
     bottom_slot = bottom_hit[2] ? 2'd2 : {1'b0, bottom_hit[1]};
+    case (top_slot)
+      2'd1:    top_length = slot_length[1];
+      2'd2:    top_length = slot_length[2];
+      default: top_length = slot_length[0];
+    endcase
   end
 
   // The lookup is one cycle old, so it is dropped on the cycle the line
@@ -95,7 +101,7 @@ module tmo_grid_prefetch (
   always_ff @(posedge clk) begin
     top_slot_q    <= top_slot;
     bottom_slot_q <= bottom_slot;
-    row_length_q  <= slot_length[top_slot];
+    row_length_q  <= top_length;
   end
 
   // READ REQUEST

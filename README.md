@@ -50,7 +50,8 @@ The test command is:
 
     make ci
 
-It runs the lock comparison, the model's unit tests, the bench with
+It runs the lock comparison, the model's unit tests, Verilator's lint of the
+RTL (waivers and their reasons in `rtl/lint.vlt`), the bench with
 coverage and mutants through the sign-off tool, the four-state runs of the
 bench, synthesis, floorplan and placement, equivalence of the placed netlist
 with the RTL, the early sign-off of the constraints on the placed design,
