@@ -131,8 +131,11 @@ route: $(ROUTE)/$(DESIGN).odb
 
 # FINAL DATABASE, GDS AND PICTURE
 FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/timing_report.tcl flow/enable_paths.tcl flow/checks.tcl \
-                flow/scan_enable.tcl flow/picture.tcl scripts/def2gds.py
+                flow/scan_enable.tcl flow/picture.py scripts/def2gds.py
 CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+# Pictures name the commit they were drawn on, or the working tree where it differs from that commit.
+RUN_NAME = $(shell git diff-index --quiet HEAD -- 2>/dev/null && echo commit || echo working tree on) \
+           $(shell git rev-parse --short HEAD 2>/dev/null)
 
 $(FINAL)/inputs.sha: FORCE | $(ROUTE)/$(DESIGN).odb
 	$(call stamp,$(ROUTE)/$(DESIGN).odb $(LAYOUT_COMMON) $(FINAL_SCRIPTS))
@@ -144,8 +147,10 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
 	python3 scripts/def2gds.py --def $(FINAL)/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) --allow-empty '$(SRAM_MASTER)' \
 	    --top $(DESIGN) -o $@
-	DEF=$(FINAL)/$(DESIGN).def PNG=$(FINAL)/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; false; }
+	python3 flow/picture.py --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	    --title '$(DESIGN) final layout, $(strip $(RUN_NAME))' -o $(FINAL)/layout.png \
+	    > $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; false; }
+	grep '^PICTURE' $(FINAL)/picture.log
 
 final: $(FINAL)/$(DESIGN).gds
 
@@ -194,6 +199,17 @@ own-enable-slack: $(FINAL)/$(DESIGN).gds
 
 own-scan-shift: $(FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v
+
+# IR MAP
+# The static drop of each supply net, drawn from the node voltages of the last sign-off run. It builds nothing,
+# and stops when the final DEF changed after that run.
+IR_MAP ?= $(SIGNOFF)/ir_map.png
+.PHONY: ir-map
+ir-map:
+	@mkdir -p $(dir $(IR_MAP))
+	python3 scripts/ir_map.py --ir $(SIGNOFF)/$(DESIGN)/ir --report $(SIGNOFF)/$(DESIGN)/report.json \
+	    --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	    --title '$(DESIGN) static IR drop of the last sign-off run' -o $(IR_MAP)
 
 signoff:
 	@passed=0; failed=0; \

@@ -1,0 +1,452 @@
+import argparse
+import collections
+import hashlib
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# DEF orientations as KLayout transformations
+ORIENTATIONS = {"N": db.Trans.R0, "W": db.Trans.R90, "S": db.Trans.R180, "E": db.Trans.R270,
+                "FN": db.Trans.M90, "FS": db.Trans.M0, "FW": db.Trans.M45, "FE": db.Trans.M135}
+
+UNIT_COLORS = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#e377c2", "#bcbd22", "#17becf",
+               "#393b79", "#637939", "#843c39", "#7b4173"]
+CLOCK_COLOR = "#000000"
+HOLD_COLOR = "#8c564b"
+REPAIR_COLOR = "#9a9a9a"
+UNASSIGNED_COLOR = "#d4d4d4"
+PIN_COLOR = "#c00000"
+TEXT_COLOR = "#202020"
+
+PHYSICAL_CELL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+SYNTHESIZED = re.compile(r"_\d+_")
+CLOCK_BUFFER = re.compile(r"(clkbuf|clkload|sram_clock_tap)")
+HOLD_BUFFER = re.compile(r"hold")
+
+# Scan, clock and very wide nets say nothing about which unit a cell belongs to.
+IGNORED_PINS = {"CLK", "SE", "SI"}
+MAX_VOTING_NET = 64
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def to_dbu(value, units):
+    return int(round(float(value) * units))
+
+
+class Lef:
+    def __init__(self, paths):
+        self.sizes = {}
+        self.sites = {}
+        self.blocks = set()
+        self.pin_boxes = collections.defaultdict(list)
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        macro = pin = site = None
+        signal = True
+        with open(path) as file:
+            for line in file:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "SITE" and macro is None:
+                    site = words[1]
+                elif words[0] == "SIZE" and site is not None:
+                    self.sites[site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif words[0] == "MACRO":
+                    macro = words[1]
+                elif macro is None:
+                    continue
+                elif words[0] == "SIZE":
+                    self.sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and words[1] == "BLOCK":
+                    self.blocks.add(macro)
+                elif words[0] == "PIN":
+                    pin, signal = words[1], True
+                elif words[0] == "USE" and pin is not None:
+                    signal = words[1] not in ("POWER", "GROUND")
+                elif words[0] == "RECT" and pin is not None and signal and macro in self.blocks:
+                    self.pin_boxes[macro].append(db.DBox(*map(float, words[1:5])))
+                elif words[:2] == ["END", pin]:
+                    pin = None
+                elif words[:2] == ["END", macro]:
+                    macro = None
+
+
+class Def:
+    def __init__(self, path, lef):
+        self.lef = lef
+        self.units = 1000
+        self.die = None
+        self.rows = db.Box()
+        self.components = []  # name, master, x, y, orientation
+        self.pins = []        # name, use, layer, box
+        self.nets = {}        # net name to (instance, pin) pairs
+        self.read(path)
+        if self.die is None or not self.components:
+            sys.exit(f"{path}: no die area or no placed components")
+
+    def read(self, path):
+        section = None
+        words = []
+        net = None
+        with open(path) as file:
+            for line in file:
+                tokens = line.split()
+                if not tokens:
+                    continue
+                if section is None:
+                    if tokens[0] == "UNITS":
+                        self.units = int(tokens[3])
+                    elif tokens[0] == "DIEAREA":
+                        numbers = [int(token) for token in tokens if token.lstrip("-").isdigit()]
+                        self.die = db.Box(numbers[0], numbers[1], numbers[2], numbers[3])
+                    elif tokens[0] == "ROW":
+                        self.add_row(tokens)
+                    elif tokens[0] in ("COMPONENTS", "PINS", "NETS"):
+                        section = tokens[0]
+                    continue
+                if tokens[:2] == ["END", section]:
+                    section = None
+                    continue
+                if section == "NETS":
+                    if tokens[0] == "-":
+                        net = tokens[1]
+                        self.nets[net] = []
+                        tokens = tokens[2:]
+                    if net is not None:
+                        net = self.add_connections(net, tokens)
+                    continue
+                words += tokens
+                if words[-1] == ";":
+                    if section == "COMPONENTS":
+                        self.add_component(words)
+                    else:
+                        self.add_pin(words)
+                    words = []
+
+    def add_row(self, tokens):
+        width, height = self.lef.sites[tokens[2]]
+        x, y = int(tokens[3]), int(tokens[4])
+        count_x, count_y = int(tokens[7]), int(tokens[9])
+        self.rows += db.Box(x, y, x + to_dbu(count_x * width, self.units), y + to_dbu(count_y * height, self.units))
+
+    def add_connections(self, net, tokens):
+        for index, token in enumerate(tokens):
+            if token in ("+", ";"):
+                return None
+            if token == "(" and tokens[index + 1] != "PIN":
+                self.nets[net].append((tokens[index + 1], tokens[index + 2]))
+        return net
+
+    def add_component(self, words):
+        for key in ("PLACED", "FIXED", "COVER"):
+            if key in words:
+                index = words.index(key)
+                self.components.append((words[1], words[2], int(words[index + 2]), int(words[index + 3]),
+                                        words[index + 5]))
+                return
+
+    def add_pin(self, words):
+        name = words[1]
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        place = next((index for index, word in enumerate(words) if word in ("PLACED", "FIXED", "COVER")), None)
+        if place is None:
+            return
+        origin = db.Vector(int(words[place + 2]), int(words[place + 3]))
+        turn = db.Trans(ORIENTATIONS[words[place + 5]], origin)
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                corners = [int(words[index + offset]) for offset in (3, 4, 7, 8)]
+                self.pins.append((plain(name), use, words[index + 1], turn * db.Box(*corners)))
+
+
+def placed_box(lef, design, master, x, y, orientation):
+    width, height = lef.sizes[master]
+    outline = db.Box(0, 0, to_dbu(width, design.units), to_dbu(height, design.units))
+    turn = db.Trans(ORIENTATIONS[orientation], db.Vector(0, 0))
+    turned = turn * outline
+    return db.Trans(db.Vector(x, y) - turned.p1) * turn
+
+
+def rgb(color):
+    return int(color.lstrip("#"), 16)
+
+
+def new_view():
+    view = lay.LayoutView()
+    for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("grid-show-ruler", "false"),
+                       ("text-font", "2"), ("apply-text-trans", "true"), ("text-visible", "true"),
+                       ("text-color", TEXT_COLOR)):
+        view.set_config(key, value)
+    return view
+
+
+def add_layer(view, layer, fill, frame=None, width=1):
+    node = lay.LayerPropertiesNode()
+    node.source = f"{layer}/0@1"
+    node.fill_color = rgb(fill)
+    node.frame_color = rgb(frame or fill)
+    node.dither_pattern = 0
+    node.width = width
+    view.insert_layer(view.end_layers(), node)
+
+
+def text(shapes, string, x, y, size, rotation=db.DTrans.R0, halign=db.HAlign.HAlignLeft,
+         valign=db.VAlign.VAlignBottom):
+    label = db.DText(string, db.DTrans(rotation, db.DVector(x, y)))
+    label.size = size
+    label.halign = halign
+    label.valign = valign
+    shapes.insert(label)
+
+
+# UNIT OF EACH CELL
+def assign_units(design, logic):
+    """Cells with hierarchical names give their unit. Cells that synthesis named flat take, level by level, the
+    unit most of their already assigned neighbours on signal nets have."""
+    nets_of = collections.defaultdict(list)
+    members = {}
+    for net, connections in design.nets.items():
+        cells = sorted({cell for cell, pin in connections if cell in logic and pin not in IGNORED_PINS})
+        if 2 <= len(cells) <= MAX_VOTING_NET:
+            members[net] = cells
+            for cell in cells:
+                nets_of[cell].append(net)
+
+    unit = {cell: plain(cell).split(".")[0] for cell in logic if "." in cell}
+    frontier = set(unit)
+    levels = 0
+    while frontier:
+        candidates = {other for cell in frontier for net in nets_of[cell] for other in members[net]
+                      if other not in unit}
+        chosen = {}
+        for cell in candidates:
+            votes = collections.Counter(unit[other] for net in nets_of[cell] for other in members[net]
+                                        if other in unit)
+            chosen[cell] = min(votes.items(), key=lambda item: (-item[1], item[0]))[0]
+        unit.update(chosen)
+        frontier = set(chosen)
+        levels += 1 if chosen else 0
+    return unit, levels
+
+
+def group_of(cell, unit):
+    name = plain(cell)
+    if "." in name:
+        return unit[cell]
+    if SYNTHESIZED.fullmatch(name):
+        return unit.get(cell, "unassigned")
+    if CLOCK_BUFFER.match(name):
+        return "clock tree"
+    if HOLD_BUFFER.match(name):
+        return "hold buffers"
+    return "repair buffers"
+
+
+def pin_edge(die, box):
+    center = box.center()
+    distances = {"west": center.x - die.left, "east": die.right - center.x,
+                 "south": center.y - die.bottom, "north": die.top - center.y}
+    return min(distances, key=distances.get)
+
+
+def pin_groups(names):
+    """Buses and ports that share their leading words are labelled as one group, such as pix_in_*."""
+    keys = {}
+    for name in names:
+        words = re.sub(r"\[\d+\]$", "", name).split("_")
+        keys[name] = "_".join(words[:2 if len(words) > 2 else 1]) + "_*" if len(words) > 1 else words[0]
+    members = collections.defaultdict(set)
+    for name, key in keys.items():
+        members[key].add(name)
+    return {name: key if len(members[key]) > 1 else name for name, key in keys.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Draws a placed or routed DEF with its cells coloured by unit.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--title", default="", help="first line under the layout")
+    parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    lef = Lef(args.lef)
+    design = Def(args.def_file, lef)
+    missing = sorted({master for _, master, *_ in design.components if master not in lef.sizes})
+    if missing:
+        sys.exit(f"masters without a LEF size: {' '.join(missing[:20])}")
+
+    macros = [item for item in design.components if item[1] in lef.blocks]
+    logic = {name for name, master, *_ in design.components
+             if master not in lef.blocks and not PHYSICAL_CELL.match(master)}
+    unit, levels = assign_units(design, logic)
+    units = sorted({plain(name).split(".")[0] for name in logic if "." in plain(name)})
+    if len(units) > len(UNIT_COLORS):
+        sys.exit(f"{len(units)} units and only {len(UNIT_COLORS)} colours")
+    colors = dict(zip(units, UNIT_COLORS))
+    colors.update({"hold buffers": HOLD_COLOR, "repair buffers": REPAIR_COLOR, "clock tree": CLOCK_COLOR,
+                   "unassigned": UNASSIGNED_COLOR})
+
+    # CELLS
+    layout = db.Layout()
+    layout.dbu = 1.0 / design.units
+    top = layout.create_cell("picture")
+    layer_of = {group: layout.layer(100 + index, 0) for index, group in enumerate(colors)}
+    counts = collections.Counter()
+    inferred = 0
+    for name, master, x, y, orientation in design.components:
+        if name not in logic:
+            continue
+        group = group_of(name, unit)
+        counts[group] += 1
+        inferred += SYNTHESIZED.fullmatch(plain(name)) is not None and group in units
+        width, height = lef.sizes[master]
+        box = placed_box(lef, design, master, x, y, orientation) * db.Box(
+            0, 0, to_dbu(width, design.units), to_dbu(height, design.units))
+        top.shapes(layer_of[group]).insert(box)
+    synthesized = sum(1 for name in logic if SYNTHESIZED.fullmatch(plain(name)))
+    print(f"PICTURE cells {len(logic)}, flat synthesized {synthesized}, given a unit {inferred} "
+          f"in {levels} levels, unassigned {counts['unassigned']}")
+
+    # OUTLINES AND MACROS
+    die_layer, core_layer = layout.layer(1, 0), layout.layer(2, 0)
+    macro_layer, macro_pin_layer, label_layer = layout.layer(10, 0), layout.layer(11, 0), layout.layer(12, 0)
+    ring = design.units * 3 // 10
+    top.shapes(die_layer).insert(db.Region(design.die) - db.Region(design.die.enlarged(-ring, -ring)))
+    top.shapes(core_layer).insert(design.rows)
+    um = 1.0 / design.units
+    for name, master, x, y, orientation in macros:
+        width, height = lef.sizes[master]
+        place = placed_box(lef, design, master, x, y, orientation)
+        box = place * db.Box(0, 0, to_dbu(width, design.units), to_dbu(height, design.units))
+        top.shapes(macro_layer).insert(box)
+        pins = db.DBox()
+        for pin in lef.pin_boxes[master]:
+            pins += pin
+        if not pins.empty():
+            # The pins are a few nm deep: draw the pin edge as a band inside the macro.
+            band = db.DBox(pins.left, pins.bottom, pins.left + 1.2, pins.top) if pins.width() < pins.height() \
+                else db.DBox(pins.left, pins.bottom, pins.right, pins.bottom + 1.2)
+            top.shapes(macro_pin_layer).insert(place * band.to_itype(layout.dbu))
+        center = box.center()
+        text(top.shapes(label_layer), plain(name), center.x * um, center.y * um, 2.0, db.DTrans.R90,
+             db.HAlign.HAlignCenter, db.VAlign.VAlignCenter)
+
+    # PINS
+    die = design.die
+    pin_layer = layout.layer(20, 0)
+    marker = 2 * design.units
+    signal_pins = [pin for pin in design.pins if pin[1] not in ("POWER", "GROUND")]
+    group = pin_groups({pin[0] for pin in signal_pins})
+    along_edge = collections.defaultdict(list)
+    for name, use, layer, box in signal_pins:
+        edge = pin_edge(die, box)
+        half = max(box.width(), box.height(), 300) // 2
+        center = box.center()
+        if edge in ("west", "east"):
+            inside = die.left if edge == "west" else die.right - marker // 2
+            mark = db.Box(inside, center.y - half, inside + marker // 2, center.y + half)
+            outside = die.left - marker if edge == "west" else die.right
+            mark += db.Box(outside, center.y - half, outside + marker, center.y + half)
+            along_edge[edge].append((center.y, group[name]))
+        else:
+            inside = die.bottom if edge == "south" else die.top - marker // 2
+            mark = db.Box(center.x - half, inside, center.x + half, inside + marker // 2)
+            outside = die.bottom - marker if edge == "south" else die.top
+            mark += db.Box(center.x - half, outside, center.x + half, outside + marker)
+            along_edge[edge].append((center.x, group[name]))
+        top.shapes(pin_layer).insert(mark)
+
+    # Pins closer than 12 um along an edge share one label.
+    pin_text_layer = layout.layer(21, 0)
+    for edge, pins in along_edge.items():
+        pins.sort()
+        clusters = [[pins[0]]]
+        for pin in pins[1:]:
+            if pin[0] - clusters[-1][-1][0] > 12 * design.units:
+                clusters.append([])
+            clusters[-1].append(pin)
+        for cluster in clusters:
+            label = ", ".join(sorted({name for _, name in cluster}))
+            middle = (cluster[0][0] + cluster[-1][0]) / 2 * um
+            shapes = top.shapes(pin_text_layer)
+            if edge == "west":
+                text(shapes, label, die.left * um - 3, middle, 2.4, db.DTrans.R90,
+                     db.HAlign.HAlignCenter, db.VAlign.VAlignBottom)
+            elif edge == "east":
+                text(shapes, label, die.right * um + 3, middle, 2.4, db.DTrans.R90,
+                     db.HAlign.HAlignCenter, db.VAlign.VAlignTop)
+            elif edge == "south":
+                text(shapes, label, middle, die.bottom * um - 3, 2.4,
+                     halign=db.HAlign.HAlignCenter, valign=db.VAlign.VAlignTop)
+            else:
+                text(shapes, label, middle, die.top * um + 3, 2.4,
+                     halign=db.HAlign.HAlignCenter, valign=db.VAlign.VAlignBottom)
+
+    # LEGEND
+    legend_layer = layout.layer(30, 0)
+    left, bottom, right = die.left * um, die.bottom * um, die.right * um
+    columns = 4
+    entry_width = (right - left) / columns
+    entries = [group for group in colors if counts[group]]
+    for index, group in enumerate(entries):
+        x = left + entry_width * (index % columns)
+        y = bottom - 13 - 5 * (index // columns)
+        top.shapes(layer_of[group]).insert(db.DBox(x, y - 1.6, x + 3.2, y + 1.6).to_itype(layout.dbu))
+        cells = "cell" if counts[group] == 1 else "cells"
+        text(top.shapes(legend_layer), f"{group} ({counts[group]:,} {cells})", x + 4.5, y, 2.4,
+             valign=db.VAlign.VAlignCenter)
+    with open(args.def_file, "rb") as file:
+        layout_digest = hashlib.sha256(file.read()).hexdigest()
+    notes = [args.title,
+             f"Layout {os.path.normpath(args.def_file)} (sha256 {layout_digest[:12]}).",
+             "Synthesized cells with flat names take the unit of the cells they connect to.",
+             "Macros are outlined with their pin edge in red. Power grid, routing, fillers, decaps and taps "
+             "are not drawn."]
+    y = bottom - 13 - 5 * ((len(entries) + columns - 1) // columns) - 1
+    for index, note in enumerate(line for line in notes if line):
+        text(top.shapes(legend_layer), note, left, y - 4.2 * index, 2.6 if index == 0 and args.title else 2.2,
+             valign=db.VAlign.VAlignCenter)
+    y -= 4.2 * (len([line for line in notes if line]) - 1)
+
+    # The text's origin is drawn in the frame colour of its layer, so text layers have a white frame and the
+    # scale bar a layer of its own.
+    bar = 20
+    top.shapes(layout.layer(31, 0)).insert(db.DBox(right - bar, y - 0.5, right, y + 0.5).to_itype(layout.dbu))
+    text(top.shapes(legend_layer), f"{bar} um", right - bar / 2, y + 1.5, 2.2,
+         halign=db.HAlign.HAlignCenter, valign=db.VAlign.VAlignBottom)
+
+    # DRAWING
+    view = new_view()
+    view.show_layout(layout, False)
+    view.max_hier()
+    add_layer(view, 2, "#f3f3f3", "#b0b0b0")
+    for group, layer in layer_of.items():
+        add_layer(view, layout.get_info(layer).layer, colors[group])
+    add_layer(view, 10, "#ffffff", "#303030", width=2)
+    add_layer(view, 11, PIN_COLOR)
+    add_layer(view, 12, "#ffffff")
+    add_layer(view, 1, "#000000")
+    add_layer(view, 20, PIN_COLOR)
+    add_layer(view, 21, "#ffffff")
+    add_layer(view, 30, "#ffffff")
+    add_layer(view, 31, TEXT_COLOR)
+
+    frame = db.DBox(left - 8, y - 4, right + 8, die.top * um + 8)
+    height = int(round(args.width * frame.height() / frame.width()))
+    view.save_image_with_options(args.output, args.width, height, 0, 0, 0, frame, False)
+    print(f"PICTURE {args.output} {args.width} x {height}")
+
+
+if __name__ == "__main__":
+    main()
