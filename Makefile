@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 
-BUILD     = build/flow
+BUILD     ?= build/flow
 SYNTH     = $(BUILD)/synth
 FLOORPLAN = $(BUILD)/floorplan
 PLACE     = $(BUILD)/place
@@ -20,7 +20,7 @@ CHECK     = $(BUILD)/check
 SIGNOFF   = build/signoff
 CONFIG    = signoff/$(DESIGN).toml
 
-export FLOW_DIR = flow
+export FLOW_DIR ?= flow
 export CONSTRAINTS_DIR = constraints
 export SDC = constraints/func.sdc
 export MODES = func shift
@@ -130,8 +130,11 @@ $(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha
 route: $(ROUTE)/$(DESIGN).odb
 
 # FINAL DATABASE, GDS AND PICTURE
-FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/timing_report.tcl flow/enable_paths.tcl flow/checks.tcl \
-                flow/scan_enable.tcl flow/picture.py scripts/def2gds.py
+FINAL_SCRIPTS = flow/finish.tcl flow/extract.tcl flow/final_timing.tcl flow/corners.tcl flow/timing_report.tcl \
+                flow/enable_paths.tcl flow/checks.tcl flow/scan_enable.tcl flow/picture.py scripts/def2gds.py
+# OpenROAD's extractor writes the SPEF. The layout tool's own extraction read 8% more capacitance than sign-off's
+# on the layout of commit b8ec571, with the same rules.
+EXTRACT = openroad -no_init -no_splash -threads $(THREADS) -exit
 CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 # Pictures name the commit they were drawn on, or the working tree where it differs from that commit.
 RUN_NAME = $(shell git diff-index --quiet HEAD -- 2>/dev/null && echo commit || echo working tree on) \
@@ -143,7 +146,12 @@ $(FINAL)/inputs.sha: FORCE | $(ROUTE)/$(DESIGN).odb
 $(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
 	ROUTED_DB=$(ROUTE)/$(DESIGN).odb OUT_DIR=$(FINAL) \
 	    $(LAYOUT) flow/finish.tcl > $(FINAL)/final.log 2>&1 || { tail -n 30 $(FINAL)/final.log; false; }
-	grep -E '^(TIMING|tns|ENABLE|SCAN|CHECK|Design area)' $(FINAL)/final.log
+	grep -E '^(SCAN|CHECK)' $(FINAL)/final.log
+	FINAL_DEF=$(FINAL)/$(DESIGN).def SPEF=$(FINAL)/$(DESIGN).spef \
+	    $(EXTRACT) flow/extract.tcl > $(FINAL)/extract.log 2>&1 || { tail -n 30 $(FINAL)/extract.log; false; }
+	FINAL_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/$(DESIGN).spef OUT_DIR=$(FINAL) \
+	    $(LAYOUT) flow/final_timing.tcl > $(FINAL)/timing.log 2>&1 || { tail -n 30 $(FINAL)/timing.log; false; }
+	grep -E '^(TIMING|tns|ENABLE|Design area)' $(FINAL)/timing.log
 	python3 scripts/def2gds.py --def $(FINAL)/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) --allow-empty '$(SRAM_MASTER)' \
 	    --top $(DESIGN) -o $@
@@ -194,7 +202,7 @@ own-clock-tree: $(CTS)/$(DESIGN).odb
 # The enable's worst setup slack by endpoint group on the final layout, the record of the specification's
 # requirement 8.
 own-enable-slack: $(FINAL)/$(DESIGN).gds
-	grep -E '^ENABLE' $(FINAL)/final.log | tee $(FINAL)/enable_slack.txt
+	grep -E '^ENABLE' $(FINAL)/timing.log | tee $(FINAL)/enable_slack.txt
 	test $$(grep -c 'worst slack' $(FINAL)/enable_slack.txt) -eq 4
 
 own-scan-shift: $(FINAL)/$(DESIGN).gds

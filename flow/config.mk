@@ -60,6 +60,8 @@ export MAX_FANOUT    = 24
 # CLOCK TREE
 export CLOCK_PORT   = clk
 export CTS_MAX_SKEW = 30
+export CLOCK_BUFFERS     = $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 # The SRAM clocks lead the registers that launch into them by SRAM_CLOCK_LEAD ps. Each is tapped from the
 # register tree through a buffer of its own, taken first as SRAM_CLOCK_TAP_DELAY ps with its wire at SS, and
 # trimmed among SRAM_CLOCK_BUFFERS, the first of which is tried first.
@@ -67,12 +69,18 @@ export SRAM_CLOCK_LEAD      = 50
 export SRAM_CLOCK_TOLERANCE = 15
 export SRAM_CLOCK_TAP_DELAY = 65
 export SRAM_CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
-                              BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_R
+                              BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx12f_ASAP7_75t_SL \
+                              BUFx16f_ASAP7_75t_SL
 # Registers on port paths stay within 5% of the period of the mean clock arrival, which the budgets count from.
 export BUDGET_PORTS     = pix_in_* grid_* pix_out_*
 export PORT_SKEW_WINDOW = 44
 export CLOCK_SKEW_LIMIT = 60
-export HOLD_MARGIN      = 15
+# Hold is repaired on estimated wires. On the layout of commit b8ec571 the fast corner's hold slack fell by 5.8 ps
+# from the repair on global routes to sign-off, so the margin over the SDC's hold uncertainty covers that and 4 ps.
+export HOLD_MARGIN      = 10
+# Setup is repaired to a margin for the routed wires and for the hold cells that come after it, which must not
+# take the slack that setup repair left.
+export SETUP_MARGIN     = 25
 
 # ROUTING
 # Global routing reserves a share of each layer for detailed routing. M2 and M3 carry the pin access and fill

@@ -32,7 +32,10 @@ foreach sram $srams {
 }
 
 # CLOCK TREE
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+# SLVT buffers cut the insertion delay by a quarter against the RVT ones that the builder picks by itself. Clock
+# gates are copied to the leaf clusters, so that a gate with hundreds of registers needs no subtree of its own.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
+    -clone_clock_gates
 estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
@@ -108,13 +111,8 @@ dict for {name entry} $hung {
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
-read_modes
-foreach mode $::env(MODES) {
-    set_mode $mode
-    set_max_fanout $::env(MAX_FANOUT) [current_design]
-}
-set_mode [lindex $::env(MODES) 0]
 estimate_parasitics -placement
+read_modes
 report_scene_slacks "CTS"
 
 # REPAIR
@@ -123,8 +121,8 @@ report_scene_slacks "CTS"
 repair_design -case_ports -slew_margin 20
 strengthen_scan_enable_tree
 set_dont_touch [scan_enable_buffers]
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 global_connect
 
 # DETAILED PLACEMENT
@@ -136,6 +134,7 @@ check_supplies
 
 # REPORTS
 estimate_parasitics -placement
+read_modes
 report_scene_slacks "REPAIRED"
 report_checks -path_delay max -group_path_count 10 -format end > $::env(OUT_DIR)/endpoints.txt
 report_checks -path_delay min -group_path_count 10 -format end >> $::env(OUT_DIR)/endpoints.txt

@@ -12,13 +12,14 @@ source $::env(FLOW_DIR)/parasitics.tcl
 foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) { set_global_routing_layer_adjustment $layers $adjustment }
 global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_modes
 report_scene_slacks ROUTED
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repaired.rpt
@@ -27,6 +28,7 @@ check_supplies
 
 # REPORTS
 estimate_parasitics -global_routing
+read_modes
 report_scene_slacks REPAIRED
 report_checks -path_delay max -group_path_count 10 -format end > $::env(OUT_DIR)/endpoints.txt
 report_checks -path_delay min -group_path_count 10 -format end >> $::env(OUT_DIR)/endpoints.txt

@@ -8,5 +8,5 @@ read_modes
 write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$::env(DESIGN).lef
 
 # CONSTRAINTS OF EACH MODE
-# Written after the tree, so that the port budgets name the register at the mean clock arrival.
-foreach mode $::env(MODES) { write_sdc -mode $mode $::env(OUT_DIR)/$::env(DESIGN)_$mode.sdc }
+# Written after the tree for each corner, so that the port budgets name the register at that corner's mean clock arrival.
+foreach scene [scene_names] { write_sdc -mode $scene $::env(OUT_DIR)/$::env(DESIGN)_$scene.sdc }
