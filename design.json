@@ -50,7 +50,8 @@
       "+test=reset",
       "+test=status",
       "+test=midframe",
-      "+test=bypass"
+      "+test=bypass",
+      "+test=prefetch"
     ]
   },
   "spec": "doc/plan.rst",

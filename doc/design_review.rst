@@ -27,11 +27,17 @@ named by their `+test=` value.
        `en`. A pending read waits for `en` and then wins the port, the link
        word waits in the link register with `grid_ready` low, and read data
        is taken on the edge after the read whatever `en` is.
-     - `stalls` (two seeds): grid streaming with random gaps while output
-       backpressure stalls the pipeline on 30% of cycles and in bursts of
-       one to four cycles, bit-exact. The bench cannot see prefetch reads,
-       so stalls right after a read are hit by the random pattern, not
-       forced.
+     - `prefetch`: eight single-line frames with 33-node grid rows,
+       bit-exact. The bench paces `pix_out_ready` from the specification's
+       enable, so that every enabled cycle that brings a word to the output
+       queue is followed by two stalled ones. It infers each read from a grid
+       word that the read holds in the link register, and counts the reads
+       whose next edge is stalled, with the held word written on that edge
+       and the next grid word taken in the same stall. The run fails below
+       96 such reads (112 on the working tree of commit 3f00b9f). `stalls`
+       (two seeds) adds random backpressure. The sign-off plants a `ce_in`
+       that follows `en` alone, which `prefetch`, `stalls` and `config`
+       catch.
    * - R2
      - The kit's SRAM model ORs each write into the old word, so a second
        grid or a LUT reload reads old OR new. An access with an unreset

@@ -600,8 +600,30 @@ def case_bypass():
     return {"bypass": (words, [])}
 
 
+def case_prefetch():
+    # Single-line frames of 33-node rows, so the next grid's first row streams
+    # through the link while the current line's columns are read. Statistics
+    # stay on: the status words keep the pipeline full at each frame start.
+    rng = random.Random(109)
+    lut = lut_table(MATRIX_SOFT, 209, 32)
+    widths = (2048, 2000) * 4
+    contents = [full_pixels(rng, width, 1) for width in widths]
+    grid = []
+    for width in widths:
+        grid += grid_words(rng, width, 1, extremes=True)
+
+    def compose(lut_words):
+        words = curve_packet(curve_lifted()) + lut_words + modes(1, 1, 1, 1)
+        for width, pixels in zip(widths, contents):
+            words += frame(pixels, width)
+        return words
+
+    trace = dry_run(compose([]), grid, lut)
+    return {"prefetch": (compose(lut_run_packets(lut, needed_lut_words(trace))), grid)}
+
+
 CASES = (case_workload, case_stalls, case_config, case_grid, case_reset, case_status,
-         case_midframe, case_bypass)
+         case_midframe, case_bypass, case_prefetch)
 
 
 # COVERAGE

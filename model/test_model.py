@@ -16,7 +16,7 @@ from tmo_model import ModelError, TmoModel, pack_grid, pack_input, pixel_data
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ("workload", "stalls", "config", "grid", "reset/a", "reset/b", "reset/c", "reset/d",
-              "status", "midframe", "bypass")
+              "status", "midframe", "bypass", "prefetch")
 
 
 # STREAM HELPERS

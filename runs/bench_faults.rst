@@ -41,3 +41,69 @@ next active frame.
 The four-state simulator also stopped on five RTL assertions at the first
 clock edge, because the synchronized reset is unknown there. The assertions
 now disable themselves while the reset is not a known 0.
+
+Planted fault of the grid buffer enable
+---------------------------------------
+
+Finding R1 of the design review asks that the grid buffer's `ce_in` be
+`(en AND prefetch read) OR link write`. Before the `prefetch` run, only the
+random backpressure of `stalls` reached a stall right after a prefetch read.
+`prefetch` paces `pix_out_ready` from the specification's enable, so that
+every enabled cycle that brings a word to the output queue is followed by
+two stalled cycles, and offers the next grid's words when a column is read.
+It counts the reads whose next edge is stalled, with a grid word written on
+that edge and the next one taken in the same stall, and fails below 96.
+
+We planted ``tests/faults/r1_ce_in_enable_only.patch``, which drives
+`ce_in` from `en` alone, in a copy of the working tree on commit 3f00b9f,
+and ran every bench run in Verilator and in the four-state simulator. A grid
+word written on a stalled edge is lost, and the next frame reads an old node
+(Verilator) or an unknown one (four-state):
+
+.. code-block:: text
+
+   FAIL test=prefetch  BENCH FAIL output word 2118 differs from tests/cases/prefetch/pix_out.hex at cycle 12218
+   FAIL test=stalls,seed=1  BENCH FAIL output word 8386 differs from tests/cases/stalls/pix_out.hex at cycle 21821
+   FAIL test=config  BENCH FAIL output word 7192 differs from tests/cases/config/pix_out.hex at cycle 18826
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - without the fault
+     - with the fault, Verilator
+     - with the fault, four-state
+   * - prefetch
+     - pass, 112 reads covered
+     - output word 2118 differs
+     - output word 2112 unknown
+   * - stalls, seeds 1 and 2
+     - pass
+     - output word 8386 differs
+     - output words 8449 and 8384 differ
+   * - config
+     - pass
+     - output word 7192 differs
+     - output word 7294 differs
+   * - workload, grid, reset, status, midframe, bypass
+     - pass
+     - pass
+     - pass
+
+The sign-off configuration plants the patch in every whole sign-off with
+``fails = "bench"``. Its bench check runs the runs of ``design.json`` only,
+where `prefetch` is not yet listed, so there the fault is caught by
+`stalls` (``signoff run ... --only faults``, 1 of 1 items passed).
+`prefetch` runs in the sign-off as an extra bench, which counts for
+coverage and mutants but not at a release.
+
+The bench's own model of the enable is checked at the ports only: its queue
+count must match `pix_out_valid` in every cycle, and no word may be taken
+while its `en` is low. These checks failed on a queue entry one stage early
+or late and on a queue one word short, but not on status words placed one
+slot late. The model was compared once with the design's enable register
+over the whole `prefetch` run, through a hierarchical reference in a copy of
+the bench that is not kept, and agreed in every cycle after reset. The
+limit of 96 failed with the grid words offered freely (0 reads covered),
+and the check that a held grid word follows an enabled cycle failed on a
+copy of the link that delays every write by one cycle.

@@ -10,11 +10,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The flow's build folder; an experiment in another folder is judged with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 # VIEWS
 [files]
-synth = "build/flow/synth/bodrog_tmo.v"
-def = "build/flow/final/bodrog_tmo.def"
-gds = "build/flow/final/bodrog_tmo.gds"
+synth = "$build/synth/bodrog_tmo.v"
+def = "$build/final/bodrog_tmo.def"
+gds = "$build/final/bodrog_tmo.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -38,3 +42,8 @@ reason = "the flops become scan flops after the floorplan and are stitched into 
 what = "unread_input"
 names = ["grid_data[96]", "grid_data[97]", "grid_data[98]", "grid_data[99]", "grid_data[100]", "grid_data[101]", "grid_data[102]", "grid_data[103]", "grid_data[104]", "grid_data[105]", "grid_data[106]", "grid_data[107]", "grid_data[108]", "grid_data[109]", "grid_data[110]", "grid_data[111]", "grid_data[112]", "grid_data[113]", "grid_data[114]", "grid_data[115]", "grid_data[116]", "grid_data[117]", "grid_data[118]", "grid_data[119]", "grid_data[120]", "grid_data[121]", "grid_data[122]", "grid_data[123]", "grid_data[124]", "grid_data[125]", "grid_data[126]", "grid_data[127]"]
 reason = "the grid link carries one node in bits [95:0]; bits [127:96] are specified as ignored"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/r1_ce_in_enable_only.patch"
+fails = "bench:run/test=prefetch"

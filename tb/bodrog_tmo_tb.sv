@@ -22,6 +22,13 @@ module bodrog_tmo_tb;
   localparam int TRAP_PIXELS      = 3;      // pixels that fill the output queue ahead of a trapped word
   localparam int TRAP_ENTRY       = 16;     // edges from the last of them to the trapped word's acceptance
   localparam int TRAP_RESET       = 20;     // edges from the last of them to rst_n low
+  localparam int QUEUE_WORDS      = 3;      // output queue depth
+  localparam int QUEUE_ENTRY      = 17;     // enabled edges from acceptance to the output queue
+  localparam int STATUS_WORDS     = 64;
+  localparam int FLIGHT_SLOTS     = 256;
+  localparam int POP_FIRST        = 6;      // enabled edges from a pixel's acceptance until it leaves S5
+  localparam int POP_LAST         = 8;
+  localparam int MIN_READ_STALLS  = 96;     // least hits of the read stall cover in the prefetch run
 
   // Case files are filled with ones before loading. Legal words have zeros in
   // bits [39:36] (pixel words) or [99:98] (grid words), so a short file shows.
@@ -115,6 +122,7 @@ module bodrog_tmo_tb;
   bit    measure_rate;
   bit    two_part;
   bit    check_gaps;
+  bit    paced;
   int    max_cycles;
 
   // CASE DATA
@@ -128,6 +136,10 @@ module bodrog_tmo_tb;
   int          pixel_word   [MAX_INPUT_WORDS];  // input index of each pixel
   int          pixel_count;
   int          hold_after   [MAX_INPUT_WORDS];  // cycles the input must stay closed behind the word
+  bit          status_after [MAX_INPUT_WORDS];  // a status packet follows the pixel
+  bit          column_pop   [MAX_INPUT_WORDS];  // an active pixel that ends a grid cell or a line
+  int          grid_number  [MAX_GRID_WORDS];   // grid that each grid word belongs to
+  bit          row_inside   [MAX_GRID_WORDS];   // grid word that is not the first node of a row
   int          local_start  [MAX_FRAMES];       // input index of the first pixel of each frame with the local unit on
   int          local_frames;
   bit          trap_end;                        // the stream ends in a curve word that the reset must catch in S1
@@ -187,6 +199,29 @@ module bodrog_tmo_tb;
   int          total_out = 0;
   int          stalled_cycles = 0;
 
+  // ENABLE MODEL
+  bit          model_en = 1'b1;      // en in the cycle that starts at this edge
+  bit          en_history [8];       // model_en by cycle
+  int          enabled_edges = 0;
+  int          queue_words = 0;
+  int          flight_stamp [FLIGHT_SLOTS];  // enabled edge count at which each queue-bound word entered S0
+  int          flight_first = 0;
+  int          flight_count = 0;
+  int          last_stamp = -1;
+  int          pop_stamp [FLIGHT_SLOTS];
+  int          pop_first = 0;
+  int          pop_count = 0;
+  int          frames_started = 0;   // active frames whose first pixel was accepted
+  int          frames_ended = 0;
+
+  // READ STALL COVER
+  bit          link_waiting = 1'b0;
+  int          link_accepted = 0;
+  bit          link_inside = 1'b0;
+  int          link_held = 0;        // link words held behind a read
+  int          read_stalls = 0;      // of these, written on the stalled edge right after the read
+  int          read_stall_links = 0; // of these, with the next link word taken in the same stall
+
   // REPORTING
   task automatic fail(input string reason);
     $display("BENCH FAIL %s", reason);
@@ -208,6 +243,9 @@ module bodrog_tmo_tb;
     int stats_en;
     logic [3:0] target;
     bit packet_open;
+    int frame_local;
+    int column;
+    int grids;
     logic [43:0] word;
 
     case_dir = dir;
@@ -254,9 +292,13 @@ module bodrog_tmo_tb;
     packet_open = 1'b0;
     pixel_count = 0;
     local_frames = 0;
+    frame_local = 0;
+    column = 0;
     for (int i = 0; i < input_count; i++) begin
       word = input_words[i];
       hold_after[i] = 0;
+      status_after[i] = 1'b0;
+      column_pop[i] = 1'b0;
       if (word[43]) begin
         if (word[42]) begin
           target = word[35:32];
@@ -272,13 +314,29 @@ module bodrog_tmo_tb;
       end else begin
         pixel_word[pixel_count] = i;
         pixel_count++;
+        if (word[42]) begin
+          frame_local = local_en;
+          column = 0;
+        end
         if (word[42] && local_en != 0 && local_frames < MAX_FRAMES) begin
           local_start[local_frames] = i;
           local_frames++;
         end
-        if (word[40] && stats_en != 0)
+        if (word[40] && stats_en != 0) begin
           hold_after[i] = STATUS_HOLD;
+          status_after[i] = 1'b1;
+        end
+        column_pop[i] = frame_local != 0 && (column % 64 == 63 || word[41]);
+        column = word[41] ? 0 : column + 1;
       end
+    end
+
+    grids = 0;
+    for (int i = 0; i < grid_count; i++) begin
+      if (grid_words[i][96])
+        grids++;
+      grid_number[i] = grids - 1;
+      row_inside[i] = !grid_words[i][96] && i > 0 && !grid_words[i - 1][97];
     end
 
     // A cut stream ends with a frame of TRAP_PIXELS pixels, statistics off,
@@ -312,6 +370,8 @@ module bodrog_tmo_tb;
     held = 1'b0;
     frame_first_cycle = -1;
     frame_pixels = 0;
+    frames_started = 0;
+    frames_ended = 0;
 
     $display("CASE %s: %0d input words (%0d pixels), %0d grid words, %0d output words, %0d frames with the local unit on",
              dir, input_count, pixel_count, grid_count, output_count, local_frames);
@@ -340,6 +400,9 @@ module bodrog_tmo_tb;
       "midframe": begin
         input_gap_pct = 10; grid_gap_pct = 10; stall_pct = 0;  burst_pct = 0;  grid_hold = 1'b0;
       end
+      "prefetch": begin
+        input_gap_pct = 0;  grid_gap_pct = 0;  stall_pct = 0;  burst_pct = 0;  grid_hold = 1'b0;
+      end
       default: begin
         input_gap_pct = 10; grid_gap_pct = 20; stall_pct = 15; burst_pct = 3;  grid_hold = 1'b0;
       end
@@ -350,7 +413,8 @@ module bodrog_tmo_tb;
     void'($value$plusargs("burst=%d", burst_pct));
     if ($value$plusargs("grid_hold=%d", hold_setting))
       grid_hold = hold_setting != 0;
-    ready_held = stall_pct == 0 && burst_pct == 0;
+    paced = test_name == "prefetch";
+    ready_held = stall_pct == 0 && burst_pct == 0 && !paced;
     measure_rate = test_name == "workload";
     check_gaps = ready_held && input_gap_pct == 0 && grid_gap_pct == 0 && !grid_hold;
     two_part = test_name == "reset";
@@ -368,6 +432,117 @@ module bodrog_tmo_tb;
     $display("TEST %s seed %0d: input gaps %0d%%, grid gaps %0d%%, ready low %0d%% with bursts %0d%%, grid hold %0d",
              test_name, seed, input_gap_pct, grid_gap_pct, stall_pct, burst_pct, grid_hold);
   end
+
+  // ENABLE MODEL
+  // The prefetch run follows the enable as the specification gives it: en is
+  // a register whose next value is occupancy + incoming <= 2, and a word
+  // accepted on an enabled edge enters the output queue on the 17th enabled
+  // edge after it. Status words take the 64 slots right behind their frame's
+  // last pixel. The model must agree with pix_out_valid in every cycle, and
+  // no word may be taken while its en is low.
+  task automatic push_flight(input int stamp);
+    if (flight_count == FLIGHT_SLOTS)
+      fail("enable model: more words in flight than it can hold");
+    if (stamp <= last_stamp)
+      fail($sformatf("enable model: input word %0d takes pipeline slot %0d, which slot %0d already passed",
+                     input_index, stamp, last_stamp));
+    flight_stamp[(flight_first + flight_count) % FLIGHT_SLOTS] = stamp;
+    flight_count++;
+    last_stamp = stamp;
+  endtask
+
+  task automatic enter_pipeline(input logic [43:0] word);
+    if (frames_started < local_frames && local_start[frames_started] == input_index)
+      frames_started++;
+    push_flight(enabled_edges);
+    if (column_pop[input_index]) begin
+      pop_stamp[(pop_first + pop_count) % FLIGHT_SLOTS] = enabled_edges;
+      pop_count++;
+    end
+    if (status_after[input_index])
+      for (int j = 1; j <= STATUS_WORDS; j++)
+        push_flight(enabled_edges + j);
+    if (word[40] && frames_ended < frames_started)
+      frames_ended++;
+  endtask
+
+  task automatic advance_model(input bit input_fire, input bit output_fire);
+    bit en_before;
+    bit incoming;
+
+    en_before = model_en;
+    if (pix_out_valid !== (queue_words > 0))
+      fail($sformatf("enable model: pix_out_valid is %b at cycle %0d with %0d words in the output queue",
+                     pix_out_valid, cycle, queue_words));
+    if (input_fire && !en_before)
+      fail($sformatf("enable model: input word %0d accepted at cycle %0d, where en is low", input_index, cycle));
+    if (en_before)
+      enabled_edges++;
+    incoming = en_before && flight_count > 0 && flight_stamp[flight_first] + QUEUE_ENTRY == enabled_edges;
+    if (incoming) begin
+      flight_first = (flight_first + 1) % FLIGHT_SLOTS;
+      flight_count--;
+    end
+    model_en = queue_words + int'(incoming) < QUEUE_WORDS;
+    queue_words = queue_words + int'(incoming) - int'(output_fire);
+    en_history[cycle % 8] = model_en;
+    while (pop_count > 0 && pop_stamp[pop_first] + POP_LAST < enabled_edges) begin
+      pop_first = (pop_first + 1) % FLIGHT_SLOTS;
+      pop_count--;
+    end
+  endtask
+
+  // READ STALL COVER
+  // The bench cannot see a prefetch read and infers one from the link. A grid
+  // word inside a row is written on the edge that ends its first cycle in the
+  // link register without a read request on the buffer port, and grid_ready
+  // is high in the cycle after that edge. A word held longer met a request,
+  // and the request ended in the cycle before the write, so a read issued on
+  // that cycle's closing edge and the cycle must be enabled. The cover counts
+  // those reads whose next edge is stalled, so that the held word is written
+  // on it, and where the next link word is taken before the stall ends.
+  task automatic watch_link(input bit grid_fire);
+    int written;
+
+    if (link_waiting && grid_ready === 1'b1) begin
+      written = cycle - 1;
+      link_waiting = 1'b0;
+      if (link_inside && written >= link_accepted + 2) begin
+        link_held++;
+        if (!en_history[(written - 2) % 8])
+          fail($sformatf("grid word %0d, taken at cycle %0d, was held until cycle %0d with no read before its write",
+                         grid_index - 1, link_accepted, written));
+        if (!en_history[(written - 1) % 8]) begin
+          read_stalls++;
+          if (grid_fire && !en_history[(cycle - 1) % 8])
+            read_stall_links++;
+        end
+      end
+    end
+    if (grid_fire) begin
+      link_waiting = 1'b1;
+      link_accepted = cycle;
+      link_inside = row_inside[grid_index];
+    end
+  endtask
+
+  // The grid of the frame being admitted streams freely. Words inside a row
+  // of a later grid are offered only from the edge on which a pixel that ends
+  // a cell leaves S5 until the stall after the second enabled edge that
+  // follows, which is when the prefetcher reads the next column. This only
+  // aims the stimulus, and the cover does not rely on it.
+  function automatic bit grid_due();
+    int reach;
+    int pop;
+
+    if (!row_inside[grid_index] || grid_number[grid_index] <= frames_ended)
+      return 1'b1;
+    if (pop_count == 0)
+      return 1'b0;
+    reach = enabled_edges + int'(model_en);
+    pop = pop_stamp[pop_first];
+    return (reach >= pop + POP_FIRST && reach < pop + POP_LAST) || (reach == pop + POP_LAST && !model_en);
+  endfunction
 
   // TRANSFERS
   task automatic take_input();
@@ -389,6 +564,8 @@ module bodrog_tmo_tb;
                      input_index, cycle, cycle - trap_last_pixel, TRAP_ENTRY + input_index - input_count + 1));
     if (hold_after[input_index] > 0)
       input_closed_until = cycle + hold_after[input_index];
+    if (paced && !word[43])
+      enter_pipeline(word);
     input_index++;
     total_in++;
     last_progress = cycle;
@@ -581,7 +758,7 @@ module bodrog_tmo_tb;
 
     noise = {$urandom, $urandom};
     if (phase != START && phase != DRAIN && grid_index < grid_count && grid_released() &&
-        (offer_first_grid || !chance(grid_gap_pct))) begin
+        (offer_first_grid || !chance(grid_gap_pct)) && (!paced || grid_due())) begin
       node = grid_words[grid_index];
       grid_valid <= 1'b1;
       grid_eol   <= node[97];
@@ -598,6 +775,11 @@ module bodrog_tmo_tb;
       pix_out_ready <= 1'b0;
     else if (phase == DRAIN || ready_held)
       pix_out_ready <= 1'b1;
+    else if (paced)
+      // A full queue takes one word. The word that the next enabled cycle
+      // brings fills it again, so every enabled cycle is followed by two
+      // stalled ones while pixels or status words reach the queue.
+      pix_out_ready <= queue_words == QUEUE_WORDS || flight_count == 0;
     else if (burst_left > 0) begin
       pix_out_ready <= 1'b0;
       burst_left--;
@@ -617,6 +799,13 @@ module bodrog_tmo_tb;
         fail("no whole frame was seen at the output to measure pixels per cycle");
       $display("FIGURE pixels_per_cycle %0.4f", rate_sum / rate_frames);
       $display("RATE averaged over %0d frames", rate_frames);
+    end
+    if (paced) begin
+      $display("COVER %0d link words held behind a prefetch read, %0d written on the stalled edge right after it, %0d of them with the next link word taken in that stall",
+               link_held, read_stalls, read_stall_links);
+      if (read_stall_links < MIN_READ_STALLS)
+        fail($sformatf("the stall right after a prefetch read, with a link word written and another taken in it, was hit %0d times, fewer than %0d",
+                       read_stall_links, MIN_READ_STALLS));
     end
     $display("FIGURE cycles %0d", cycle);
     $display("RESULT %s: %0d input, %0d grid and %0d output transfers in %0d cycles, output stalled in %0d",
@@ -683,6 +872,12 @@ module bodrog_tmo_tb;
     if (phase == DRAIN && pix_out_valid !== 1'b0)
       fail($sformatf("output word offered at cycle %0d after all %0d expected words: %s",
                      cycle, output_count, describe(output_word)));
+
+    // MODEL AND COVER
+    if (paced && reset_seen) begin
+      advance_model(input_fire, output_fire);
+      watch_link(grid_fire);
+    end
 
     // TRANSFERS
     input_taken = input_fire;

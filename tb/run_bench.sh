@@ -65,6 +65,7 @@ done <<RUNS
 +test=status
 +test=midframe
 +test=bypass
++test=prefetch
 RUNS
 printf 'total %.2f s\n' "$(echo "$(date +%s.%N) - $start_all" | bc)"
 exit $failed
