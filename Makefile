@@ -158,6 +158,9 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
 	python3 flow/picture.py --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
 	    --title '$(DESIGN) final layout, $(strip $(RUN_NAME))' -o $(FINAL)/layout.png \
 	    > $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; false; }
+	python3 flow/picture.py --clock-tree --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	    --title '$(DESIGN) clock tree, $(strip $(RUN_NAME))' -o $(FINAL)/clock_tree.png \
+	    >> $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; false; }
 	grep '^PICTURE' $(FINAL)/picture.log
 
 final: $(FINAL)/$(DESIGN).gds

@@ -3,6 +3,7 @@ import collections
 import hashlib
 import os
 import re
+import statistics
 import sys
 
 import klayout.db as db
@@ -26,6 +27,20 @@ SYNTHESIZED = re.compile(r"_\d+_")
 CLOCK_BUFFER = re.compile(r"(clkbuf|clkload|sram_clock_tap)")
 HOLD_BUFFER = re.compile(r"hold")
 
+# Clock tree cells as the tree builder names them, and the clock gates of the RTL with the builder's copies
+TREE_BUFFER = re.compile(r"(clkbuf|sram_clock_tap)")
+SRAM_TAP = re.compile(r"sram_clock_tap")
+CLOCK_GATE = re.compile(r"ICG")
+DUMMY_LOAD = re.compile(r"clkload")
+REGISTER_CLOCK_PINS = {"CLK", "clk"}
+GATE_CLOCK_PIN = "CLK"
+
+# Root to leaves, warm to cool
+LEVEL_COLORS = ["#a50026", "#f46d43", "#d8a200", "#4daf4a", "#17a5b8", "#3a5fcd", "#984ea3", "#e7298a", "#525252",
+                "#8c6d31"]
+FAINT_CELL_COLOR = "#e4e4e4"
+FAINT_DIE_COLOR = "#c4c4c4"
+
 # Scan, clock and very wide nets say nothing about which unit a cell belongs to.
 IGNORED_PINS = {"CLK", "SE", "SI"}
 MAX_VOTING_NET = 64
@@ -45,6 +60,8 @@ class Lef:
         self.sites = {}
         self.blocks = set()
         self.pin_boxes = collections.defaultdict(list)
+        self.named_pin_boxes = collections.defaultdict(dict)
+        self.outputs = collections.defaultdict(set)
         for path in paths:
             self.read(path)
 
@@ -73,8 +90,12 @@ class Lef:
                     pin, signal = words[1], True
                 elif words[0] == "USE" and pin is not None:
                     signal = words[1] not in ("POWER", "GROUND")
+                elif words[0] == "DIRECTION" and pin is not None and words[1] == "OUTPUT":
+                    self.outputs[macro].add(pin)
                 elif words[0] == "RECT" and pin is not None and signal and macro in self.blocks:
-                    self.pin_boxes[macro].append(db.DBox(*map(float, words[1:5])))
+                    box = db.DBox(*map(float, words[1:5]))
+                    self.pin_boxes[macro].append(box)
+                    self.named_pin_boxes[macro][pin] = self.named_pin_boxes[macro].get(pin, db.DBox()) + box
                 elif words[:2] == ["END", pin]:
                     pin = None
                 elif words[:2] == ["END", macro]:
@@ -90,6 +111,7 @@ class Def:
         self.components = []  # name, master, x, y, orientation
         self.pins = []        # name, use, layer, box
         self.nets = {}        # net name to (instance, pin) pairs
+        self.pin_nets = {}    # port name to net name
         self.read(path)
         if self.die is None or not self.components:
             sys.exit(f"{path}: no die area or no placed components")
@@ -143,7 +165,9 @@ class Def:
         for index, token in enumerate(tokens):
             if token in ("+", ";"):
                 return None
-            if token == "(" and tokens[index + 1] != "PIN":
+            if token == "(" and tokens[index + 1] == "PIN":
+                self.pin_nets[plain(tokens[index + 2])] = net
+            elif token == "(":
                 self.nets[net].append((tokens[index + 1], tokens[index + 2]))
         return net
 
@@ -179,6 +203,11 @@ def placed_box(lef, design, master, x, y, orientation):
 
 def rgb(color):
     return int(color.lstrip("#"), 16)
+
+
+def tint(color, share=0.5):
+    channels = [(rgb(color) >> shift) & 0xff for shift in (16, 8, 0)]
+    return "#" + "".join(f"{round(value + (255 - value) * share):02x}" for value in channels)
 
 
 def new_view():
@@ -271,12 +300,232 @@ def pin_groups(names):
     return {name: key if len(members[key]) > 1 else name for name, key in keys.items()}
 
 
+# UNIT PICTURE
+def draw_units(design, lef, layout, top, logic):
+    unit, levels = assign_units(design, logic)
+    units = sorted({plain(name).split(".")[0] for name in logic if "." in plain(name)})
+    if len(units) > len(UNIT_COLORS):
+        sys.exit(f"{len(units)} units and only {len(UNIT_COLORS)} colours")
+    colors = dict(zip(units, UNIT_COLORS))
+    colors.update({"hold buffers": HOLD_COLOR, "repair buffers": REPAIR_COLOR, "clock tree": CLOCK_COLOR,
+                   "unassigned": UNASSIGNED_COLOR})
+
+    number_of = {group: 100 + index for index, group in enumerate(colors)}
+    counts = collections.Counter()
+    inferred = 0
+    for name, master, x, y, orientation in design.components:
+        if name not in logic:
+            continue
+        group = group_of(name, unit)
+        counts[group] += 1
+        inferred += SYNTHESIZED.fullmatch(plain(name)) is not None and group in units
+        width, height = lef.sizes[master]
+        box = placed_box(lef, design, master, x, y, orientation) * db.Box(
+            0, 0, to_dbu(width, design.units), to_dbu(height, design.units))
+        top.shapes(layout.layer(number_of[group], 0)).insert(box)
+    synthesized = sum(1 for name in logic if SYNTHESIZED.fullmatch(plain(name)))
+    print(f"PICTURE cells {len(logic)}, flat synthesized {synthesized}, given a unit {inferred} "
+          f"in {levels} levels, unassigned {counts['unassigned']}")
+
+    under = [(2, "#f3f3f3", "#b0b0b0", 1)] + [(number_of[group], colors[group], None, 1) for group in colors]
+    entries = []
+    for group in colors:
+        if counts[group]:
+            cells = "cell" if counts[group] == 1 else "cells"
+            entries.append((number_of[group], f"{group} ({counts[group]:,} {cells})"))
+    notes = ["Synthesized cells with flat names take the unit of the cells they connect to.",
+             "Macros are outlined with their pin edge in red. Power grid, routing, fillers, decaps and taps "
+             "are not drawn."]
+    return under, [], entries, 4, notes
+
+
+# CLOCK TREE PICTURE
+def is_tree_cell(name, master):
+    return TREE_BUFFER.match(plain(name)) is not None or CLOCK_GATE.match(master) is not None
+
+
+def trace_clock_tree(design, lef, masters, port):
+    """Levels of the tree cells, breadth first from the port, which is driver None."""
+    root = design.pin_nets.get(port)
+    if root is None or not design.nets.get(root):
+        sys.exit(f"clock tree: no net with loads on the {port} pin, so the tree cannot be traced")
+    output_net = {}
+    for net, connections in design.nets.items():
+        for cell, pin in connections:
+            if pin in lef.outputs[masters[cell]] and is_tree_cell(cell, masters[cell]):
+                output_net[cell] = net
+
+    level = {}
+    children = collections.defaultdict(list)
+    registers = collections.defaultdict(list)
+    dummies = 0
+    frontier = [(None, root)]
+    depth = 0
+    while frontier:
+        depth += 1
+        following = []
+        for driver, net in frontier:
+            for cell, pin in design.nets[net]:
+                master = masters[cell]
+                if pin in lef.outputs[master]:
+                    continue
+                if is_tree_cell(cell, master):
+                    if cell in level:
+                        sys.exit(f"clock tree: {plain(cell)} is reached twice, the second time from net {net}")
+                    if CLOCK_GATE.match(master) and pin != GATE_CLOCK_PIN:
+                        sys.exit(f"clock tree: net {net} reaches clock gate {plain(cell)} on pin {pin}")
+                    level[cell] = depth
+                    children[driver].append(cell)
+                    if cell in output_net:
+                        following.append((cell, output_net[cell]))
+                elif pin in REGISTER_CLOCK_PINS:
+                    registers[driver].append((cell, pin))
+                elif DUMMY_LOAD.match(plain(cell)):
+                    dummies += 1
+                else:
+                    sys.exit(f"clock tree: net {net} reaches {plain(cell)} on pin {pin}, which is neither a tree "
+                             f"cell nor a register clock pin")
+        frontier = following
+    if not registers:
+        sys.exit(f"clock tree: no register clock pin is reached from the {port} pin")
+    return level, children, registers, dummies
+
+
+KINDS = ("buffer", "clock gate", "SRAM tap")
+
+
+def kind_of(name, master):
+    if SRAM_TAP.match(plain(name)):
+        return "SRAM tap"
+    return "clock gate" if CLOCK_GATE.match(master) else "buffer"
+
+
+def draw_clock_tree(design, lef, layout, top, logic, port):
+    um = 1.0 / design.units
+    masters = {name: master for name, master, *_ in design.components}
+    level, children, registers, dummies = trace_clock_tree(design, lef, masters, port)
+    depth = max(level.values())
+    if depth > len(LEVEL_COLORS):
+        sys.exit(f"clock tree of {depth} levels and only {len(LEVEL_COLORS)} colours")
+    stray = sorted(plain(name) for name in logic if is_tree_cell(name, masters[name]) and name not in level)
+
+    # Other cells
+    places = {}
+    cell_layer = layout.layer(40, 0)
+    for name, master, x, y, orientation in design.components:
+        if PHYSICAL_CELL.match(master):
+            continue
+        width, height = lef.sizes[master]
+        places[name] = placed_box(lef, design, master, x, y, orientation)
+        if name in logic and name not in level:
+            box = places[name] * db.Box(0, 0, to_dbu(width, design.units), to_dbu(height, design.units))
+            top.shapes(cell_layer).insert(box)
+
+    def point(cell, pin=None):
+        if cell is None:
+            box = next((box for name, _, _, box in design.pins if name == port), None)
+            if box is None:
+                sys.exit(f"clock tree: the {port} pin is not placed")
+            return db.DPoint(box.center().x * um, box.center().y * um)
+        master = masters[cell]
+        if pin in lef.named_pin_boxes[master]:
+            return places[cell] * lef.named_pin_boxes[master][pin].to_itype(layout.dbu).center() * um
+        width, height = lef.sizes[master]
+        return (places[cell] * db.Box(0, 0, to_dbu(width, design.units),
+                                      to_dbu(height, design.units))).center() * um
+
+    def line(number, start, end, width):
+        top.shapes(layout.layer(number, 0)).insert(db.DPath([start, end], width).to_itype(layout.dbu))
+
+    # Drive lines
+    for driver, cells in children.items():
+        start = point(driver)
+        number = 300 + (level[driver] if driver else 0)
+        width = max(0.2, 1.0 - 0.16 * (level[driver] if driver else 0))
+        for cell in cells:
+            line(number, start, point(cell), width)
+
+    # Thousands of flop drive lines would hide the tree: a leaf net is drawn as the bounding box of its flop clock
+    # pins instead, with one line from the driver to the box centre. SRAM clock pins get a drive line each.
+    for driver, loads in registers.items():
+        depth_of_driver = level[driver] if driver else 0
+        bounds = db.DBox()
+        for cell, pin in loads:
+            if masters[cell] in lef.blocks:
+                line(300 + depth_of_driver, point(driver), point(cell, pin), 0.3)
+            else:
+                bounds += point(cell, pin)
+        if bounds.empty():
+            continue
+        corners = [bounds.p1, db.DPoint(bounds.left, bounds.top), bounds.p2, db.DPoint(bounds.right, bounds.bottom),
+                   bounds.p1]
+        top.shapes(layout.layer(200 + depth_of_driver, 0)).insert(db.DPath(corners, 0.15).to_itype(layout.dbu))
+        line(200 + depth_of_driver, point(driver), bounds.center(), 0.12)
+
+    # Tree cell marks
+    counts = collections.defaultdict(collections.Counter)
+    for cell, depth_of_cell in level.items():
+        kind = kind_of(cell, masters[cell])
+        counts[depth_of_cell][kind] += 1
+        center = point(cell)
+        shapes = top.shapes(layout.layer(400 + depth_of_cell, 0))
+        half = max(0.45, 1.4 - 0.2 * (depth_of_cell - 1))
+        if kind == "clock gate":
+            corners = [(0, -half), (half, 0), (0, half), (-half, 0)]
+            shapes.insert(db.DPolygon([center + db.DVector(x, y) for x, y in corners]).to_itype(layout.dbu))
+        else:
+            half = max(half, 1.3) if kind == "SRAM tap" else half
+            box = db.DBox(center.x - half, center.y - half, center.x + half, center.y + half).to_itype(layout.dbu)
+            shapes.insert(box)
+            if kind == "SRAM tap":
+                frame = design.units // 4
+                top.shapes(layout.layer(50, 0)).insert(db.Region(box) - db.Region(box.enlarged(-frame, -frame)))
+
+    per_driver = sorted(len(loads) for loads in registers.values())
+    srams = sum(1 for loads in registers.values() for cell, _ in loads if masters[cell] in lef.blocks)
+    flops = sum(per_driver) - srams
+    median = statistics.median(per_driver)
+    for depth_of_cell in sorted(counts):
+        print(f"PICTURE clock tree level {depth_of_cell}: " +
+              ", ".join(f"{kind} {counts[depth_of_cell][kind]}" for kind in KINDS if counts[depth_of_cell][kind]))
+    print(f"PICTURE clock tree {len(level)} cells in {depth} levels, {len(per_driver)} leaf drivers, registers per "
+          f"leaf driver min {per_driver[0]} median {median:g} max {per_driver[-1]}, flops {flops}, SRAMs {srams}, "
+          f"dummy loads {dummies}, tree cells not reached {len(stray)}")
+    if stray:
+        print(f"PICTURE tree cells not reached from {port}: {' '.join(stray[:20])}")
+
+    under = [(40, FAINT_CELL_COLOR, None, 1)]
+    over = [(200 + index, tint(LEVEL_COLORS[index - 1] if index else CLOCK_COLOR), None, 1)
+            for index in range(depth + 1)]
+    over += [(300 + index, LEVEL_COLORS[index - 1] if index else CLOCK_COLOR, None, 1)
+             for index in range(depth, -1, -1)]
+    over += [(400 + index, LEVEL_COLORS[index - 1], None, 1) for index in range(depth, 0, -1)]
+    over += [(50, "#000000", None, 1)]
+    entries = []
+    for depth_of_cell in sorted(counts):
+        kinds = ", ".join(f"{counts[depth_of_cell][kind]:,} {kind}{'s' if counts[depth_of_cell][kind] > 1 else ''}"
+                          for kind in KINDS if counts[depth_of_cell][kind])
+        entries.append((400 + depth_of_cell, f"level {depth_of_cell}: {kinds}"))
+    notes = [f"{len(level):,} tree cells in {depth} levels from the {port} pin, driving {flops:,} flops and "
+             f"{srams} SRAMs from {len(per_driver)} leaf drivers.",
+             f"Registers per leaf driver: min {per_driver[0]}, median {median:g}, max {per_driver[-1]}.",
+             "Buffers are squares, clock gates diamonds and SRAM clock taps framed squares, coloured by level.",
+             "Lines run from each tree cell to the tree cells it drives, in the colour of the driver's level.",
+             "Each leaf net is outlined by the bounding box of its flop clock pins. Other cells are grey."]
+    if stray:
+        notes.append(f"{len(stray)} tree cells are not reached from the {port} pin and are drawn grey.")
+    return under, over, entries, 3, notes
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Draws a placed or routed DEF with its cells coloured by unit.")
+    parser = argparse.ArgumentParser(description="Draws a placed or routed DEF with its cells coloured by unit, "
+                                                 "or its clock tree.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--title", default="", help="first line under the layout")
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--clock-tree", action="store_true", help="draw the clock tree by level instead of units")
+    parser.add_argument("--clock-port", default="clk", help="root of the clock tree")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -289,34 +538,15 @@ def main():
     macros = [item for item in design.components if item[1] in lef.blocks]
     logic = {name for name, master, *_ in design.components
              if master not in lef.blocks and not PHYSICAL_CELL.match(master)}
-    unit, levels = assign_units(design, logic)
-    units = sorted({plain(name).split(".")[0] for name in logic if "." in plain(name)})
-    if len(units) > len(UNIT_COLORS):
-        sys.exit(f"{len(units)} units and only {len(UNIT_COLORS)} colours")
-    colors = dict(zip(units, UNIT_COLORS))
-    colors.update({"hold buffers": HOLD_COLOR, "repair buffers": REPAIR_COLOR, "clock tree": CLOCK_COLOR,
-                   "unassigned": UNASSIGNED_COLOR})
 
     # CELLS
     layout = db.Layout()
     layout.dbu = 1.0 / design.units
     top = layout.create_cell("picture")
-    layer_of = {group: layout.layer(100 + index, 0) for index, group in enumerate(colors)}
-    counts = collections.Counter()
-    inferred = 0
-    for name, master, x, y, orientation in design.components:
-        if name not in logic:
-            continue
-        group = group_of(name, unit)
-        counts[group] += 1
-        inferred += SYNTHESIZED.fullmatch(plain(name)) is not None and group in units
-        width, height = lef.sizes[master]
-        box = placed_box(lef, design, master, x, y, orientation) * db.Box(
-            0, 0, to_dbu(width, design.units), to_dbu(height, design.units))
-        top.shapes(layer_of[group]).insert(box)
-    synthesized = sum(1 for name in logic if SYNTHESIZED.fullmatch(plain(name)))
-    print(f"PICTURE cells {len(logic)}, flat synthesized {synthesized}, given a unit {inferred} "
-          f"in {levels} levels, unassigned {counts['unassigned']}")
+    if args.clock_tree:
+        under, over, entries, columns, notes = draw_clock_tree(design, lef, layout, top, logic, args.clock_port)
+    else:
+        under, over, entries, columns, notes = draw_units(design, lef, layout, top, logic)
 
     # OUTLINES AND MACROS
     die_layer, core_layer = layout.layer(1, 0), layout.layer(2, 0)
@@ -346,7 +576,8 @@ def main():
     die = design.die
     pin_layer = layout.layer(20, 0)
     marker = 2 * design.units
-    signal_pins = [pin for pin in design.pins if pin[1] not in ("POWER", "GROUND")]
+    signal_pins = [pin for pin in design.pins if pin[1] not in ("POWER", "GROUND")
+                   and (pin[0] == args.clock_port or not args.clock_tree)]
     group = pin_groups({pin[0] for pin in signal_pins})
     along_edge = collections.defaultdict(list)
     for name, use, layer, box in signal_pins:
@@ -396,23 +627,15 @@ def main():
     # LEGEND
     legend_layer = layout.layer(30, 0)
     left, bottom, right = die.left * um, die.bottom * um, die.right * um
-    columns = 4
     entry_width = (right - left) / columns
-    entries = [group for group in colors if counts[group]]
-    for index, group in enumerate(entries):
+    for index, (number, label) in enumerate(entries):
         x = left + entry_width * (index % columns)
         y = bottom - 13 - 5 * (index // columns)
-        top.shapes(layer_of[group]).insert(db.DBox(x, y - 1.6, x + 3.2, y + 1.6).to_itype(layout.dbu))
-        cells = "cell" if counts[group] == 1 else "cells"
-        text(top.shapes(legend_layer), f"{group} ({counts[group]:,} {cells})", x + 4.5, y, 2.4,
-             valign=db.VAlign.VAlignCenter)
+        top.shapes(layout.layer(number, 0)).insert(db.DBox(x, y - 1.6, x + 3.2, y + 1.6).to_itype(layout.dbu))
+        text(top.shapes(legend_layer), label, x + 4.5, y, 2.4, valign=db.VAlign.VAlignCenter)
     with open(args.def_file, "rb") as file:
         layout_digest = hashlib.sha256(file.read()).hexdigest()
-    notes = [args.title,
-             f"Layout {os.path.normpath(args.def_file)} (sha256 {layout_digest[:12]}).",
-             "Synthesized cells with flat names take the unit of the cells they connect to.",
-             "Macros are outlined with their pin edge in red. Power grid, routing, fillers, decaps and taps "
-             "are not drawn."]
+    notes = [args.title, f"Layout {os.path.normpath(args.def_file)} (sha256 {layout_digest[:12]})."] + notes
     y = bottom - 13 - 5 * ((len(entries) + columns - 1) // columns) - 1
     for index, note in enumerate(line for line in notes if line):
         text(top.shapes(legend_layer), note, left, y - 4.2 * index, 2.6 if index == 0 and args.title else 2.2,
@@ -430,13 +653,16 @@ def main():
     view = new_view()
     view.show_layout(layout, False)
     view.max_hier()
-    add_layer(view, 2, "#f3f3f3", "#b0b0b0")
-    for group, layer in layer_of.items():
-        add_layer(view, layout.get_info(layer).layer, colors[group])
+    # show_layout lists every layer in default colours: start from an empty list.
+    view.clear_layers()
+    for number, fill, frame, width in under:
+        add_layer(view, number, fill, frame, width)
     add_layer(view, 10, "#ffffff", "#303030", width=2)
-    add_layer(view, 11, PIN_COLOR)
+    add_layer(view, 11, tint(PIN_COLOR, 0.6) if args.clock_tree else PIN_COLOR)
     add_layer(view, 12, "#ffffff")
-    add_layer(view, 1, "#000000")
+    for number, fill, frame, width in over:
+        add_layer(view, number, fill, frame, width)
+    add_layer(view, 1, FAINT_DIE_COLOR if args.clock_tree else "#000000")
     add_layer(view, 20, PIN_COLOR)
     add_layer(view, 21, "#ffffff")
     add_layer(view, 30, "#ffffff")
