@@ -55,6 +55,8 @@ export CLOCK_LAYERS  = M4-M7
 export ENABLE_REGISTERS = u_enable.*
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS   = 8
+# Chains walk each half strip in bands of SCAN_BAND um, the flops of one clock net together within a band.
+export SCAN_BAND     = 4.32
 export MAX_FANOUT    = 24
 
 # CLOCK TREE

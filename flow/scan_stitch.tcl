@@ -52,7 +52,41 @@ if {$second_stage eq ""} { error "nothing follows the synchronizer's first stage
 
 # ORDER BY LOCATION
 # The flops are cut into upright strips of equal count, one a chain. Each chain runs up the west half of its strip
-# and down the east half, so that it starts and ends at the south edge, where the scan pins are.
+# and down the east half, so that it starts and ends at the south edge, where the scan pins are. A half strip is
+# walked in bands of SCAN_BAND um, across each band and back across the next. Within a band the flops of one clock
+# net (one clock gate, or the ungated clock) follow each other, so that most neighbours in a chain hang on one
+# branch of the tree, and the Q to SI hops see little skew and little of the clock derates.
+proc clock_net {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc walk {flops rising} {
+    set band [expr {round($::env(SCAN_BAND) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set bands [dict create]
+    foreach flop $flops { dict lappend bands [expr {[lindex $flop 2] / $band}] $flop }
+    set keys [lsort -integer [dict keys $bands]]
+    if {!$rising} { set keys [lreverse $keys] }
+    set order {}
+    set east 1
+    foreach key $keys {
+        set groups [dict create]
+        foreach flop [dict get $bands $key] { dict lappend groups [clock_net [lindex $flop 0]] $flop }
+        set ranked {}
+        dict for {net members} $groups {
+            set sum 0
+            foreach flop $members { incr sum [lindex $flop 1] }
+            lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+        }
+        set direction [expr {$east ? "-increasing" : "-decreasing"}]
+        foreach group [lsort -real $direction -index 0 $ranked] {
+            lappend order {*}[lsort -integer $direction -index 1 [lindex $group 1]]
+        }
+        set east [expr {!$east}]
+    }
+    return $order
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL" || $inst eq $second_stage} continue
@@ -64,10 +98,8 @@ set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set strip [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
     set half [expr {[llength $strip] / 2}]
-    set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
     set order {}
-    foreach flop [concat $up $down] {
+    foreach flop [concat [walk [lrange $strip 0 [expr {$half - 1}]] 1] [walk [lrange $strip $half end] 0]] {
         lappend order [lindex $flop 0]
         if {[lindex $flop 0] eq $first_stage} { lappend order $second_stage }
     }
