@@ -12,8 +12,10 @@ define run_synthesis
 endef
 
 # LAYOUT
-# laypnr takes the flow's OpenROAD scripts as they are.
+# laypnr takes the flow's OpenROAD scripts as they are. The final timing and the timing models source its timer
+# settings.
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+export TIMER_SETTINGS = tools/timer.tcl
 
 # EQUIVALENCE
 # eqcheck compares the placed netlist with the RTL, with scan_en held at 0 and the scan outputs taken off both.
