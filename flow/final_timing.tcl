@@ -7,6 +7,7 @@ read_db $::env(FINAL_DB)
 set ::clock_tree_built 1
 read_modes
 source $::env(FLOW_DIR)/parasitics.tcl
+source $::env(TIMER_SETTINGS)
 
 # TIMING ON EXTRACTED WIRES
 read_spef $::env(SPEF)

@@ -47,3 +47,17 @@ reason = "the grid link carries one node in bits [95:0]; bits [127:96] are speci
 [[fault]]
 patch = "tests/faults/r1_ce_in_enable_only.patch"
 fails = "bench:run/test=prefetch"
+
+# RELEASE VIEWS
+# The abstract and the timing models that chip integration takes, committed under views/ by make release-views.
+[[rebuilt]]
+committed = "views/bodrog_tmo.lef"
+built = "$build/views/bodrog_tmo.lef"
+
+[[rebuilt]]
+committed = "views/bodrog_tmo_slow.lib"
+built = "$build/views/bodrog_tmo_slow.lib"
+
+[[rebuilt]]
+committed = "views/bodrog_tmo_fast.lib"
+built = "$build/views/bodrog_tmo_fast.lib"
