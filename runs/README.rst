@@ -146,9 +146,57 @@ the commit named, with the change the record describes.
      - 0
      - 6,012
 
-The layout picture (:file:`layout.png`) and the placement picture
-(:file:`placement.png`) were written by ``flow/picture.tcl`` from the final
-and the placed DEF of commit 7870cad. :file:`signoff.csv` was written by the
-sign-off tool's ``--record`` option in the run of :doc:`signoff_3`. Slacks
-from the sign-off runs are the tool's own, with extracted parasitics; the
-others are the flow's.
+   * - :doc:`correlation`
+     - b8ec571, and the working tree on 844854a
+     - final timing against sign-off
+     - +6.3 (flow) against +6.6 (sign-off)
+     - 0
+     - +9.2 (FF), both
+     - n/a
+     - n/a
+     - 6,012
+   * - :doc:`clock_tree_hold`
+     - working tree on 844854a
+     - detailed route
+     - +47.2
+     - 0
+     - +9.2 (FF), +2.7 (shift, FF)
+     - 2 edges
+     - 0 (router)
+     - 5,826
+   * - :doc:`setup_margin` (M6 sparser above the LUT row, M7 at 21.6 um)
+     - working tree on 844854a, experiment
+     - detailed route, power and IR
+     - +38.8
+     - 0
+     - +8.3 (FF)
+     - n/a
+     - 0 (router)
+     - not recorded
+   * - :doc:`signoff_4`
+     - working tree on 844854a
+     - whole sign-off: fail (stale record only)
+     - +46.6
+     - 0
+     - +4.2 (shift, FF)
+     - 2 edges
+     - 0
+     - 5,826
+   * - :doc:`signoff_5`
+     - 85595a0
+     - whole sign-off: pass
+     - +34.3
+     - 0
+     - +9.2 (FF)
+     - 3 edges
+     - 0
+     - 5,785
+
+The layout picture (:file:`layout.png`), the clock tree picture
+(:file:`clock_tree.png`) and the placement picture (:file:`placement.png`)
+were written by ``flow/picture.py`` from the final and the placed DEF of
+commit 85595a0, and the IR map (:file:`ir_map.png`) by ``make ir-map`` from
+the node voltages of :doc:`signoff_5`. :file:`signoff.csv` was written by
+the sign-off tool's ``--record`` option in the run of :doc:`signoff_5`.
+Slacks from the sign-off runs are the tool's own, with extracted
+parasitics; the others are the flow's.

@@ -215,3 +215,68 @@ stage of the tree.
 
 The power rose by 0.4 mW. SLVT clock buffers leak more, and the 207 gate
 copies add clock load, against fewer hold buffers.
+
+Scan chains stitched by clock net
+---------------------------------
+
+The stitcher then walked each half strip in bands of 4.32 um and kept the
+flops of one clock net together within a band (commit 85595a0). The scan
+class fell from 1,006 buffers to 383, and the hold buffers from 1,542 to
+903, 17% of those of commit b8ec571. The port paths are now the largest
+class: their registers clock about 27 ps after the mean-arrival register
+that the budgets count from, and the minimum input delay is 0.
+
+.. list-table:: Final layout of commit 85595a0
+   :header-rows: 1
+
+   * - class
+     - buffers
+     - endpoints that need hold at FF, func
+     - at SS, func
+     - at FF, shift
+     - median skew (ps)
+     - median data path (ps)
+   * - scan Q to SI
+     - 383
+     - 5
+     - 0
+     - 8
+     - +26.4
+     - 30.8
+   * - port paths
+     - 334
+     - 136
+     - 1
+     - 136
+     - +27.1
+     - 34.0
+   * - into SRAM inputs
+     - 21
+     - 0
+     - 0
+     - 0
+     - 
+     - 
+   * - register to register, one unit
+     - 148
+     - 0
+     - 0
+     - 0
+     - 
+     - 
+   * - register to register, across units
+     - 17
+     - 0
+     - 0
+     - 0
+     - 
+     - 
+   * - enable copies
+     - 0
+     - 0
+     - 0
+     - 0
+     - 
+     - 
+
+The whole sign-off of this layout is :doc:`signoff_5`.

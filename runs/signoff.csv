@@ -2,16 +2,16 @@ name,figure,value
 bodrog_tmo,bench_cycles,35329
 bodrog_tmo,bench_latency_cycles,18
 bodrog_tmo,bench_pixels_per_cycle,1
-bodrog_tmo,cell_area_um2,6011.89
+bodrog_tmo,cell_area_um2,5785.24
 bodrog_tmo,core_area_um2,33673.5
 bodrog_tmo,die_area_um2,35312.1
 bodrog_tmo,excepted_endpoints,12
 bodrog_tmo,exceptions,8
-bodrog_tmo,hold_slack_ns,0.009192
+bodrog_tmo,hold_slack_ns,0.009227
 bodrog_tmo,max_delays_ns,0.889
 bodrog_tmo,period_ns,0.889
-bodrog_tmo,power_mw,72.0129
-bodrog_tmo,setup_slack_ns,0.006551
+bodrog_tmo,power_mw,72.3804
+bodrog_tmo,setup_slack_ns,0.034301
 bodrog_tmo,synth_cells,28734
-bodrog_tmo,timed_endpoints,35602
-bodrog_tmo,wire_length_um,264206
+bodrog_tmo,timed_endpoints,36056
+bodrog_tmo,wire_length_um,257810
