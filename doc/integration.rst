@@ -2,28 +2,294 @@ Integration notes
 =================
 
 Bodrog-TMO is placed once, at the end of the main video path and ahead of
-panel compensation. These notes give what the chip top, the fabric and the
-firmware must do around it. Ports and packets are in :doc:`interface`, and
-the figures below name the run that measured them in ``runs/``.
+panel compensation. It is one flat hard macro of 230.256 x 153.360 um with
+nine SRAMs inside, clocked by one clock and fed over its M9 straps. These
+notes give what the chip top, the fabric and the firmware need for release
+1.0 of the block. Ports and packets are in :doc:`interface`.
+
+Unless another run is named, every figure comes from the whole sign-off of
+the layout of commit 85595a0 (record ``runs/signoff_5.rst``, Fifth whole
+sign-off). All timing figures are with
+the SDC's derates and uncertainty.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final layout into
+``build/flow/views/``, and ``make release-views`` copies the abstract and
+the two timing models to ``views/``. The timing models and the SPEF are of
+the same wires that sign-off timed, because the final stage extracts with
+sign-off's own extractor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner
+     - how it is made
+   * - layout
+     - ``bodrog_tmo.gds``
+     - all
+     - KLayout merges the final DEF with the kit's cell GDS
+       (``scripts/def2gds.py``). The SRAMs are empty cells, since the kit
+       has no layout for them.
+   * - abstract
+     - ``bodrog_tmo.lef``
+     - all
+     - The layout tool's abstract writer, then
+       ``flow/abstract_obstructions.py``, which adds the cut layers and the
+       cells' base layers to the obstructions. Every layer is covered over
+       the whole block but for the pins themselves: a test top routed with
+       the obstructions cut open around the pins found no access point on
+       `clk`, and routed all 236 signal nets with full cover.
+   * - timing model
+     - ``bodrog_tmo_slow.lib``, ``bodrog_tmo_fast.lib``
+     - SS, FF
+     - One session a corner with only that corner's libraries
+       (``flow/timing_view.tcl``), reading the final SPEF and
+       ``constraints/func.sdc`` without its ``set_driving_cell`` lines.
+       ``flow/liberty_figures.py`` then sets the area to the die's
+       footprint and the leakage to that session's power report.
+   * - netlist
+     - ``bodrog_tmo.v``, ``bodrog_tmo_physical.v``
+     - all
+     - Both scan-inserted, from the final database (``flow/views.tcl``).
+       The first leaves out taps, fillers and decaps. The second keeps them
+       with their supply connections, for LVS at the top.
+   * - parasitics
+     - ``bodrog_tmo.spef``
+     - SS and FF
+     - OpenROAD's extractor on the final DEF with the kit's rules
+       (``flow/extract.tcl``). ASAP7 has one set of extraction rules, so one
+       file serves both corners.
+   * - constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - all
+     - The sources, as signed off. They call sign-off's budget helper
+       (``at_mean_arrival``) to find the reference register.
+   * - constraints after the tree
+     - ``bodrog_tmo_func_slow.sdc``, ``_func_fast``, ``_shift_slow``,
+       ``_shift_fast``
+     - SS, FF
+     - Written by ``flow/views.tcl`` for each mode and corner, with each
+       port budget's reference register resolved at that corner, so they
+       need no helper. The script reads the final SPEF first, as sign-off
+       does, though the layout tool's timer can still pick another register
+       about as near the mean (up to 0.7 ps apart in arrival).
+   * - scan description
+     - ``bodrog_tmo_scan.json``
+     - n/a
+     - ``flow/scan_description.py`` traces the chains in ``bodrog_tmo.v``
+       and gives each chain's flops in shift order, its length, whether its
+       output is inverted, and the shift mode's settings.
+
+The timing models are written in the functional mode, where the scan
+inputs are held at 0 and the scan outputs are only bounded to one period.
+They do not time scan shift, which the top times with the shift SDC, the
+netlist and the SPEF.
+
+The views were checked as follows:
+
+- GDS. Sign-off found no wire, via, pin or cell of the database missing
+  from the GDS. Its DRC deck ran 258 rules and its LVS traced 35,911 nets
+  with no open and no short (limits of both below).
+- SPEF. The final stage's SPEF equals sign-off's ``SS.spef`` but for the
+  date line, and sign-off's ``SS.spef`` and ``FF.spef`` are identical
+  (compared on the files of the run above).
+- Timing models. ``make check-boundary-timing`` puts each model into a
+  wrapper under the functional SDC, with every port budget moved from its
+  reference register to the clock port, and compares the port slacks with
+  the block's own on sign-off's database at SS and FF. A port passes within
+  2 ps. ``make test-boundary-timing`` checks that a model with one arc
+  removed, or with one arc 20 ps slower, fails. On the layout of commit
+  85595a0 every timed port agreed within 0.43 ps at SS and FF
+  (``runs/signoff_5.rst``), and both bad models failed. The check counts
+  each budget from the reference register's late arrival on max paths and
+  its early arrival on min paths, as sign-off's timer does.
+- Abstract. ``flow/abstract_obstructions.py`` fails if a signal pin does not
+  sit on exactly one edge, on that edge's layer, or if an obstruction covers
+  a pin. The boundary check also fails on a pin that the LEF and a model do
+  not share.
+- Scan description. The traced chains must have the lengths that the
+  stitcher reported, and hold every flop of the netlist.
+- Netlist. Sign-off's equivalence and gate-level checks ran on the netlist
+  that it wrote from the same final DEF, not on the view file itself.
 
 Placement and pins
 ------------------
 
 - The macro is a 3:2 rectangle, wider than tall. Pixel inputs are on the
-  west edge, pixel outputs on the east edge, the grid link on the north edge,
-  and clock, reset and scan on the south edge. The clock pin sits in the
-  middle channel of the LUT row, so the tree is rooted near the centre.
-- Signals use M1 to M7 inside the macro. M8 and M9 carry only the power
-  mesh, and the top connects to its M9 straps.
-- The SRAMs' view is typical only, so every figure that rests on SRAM timing
-  is an estimate.
+  west edge, pixel outputs on the east edge, the grid link on the north
+  edge, and clock, reset and scan on the south edge. The clock pin enters
+  through the channel between LUT banks 2 and 3, so the tree is rooted near
+  the centre.
+- Signal pins are on M4 at the west and east edges and on M5 at the north
+  and south edges. Signals route on M2 to M7 inside the macro (M7 is the
+  specification's top signal layer), and M8 and M9 carry only the power
+  mesh.
+- The abstract obstructs every layer that the block uses, up to M9, so the
+  top routes nothing across the macro. Pin buses are placed by the layout
+  tool and are not in index order.
+
+Positions are pin centres from the die's lower left corner.
+
+.. Generated by scripts/pin_table.py from the final DEF of commit 85595a0 (build/flow/final/bodrog_tmo.def).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - side
+     - layer
+     - position (um)
+   * - `pix_in_valid`
+     - input
+     - west
+     - M4
+     - y 62.22
+   * - `pix_in_sof`
+     - input
+     - west
+     - M4
+     - y 62.32
+   * - `pix_in_ready`
+     - output
+     - west
+     - M4
+     - y 62.41
+   * - `pix_in_eol`
+     - input
+     - west
+     - M4
+     - y 62.51
+   * - `pix_in_eof`
+     - input
+     - west
+     - M4
+     - y 62.60
+   * - `pix_in_data[0:35]`
+     - input
+     - west
+     - M4
+     - y 62.70 to 66.06, out of index order
+   * - `pix_in_cfg`
+     - input
+     - west
+     - M4
+     - y 66.16
+   * - `grid_data[0:127]`
+     - input
+     - north
+     - M5
+     - x 19.88 to 228.01, out of index order
+   * - `grid_eol`
+     - input
+     - north
+     - M5
+     - x 31.31
+   * - `grid_valid`
+     - input
+     - north
+     - M5
+     - x 31.50
+   * - `grid_sof`
+     - input
+     - north
+     - M5
+     - x 35.05
+   * - `grid_ready`
+     - output
+     - north
+     - M5
+     - x 35.15
+   * - `pix_out_data[0:35]`
+     - output
+     - east
+     - M4
+     - y 87.18 to 91.02, out of index order
+   * - `pix_out_ready`
+     - input
+     - east
+     - M4
+     - y 91.60
+   * - `pix_out_valid`
+     - output
+     - east
+     - M4
+     - y 91.88
+   * - `pix_out_sof`
+     - output
+     - east
+     - M4
+     - y 92.65
+   * - `pix_out_status`
+     - output
+     - east
+     - M4
+     - y 92.84
+   * - `pix_out_eof`
+     - output
+     - east
+     - M4
+     - y 93.04
+   * - `pix_out_eol`
+     - output
+     - east
+     - M4
+     - y 93.13
+   * - `scan_in[0:7]`
+     - input
+     - south
+     - M5
+     - x 2.22 to 27.08, in index order
+   * - `scan_out[0:7]`
+     - output
+     - south
+     - M5
+     - x 25.93 to 26.70, in index order
+   * - `scan_en`
+     - input
+     - south
+     - M5
+     - x 28.43
+   * - `rst_n`
+     - input
+     - south
+     - M5
+     - x 28.52
+   * - `clk`
+     - input
+     - south
+     - M5
+     - x 103.98
+   * - `VSS`
+     - inout
+     - over the die
+     - M9
+     - x 4.16 to 220.16, 11 shapes
+   * - `VDD`
+     - inout
+     - over the die
+     - M9
+     - x 6.76 to 222.76, 11 shapes
+
+The supply pins are the M9 straps, 11 for each of `VDD` and `VSS`, each
+1.6 um wide and running from y 2.15 to 151.21 um. Straps of one net are
+21.6 um apart.
 
 Timing at the boundary
 ----------------------
 
 Port budgets count from the mean clock arrival at the macro's registers, so
-the top must balance its own clock tree against the macro's insertion delay,
-which the Liberty views carry.
+the top must balance its own clock tree against the macro's insertion
+delay, which the Liberty models carry on `clk`. The budgets assume that
+every input is driven by a `BUFx2_ASAP7_75t_R` and every output drives
+4 fF. The models are written without the driving cell, so the top's own
+drivers apply. The clock-to-output arcs carry no OCV derate, while the
+setup and hold checks carry theirs: the top derates the block's arcs as it
+derates any cell (5% on SS and FF).
 
 .. list-table::
    :header-rows: 1
@@ -41,19 +307,127 @@ which the Liberty views carry.
      - 578 ps
      - 578 ps
 
-`pix_out_ready` reaches only the output queue's registers at the east edge,
-and `pix_in_ready` is one gate after registers at the west edge. No path
-crosses the macro from an input to an output.
+The minimum delay of every port is 0. `pix_out_ready` reaches only the
+output queue's registers at the east edge, and `pix_in_ready` is one gate
+after registers at the west edge. No path crosses the macro from an input
+to an output. The worst setup path at SS is from `pix_out_ready` into the
+output queue, at +34.3 ps, and the worst output hold at FF is +48.5 ps at
+`pix_out_data[10]`.
 
-Clock, reset and modes
-----------------------
+In shift mode every port has 4 ns of input or output delay, with a
+minimum of 0.
 
-- One clock, `clk`, at 889 ps in functional mode and 10 ns in scan shift.
-- `rst_n` is asynchronous at the pin and passes a two-flop synchronizer. The
-  design resets synchronously, so the clock must run during reset, and reset
-  asserts and releases two to three cycles after the pin.
-- During reset `pix_in_ready`, `grid_ready` and `pix_out_valid` are low.
-  After reset every unit is in bypass and statistics are off.
+Clock
+-----
+
+One clock, `clk`, runs at 889 ps in functional mode and 10 ns in scan
+shift. The tree is built from SLVT buffers, with a BUFx24 root at the
+pin. The clock must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean clock arrival at the registers (sign-off)
+     - 215.8 ps
+     - 170.0 ps
+     - 145.8 ps
+   * - latest register clock, 5% late derate (own check)
+     - 262 ps
+     - not measured
+     - 183 ps
+   * - skew at the registers (sign-off)
+     - 17.2 ps
+     - not reported
+     - not reported
+   * - clock slew at the registers, worst (sign-off)
+     - not reported
+     - 26.9 ps
+     - not reported
+
+The top balances its tree to the mean arrival, which is the point that the
+port budgets count from. At SS the registers on port paths lie within
+7.4 ps of that mean when the scan ports are counted, and within 4.5 ps for
+the functional ports, so every port sees nearly the same clock. The latest
+register clock is from the project's own clock tree check on the same
+layout, recorded in ``runs/clock_tree_hold.rst`` (Clock tree and hold
+buffers, section Results).
+
+Reset
+-----
+
+`rst_n` is active low and asynchronous at the pin. It goes only to the
+first stage of a two-flop synchronizer (`tmo_reset_sync`), whose output
+resets the design synchronously (see :doc:`plan`, section Reset). Reset
+therefore needs a running clock, and it asserts and releases two to three
+cycles after the pin. This is the block's one clock domain crossing, and it
+is listed as a synchronizer in the sign-off configuration. The pin's wire
+is held to 889 ps with clock latency ignored, and hold is not timed.
+
+During reset `pix_in_ready`, `grid_ready` and `pix_out_valid` are low.
+After reset every unit is in bypass and statistics are off. The curve
+tables, the LUT and the grid buffer have no reset.
+
+Scan
+----
+
+Eight chains run from `scan_in[i]` to `scan_out[i]`, stitched by location
+after placement, in bands across each chain's strip with the flops of one
+clock gate together. In the build of commit 85595a0 chains 0, 1, 3, 5 and 7
+hold 1,029 flops and chains 2, 4 and 6 hold 1,028, 8,229 in all (the
+stitcher's report in that build's placement log and the scan
+description). Each chain
+inverts at every flop, so a chain's output is its input, delayed by its
+length and inverted when the length is odd. The scan description gives the
+order and the inversion of each chain.
+
+- `scan_en` is active high. It also drives the test enable of every clock
+  gate, and it is buffered inside the block (650 buffers to 8,702 pins).
+- Shift mode (``constraints/shift.sdc``) runs `clk` at 10 ns with
+  `scan_en` held at 1 and 4 ns budgets on every port. The scan description
+  holds `rst_n` high during shift, as the project's shift simulation does.
+- In functional mode `scan_en` and `scan_in` are held at 0.
+- The SRAMs' enables are not blocked during shift. Scan test therefore
+  leaves the LUT and the grid buffer undefined, and firmware must reload
+  them after scan test, as it does after reset.
+
+Power and supply
+----------------
+
+Sign-off ran the power on the bench's ``workload`` test at 889 ps, at TT
+with extracted wires, and the static IR drop at that power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - total power, TT
+     - 72.4 mW
+   * - of which the nine SRAMs
+     - 55.5 mW, estimated
+   * - of which leakage
+     - 1.2 mW
+   * - clock network
+     - 4.5 mW
+   * - static drop, worst rail (VDD)
+     - 2.30% (16.1 mV) of the specification's 3%
+   * - static drop, VSS
+     - 1.92% (13.5 mV)
+
+The SRAM figure is the view's own internal power on the workload,
+28.5 mW in all, plus the specification's 3 mW for each macro, which
+sign-off adds. The SRAMs' view also gives 1.16 mW of the leakage
+(sign-off's per-instance power report of the same run).
+
+Sign-off fed each net as an ideal source at its 11 M9 pin shapes. The drop
+inside the block therefore leaves 0.70% of the 3% (4.9 mV at 0.7 V) for
+the chip's own grid down to these pins. The worst spot is a clock buffer at
+(160.3, 55.9) um, in the LUT channel of banks 4 and 5, where the gamut
+unit's logic stands densest.
 
 Stream rules
 ------------
@@ -71,19 +445,40 @@ Stream rules
 Firmware sequence
 -----------------
 
-After reset, firmware loads the curve (one packet), the LUT (8 packets of
-729 data words), then sets the modes. The curve takes effect at the next
-frame's first pixel, the LUT and the modes between the pixels around their
-packets, and the local unit's enable at the next frame start. The tables
-are not reset, and scan test leaves them undefined, so they are loaded after
-every reset and after scan test. The histogram packet follows each frame's
-last pixel while statistics are on.
+After every reset and after every scan test, firmware brings the block up
+in this order:
 
-Scan
-----
+1. Release `rst_n` with the clock running, and wait for `pix_in_ready`.
+2. Send the curve, 129 knots, as one packet to target 2 (:doc:`interface`,
+   section Configuration packets). It takes effect at the next frame's
+   first pixel (:doc:`plan`, section Tone unit).
+3. Load the LUT as 8 packets of 729 data words to target 3, one for each
+   bank, each starting at address 0.
+4. Set the modes with a packet to target 1. The tone, gamut and statistics
+   enables take effect between the pixels around the packet, and the local
+   unit's enable at the next frame start (:doc:`plan`, section Local unit).
+5. Let the fabric start the grid link for the first frame in which the
+   local unit is active (:doc:`interface`, section Grid link).
 
-Eight chains run from `scan_in[i]` to `scan_out[i]`, stitched by location.
-On the placed netlist of commit 8f3852e they hold 1,028 or 1,029 flops
-each, 8,229 in all. Each chain inverts at every flop, so a chain's output is
-its input, delayed by its length and inverted when the length is odd.
-`scan_en` also drives the test enable of every clock gate.
+The histogram packet follows each frame's last pixel while statistics are
+on.
+
+Not checked, or resting on estimates
+------------------------------------
+
+- The SRAMs have a typical view only. Every path through them takes a 10%
+  derate at every corner and is an estimate, and so is their power, which
+  rests on the specification's 3 mW a macro.
+- Sign-off's DRC deck ran on 77 of the die's 384 windows, drawn at random,
+  and left unjudged 35,494 markers in 13 rules that stock blocks break too.
+  ``runs/signoff_3.rst`` (Third whole sign-off) notes the same sampling.
+- LVS traces metal and vias to the cells' pins only. ASAP7 has no device
+  deck, and the SRAMs are black boxes taken as their LEF pins in DRC and
+  LVS.
+- The IR drop is static, with ideal supplies at the M9 pins. Current
+  density is not judged, and glitch power is left out of the workload's
+  power.
+- The kit has no antenna rules, so the abstract carries no antenna figures.
+- Sign-off's equivalence of the routed netlist with the RTL ran with
+  `scan_en` at 0 only, and 474 of 8,229 register next states rest on 64
+  random runs of 20,000 cycles rather than a proof.
