@@ -8,41 +8,57 @@ tone curve, a local offset interpolated trilinearly from a streamed grid,
 and a 17x17x17 gamut LUT with tetrahedral interpolation. It is one flat hard
 macro on ASAP7 with nine fakeram_256x128 SRAMs.
 
-![Routed layout](runs/layout.png)
+![Routed layout, cells coloured by unit](runs/layout.png)
 
-The design is signed off. `make signoff` from a clean checkout of commit
-c6f27c2 rebuilt every result to the GDS and the hand-off views in 24
-minutes, gave SIGNOFF PASS (29 checks, the record included), and then passed
-6 of 6 of the project's own checks, with the same figures as the run of
-commit 7870cad ([record](runs/signoff_3.rst)). The RTL and the outline are
-frozen: core 225.936 x 149.040 um, die 230.256 x 153.360 um.
+## Release 1.0
+
+Release 1.0 is the layout of commit 85595a0, handed to chip integration with
+the views under `views/` (LEF abstract, Liberty at SS and FF) and those that
+`make views` rebuilds (GDS, netlists, SPEF, SDC of each mode and corner, scan
+description). The whole sign-off of that layout gave SIGNOFF PASS with 29
+checks and recorded `runs/signoff.csv` ([record](runs/signoff_5.rst)), and
+the project's own checks passed after it. The release run from a clean clone
+is recorded in [runs/release_1_0.rst](runs/release_1_0.rst). The RTL and the
+outline are frozen: core 225.936 x 149.040 um, die 230.256 x 153.360 um.
+
+What changed for the release: the flow's timing agrees with sign-off's
+within a picosecond ([correlation](runs/correlation.rst)), the clock tree is
+an SLVT tree with the clock gates copied to the leaves and the scan chains
+stitched by clock net, which took the hold buffers from 5,362 to 903
+([clock tree and hold](runs/clock_tree_hold.rst)), and the setup slack rose
+from +6.6 to +34.3 ps ([setup margin](runs/setup_margin.rst)). What is still
+open is listed at the end of this page.
 
 ## Targets and results
 
-Figures are from the sign-off run of commit 7870cad ([record](runs/signoff_3.rst))
-unless another run is named.
+Figures are from the closing sign-off of commit 85595a0
+([record](runs/signoff_5.rst)) unless another run is named.
 
 | target | specification | measured |
 |---|---|---|
-| clock | 889 ps at SS, 0.63 V, 100 C | setup slack +6.6 ps (func, SS), shift mode +817 ps |
-| hold | met at SS and FF | +19.6 ps at SS, +9.2 ps at FF |
+| clock | 889 ps at SS, 0.63 V, 100 C | setup slack +34.3 ps (func, SS), shift mode +817 ps |
+| hold | met at SS and FF | +29.1 ps at SS, +9.2 ps at FF, in both modes |
 | uncertainty and derates | 27 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | in the SDC of both modes; sign-off's sdc check passes |
-| port budgets | 400 ps west, 356 ps north, 578 ps east | met; registers on port paths within 22.2 ps of the mean arrival |
+| port budgets | 400 ps west, 356 ps north, 578 ps east | met; registers on port paths within 7.4 ps of the mean arrival |
+| clock tree | built, sharp edges | mean arrival 216 ps at SS, skew 17.2 ps, slew 26.9 ps at TT |
 | throughput | 1 pixel a cycle | 1.0000 (bench `workload`) |
 | latency | at most 22 cycles, fixed | 18 in every run that measures it |
-| stall test | two 128x64 frames, 30% backpressure, bit-exact | pass, seeds 1 and 2 (bench `stalls`) |
-| enable slack by group | recorded | pipeline 168.4, clock gates 163.4, SRAM enables 320.5, `pix_in_ready` 197.8 ps |
-| outline | 3:2 at 54% with the SRAMs | 1.501:1, 55.8% on the final layout |
-| size | about 50,000 cells | 28,734 synthesized at KNOTS = 129 ([size setting](runs/knots.rst)) |
-| SLVT share | at most 25% of cells | 8.3% |
+| stall test | two 128x64 frames, 30% backpressure, bit-exact | pass, seeds 1 and 2 (bench `stalls`); stalls after every grid prefetch read (bench `prefetch`) |
+| enable slack by group | recorded | pipeline flops 169.5, clock gates 214.6, SRAM enables 309.6, `pix_in_ready` 154.9 ps |
+| outline | 3:2 at 54% with the SRAMs | 1.501:1, 55.1% on the final layout |
+| size | about 50,000 cells | 28,734 synthesized at KNOTS = 129 ([size setting](runs/knots.rst)), 33,070 placed |
+| SLVT share | at most 25% of cells | 9.7% |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 only |
-| static IR drop | at most 3% per rail, SRAMs at 3 mW | 1.79% (12.6 mV), fed at the M9 pins |
+| static IR drop | at most 3% per rail, SRAMs at 3 mW | 2.30% (16.1 mV), fed at the M9 pins |
+| power | on the workload | 72.4 mW at TT, 55.5 mW of it the SRAMs (estimated) |
 | DRC, LVS | clean | pass (ASAP7: metal traced to cell pins, no device deck) |
 | scan | full scan, 8 chains at 100 MHz | 8 chains of 1,028 and 1,029 flops, shift simulated on the routed netlist |
-| bench, mutants, coverage | pass | 9 runs; 30 of 30 and 20 of 20 mutants; 99.8% of lines, 99.6% of branches |
+| bench, mutants, coverage | pass | 10 runs; 30 of 30 and 20 of 20 mutants; 99.8% of lines, 99.6% of branches |
+| hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built by `make views`; the models' port timing within 0.43 ps of the block's |
 
 Paths and power through the SRAMs are estimates, because their view is
-typical only.
+typical only. The [integration notes](doc/integration.rst) give the views,
+pins, clock insertion and power for the chip top.
 
 ## Building and testing
 
@@ -51,19 +67,22 @@ The test command is:
     make ci
 
 It runs the lock comparison, the model's unit tests, Verilator's lint of the
-RTL (waivers and their reasons in `rtl/lint.vlt`), the bench with
+RTL (waivers and their reasons in `rtl/lint.vlt`) and its check on a planted
+fault, the bench with
 coverage and mutants through the sign-off tool, the four-state runs of the
 bench, synthesis, floorplan and placement, equivalence of the placed netlist
 with the RTL, the early sign-off of the constraints on the placed design,
 the floorplan check and the scan shift simulation, each with its failing
 inputs. It takes about nine minutes on 15 cores.
 
-`make signoff` builds everything to the GDS and the hand-off views (LEF,
-Liberty at SS and FF, the scan-inserted netlist, SPEF and the SDC of each
-mode, under `build/flow/views/`), runs the whole sign-off, and then the
-project's own checks: floorplan and scan targets, clock tree, the enable
-slack record, the four-state bench and the scan shift on the routed netlist.
-It takes about 25 minutes.
+`make signoff` builds everything to the GDS and the hand-off views (under
+`build/flow/views/`), runs the whole sign-off, which also compares the
+committed views in `views/` with the rebuilt ones, and then the project's own
+checks: the boundary timing of the Liberty models and its check on bad
+models, floorplan and scan targets, clock tree, the enable slack record, the
+four-state bench and the scan shift on the routed netlist. It takes about 45
+minutes. `make release-views` copies a new layout's LEF and Liberty files to
+`views/`.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
@@ -79,7 +98,8 @@ do the rest. `build/` holds every result and is never committed.
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | floorplan, power grid, placement and scan scripts and settings |
-| `scripts/` | the floorplan, clock tree and scan checks, and the GDS stream |
+| `scripts/` | the floorplan, clock tree, scan and boundary timing checks, record scripts, and the GDS stream |
+| `views/` | the release's LEF and Liberty files, written by `make release-views` |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface and design review |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -92,3 +112,25 @@ do the rest. `build/` holds every result and is never committed.
 - [Design review](doc/design_review.rst)
 - [Integration notes](doc/integration.rst)
 - [Runs](runs/README.rst)
+
+## Open items
+
+- Setup is limited by the `pix_out_ready` port paths into the output queue
+  (+34.3 ps). The budget leaves 284 ps inside the block, and the derates on
+  both clock paths take about 20 ps of it because the budget's reference
+  register shares no clock path that could be credited.
+- The latest register clock at SS is 262 ps by the own check, with the 5%
+  late derate, against an aim of 250 ps; three SRAM clock taps drive their
+  long wires from the root's net. Fixing that in the tap script costs the
+  two farthest SRAMs their 50 ps clock lead ([record](runs/signoff_5.rst)).
+- The static drop (2.30%) sits in the LUT channels; M5 straps inside the
+  channels would lower it and leave more of the 3% to the chip top.
+- The SRAMs' enables are not blocked during scan shift, so scan test leaves
+  the LUT and the grid buffer undefined.
+- Sign-off's DRC runs on a sample of windows, LVS traces metal to the cell
+  pins only, and SRAM timing and power rest on a typical-only view.
+- 474 of 8,229 registers' next states are checked against the RTL by
+  random runs rather than proved.
+- Back-to-back active frames have about 13 cycles of `pix_in_ready` low
+  between them, and the grid link takes at most one word every two cycles;
+  both are within the specification.
