@@ -413,7 +413,8 @@ Scan and clock gating
 ---------------------
 
 Every register is a scan register after layout. Eight chains are stitched by
-location, `scan_in[i]` to `scan_out[i]`, with `scan_en` shifting them at
+location, in bands that keep the flops of one clock gate together,
+`scan_in[i]` to `scan_out[i]`, with `scan_en` shifting them at
 10 ns in the `shift` mode. `scan_out` is tied low in the RTL. No chain ends
 on the reset synchronizer's first stage.
 
@@ -450,18 +451,20 @@ two SRAM heights (168 um) tall.
 - Pins: `pix_in_` on the west edge, `pix_out_` on the east edge above the
   LUT row, `grid_` on the north edge, and `clk`, `rst_n` and `scan_` on the
   south edge. The clock pin enters through the channel of banks 2 and 3.
-- Signals route on M2 to M7. The power grid has rails on M1 and M2, M5
-  straps every 10.8 um, M6 and M7 straps every 21.6 um, and 1.6 um straps
-  on M8 and M9 every 21.6 um. The block's supply pins are the M9 straps.
+- Signals route on M2 to M7. The power grid has rails on M1 and M2, M5, M6
+  and M7 straps every 10.8 um, and 1.6 um straps on M8 and M9 every
+  21.6 um. The block's supply pins are the M9 straps.
   Over each SRAM, M5 straps every 2.16 um cross its M4 supply pins.
 
-The clock tree is rooted at the clock pin near the die's centre. Each SRAM's
+The clock tree is rooted at the clock pin near the die's centre and built
+from SLVT buffers, with the clock gates copied to the leaf clusters. Each SRAM's
 clock is a buffer taken from the branch of the registers that launch into
 it, so that it leads them by about 50 ps at SS (the SRAM's hold of 55 ps
 with the derate is then met at its inputs, and the read gets the same
-margin). On the final layout of commit 7870cad the insertion delay is
-339 ps at SS and 187 ps at FF, the skew at the registers 45 ps at SS, and
-the SRAM lead 43 to 51 ps at SS.
+margin). On the release layout of commit 85595a0 the mean clock arrival is
+216 ps at SS and 146 ps at FF, the latest register clock 262 ps at SS with
+the 5% late derate, the skew at the registers 17 ps at SS, and the SRAM lead
+38 to 51 ps at SS.
 
 The tightest port budget is `pix_out_ready`: of 889 ps, 578 ps are used
 outside and 27 ps by uncertainty, which leaves 284 ps for the input buffer,

@@ -192,6 +192,16 @@ the commit named, with the change the record describes.
      - 0
      - 5,785
 
+   * - :doc:`release_1_0`
+     - 38278dc, from a clean clone
+     - whole sign-off with the release bars: pass
+     - +34.3
+     - 0
+     - +9.2 (FF)
+     - 3 edges
+     - 0
+     - 5,785
+
 The layout picture (:file:`layout.png`), the clock tree picture
 (:file:`clock_tree.png`) and the placement picture (:file:`placement.png`)
 were written by ``flow/picture.py`` from the final and the placed DEF of
