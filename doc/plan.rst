@@ -418,9 +418,24 @@ location, in bands that keep the flops of one clock gate together,
 10 ns in the `shift` mode. `scan_out` is tied low in the RTL. No chain ends
 on the reset synchronizer's first stage.
 
-The SRAM enables are not blocked during shift, so scan test leaves the LUT
-and grid buffer contents undefined. Firmware reloads the tables after scan
-test, as it does after reset.
+SRAM enables in scan (from release 1.1). While `scan_en` is high, each
+SRAM's chip enable and write enable are held off: the wrapper `tmo_sram`
+gives the macro `ce_in = chip_enable & ~scan_en` and
+`we_in = write_enable & ~scan_en`. A shift cycle therefore neither reads
+nor writes any of the nine macros, whatever the chains hold, and the LUT
+and the grid buffer keep their contents through shift. Release 1.0 left
+the enables free, so that every shift cycle could read or write all nine
+macros at whatever addresses the chains held.
+
+The block has no test-mode pin, so a capture cycle is a functional cycle.
+With `scan_en` low, each macro takes the chip enable, write enable,
+address and write data that the loaded registers select, and a capture
+cycle can read or write any word of any macro. A pattern whose loaded state
+holds a macro's chip enable low leaves that macro unchanged; the block does
+not force it. Scan test can therefore still change the LUT and the grid
+buffer, and firmware reloads the tables after scan test, as it does after
+reset. The kit's simulation model gives unknown read data in the first
+capture cycle after shift, since the macro's last edge had `ce_in` low.
 
 Every clock gate is an ICG cell behind the wrapper `tmo_clock_gate`, with
 its test enable on `scan_en`. Pipeline data registers sit behind clock gates

@@ -298,6 +298,7 @@ module tmo_local (
 
   tmo_sram u_grid_buffer (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (buffer_enable),
     .write_enable (write_enable),
     .address      (buffer_address),

@@ -82,6 +82,7 @@ module tmo_lut_bank #(
 
   tmo_sram u_sram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (en & access_s11),
     .write_enable (write_s11),
     .address      (address_s11),

@@ -154,7 +154,9 @@ module tmo_tone
       odd_index  = segment[SEGMENT_BITS-1:1];
       even_index = {1'b0, odd_index} + {{(SEGMENT_BITS - 1){1'b0}}, segment[0]};
       select_in[channel] = '0;
-      select_in[channel].even_group[even_index[SEGMENT_BITS-1:3]] = 1'b1;
+      for (int group = 0; group < EVEN_GROUPS; group++) begin
+        select_in[channel].even_group[group] = even_index[SEGMENT_BITS-1:3] == (SEGMENT_BITS - 3)'(group);
+      end
       select_in[channel].even_entry[even_index[2:0]] = 1'b1;
       select_in[channel].odd_group[odd_index[SEGMENT_BITS-2:3]]   = 1'b1;
       select_in[channel].odd_entry[odd_index[2:0]]   = 1'b1;
