@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--stitch-report", required=True, help="placement log with the stitcher's SCAN chain lines")
     parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--func-sdc", required=True)
+    parser.add_argument("--spares", nargs="*", default=[], help="name patterns of spare cells, which no chain holds")
     parser.add_argument("--header", required=True, help="note on how the file was made")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -43,7 +44,7 @@ def main():
         for model in args.sram_model:
             modelled |= set(re.findall(r"^\s*module\s+(\w+)", Path(model).read_text(), re.M))
         cells = scan_shift.read_liberty(args.liberty, masters - modelled)
-        graph = scan_shift.Graph(netlist, cells, modelled, "SI", "SE")
+        graph = scan_shift.Graph(netlist, cells, modelled, "SI", "SE", args.spares)
         chains = scan_shift.trace_chains(graph, args.chains)
         expected = scan_shift.read_stitch_report(args.stitch_report, args.chains)
         for index, (order, _) in enumerate(chains):

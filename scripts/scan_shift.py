@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import random
 import re
@@ -357,7 +358,7 @@ def read_netlist(path, top):
 
 # CONNECTIVITY
 class Graph:
-    def __init__(self, netlist, cells, modelled, scan_pin, enable_pin):
+    def __init__(self, netlist, cells, modelled, scan_pin, enable_pin, spares=()):
         self.netlist = netlist
         self.cells = cells
         self.scan_pin = scan_pin
@@ -365,14 +366,17 @@ class Graph:
         self.output_ports = {}             # net to [scan_out bit]
         self.flops = {}                    # instance to (scan output pin, inversion)
         self.stages = {}                   # buffer or inverter instance to (output net, inversion)
+        self.spares = sorted(name for name in netlist.instances
+                             if any(fnmatch.fnmatchcase(name, pattern) for pattern in spares))
         missing = sorted({master for master, pins in netlist.instances.values()
                           if master not in cells and master not in modelled and pins})
         if missing:
             raise ScanError(f"no Liberty model for {', '.join(missing[:10])}")
         behaviour_of = {}
+        skipped = set(self.spares)
         for name, (master, pins) in netlist.instances.items():
             cell = cells.get(master)
-            if cell is None or master in modelled:
+            if cell is None or master in modelled or name in skipped:
                 continue
             for pin in cell.inputs:
                 for net in pins.get(pin, []):
@@ -483,6 +487,69 @@ def read_stitch_report(path, chain_count):
     return lengths
 
 
+# SRAM MODELS
+ENABLE_PINS = ("ce_in", "we_in")
+
+
+def read_sram_models(paths):
+    """Module names of the SRAM models, each with its input pins."""
+    models = {}
+    keywords = {"input", "output", "inout", "wire", "reg", "logic", "signed", "unsigned", "var", "tri"}
+    for path in paths:
+        text = re.sub(r"/\*.*?\*/", " ", Path(path).read_text(), flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        for module in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+            tokens = re.findall(r"\[[^\]]*\]|[A-Za-z_][\w$]*|\S", module.group(2))
+            inputs = set()
+            direction = None
+            for position, token in enumerate(tokens):
+                if token in ("input", "output", "inout"):
+                    direction = token
+                elif token == ";":
+                    direction = None
+                elif (direction == "input" and token not in keywords and re.match(r"[A-Za-z_]", token)
+                      and position + 1 < len(tokens) and tokens[position + 1] in (",", ";", ")", "=")):
+                    inputs.add(token)
+            models[module.group(1)] = inputs
+    return models
+
+
+def sram_instances(netlist, models):
+    """Instances of the SRAM models that have both enable pins, in name order."""
+    gated = {name for name, inputs in models.items() if set(ENABLE_PINS) <= inputs}
+    return sorted(name for name, (master, _) in netlist.instances.items() if master in gated)
+
+
+def hierarchical_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def check_enables(output, srams, cycles):
+    """Per-macro enable counts from the simulation log, and the reasons for failing."""
+    line = re.compile(r"SHIFT sram (\S+): ce_in high (\d+) of (\d+) cycles, we_in high (\d+), "
+                      r"unknown (\d+) \(ce_in (\d+), we_in (\d+)\)")
+    counts = {}
+    for text in output:
+        found = line.match(text)
+        if found:
+            counts[found.group(1)] = [int(value) for value in found.groups()[1:]]
+    reasons = []
+    for name in srams:
+        if name not in counts:
+            reasons.append(f"no enable counts for SRAM {name}")
+            continue
+        enabled, sampled, writing, _, enable_unknown, write_unknown = counts[name]
+        for pin, count, state in (("ce_in", enabled, "high"), ("we_in", writing, "high"),
+                                  ("ce_in", enable_unknown, "unknown"), ("we_in", write_unknown, "unknown")):
+            if count:
+                reasons.append(f"SRAM {name} {pin} is {state} in {count} of {sampled} shift cycles")
+                break
+        else:
+            if sampled != cycles:
+                reasons.append(f"SRAM {name} was sampled in {sampled} of {cycles} shift cycles")
+    return counts, reasons
+
+
 # CELL MODELS
 def write_models(path, cells, masters):
     lines = []
@@ -532,7 +599,59 @@ def write_models(path, cells, masters):
 
 
 # BENCH
-def write_bench(path, netlist, chains, pattern_length, seed):
+def write_enable_check(srams):
+    """Tasks that sample and report the SRAM enables, empty where the netlist has no SRAM."""
+    if not srams:
+        return """  task automatic sample_enables();
+  endtask
+
+  task automatic report_enables(output int held);
+    held = 0;
+  endtask
+"""
+    names = ",\n    ".join('"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"' for name in srams)
+    pins = "\n".join(f"  assign {signal}[{index}] = dut.{hierarchical_name(name)}.{pin};"
+                     for index, name in enumerate(srams)
+                     for signal, pin in (("chip_enable", "ce_in"), ("write_enable", "we_in")))
+    return f"""  // SRAM ENABLES
+  localparam string SRAM_NAME [SRAMS] = '{{
+    {names}
+  }};
+  wire [SRAMS-1:0] chip_enable;
+  wire [SRAMS-1:0] write_enable;
+{pins}
+
+  int sampled [SRAMS];
+  int enabled [SRAMS];
+  int writing [SRAMS];
+  int undefined [SRAMS];
+  int enable_unknown [SRAMS];
+  int write_unknown [SRAMS];
+
+  task automatic sample_enables();
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      sampled[sram]++;
+      if (chip_enable[sram] === 1'b1) enabled[sram]++;
+      if (write_enable[sram] === 1'b1) writing[sram]++;
+      if ($isunknown(chip_enable[sram])) enable_unknown[sram]++;
+      if ($isunknown(write_enable[sram])) write_unknown[sram]++;
+      if ($isunknown({{chip_enable[sram], write_enable[sram]}})) undefined[sram]++;
+    end
+  endtask
+
+  task automatic report_enables(output int held);
+    held = 0;
+    for (int sram = 0; sram < SRAMS; sram++) begin
+      $display("SHIFT sram %s: ce_in high %0d of %0d cycles, we_in high %0d, unknown %0d (ce_in %0d, we_in %0d)",
+               SRAM_NAME[sram], enabled[sram], sampled[sram], writing[sram], undefined[sram],
+               enable_unknown[sram], write_unknown[sram]);
+      if (enabled[sram] == 0 && writing[sram] == 0 && undefined[sram] == 0 && sampled[sram] == CYCLES) held++;
+    end
+  endtask
+"""
+
+
+def write_bench(path, netlist, chains, srams, pattern_length, seed):
     generator = random.Random(seed)
     count = len(chains)
     patterns = ["".join(generator.choice("01") for _ in range(pattern_length)) for _ in chains]
@@ -551,6 +670,7 @@ def write_bench(path, netlist, chains, pattern_length, seed):
     lengths = ", ".join(str(len(order)) for order, _ in chains)
     parities = ", ".join(str(parity) for _, parity in chains)
     pattern_text = ",\n    ".join(f"{pattern_length}'b{bits[::-1]}" for bits in patterns)
+    enable_check = write_enable_check(srams)
     text = f"""`timescale 1ns / 1ps
 module scan_shift_tb;
 
@@ -562,6 +682,8 @@ module scan_shift_tb;
   localparam logic [PATTERN-1:0] STIMULUS [CHAINS] = '{{
     {pattern_text}
   }};
+  localparam int SRAMS = {len(srams)};
+  localparam int HALF_PERIOD = 5;
 
   logic clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -577,8 +699,9 @@ module scan_shift_tb;
 {("," + chr(10)).join(connections)}
   );
 
-  always #5 clk = ~clk;
+  always #HALF_PERIOD clk = ~clk;
 
+{enable_check}
   int errors [CHAINS];
   int unknowns [CHAINS];
   int checked [CHAINS];
@@ -588,6 +711,7 @@ module scan_shift_tb;
   // input is applied at the same time. The bit read before edge m entered the chain at edge m - LENGTH.
   initial begin
     int failed;
+    int held;
     for (int chain = 0; chain < CHAINS; chain++) begin
       errors[chain] = 0;
       unknowns[chain] = 0;
@@ -615,6 +739,11 @@ module scan_shift_tb;
         end
         scan_in[chain] = cycle < PATTERN ? STIMULUS[chain][cycle] : 1'b0;
       end
+
+      // The enables are read 1 ns before the rising edge, once scan_in and anything switched by the
+      // falling edge have settled, so each sample is the value that edge acts on.
+      #(HALF_PERIOD - 1);
+      sample_enables();
     end
 
     failed = 0;
@@ -624,7 +753,11 @@ module scan_shift_tb;
       if (errors[chain] != 0 || unknowns[chain] != 0 || checked[chain] != PATTERN) failed++;
     end
     if (failed != 0) $error("SHIFT FAIL %0d chains", failed);
-    else $display("SHIFT PASS");
+    else $display("SHIFT CHAINS PASS");
+
+    report_enables(held);
+    if (held != SRAMS) $error("SHIFT FAIL %0d of %0d SRAMs not held off in shift", SRAMS - held, SRAMS);
+    else if (failed == 0) $display("SHIFT PASS");
     $finish;
   end
 
@@ -646,6 +779,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", type=int, default=256, help="pattern bits beyond the longest chain")
+    parser.add_argument("--spares", nargs="*", default=[], help="name patterns of spare cells, which no chain holds")
     parser.add_argument("--trace-only", action="store_true")
     arguments = parser.parse_args()
     start = time.monotonic()
@@ -656,17 +790,16 @@ def main():
         # NETLIST AND CELLS
         netlist = read_netlist(arguments.netlist, arguments.top)
         masters = {master for master, _ in netlist.instances.values()}
-        modelled = set()
-        for model in arguments.sram_model:
-            modelled |= set(re.findall(r"^\s*module\s+(\w+)", Path(model).read_text(), re.M))
+        models = read_sram_models(arguments.sram_model)
+        modelled = set(models)
         cells = read_liberty(arguments.liberty, masters - modelled)
         for port in ("clk", "rst_n", "scan_en", "scan_in", "scan_out"):
             if port not in netlist.ports:
                 raise ScanError(f"{arguments.top} has no port {port}")
-        graph = Graph(netlist, cells, modelled, "SI", "SE")
+        graph = Graph(netlist, cells, modelled, "SI", "SE", arguments.spares)
         flop_count = len(graph.flops)
         print(f"netlist: {len(netlist.instances)} instances, {flop_count} flops, "
-              f"{len(graph.stages)} buffers and inverters")
+              f"{len(graph.stages)} buffers and inverters, {len(graph.spares)} spare cells left out")
 
         # CHAINS
         chains = trace_chains(graph, arguments.chains)
@@ -707,9 +840,16 @@ def main():
         # SIMULATION
         if not arguments.simulator:
             raise ScanError("no simulator given")
+        srams = sram_instances(netlist, models)
+        if arguments.sram_model and not srams:
+            raise ScanError(f"no instance of {', '.join(sorted(models)) or 'the SRAM models'} with "
+                            f"{' and '.join(ENABLE_PINS)} pins in the netlist")
+        print(f"SRAM enables sampled in {len(srams)} macros")
         write_models(work / "cells.v", cells, masters - modelled)
         longest = max(len(order) for order, _ in chains)
-        write_bench(work / "scan_shift_tb.sv", netlist, chains, longest + arguments.extra, arguments.seed)
+        pattern_length = longest + arguments.extra
+        cycles = pattern_length + longest
+        write_bench(work / "scan_shift_tb.sv", netlist, chains, srams, pattern_length, arguments.seed)
         sources = [*arguments.sram_model, str(work / "cells.v"), str(Path(arguments.netlist).resolve()),
                    str(work / "scan_shift_tb.sv")]
         file_list = work / "files.f"
@@ -724,15 +864,29 @@ def main():
             if line.startswith("SHIFT"):
                 print(line)
         print(f"simulation: {time.monotonic() - simulated:.1f} s, log in {log}")
-        if status != 0 or "SHIFT PASS" not in output:
-            failures = [line for line in output if line.startswith("SHIFT") and "wrong" not in line]
+        counts, enable_failures = check_enables(output, srams, cycles)
+        totals = [sum(values[index] for values in counts.values()) for index in (0, 2, 3)]
+        print(f"SRAM enables in {len(counts)} of {len(srams)} macros over {cycles} shift cycles: ce_in high "
+              f"{totals[0]}, we_in high {totals[1]}, unknown {totals[2]} (macro cycles)")
+        reasons = []
+        if "SHIFT CHAINS PASS" not in output:
+            failures = [line for line in output if line.startswith("SHIFT") and "wrong" not in line
+                        and not line.startswith("SHIFT sram")]
             detail = failures[0] if failures else (output[-1] if output else "no output")
-            raise ScanError(f"shift simulation failed (exit {status}): {detail}")
+            reasons.append(f"shift simulation failed (exit {status}): {detail}")
+        if enable_failures:
+            reasons.append(f"{enable_failures[0]} ({len(enable_failures)} of {len(srams)} SRAMs fail the "
+                           f"enable check)")
+        if not reasons and (status != 0 or "SHIFT PASS" not in output):
+            reasons.append(f"shift simulation failed (exit {status}): {output[-1] if output else 'no output'}")
+        if reasons:
+            raise ScanError(", and ".join(reasons))
     except (ScanError, OSError) as error:
         print(f"SCAN FAIL {error}")
         return 1
 
-    print(f"SCAN PASS {len(chains)} chains, {on_chains} flops ({time.monotonic() - start:.0f} s)")
+    print(f"SCAN PASS {len(chains)} chains, {on_chains} flops, {len(srams)} SRAMs held off in {cycles} shift cycles "
+          f"({time.monotonic() - start:.0f} s)")
     return 0
 
 

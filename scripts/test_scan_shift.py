@@ -57,7 +57,7 @@ def add_lines(text, lines):
 
 
 # FAULTS
-def cut(text, chains, first_stage):
+def cut(text, chains, first_stage, srams):
     order, _ = chains[3]
     victim = order[len(order) // 2]
     text = set_pin(text, victim, "SI", "scan_fault_open")
@@ -65,7 +65,7 @@ def cut(text, chains, first_stage):
             "chain 3 is broken after " + re.escape(order[len(order) // 2 - 1]))
 
 
-def swap(text, chains, first_stage):
+def swap(text, chains, first_stage, srams):
     first, second = chains[1][0][100], chains[5][0][300]
     first_net, second_net = get_pin(text, first, "SI"), get_pin(text, second, "SI")
     text = set_pin(text, first, "SI", second_net)
@@ -73,7 +73,7 @@ def swap(text, chains, first_stage):
     return text, r"chain 1 ends on scan_out\[5\]"
 
 
-def loop(text, chains, first_stage):
+def loop(text, chains, first_stage, srams):
     order, _ = chains[2]
     first, second = order[200], order[400]
     first_net, second_net = get_pin(text, first, "SI"), get_pin(text, second, "SI")
@@ -82,12 +82,12 @@ def loop(text, chains, first_stage):
     return text, r"flops on chains, but the netlist has"
 
 
-def enable(text, chains, first_stage):
+def enable(text, chains, first_stage, srams):
     victim = chains[6][0][10]
     return set_pin(text, victim, "SE", "1'b0"), r"shift simulation failed"
 
 
-def clock(text, chains, first_stage):
+def clock(text, chains, first_stage, srams):
     # A flop clocked on the falling edge takes its neighbour's bit half a cycle later, so the chain is a
     # cycle short in simulation while its connections still trace.
     victim = chains[4][0][500]
@@ -96,7 +96,7 @@ def clock(text, chains, first_stage):
     return add_lines(text, ["wire scan_fault_clock_n;", inverted]), r"shift simulation failed.*chain 4.*expected"
 
 
-def synchronizer(text, chains, first_stage):
+def synchronizer(text, chains, first_stage, srams):
     # Move the first stage to the end of its chain: the second stage takes its scan input, the last flop
     # feeds the first stage, and a buffer carries the first stage's output to scan_out.
     order = next(order for order, _ in chains if first_stage in order)
@@ -112,8 +112,18 @@ def synchronizer(text, chains, first_stage):
             "ends on the reset synchronizer's first stage")
 
 
+def sram_enable(text, chains, first_stage, srams):
+    victim = srams[0]
+    return set_pin(text, victim, "ce_in", "1'b1"), r"SRAM " + re.escape(victim) + r" ce_in is high"
+
+
+def sram_write(text, chains, first_stage, srams):
+    victim = srams[-1]
+    return set_pin(text, victim, "we_in", "1'b1"), r"SRAM " + re.escape(victim) + r" we_in is high"
+
+
 FAULTS = {"cut": cut, "swap": swap, "loop": loop, "enable": enable, "clock": clock,
-          "synchronizer": synchronizer}
+          "synchronizer": synchronizer, "sram_enable": sram_enable, "sram_write": sram_write}
 
 
 def main():
@@ -134,28 +144,44 @@ def main():
     try:
         netlist = scan_shift.read_netlist(arguments.netlist, top)
         masters = {master for master, _ in netlist.instances.values()}
-        models = set()
-        for model in options(passed, "--sram-model"):
-            models |= set(re.findall(r"^\s*module\s+(\w+)", Path(model).read_text(), re.M))
-        cells = scan_shift.read_liberty(options(passed, "--liberty"), masters - models)
-        graph = scan_shift.Graph(netlist, cells, models, "SI", "SE")
+        models = scan_shift.read_sram_models(options(passed, "--sram-model"))
+        cells = scan_shift.read_liberty(options(passed, "--liberty"), masters - set(models))
+        spares = options(passed, "--spares") if "--spares" in passed else []
+        graph = scan_shift.Graph(netlist, cells, set(models), "SI", "SE", spares)
         chains = scan_shift.trace_chains(graph, int(option(passed, "--chains")))
         first_stage = graph.data_flops(netlist.find("rst_n"))[0]
+        srams = scan_shift.sram_instances(netlist, models)
     except (scan_shift.ScanError, OSError, IndexError) as error:
         print(f"SCAN FAULTS FAIL the good netlist does not trace: {error}")
         return 1
     text = Path(arguments.netlist).read_text()
 
+    # A fault counts as detected only where the good netlist itself passes.
+    script = str(Path(__file__).resolve().parent / "scan_shift.py")
+    result = subprocess.run([sys.executable, script, *passed, "--netlist", arguments.netlist,
+                             "--stitch-report", arguments.stitch_report, "--work", str(work / "good")],
+                            capture_output=True, text=True)
+    (work / "good.log").write_text(result.stdout + result.stderr)
+    verdict = [line for line in result.stdout.splitlines() if line.startswith("SCAN ")]
+    if result.returncode != 0 or not verdict or not verdict[-1].startswith("SCAN PASS"):
+        print(f"SCAN FAULTS FAIL the good netlist does not pass: {verdict[-1] if verdict else 'no verdict'}")
+        return 1
+
     # FAULTY COPIES
+    # The SRAM faults need two macros, so that the enable and write faults land on different ones.
     missed = []
     for name in arguments.only:
-        faulty, expected = FAULTS[name](text, chains, first_stage)
+        if name.startswith("sram_") and len(srams) < 2:
+            print(f"MISSED {name}: the netlist has {len(srams)} SRAMs with ce_in and we_in, two are needed")
+            missed.append(name)
+            continue
+        faulty, expected = FAULTS[name](text, chains, first_stage, srams)
         folder = work / name
         folder.mkdir(parents=True, exist_ok=True)
         (folder / f"{top}.v").write_text(faulty)
-        result = subprocess.run([sys.executable, str(Path(__file__).resolve().parent / "scan_shift.py"), *passed,
-                                 "--netlist", str(folder / f"{top}.v"), "--stitch-report", arguments.stitch_report,
-                                 "--work", str(folder / "run")], capture_output=True, text=True)
+        result = subprocess.run([sys.executable, script, *passed, "--netlist", str(folder / f"{top}.v"),
+                                 "--stitch-report", arguments.stitch_report, "--work", str(folder / "run")],
+                                capture_output=True, text=True)
         (folder / "scan_shift.log").write_text(result.stdout + result.stderr)
         verdict = [line for line in result.stdout.splitlines() if line.startswith("SCAN ")]
         verdict = verdict[-1] if verdict else "no verdict"
