@@ -129,8 +129,33 @@ $(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha
 
 route: $(ROUTE)/$(DESIGN).odb
 
+# RELEASE 1.0
+# Release 1.1 is an ECO on the layout of release 1.0. make base builds that layout from the sources of the release
+# commit, taken from git into $(BASE)/src and built there by their own Makefile, alone and with the same thread
+# count, so that it equals the released layout. This make's exported settings are cleared for it.
+BASE_COMMIT = 38278dca05e654828615cd1cb129c1d4c83ca287
+BASE_NAME   = release 1.0, commit $(shell echo $(BASE_COMMIT) | cut -c1-7)
+BASE        = build/base
+BASE_FLOW   = $(BASE)/src/build/flow
+BASE_FINAL  = $(BASE_FLOW)/final
+EXPORTED    = $(shell sed -n 's/^export \([A-Z_]*\).*/\1/p' Makefile flow/config.mk tools/tools.mk)
+
+.PHONY: base
+$(BASE)/src/Makefile: FORCE
+	@if [ "$$(cat $(BASE)/commit 2>/dev/null)" != "$(BASE_COMMIT)" ] || [ ! -f $@ ]; then \
+	    echo "$(BASE)/src: the sources of commit $(BASE_COMMIT)"; \
+	    rm -rf $(BASE)/src $(BASE)/commit && mkdir -p $(BASE)/src && \
+	    git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE)/src && echo $(BASE_COMMIT) > $(BASE)/commit; \
+	fi
+
+$(BASE_FINAL)/$(DESIGN).gds: $(BASE)/src/Makefile FORCE
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTED)) \
+	    $(MAKE) --no-print-directory -C $(BASE)/src final RUN_NAME='$(BASE_NAME)'
+
+base: $(BASE_FINAL)/$(DESIGN).gds
+
 # FINAL DATABASE, GDS AND PICTURE
-FINAL_SCRIPTS = flow/finish.tcl flow/extract.tcl flow/final_timing.tcl flow/corners.tcl flow/timing_report.tcl \
+FINAL_SCRIPTS = flow/extract.tcl flow/final_timing.tcl flow/corners.tcl flow/timing_report.tcl \
                 flow/enable_paths.tcl flow/checks.tcl flow/scan_enable.tcl flow/picture.py scripts/def2gds.py \
                 $(TIMER_SETTINGS)
 # OpenROAD's extractor writes the SPEF. The layout tool's own extraction read 8% more capacitance than sign-off's
@@ -141,13 +166,50 @@ CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,
 RUN_NAME = $(shell git diff-index --quiet HEAD -- 2>/dev/null && echo commit || echo working tree on) \
            $(shell git rev-parse --short HEAD 2>/dev/null)
 
-$(FINAL)/inputs.sha: FORCE | $(ROUTE)/$(DESIGN).odb
-	$(call stamp,$(ROUTE)/$(DESIGN).odb $(LAYOUT_COMMON) $(FINAL_SCRIPTS))
+# Release 1.1 is an ECO of release 1.0 (IMPLEMENTATION = eco): flow/eco.tcl starts from the final database of
+# make base, adds the gates on the SRAM enables and the spare cells, and routes them. IMPLEMENTATION = full finishes
+# this checkout's own route stage instead, for a layout built anew from the RTL.
+IMPLEMENTATION ?= eco
+ifeq ($(IMPLEMENTATION),eco)
+FINAL_START      = $(BASE_FINAL)/$(DESIGN).odb
+FINAL_START_RULE = $(BASE_FINAL)/$(DESIGN).gds
+FINAL_STEP_FILES = flow/eco.tcl flow/spare_sites.py
+LAYOUT_PLACE_LOG = $(BASE_FLOW)/place/place.log
+LAYOUT_CTS       = $(BASE_FLOW)/cts
+else
+FINAL_START      = $(ROUTE)/$(DESIGN).odb
+FINAL_START_RULE = $(ROUTE)/$(DESIGN).odb
+FINAL_STEP_FILES = flow/finish.tcl
+LAYOUT_PLACE_LOG = $(PLACE)/place.log
+LAYOUT_CTS       = $(CTS)
+endif
 
-$(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
+define finish_full
 	ROUTED_DB=$(ROUTE)/$(DESIGN).odb OUT_DIR=$(FINAL) \
 	    $(LAYOUT) flow/finish.tcl > $(FINAL)/final.log 2>&1 || { tail -n 30 $(FINAL)/final.log; false; }
 	grep -E '^(SCAN|CHECK)' $(FINAL)/final.log
+endef
+
+define finish_eco
+	rm -f $(FINAL)/drc.rpt
+	python3 flow/spare_sites.py --def $(BASE_FINAL)/$(DESIGN).def --groups $(SPARE_GROUPS_COUNT) \
+	    -o $(FINAL)/spare_groups.tsv > $(FINAL)/spare_sites.log 2>&1 || { tail -n 30 $(FINAL)/spare_sites.log; false; }
+	grep '^SPARE' $(FINAL)/spare_sites.log
+	BASE_DB=$(FINAL_START) SPARE_GROUPS=$(FINAL)/spare_groups.tsv OUT_DIR=$(FINAL) \
+	    $(LAYOUT) flow/eco.tcl > $(FINAL)/final.log 2>&1 || { tail -n 30 $(FINAL)/final.log; false; }
+	grep -E '^(SCAN|CHECK|ECO (CELLS|spare cells))|DRT-0199' $(FINAL)/final.log | tail -n 8
+	test ! -s $(FINAL)/drc.rpt || { echo "router violations left in $(FINAL)/drc.rpt"; false; }
+	python3 flow/picture.py --spares 'spare_(\d+)_' --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	    --title '$(DESIGN) spare cells, $(strip $(RUN_NAME))' -o $(FINAL)/spare_cells.png \
+	    > $(FINAL)/spare_picture.log 2>&1 || { tail -n 30 $(FINAL)/spare_picture.log; false; }
+	grep '^PICTURE' $(FINAL)/spare_picture.log
+endef
+
+$(FINAL)/inputs.sha: FORCE | $(FINAL_START_RULE)
+	$(call stamp,$(FINAL_START) $(LAYOUT_COMMON) $(FINAL_SCRIPTS) $(FINAL_STEP_FILES),IMPLEMENTATION=$(IMPLEMENTATION))
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
+	$(finish_$(IMPLEMENTATION))
 	FINAL_DEF=$(FINAL)/$(DESIGN).def SPEF=$(FINAL)/$(DESIGN).spef \
 	    $(EXTRACT) flow/extract.tcl > $(FINAL)/extract.log 2>&1 || { tail -n 30 $(FINAL)/extract.log; false; }
 	FINAL_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/$(DESIGN).spef OUT_DIR=$(FINAL) \
@@ -172,7 +234,7 @@ VIEW_SCRIPTS = flow/views.tcl flow/timing_view.tcl flow/corners.tcl flow/abstrac
 VIEW_HEADER = Generated by make views from the final layout; make release-views copies it to views/. Do not edit.
 
 $(VIEWS)/inputs.sha: FORCE | $(FINAL)/$(DESIGN).gds
-	$(call stamp,$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef $(FINAL)/$(DESIGN).gds $(SCAN_STITCH_REPORT) \
+	$(call stamp,$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef $(FINAL)/$(DESIGN).gds $(LAYOUT_PLACE_LOG) \
 	    $(LAYOUT_COMMON) $(VIEW_SCRIPTS) $(TIMER_SETTINGS))
 
 # The timing models come from the final stage's SPEF, which sign-off's extraction matches, with one corner a session
@@ -192,8 +254,8 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 	        --lef $@ --header '$(VIEW_HEADER)' -o $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 	python3 flow/scan_description.py --netlist $(VIEWS)/$(DESIGN).v --top $(DESIGN) --liberty $(SLOW_LIBS) \
-	    --sram-model $(PLATFORM_DIR)/verilog/$(SRAM_MASTER).v --chains $(SCAN_CHAINS) --stitch-report $(SCAN_STITCH_REPORT) \
-	    --shift-sdc $(CONSTRAINTS_DIR)/shift.sdc --func-sdc $(CONSTRAINTS_DIR)/func.sdc \
+	    --sram-model $(PLATFORM_DIR)/verilog/$(SRAM_MASTER).v --chains $(SCAN_CHAINS) --stitch-report $(LAYOUT_PLACE_LOG) \
+	    --shift-sdc $(CONSTRAINTS_DIR)/shift.sdc --func-sdc $(CONSTRAINTS_DIR)/func.sdc --spares '$(SPARE_NAMES)' \
 	    --header 'Generated by make views from the final netlist. Do not edit.' -o $(VIEWS)/$(DESIGN)_scan.json
 	mkdir -p $(VIEWS)/constraints
 	cp $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc $(VIEWS)/constraints/
@@ -243,22 +305,44 @@ test-boundary-timing: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/test_check_boundary_timing.py --model $(VIEWS)/$(DESIGN)_slow.lib --corner SS \
 	    --work $(BOUNDARY)/faults -- $(BOUNDARY_ARGS)
 
+# VIEWS AGAINST RELEASE 1.0
+# The abstract must equal release 1.0's, and every table of the timing models must lie within 1 ps of its own, or
+# within the bound that views/changes_from_1_0.tsv gives it with the reason.
+COMPARE = build/compare
+.PHONY: compare-views test-compare-views
+compare-views: $(VIEWS)/$(DESIGN).lef
+	rm -rf $(COMPARE)/base && mkdir -p $(COMPARE)/base
+	for file in $(RELEASE_FILES); do git show $(BASE_COMMIT):$(RELEASE)/$$file > $(COMPARE)/base/$$file; done
+	cmp $(COMPARE)/base/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
+	echo "$(VIEWS)/$(DESIGN).lef equals the abstract of $(BASE_NAME)"
+	for corner in slow fast; do \
+	    python3 scripts/compare_liberty.py $(COMPARE)/base/$(DESIGN)_$$corner.lib $(VIEWS)/$(DESIGN)_$$corner.lib \
+	        --tolerance 1 --explained $(RELEASE)/changes_from_1_0.tsv --corner $$corner || exit 1; \
+	done
+
+# A copy of release 1.0's slow model with one arc 1.5 ps slower, and one without that arc, must each fail.
+test-compare-views:
+	rm -rf $(COMPARE)/faults && mkdir -p $(COMPARE)
+	git show $(BASE_COMMIT):$(RELEASE)/$(DESIGN)_slow.lib > $(COMPARE)/base_slow.lib
+	python3 scripts/test_compare_liberty.py --reference $(COMPARE)/base_slow.lib --pin pix_out_valid \
+	    --work $(COMPARE)/faults -- --tolerance 1
+
 # SIGN-OFF
 # The sign-off tool runs whole on the final layout, then the project's own checks of the targets that it does not
 # measure. Each step runs even when an earlier one failed, and the last line counts them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_STEPS = signoff-run check-boundary-timing test-boundary-timing own-floorplan own-clock-tree own-enable-slack \
-                bench-4state own-scan-shift
+SIGNOFF_STEPS = signoff-run check-boundary-timing test-boundary-timing compare-views test-compare-views own-floorplan \
+                own-clock-tree own-enable-slack bench-4state own-scan-shift test-scan-shift-base
 
-signoff-run: $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
+signoff-run: $(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF)/$(DESIGN)
 
 own-floorplan: $(FINAL)/$(DESIGN).gds
 	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def --config flow/config.mk \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
-own-clock-tree: $(CTS)/$(DESIGN).odb
-	python3 scripts/check_clock_tree.py $(CTS)/clock_arrivals.tsv --max-skew $(CLOCK_SKEW_LIMIT) \
+own-clock-tree: $(FINAL)/$(DESIGN).gds
+	python3 scripts/check_clock_tree.py $(LAYOUT_CTS)/clock_arrivals.tsv --max-skew $(CLOCK_SKEW_LIMIT) \
 	    --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE)
 
 # The enable's worst setup slack by endpoint group on the final layout, the record of the specification's
@@ -268,7 +352,7 @@ own-enable-slack: $(FINAL)/$(DESIGN).gds
 	test $$(grep -c 'worst slack' $(FINAL)/enable_slack.txt) -eq 4
 
 own-scan-shift: $(FINAL)/$(DESIGN).gds
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v SCAN_STITCH_REPORT=$(LAYOUT_PLACE_LOG)
 
 # IR MAP
 # The static drop of each supply net, drawn from the node voltages of the last sign-off run. It builds nothing,
@@ -378,7 +462,7 @@ SCAN = build/scan
 SCAN_NETLIST ?= $(PLACE)/$(DESIGN).v
 SCAN_STITCH_REPORT ?= $(PLACE)/place.log
 SCAN_ARGS = --top $(DESIGN) --chains $(SCAN_CHAINS) --liberty $(SLOW_LIBS) \
-            --sram-model $(PLATFORM_DIR)/verilog/$(SRAM_MASTER).v --simulator tools/scan_sim.sh
+            --sram-model $(PLATFORM_DIR)/verilog/$(SRAM_MASTER).v --simulator tools/scan_sim.sh --spares '$(SPARE_NAMES)'
 
 .PHONY: scan-shift test-scan-shift
 scan-shift:
@@ -388,3 +472,14 @@ scan-shift:
 test-scan-shift:
 	python3 scripts/test_scan_shift.py --netlist $(SCAN_NETLIST) --stitch-report $(SCAN_STITCH_REPORT) \
 	    --work $(SCAN)/faults -- $(SCAN_ARGS)
+
+# Release 1.0 left the SRAM enables free in shift. The shift simulation of its routed netlist must fail on them,
+# and its log gives the enable activity that release 1.1 removes.
+.PHONY: test-scan-shift-base
+test-scan-shift-base: $(BASE_FINAL)/$(DESIGN).gds
+	rm -rf $(SCAN)/base && mkdir -p $(SCAN)
+	if python3 scripts/scan_shift.py $(SCAN_ARGS) --netlist $(BASE_FINAL)/$(DESIGN).v \
+	    --stitch-report $(BASE_FLOW)/place/place.log --work $(SCAN)/base > $(SCAN)/base.log 2>&1; then \
+	    echo "test-scan-shift-base: the shift simulation passed release 1.0"; false; fi
+	grep -E '^SHIFT (sram|CHAINS)|^SCAN' $(SCAN)/base.log
+	grep -qE '^SCAN FAIL SRAM .* (ce_in|we_in) is high in [0-9]+ of [0-9]+ shift cycles' $(SCAN)/base.log

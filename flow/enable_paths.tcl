@@ -1,5 +1,5 @@
 # Worst setup slack from the enable copies to each endpoint group: pipeline flops, clock gates, SRAM ce_in and
-# pix_in_ready.
+# pix_in_ready. Spare cells are no endpoints of the enable.
 proc report_enable_paths {} {
     set copies {}
     foreach pattern $::env(ENABLE_REGISTERS) {
@@ -13,6 +13,7 @@ proc report_enable_paths {} {
     set gates {}
     set srams {}
     foreach cell [get_cells *] {
+        if {[string match $::env(SPARE_NAMES) [get_full_name $cell]]} continue
         set master [get_property $cell ref_name]
         if {[string match ICG* $master]} {
             lappend gates [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]

@@ -39,6 +39,8 @@ GATE_CLOCK_PIN = "CLK"
 LEVEL_COLORS = ["#a50026", "#f46d43", "#d8a200", "#4daf4a", "#17a5b8", "#3a5fcd", "#984ea3", "#e7298a", "#525252",
                 "#8c6d31"]
 FAINT_CELL_COLOR = "#e4e4e4"
+SPARE_COLOR = "#d62728"
+ECO_GATE_COLOR = "#1f77b4"
 FAINT_DIE_COLOR = "#c4c4c4"
 
 # Scan, clock and very wide nets say nothing about which unit a cell belongs to.
@@ -339,6 +341,48 @@ def draw_units(design, lef, layout, top, logic):
     return under, [], entries, 4, notes
 
 
+# SPARE PICTURE
+# Spare cells are named GROUP_NN and the ECO's own gates by ECO_PATTERN. Each group is framed and numbered, since
+# its cells are a few um wide.
+def draw_spares(design, lef, layout, top, logic, spare_pattern, eco_pattern):
+    spare, eco = re.compile(spare_pattern), re.compile(eco_pattern)
+    layers = {"other": 100, "spare": 101, "eco": 102}
+    groups = collections.defaultdict(db.Box)
+    counts = collections.Counter()
+    for name, master, x, y, orientation in design.components:
+        if name not in logic:
+            continue
+        width, height = lef.sizes[master]
+        box = placed_box(lef, design, master, x, y, orientation) * db.Box(
+            0, 0, to_dbu(width, design.units), to_dbu(height, design.units))
+        found = spare.match(plain(name))
+        kind = "spare" if found else "eco" if eco.match(plain(name)) else "other"
+        if found:
+            groups[found.group(1)] += box
+        counts[kind] += 1
+        top.shapes(layout.layer(layers[kind], 0)).insert(box)
+    if not groups:
+        sys.exit(f"no cell matches {spare_pattern}")
+    um = 1.0 / design.units
+    frame_layer, label_layer = layout.layer(103, 0), layout.layer(104, 0)
+    margin = design.units
+    for group, box in sorted(groups.items()):
+        outer = box.enlarged(margin, margin)
+        top.shapes(frame_layer).insert(db.Region(outer) - db.Region(outer.enlarged(-margin // 3, -margin // 3)))
+        text(top.shapes(label_layer), group, outer.right * um + 0.4, outer.center().y * um, 2.0,
+             valign=db.VAlign.VAlignCenter)
+    print(f"PICTURE spare cells {counts['spare']} in {len(groups)} groups, ECO gates {counts['eco']}")
+    under = [(2, "#f3f3f3", "#b0b0b0", 1), (100, FAINT_CELL_COLOR, None, 1)]
+    over = [(101, SPARE_COLOR, None, 1), (102, ECO_GATE_COLOR, None, 1), (103, TEXT_COLOR, None, 1),
+            (104, "#ffffff", None, 1)]
+    entries = [(101, f"spare cells ({counts['spare']:,} in {len(groups)} groups, framed and numbered)"),
+               (102, f"SRAM enable gates of the ECO ({counts['eco']} cells)"),
+               (100, f"other cells ({counts['other']:,})")]
+    notes = ["Macros are outlined with their pin edge in red. Power grid, routing, fillers, decaps and taps "
+             "are not drawn."]
+    return under, over, entries, 2, notes
+
+
 # CLOCK TREE PICTURE
 def is_tree_cell(name, master):
     return TREE_BUFFER.match(plain(name)) is not None or CLOCK_GATE.match(master) is not None
@@ -526,6 +570,9 @@ def main():
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     parser.add_argument("--clock-tree", action="store_true", help="draw the clock tree by level instead of units")
     parser.add_argument("--clock-port", default="clk", help="root of the clock tree")
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="draw the spare cells, whose names match PATTERN with the group as its first group")
+    parser.add_argument("--eco-cells", default=r"scan_hold_", help="names of the ECO's own gates, with --spares")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -545,6 +592,9 @@ def main():
     top = layout.create_cell("picture")
     if args.clock_tree:
         under, over, entries, columns, notes = draw_clock_tree(design, lef, layout, top, logic, args.clock_port)
+    elif args.spares:
+        under, over, entries, columns, notes = draw_spares(design, lef, layout, top, logic, args.spares,
+                                                           args.eco_cells)
     else:
         under, over, entries, columns, notes = draw_units(design, lef, layout, top, logic)
 

@@ -10,9 +10,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The flow's build folder; an experiment in another folder is judged with -D build=FOLDER.
+# The flow's build folder; an experiment in another folder is judged with -D build=FOLDER. base is the build of
+# release 1.0 that make base makes from the release commit's sources.
 [vars]
 build = "build/flow"
+base = "build/base/src/build/flow"
 
 # VIEWS
 [files]
@@ -22,6 +24,15 @@ gds = "$build/final/bodrog_tmo.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# ECO OF RELEASE 1.1
+# Release 1.1 is a functional ECO on the layout of release 1.0, which the chip top's floorplan and clock balancing
+# hold: the gates that keep the SRAM enables off in shift, and the spare cells.
+[frozen]
+start = "$base/final/bodrog_tmo.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*_14"]
+reason = "release 1.1 changes the layout of release 1.0 by ECO only; the clock tree check counts every added flop, and the 48 spare scan flops (spare_NN_14) have their clock pin tied low, so they are no sinks of the tree"
 
 # RESET
 [[crossing]]
