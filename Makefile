@@ -149,7 +149,8 @@ $(BASE)/src/Makefile: FORCE
 	fi
 
 $(BASE_FINAL)/$(DESIGN).gds: $(BASE)/src/Makefile FORCE
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTED)) \
+	@echo "make final in $(BASE)/src, $(BASE_NAME)"
+	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTED)) \
 	    $(MAKE) --no-print-directory -C $(BASE)/src final RUN_NAME='$(BASE_NAME)'
 
 base: $(BASE_FINAL)/$(DESIGN).gds
