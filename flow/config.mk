@@ -97,6 +97,8 @@ export FILL_CELLS   = $(foreach vt,$(VTS),$(foreach cell,$(fillers),$(cell)_ASAP
 # ties takes 1.85 um2, so SPARE_GROUPS_COUNT = 48 adds 89 um2, 1.5% of the 5,785 um2 of cells of release 1.0. The kit
 # has no mux cell, so AO22x1 with one of the group's inverters on its selects stands for it.
 export SCAN_HOLD_GATE     = AND2x2_ASAP7_75t_R
+export SCAN_HOLD_SIZES    = $(foreach size,2 4 6,AND2x$(size)_ASAP7_75t_R)
+export SCAN_HOLD_BUFFER   = BUFx2_ASAP7_75t_R
 export SCAN_HOLD_INVERTER = INVx2_ASAP7_75t_R
 export SPARE_GROUPS_COUNT = 48
 export SPARE_NAMES        = spare_*

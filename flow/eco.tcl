@@ -60,6 +60,17 @@ proc pin_of {inst name} {
     return $iterm
 }
 
+proc legalize_new_cells {block new_cells} {
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_cells $inst] >= 0} continue
+        lappend statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach {inst status} $statuses { $inst setPlacementStatus $status }
+}
+
 set new_cells {}
 set touched_nets {}
 
@@ -193,17 +204,65 @@ puts "ECO spare cells: $spare_count in [expr {$group + 1}] groups"
 # PLACEMENT
 # The start layout's cells are locked, so the legalizer moves only the new cells into free sites near where
 # they were put. Their own status is put back afterwards.
-set statuses {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] >= 0} continue
-    lappend statuses $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach {inst status} $statuses { $inst setPlacementStatus $status }
+legalize_new_cells $block $new_cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# REPAIR OF THE NEW NETS
+# The SRAM enable gates are timed on placement wires in every scene, and only they are repaired: a gate with less
+# setup slack than SETUP_MARGIN takes the next size of SCAN_HOLD_SIZES, and a gated net with less hold slack than
+# HOLD_MARGIN gets a hold buffer ahead of its SRAM pin. The new cells are then legalized again.
+proc gate_slacks {gate} {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set setup 1e9
+    set hold 1e9
+    foreach scene [scene_names] {
+        set_mode $scene
+        set setup [expr {min($setup, [get_property $output slack_max])}]
+        set hold [expr {min($hold, [get_property $output slack_min])}]
+    }
+    set_mode [lindex [scene_names] 0]
+    return [list $setup $hold]
+}
+
+estimate_parasitics -placement
+set repairs 0
+set worst_setup 1e9
+set worst_hold 1e9
+foreach gate [get_cells scan_hold_*_gate] {
+    lassign [gate_slacks $gate] setup hold
+    set master [get_property $gate ref_name]
+    set sizes [lrange $::env(SCAN_HOLD_SIZES) [expr {[lsearch -exact $::env(SCAN_HOLD_SIZES) $master] + 1}] end]
+    while {$setup < $::env(SETUP_MARGIN) && [llength $sizes]} {
+        set sizes [lassign $sizes bigger]
+        replace_cell $gate $bigger
+        incr repairs
+        puts [format "ECO repair: %s from %s to %s, setup slack %.1f ps" [get_full_name $gate] $master $bigger $setup]
+        set master $bigger
+        lassign [gate_slacks $gate] setup hold
+    }
+    if {$hold < $::env(HOLD_MARGIN)} {
+        set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+        set name [get_full_name $gate]_hold
+        set buffer [insert_buffer -buffer_cell $::env(SCAN_HOLD_BUFFER) -net $net -buffer_name $name -net_name $name]
+        lappend new_cells [$block findInst [get_full_name $buffer]]
+        incr repairs
+        puts [format "ECO repair: %s buffered by %s, hold slack %.1f ps" [get_full_name $gate] [get_full_name $buffer] $hold]
+        lassign [gate_slacks $gate] setup hold
+    }
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+}
+if {$repairs} {
+    remove_fillers
+    legalize_new_cells $block $new_cells
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
+puts [format "ECO REPAIR %d changes; worst slack through the SRAM enable gates on placement wires: setup %.1f ps, hold %.1f ps" \
+          $repairs $worst_setup $worst_hold]
 
 # ROUTING
 # The nets that lost or gained a pin are routed again with every new net. The router keeps the other wires
