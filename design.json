@@ -51,7 +51,8 @@
       "+test=status",
       "+test=midframe",
       "+test=bypass",
-      "+test=prefetch"
+      "+test=prefetch",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

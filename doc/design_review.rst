@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. A second reading of the
-plan and the requirements later raised four more cases (C1 to C4). Each row
+plan and the requirements later raised four more cases (C1 to C4), and the
+weaknesses listed at release 1.0 led to one change in release 1.1 (E1). Each row
 below gives the failing case as found, its severity, the fix now in
 :doc:`plan`, and the bench run or flow run that covers it. Bench runs are
 named by their `+test=` value.
@@ -138,3 +139,24 @@ named by their `+test=` value.
        row's length, and the prefetcher takes a line's last column from it.
      - `config` (frames of 100 x 70 and 64 x 1 pixels, rows of 3 and 2
        nodes), `stalls` (rows of 3 nodes).
+   * - E1
+     - Release 1.0 left the SRAM enables free in scan shift. Every shift
+       cycle could read or write all nine macros at the addresses that the
+       chains held, so shift ran the block's largest power consumers at the
+       shift clock and left the LUT and the grid buffer undefined. The shift
+       simulation of the 1.0 routed netlist saw `ce_in` high in 150 to 643
+       of 2,314 shift cycles on each macro, and `we_in` in 57 to 1,683.
+     - moderate
+     - `tmo_sram` gives the macro `ce_in = chip_enable & ~scan_en` and
+       `we_in = write_enable & ~scan_en`. Release 1.1 adds the gates to the
+       1.0 layout by ECO. A capture cycle is still a functional cycle, since
+       the block has no test-mode pin.
+     - `scan`: a LUT load of 1,926 words is sent with `scan_en` high,
+       and after a reset a frame must read the table as it stood before,
+       then the same load with `scan_en` low must show. In gate-level runs
+       the chains really shift, and the bench shifts their content back in
+       before `scan_en` falls, so the capture edge finds the state it left.
+       The shift simulation of the routed netlist checks both pins of every
+       macro in every shift cycle, and fails on the 1.0 netlist
+       (``make test-scan-shift-base``). No test at the ports sees a read in
+       shift, or a write enable left free while the chip enable is held.

@@ -323,9 +323,11 @@ def trapped(words):
     return bool(words[-1] >> 43)
 
 
-def run_part(words, grid, shadow=None):
-    model = TmoModel(grid, knots=KNOTS, trace=True, shadow=shadow)
-    if not trapped(words):
+def run_part(words, grid, shadow=None, lut=None, cut=None):
+    model = TmoModel(grid, knots=KNOTS, trace=True, shadow=shadow, lut=lut)
+    if cut is None:
+        cut = trapped(words)
+    if not cut:
         output = model.run(words)
         model.finish()
         return output, model
@@ -341,30 +343,39 @@ def run_part(words, grid, shadow=None):
     return output[:-TRAP_PIXELS], model
 
 
+# Reset keeps the LUT, so each part starts from the LUT that the part before
+# it left. A shifted part goes in with scan_en high, which holds every SRAM
+# enable off, and the LUT after it is the one from before it.
+
+SHIFTED_PARTS = ("scan/b",)
+
+
 def run_parts(parts):
     # parts: (name, words, grid) in order; a part after a cut one keeps its shadow
     results = []
     shadow = None
+    lut = None
     for name, words, grid in parts:
-        output, model = run_part(words, grid, shadow)
+        shifted = name in SHIFTED_PARTS
+        cut = trapped(words) and not shifted
+        output, model = run_part(words, grid, shadow, lut, cut)
         results.append((name, output, model))
-        shadow = model.shadow if trapped(words) else None
+        shadow = model.shadow if cut else None
+        if not shifted:
+            lut = model.lut
     return results
 
 
 def replay(directory, names):
-    # Outputs of committed cases, with reset parts chained as above.
-    parts = []
+    # Outputs of committed cases, with the parts of each case chained as above.
+    cases = {}
     for name in names:
         words, grid, _ = read_case(os.path.join(directory, name))
-        parts.append((name, words, grid))
+        cases.setdefault(name.split("/")[0], []).append((name, words, grid))
     results = {}
-    chain = [part for part in parts if part[0].startswith("reset/")]
-    for name, output, _ in run_parts(chain):
-        results[name] = output
-    for name, words, grid in parts:
-        if name not in results:
-            results[name] = run_part(words, grid)[0]
+    for parts in cases.values():
+        for name, output, _ in run_parts(parts):
+            results[name] = output
     return results
 
 
@@ -622,8 +633,29 @@ def case_prefetch():
     return {"prefetch": (compose(lut_run_packets(lut, needed_lut_words(trace))), grid)}
 
 
+def case_scan():
+    # Part b carries L2 for the nodes that part c reads and goes in with
+    # scan_en high. After the reset, part c reads them with L1 from part a,
+    # then loads L2 again with scan_en low and reads them with L2.
+    rng = random.Random(110)
+    lut = lut_table(MATRIX_WARM, 210, 24)
+    shifted = lut_table(MATRIX_SOFT, 310, 32)
+    before = full_pixels(rng, 64, 16)
+    after = full_pixels(rng, 16, 4)
+
+    trace = dry_run(modes(0, 0, 1, 0) + frame(after, 16), [], shifted)
+    reload = lut_run_packets(shifted, needed_lut_words(trace))
+    words_a = full_lut_packets(lut) + modes(0, 0, 1, 0) + frame(before, 64)
+    words_b = reload
+    words_c = modes(0, 0, 1, 0) + frame(after, 16) + reload + frame(after, 16)
+
+    require_change("scan", words_a + words_c, words_a + words_b + words_c)
+    require_change("scan", words_a + words_c, words_a + modes(0, 0, 1, 0) + frame(after, 16) * 2)
+    return {"scan/a": (words_a, []), "scan/b": (words_b, []), "scan/c": (words_c, [])}
+
+
 CASES = (case_workload, case_stalls, case_config, case_grid, case_reset, case_status,
-         case_midframe, case_bypass, case_prefetch)
+         case_midframe, case_bypass, case_prefetch, case_scan)
 
 
 # COVERAGE

@@ -16,7 +16,7 @@ from tmo_model import ModelError, TmoModel, pack_grid, pack_input, pixel_data
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ("workload", "stalls", "config", "grid", "reset/a", "reset/b", "reset/c", "reset/d",
-              "status", "midframe", "bypass", "prefetch")
+              "status", "midframe", "bypass", "prefetch", "scan/a", "scan/b", "scan/c")
 
 
 # STREAM HELPERS
@@ -464,6 +464,32 @@ class ResetPartTest(unittest.TestCase):
         words = packet(2, 0, [0] * 129) + frame([(1, 1, 1)] * 4, 4) + packet(2, 25, [1])
         with self.assertRaises(ModelError):
             gen_cases.run_part(words, [])
+
+    def test_lut_kept_through_reset(self):
+        first = gen_cases.full_lut_packets(identity_node) + frame([(1, 1, 1)], 1)
+        second = modes(gamut=1) + frame([(300, 700, 1100)], 1)
+        results = gen_cases.run_parts([("a", first, []), ("b", second, [])])
+        self.assertEqual(pixels_of(results[1][1]), [(300, 700, 1100)])
+
+
+class ScanPartTest(unittest.TestCase):
+
+    def test_shifted_part_writes_no_lut(self):
+        def inverted(r, g, b):
+            return tuple(4095 - c for c in identity_node(r, g, b))
+
+        pixel = frame([(300, 700, 1100)], 1)
+        first = gen_cases.full_lut_packets(identity_node) + frame([(1, 1, 1)], 1)
+        shifted = gen_cases.full_lut_packets(inverted)
+        last = modes(gamut=1) + pixel + shifted + pixel
+        results = gen_cases.run_parts([("scan/a", first, []), ("scan/b", shifted, []), ("scan/c", last, [])])
+        self.assertEqual(results[1][1], [])
+        self.assertEqual(pixels_of(results[2][1]), [(300, 700, 1100), (3795, 3395, 2995)])
+
+    def test_trailing_packet_is_not_cut(self):
+        words = gen_cases.full_lut_packets(identity_node)
+        results = gen_cases.run_parts([("scan/b", words, [])])
+        self.assertEqual(results[0][1], [])
 
 
 # CASE FILES

@@ -207,7 +207,7 @@ def split_grids(grid_words):
 
 class TmoModel:
 
-    def __init__(self, grid_words=(), knots=65, trace=False, shadow=None):
+    def __init__(self, grid_words=(), knots=65, trace=False, shadow=None, lut=None):
         if knots not in (33, 65, 129):
             raise ModelError("KNOTS must be 33, 65 or 129")
         self.knots = knots
@@ -218,7 +218,10 @@ class TmoModel:
         self.shadow = list(shadow) if shadow is not None else [None] * knots
         self.active = [None] * knots
         self.shadow_complete = False
-        self.lut = [[None] * 256 for _ in range(LUT_BANKS)]
+        if lut is not None:
+            self.lut = [list(bank) for bank in lut]
+        else:
+            self.lut = [[None] * 256 for _ in range(LUT_BANKS)]
 
         self.packet = None
         self.packet_start = 0

@@ -29,6 +29,10 @@ module bodrog_tmo_tb;
   localparam int POP_FIRST        = 6;      // enabled edges from a pixel's acceptance until it leaves S5
   localparam int POP_LAST         = 8;
   localparam int MIN_READ_STALLS  = 96;     // least hits of the read stall cover in the prefetch run
+  localparam int SCAN_PARTS       = 3;      // streams a to c of the scan run
+  localparam int CHAIN_MAX        = 2048;   // longest scan chain that the scan run can find
+  localparam int CHAIN_MATCH      = 64;     // shift edges that must agree before a chain length is taken
+  localparam int SHIFT_RECORD     = CHAIN_MAX + CHAIN_MATCH;
 
   // Case files are filled with ones before loading. Legal words have zeros in
   // bits [39:36] (pixel words) or [99:98] (grid words), so a short file shows.
@@ -120,7 +124,9 @@ module bodrog_tmo_tb;
   bit    grid_hold;
   bit    ready_held;
   bit    measure_rate;
-  bit    two_part;
+  bit    reset_run;
+  bit    scan_run;
+  int    part_count;
   bit    check_gaps;
   bit    paced;
   int    max_cycles;
@@ -146,7 +152,7 @@ module bodrog_tmo_tb;
   string       case_dir;
 
   // BENCH STATE
-  typedef enum {START, RUN, MID_RESET, DRAIN} phase_t;
+  typedef enum {START, RUN, RESTORE, MID_RESET, DRAIN} phase_t;
 
   phase_t      phase = START;
   int          cycle = 0;
@@ -158,6 +164,18 @@ module bodrog_tmo_tb;
   int          last_progress = 0;
   int          part = 0;
   int          reset_armed_cycle = -1;
+  bit          shifting = 1'b0;      // scan_en is high from the next edge
+  bit          outputs_ignored = 1'b0;
+  int          shift_edges = 0;
+  int          shift_words = 0;
+  int          shift_end = -1;       // last shift edge, once the chains are known
+
+  // SCAN CHAINS
+  logic [7:0]  shifted_in  [SHIFT_RECORD];  // scan_in on each of the first shift edges
+  logic [7:0]  shifted_out [SHIFT_RECORD];  // scan_out before each of them
+  int          chain_length [8];            // 0 where scan_out[i] follows no chain
+  bit          chain_inverts [8];
+  int          chains = 0;
 
   int          input_index = 0;
   int          grid_index = 0;
@@ -379,6 +397,14 @@ module bodrog_tmo_tb;
       $display("CASE %s ends with a curve word that the reset catches in S1", dir);
   endtask
 
+  task automatic start_part();
+    if (part_count == 1)
+      load_case({case_root, "/", test_name}, 1'b0);
+    else
+      load_case($sformatf("%s/%s/%c", case_root, test_name, 8'h61 + part),
+                reset_run && part > 0 && part < part_count - 1);
+  endtask
+
   // SETTINGS
   initial begin
     int hold_setting;
@@ -403,6 +429,9 @@ module bodrog_tmo_tb;
       "prefetch": begin
         input_gap_pct = 0;  grid_gap_pct = 0;  stall_pct = 0;  burst_pct = 0;  grid_hold = 1'b0;
       end
+      "scan": begin
+        input_gap_pct = 10; grid_gap_pct = 0;  stall_pct = 0;  burst_pct = 0;  grid_hold = 1'b0;
+      end
       default: begin
         input_gap_pct = 10; grid_gap_pct = 20; stall_pct = 15; burst_pct = 3;  grid_hold = 1'b0;
       end
@@ -417,16 +446,12 @@ module bodrog_tmo_tb;
     ready_held = stall_pct == 0 && burst_pct == 0 && !paced;
     measure_rate = test_name == "workload";
     check_gaps = ready_held && input_gap_pct == 0 && grid_gap_pct == 0 && !grid_hold;
-    two_part = test_name == "reset";
+    reset_run = test_name == "reset";
+    scan_run = test_name == "scan";
+    part_count = reset_run ? RESET_PARTS : scan_run ? SCAN_PARTS : 1;
+    start_part();
 
-    if (two_part)
-      load_case({case_root, "/", test_name, "/a"}, 1'b0);
-    else
-      load_case({case_root, "/", test_name}, 1'b0);
-
-    max_cycles = 100000 + 8 * (input_count + grid_count + output_count);
-    if (two_part)
-      max_cycles = RESET_PARTS * max_cycles;
+    max_cycles = part_count * (100000 + 8 * (input_count + grid_count + output_count));
     void'($value$plusargs("max_cycles=%d", max_cycles));
 
     $display("TEST %s seed %0d: input gaps %0d%%, grid gaps %0d%%, ready low %0d%% with bursts %0d%%, grid hold %0d",
@@ -548,8 +573,12 @@ module bodrog_tmo_tb;
   task automatic take_input();
     logic [43:0] word;
 
+    // In a netlist, shift drives pix_in_ready from the chains, so the input
+    // closes behind a packet only while scan_en is low.
     word = input_words[input_index];
-    if (cycle <= input_closed_until)
+    if (scan_en === 1'b1)
+      shift_words++;
+    else if (cycle <= input_closed_until)
       fail($sformatf("input word %0d accepted at cycle %0d, %0d cycles after word %0d that must close the input for %0d cycles",
                      input_index, cycle, cycle - (input_closed_until - hold_after[input_index - 1]),
                      input_index - 1, hold_after[input_index - 1]));
@@ -729,6 +758,52 @@ module bodrog_tmo_tb;
     return trap_last_pixel >= 0 && cycle >= trap_last_pixel + TRAP_ENTRY - left;
   endfunction
 
+  // SCAN CHAINS
+  // In a netlist the chains hold garbage when shift ends, and the first edges
+  // after it can write any SRAM word, which the specification allows. The scan
+  // run finds each chain at the ports and shifts its recorded contents back in,
+  // so that shift ends in the state it started from. A chain of L flops shows
+  // its old contents on scan_out for the first L shift edges, and then the
+  // scan_in of L edges before, perhaps inverted. The RTL ties scan_out low.
+  task automatic find_chains();
+    bit found;
+    bit inverts;
+
+    for (int chain = 0; chain < 8; chain++) begin
+      chain_length[chain] = 0;
+      for (int length = 1; length <= CHAIN_MAX && chain_length[chain] == 0; length++) begin
+        inverts = shifted_out[length][chain] ^ shifted_in[0][chain];
+        found = 1'b1;
+        for (int edge_index = length; edge_index < SHIFT_RECORD && found; edge_index++)
+          found = shifted_out[edge_index][chain] === (shifted_in[edge_index - length][chain] ^ inverts);
+        if (found) begin
+          chain_length[chain] = length;
+          chain_inverts[chain] = inverts;
+        end
+      end
+      if (chain_length[chain] > 0) begin
+        chains++;
+        $display("SCAN chain %0d: %0d flops, %s", chain, chain_length[chain],
+                 chain_inverts[chain] ? "inverting" : "not inverting");
+      end
+    end
+    if (chains == 0)
+      $display("SCAN no chain found behind scan_out");
+  endtask
+
+  function automatic logic [7:0] next_scan_in();
+    logic [7:0] bits;
+    int edge_number;
+
+    bits = 8'($urandom);
+    edge_number = shift_edges + 1;
+    if (shift_end > 0)
+      for (int chain = 0; chain < 8; chain++)
+        if (chain_length[chain] > 0 && edge_number > shift_end - chain_length[chain])
+          bits[chain] = shifted_out[edge_number - shift_end + chain_length[chain] - 1][chain] ^ chain_inverts[chain];
+    return bits;
+  endfunction
+
   // SOURCES AND SINK
   task automatic drive_inputs();
     logic [43:0] word;
@@ -788,6 +863,9 @@ module bodrog_tmo_tb;
       burst_left = $urandom_range(3);
     end else
       pix_out_ready <= !chance(stall_pct);
+
+    scan_en <= shifting;
+    scan_in <= shifting ? next_scan_in() : 8'h00;
   endtask
 
   // END OF RUN
@@ -806,6 +884,11 @@ module bodrog_tmo_tb;
       if (read_stall_links < MIN_READ_STALLS)
         fail($sformatf("the stall right after a prefetch read, with a link word written and another taken in it, was hit %0d times, fewer than %0d",
                        read_stall_links, MIN_READ_STALLS));
+    end
+    if (scan_run) begin
+      $display("FIGURE scan_chains %0d", chains);
+      $display("FIGURE scan_shift_edges %0d", shift_edges);
+      $display("FIGURE scan_shift_words %0d", shift_words);
     end
     $display("FIGURE cycles %0d", cycle);
     $display("RESULT %s: %0d input, %0d grid and %0d output transfers in %0d cycles, output stalled in %0d",
@@ -843,6 +926,13 @@ module bodrog_tmo_tb;
     end
     if (reset_edges >= RESET_ACTED)
       reset_seen = 1'b1;
+    if (scan_en === 1'b1) begin
+      if (shift_edges < SHIFT_RECORD) begin
+        shifted_in[shift_edges] = scan_in;
+        shifted_out[shift_edges] = scan_out;
+      end
+      shift_edges++;
+    end
 
     // PORT CHECKS
     if (reset_seen && $isunknown({pix_in_ready, grid_ready, pix_out_valid, pix_out_sof, pix_out_eol,
@@ -889,7 +979,10 @@ module bodrog_tmo_tb;
       take_grid();
       offer_first_grid = 1'b0;
     end
-    if (output_fire && reset_seen)
+    // Outputs from the start of part b until the reset are not compared. The
+    // model does not follow shift, in which every gated clock runs and the LUT
+    // writes are dropped, and in a netlist the chains drive the outputs.
+    if (output_fire && reset_seen && !outputs_ignored)
       take_output(output_word);
 
     // WATCHDOG
@@ -914,7 +1007,7 @@ module bodrog_tmo_tb;
           last_progress = cycle;
         end
       RUN:
-        if (two_part && part < RESET_PARTS - 1) begin
+        if (reset_run && part < part_count - 1) begin
           if (trap_end ? input_index == input_count && cycle >= trap_last_pixel + TRAP_RESET : reset_due()) begin
             $display("RESET asserted at cycle %0d: input word %0d of %0d, grid word %0d of %0d, output word %0d of %0d",
                      cycle, input_index, input_count, grid_index, grid_count, output_index, output_count);
@@ -924,14 +1017,43 @@ module bodrog_tmo_tb;
             reset_length = RESET_ACTED + $urandom_range(6);
           end
         end else if (input_index == input_count && grid_index == grid_count && output_index == output_count) begin
-          phase = DRAIN;
+          if (scan_run && part == 0) begin
+            $display("SCAN shift starts at cycle %0d", cycle);
+            part++;
+            start_part();
+            shifting = 1'b1;
+            outputs_ignored = 1'b1;
+            offer_first_input = 1'b1;
+            offer_first_grid = 1'b1;
+            last_input_cycle = cycle;
+            last_progress = cycle;
+          end else if (scan_run && part == 1) begin
+            phase = RESTORE;
+            phase_edges = 0;
+          end else begin
+            phase = DRAIN;
+            phase_edges = 0;
+          end
+        end
+      RESTORE:
+        if (shift_end < 0 && shift_edges >= SHIFT_RECORD) begin
+          find_chains();
+          shift_end = shift_edges + CHAIN_MAX;
+        end else if (shift_edges == shift_end) begin
+          $display("RESET asserted at cycle %0d as scan_en falls, after %0d shift edges and %0d words",
+                   cycle, shift_edges, shift_words);
+          shifting = 1'b0;
+          rst_n <= 1'b0;
+          phase = MID_RESET;
           phase_edges = 0;
+          reset_length = RESET_ACTED + $urandom_range(6);
         end
       MID_RESET:
         if (phase_edges == reset_length) begin
           rst_n <= 1'b1;
           part++;
-          load_case($sformatf("%s/%s/%c", case_root, test_name, 8'h61 + part), part < RESET_PARTS - 1);
+          start_part();
+          outputs_ignored = 1'b0;
           phase = RUN;
           phase_edges = 0;
           offer_first_input = 1'b1;
