@@ -61,6 +61,7 @@ done <<RUNS
 +test=midframe
 +test=bypass
 +test=prefetch
++test=scan
 RUNS
 printf 'total %.2f s\n' "$(echo "$(date +%s.%N) - $start_all" | bc)"
 exit $failed
