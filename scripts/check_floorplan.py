@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -268,7 +269,11 @@ class Checker:
         self.report("pin sides", faults, f"{sides}; clk in the middle channel")
 
     def chains(self):
-        flops = {name for name, (master, *_rest) in self.design.components.items() if master.startswith("SDF")}
+        # Spare flops (SPARE_NAMES) are scan flops on no chain, with every input tied.
+        spare = self.settings.get("SPARE_NAMES", "")
+        spares = {name for name in self.design.components if spare and fnmatch.fnmatchcase(name, spare)}
+        flops = {name for name, (master, *_rest) in self.design.components.items()
+                 if master.startswith("SDF") and name not in spares}
         plain = [name for name, (master, *_rest) in self.design.components.items() if master.startswith(("DFF", "DLL", "DHL"))]
         pin_net = {}
         for net, pins in self.design.nets.items():
@@ -336,7 +341,9 @@ class Checker:
         missing = flops - chained
         if missing:
             faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
-        self.report("scan chains", faults, f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {len(chained)} flops in all")
+        spare_flops = sum(1 for name in spares if self.design.components[name][0].startswith("SDF"))
+        self.report("scan chains", faults, f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {len(chained)} flops in all"
+                    f", {spare_flops} spare flops on none")
 
     def layers(self):
         faults = []
