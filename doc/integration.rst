@@ -5,12 +5,51 @@ Bodrog-TMO is placed once, at the end of the main video path and ahead of
 panel compensation. It is one flat hard macro of 230.256 x 153.360 um with
 nine SRAMs inside, clocked by one clock and fed over its M9 straps. These
 notes give what the chip top, the fabric and the firmware need for release
-1.0 of the block. Ports and packets are in :doc:`interface`.
+1.1 of the block. Ports and packets are in :doc:`interface`.
 
 Unless another run is named, every figure comes from the whole sign-off of
-the layout of commit 85595a0 (record ``runs/signoff_5.rst``, Fifth whole
-sign-off). All timing figures are with
-the SDC's derates and uncertainty.
+the release 1.1 layout (record ``runs/signoff_6.rst``, Sixth whole
+sign-off). All timing figures are with the SDC's derates and uncertainty.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0 (commit
+85595a0, release commit 38278dc). The pins, the outline, the place of every
+1.0 cell and the clock tree are unchanged, so the chip top keeps its
+floorplan and its clock balancing. The record is ``runs/eco_1_1.rst`` (ECO
+of release 1.1).
+
+- Each SRAM's chip enable and write enable are held off while `scan_en` is
+  high (section Scan). Nine inverters and eighteen AND2 cells do this.
+- 48 groups of spare cells stand in the free sites of every unit (section
+  Spare cells).
+- The tone unit's group decode was rewritten without an index past the end
+  of its vector. Synthesis gives the same netlist, so the layout does not
+  change for it.
+
+The router moved the wires of 220 nets to make room, which moved eight
+tables of the timing models by 1 to 2.2 ps (``views/changes_from_1_0.tsv``
+lists each with its cause). The chip top takes these views again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1 against 1.0
+   * - ``bodrog_tmo.lef``
+     - byte-identical; nothing to take again
+   * - ``bodrog_tmo_slow.lib``, ``bodrog_tmo_fast.lib``
+     - take again: every table within 1 ps but eight (at most 2.17 ps, the
+       setup of `grid_data[44]` at SS), and the leakage with the spare cells
+   * - ``bodrog_tmo.gds``
+     - take again: new cells and wires on the base layers and M1 to M7
+   * - ``bodrog_tmo.v``, ``bodrog_tmo_physical.v``
+     - take again: 843 cells added
+   * - ``bodrog_tmo.spef``, SDC of each mode and corner
+     - take again for flat timing; the SDC sources are unchanged
+   * - ``bodrog_tmo_scan.json``
+     - chains unchanged; take again with the netlist
 
 Hand-off views
 --------------
@@ -102,9 +141,11 @@ The views were checked as follows:
   reference register to the clock port, and compares the port slacks with
   the block's own on sign-off's database at SS and FF. A port passes within
   2 ps. ``make test-boundary-timing`` checks that a model with one arc
-  removed, or with one arc 20 ps slower, fails. On the layout of commit
-  85595a0 every timed port agreed within 0.43 ps at SS and FF
-  (``runs/signoff_5.rst``), and both bad models failed. The check counts
+  removed, or with one arc 20 ps slower, fails. On the release 1.1 layout
+  every timed port agreed within 0.42 ps at SS and FF
+  (``runs/signoff_6.rst``), and both bad models failed.
+  ``make compare-views`` holds the models to release 1.0's (section
+  Release 1.1). The check counts
   each budget from the reference register's late arrival on max paths and
   its early arrival on min paths, as sign-off's timer does.
 - Abstract. ``flow/abstract_obstructions.py`` fails if a signal pin does not
@@ -311,7 +352,7 @@ The minimum delay of every port is 0. `pix_out_ready` reaches only the
 output queue's registers at the east edge, and `pix_in_ready` is one gate
 after registers at the west edge. No path crosses the macro from an input
 to an output. The worst setup path at SS is from `pix_out_ready` into the
-output queue, at +34.3 ps, and the worst output hold at FF is +48.5 ps at
+output queue, at +32.8 ps, and the worst output hold at FF is +48.5 ps at
 `pix_out_data[10]`.
 
 In shift mode every port has 4 ns of input or output delay, with a
@@ -385,14 +426,72 @@ length and inverted when the length is odd. The scan description gives the
 order and the inversion of each chain.
 
 - `scan_en` is active high. It also drives the test enable of every clock
-  gate, and it is buffered inside the block (650 buffers to 8,702 pins).
+  gate, and it is buffered inside the block (659 buffers to 8,720 pins,
+  the nine inverters of the SRAM enable gates among them).
 - Shift mode (``constraints/shift.sdc``) runs `clk` at 10 ns with
   `scan_en` held at 1 and 4 ns budgets on every port. The scan description
   holds `rst_n` high during shift, as the project's shift simulation does.
 - In functional mode `scan_en` and `scan_in` are held at 0.
-- The SRAMs' enables are not blocked during shift. Scan test therefore
-  leaves the LUT and the grid buffer undefined, and firmware must reload
-  them after scan test, as it does after reset.
+- While `scan_en` is high, every SRAM's `ce_in` and `we_in` are held at 0,
+  so shift neither reads nor writes the nine macros. The shift simulation
+  of the routed netlist saw both pins low in all 2,314 shift cycles on
+  every macro, where release 1.0 had `ce_in` high in 150 to 643 of them
+  and `we_in` in 57 to 1,683.
+- The block has no test-mode pin, so a capture cycle is a functional cycle.
+  With `scan_en` low, each macro takes the enables, address and data that
+  the loaded registers select, and may be read or written at any word.
+  Scan test can therefore still change the LUT and the grid buffer, and
+  firmware must reload them after scan test, as it does after reset. A
+  pattern that loads a macro's enable registers with 0 leaves it unchanged.
+- The kit's SRAM model gives unknown read data after an edge with `ce_in`
+  low, so the first capture cycle after shift reads unknown data in
+  simulation.
+
+Spare cells
+-----------
+
+48 groups of spare cells stand in the free sites that the 1.0 placement
+left, spread over each unit's cells by k-means (``flow/spare_sites.py``):
+14 groups among the tone unit's cells, 13 in the local unit, 12 in the
+gamut unit (in the LUT channels too), 5 in statistics, 2 in the head and 2
+at the output queue. The enable copies and the reset synchronizer have
+none of their own; their farthest cells lie 19.8 and 30.5 um from the
+nearest spare cell. ``runs/spare_cells.png`` shows the groups framed and
+numbered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of group NN
+     - kind
+   * - ``spare_NN_00``, ``_01``
+     - NAND2x1
+   * - ``spare_NN_02``, ``_03``
+     - NOR2x1
+   * - ``spare_NN_04``, ``_05``
+     - INVx1
+   * - ``spare_NN_06``
+     - INVx4
+   * - ``spare_NN_07``
+     - BUFx2
+   * - ``spare_NN_08``
+     - BUFx6f
+   * - ``spare_NN_09`` to ``_12``
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+   * - ``spare_NN_13``
+     - AO22x1, a mux with one of the group's inverters on the selects (the
+       kit has no mux cell)
+   * - ``spare_NN_14``
+     - SDFHx1 scan flop, clock tied low, on no chain
+   * - ``spare_NN_tie0``, ``_tie1``
+     - TIELOx1, each tying half of the group's inputs (nets
+       ``spare_NN_low0`` and ``_low1``)
+
+All are RVT. The 816 cells take 88.9 um2, 1.5% of the cell area of release
+1.0, and leak about 53 nW at TT by the Liberty (about 0.005% of the
+block's leakage); sign-off's power figure holds them. Every output is open.
+A metal fix cuts the tie connection of the inputs it uses and routes to
+them on M2 and up.
 
 Power and supply
 ----------------
@@ -410,7 +509,7 @@ with extracted wires, and the static IR drop at that power.
    * - of which the nine SRAMs
      - 55.5 mW, estimated
    * - of which leakage
-     - 1.2 mW
+     - 1.22 mW, the spare cells about 53 nW of it
    * - clock network
      - 4.5 mW
    * - static drop, worst rail (VDD)
@@ -481,4 +580,13 @@ Not checked, or resting on estimates
 - The kit has no antenna rules, so the abstract carries no antenna figures.
 - Sign-off's equivalence of the routed netlist with the RTL ran with
   `scan_en` at 0 only, and 474 of 8,229 register next states rest on 64
-  random runs of 20,000 cycles rather than a proof.
+  random runs of 20,000 cycles rather than a proof. With `scan_en` at 0 the
+  SRAM enable gates pass their enables, so these checks do not see the
+  gating; the shift simulation of the routed netlist and the bench's
+  `scan` run check it.
+- The bench's `scan` run sees a dropped LUT load through the ports. It
+  cannot see a read in shift, or a write enable left free while the chip
+  enable is held, and it does not exercise the grid buffer's gate, which
+  is the same wrapper; the shift simulation samples all nine macros.
+- The shift simulation samples both pins once a cycle with one random
+  pattern, and does not simulate the capture cycles.

@@ -201,12 +201,32 @@ the commit named, with the change the record describes.
      - 3 edges
      - 0
      - 5,785
+   * - :doc:`eco_1_1`
+     - d566958 (flow), from the layout of 38278dc
+     - ECO routed, flow's final timing
+     - +31.8
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - 0
+     - 5,876
+   * - :doc:`signoff_6`
+     - 8ad254d
+     - whole sign-off: pass
+     - +32.8
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - 0
+     - 5,876
 
-The layout picture (:file:`layout.png`), the clock tree picture
-(:file:`clock_tree.png`) and the placement picture (:file:`placement.png`)
-were written by ``flow/picture.py`` from the final and the placed DEF of
-commit 85595a0, and the IR map (:file:`ir_map.png`) by ``make ir-map`` from
-the node voltages of :doc:`signoff_5`. :file:`signoff.csv` was written by
-the sign-off tool's ``--record`` option in the run of :doc:`signoff_5`.
+The placement picture (:file:`placement.png`) was written by
+``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
+(:file:`ir_map.png`) by ``make ir-map`` from the node voltages of
+:doc:`signoff_5`. :file:`signoff.csv` was written by the sign-off tool's
+``--record`` option in the run of :doc:`signoff_6`. The layout, clock tree
+and spare cell pictures (:file:`layout.png`, :file:`clock_tree.png`,
+:file:`spare_cells.png`) are those of the release 1.1 layout, named in
+:doc:`release_1_1`.
 Slacks from the sign-off runs are the tool's own, with extracted
 parasitics; the others are the flow's.

@@ -2,16 +2,19 @@ name,figure,value
 bodrog_tmo,bench_cycles,35329
 bodrog_tmo,bench_latency_cycles,18
 bodrog_tmo,bench_pixels_per_cycle,1
-bodrog_tmo,cell_area_um2,5785.24
+bodrog_tmo,bench_scan_chains,0
+bodrog_tmo,bench_scan_shift_edges,5694
+bodrog_tmo,bench_scan_shift_words,1926
+bodrog_tmo,cell_area_um2,5876.22
 bodrog_tmo,core_area_um2,33673.5
 bodrog_tmo,die_area_um2,35312.1
 bodrog_tmo,excepted_endpoints,12
 bodrog_tmo,exceptions,8
-bodrog_tmo,hold_slack_ns,0.009227
+bodrog_tmo,hold_slack_ns,0.009252
 bodrog_tmo,max_delays_ns,0.889
 bodrog_tmo,period_ns,0.889
-bodrog_tmo,power_mw,72.3804
-bodrog_tmo,setup_slack_ns,0.034301
-bodrog_tmo,synth_cells,28734
-bodrog_tmo,timed_endpoints,36056
-bodrog_tmo,wire_length_um,257810
+bodrog_tmo,power_mw,72.3822
+bodrog_tmo,setup_slack_ns,0.032783
+bodrog_tmo,synth_cells,28863
+bodrog_tmo,timed_endpoints,36038
+bodrog_tmo,wire_length_um,258443

@@ -8,53 +8,71 @@ tone curve, a local offset interpolated trilinearly from a streamed grid,
 and a 17x17x17 gamut LUT with tetrahedral interpolation. It is one flat hard
 macro on ASAP7 with nine fakeram_256x128 SRAMs.
 
-![Routed layout, cells coloured by unit](runs/layout.png)
+## Release 1.1
 
-## Release 1.0
+Release 1.1 is a functional ECO on the routed layout of release 1.0
+(layout of commit 85595a0, release commit 38278dc), which chip integration
+already holds. Its pins, outline, the place of every 1.0 cell and its clock
+tree are unchanged, so the chip top keeps its floorplan and clock
+balancing. What changed:
 
-Release 1.0 is the layout of commit 85595a0, handed to chip integration with
-the views under `views/` (LEF abstract, Liberty at SS and FF) and those that
-`make views` rebuilds (GDS, netlists, SPEF, SDC of each mode and corner, scan
-description). The whole sign-off of that layout gave SIGNOFF PASS with 29
-checks and recorded `runs/signoff.csv` ([record](runs/signoff_5.rst)), and
-the project's own checks passed after it. The release run from a clean clone
-is recorded in [runs/release_1_0.rst](runs/release_1_0.rst). The RTL and the
-outline are frozen: core 225.936 x 149.040 um, die 230.256 x 153.360 um.
+- Every SRAM's chip enable and write enable are held off while `scan_en` is
+  high, so scan shift no longer reads or writes the nine macros (27 gates
+  added by ECO; the specification's Scan section). A capture cycle is still
+  a functional cycle, since the block has no test-mode pin.
+- 48 groups of spare cells (816 cells, 1.5% of the cell area) stand in the
+  free sites of every unit, for metal-only fixes ([map](runs/spare_cells.png)).
+- The tone unit's group decode no longer indexes past the end of its vector;
+  synthesis gives the same netlist for it.
 
-What changed for the release: the flow's timing agrees with sign-off's
-within a picosecond ([correlation](runs/correlation.rst)), the clock tree is
-an SLVT tree with the clock gates copied to the leaves and the scan chains
-stitched by clock net, which took the hold buffers from 5,362 to 903
-([clock tree and hold](runs/clock_tree_hold.rst)), and the setup slack rose
-from +6.6 to +34.3 ps ([setup margin](runs/setup_margin.rst)). What is still
-open is listed at the end of this page.
+The layout is built by the flow of commit d566958 and was signed off from
+commit 8ad254d: the whole sign-off gave SIGNOFF PASS with 31 checks, the
+frozen check against release 1.0 among them, and recorded `runs/signoff.csv`
+([record](runs/signoff_6.rst)). The ECO, the figures against 1.0 and the
+scan shift activity of both are in [runs/eco_1_1.rst](runs/eco_1_1.rst).
+The LEF is byte-identical to 1.0's; the Liberty models moved by less than
+1 ps but for eight tables, listed with their causes in
+`views/changes_from_1_0.tsv` (at most 2.17 ps). The
+[integration notes](doc/integration.rst) say which views the chip top takes
+again.
+
+`make base` builds release 1.0 by itself: it takes the sources of commit
+38278dc from git into `build/base/src` and runs that commit's own Makefile,
+which gives the released DEF and netlist byte for byte. The final stage of
+this checkout (`IMPLEMENTATION = eco`, the default) starts from that
+database, so `make signoff` rebuilds release 1.0 and then 1.1 from
+committed files. `IMPLEMENTATION=full` finishes a layout built anew from
+the current RTL instead.
+
+![Routed layout of release 1.1, cells coloured by unit](runs/layout.png)
 
 ## Targets and results
 
-Figures are from the closing sign-off of commit 85595a0
-([record](runs/signoff_5.rst)) unless another run is named.
+Figures are from the sign-off of release 1.1 at commit 8ad254d
+([record](runs/signoff_6.rst)) unless another run is named.
 
 | target | specification | measured |
 |---|---|---|
-| clock | 889 ps at SS, 0.63 V, 100 C | setup slack +34.3 ps (func, SS), shift mode +817 ps |
-| hold | met at SS and FF | +29.1 ps at SS, +9.2 ps at FF, in both modes |
+| clock | 889 ps at SS, 0.63 V, 100 C | setup slack +32.8 ps (func, SS), shift mode +832 ps |
+| hold | met at SS and FF | +29.1 ps at SS, +9.3 ps at FF, in both modes |
 | uncertainty and derates | 27 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | in the SDC of both modes; sign-off's sdc check passes |
-| port budgets | 400 ps west, 356 ps north, 578 ps east | met; registers on port paths within 7.4 ps of the mean arrival |
+| port budgets | 400 ps west, 356 ps north, 578 ps east | met; registers on port paths within 7.3 ps of the mean arrival |
 | clock tree | built, sharp edges | mean arrival 216 ps at SS, skew 17.2 ps, slew 26.9 ps at TT |
 | throughput | 1 pixel a cycle | 1.0000 (bench `workload`) |
 | latency | at most 22 cycles, fixed | 18 in every run that measures it |
 | stall test | two 128x64 frames, 30% backpressure, bit-exact | pass, seeds 1 and 2 (bench `stalls`); stalls after every grid prefetch read (bench `prefetch`) |
-| enable slack by group | recorded | pipeline flops 169.5, clock gates 214.6, SRAM enables 309.6, `pix_in_ready` 154.9 ps |
-| outline | 3:2 at 54% with the SRAMs | 1.501:1, 55.1% on the final layout |
-| size | about 50,000 cells | 28,734 synthesized at KNOTS = 129 ([size setting](runs/knots.rst)), 33,070 placed |
-| SLVT share | at most 25% of cells | 9.7% |
+| SRAMs in scan shift | no read or write | `ce_in` and `we_in` low on all nine macros in all 2,314 shift cycles of the routed netlist; bench `scan` |
+| enable slack by group | recorded | pipeline flops 169.5, clock gates 214.6, SRAM enables 279.6, `pix_in_ready` 151.8 ps |
+| outline | 3:2 at 54% with the SRAMs | 1.501:1, 55.4% on the final layout |
+| size | about 50,000 cells | 28,863 synthesized at KNOTS = 129 ([size setting](runs/knots.rst)), 33,913 placed (release 1.0: 28,734 and 33,070) |
+| SLVT share | at most 25% of cells | 9.5% |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 only |
 | static IR drop | at most 3% per rail, SRAMs at 3 mW | 2.30% (16.1 mV), fed at the M9 pins |
 | power | on the workload | 72.4 mW at TT, 55.5 mW of it the SRAMs (estimated) |
 | DRC, LVS | clean | pass (ASAP7: metal traced to cell pins, no device deck) |
 | scan | full scan, 8 chains at 100 MHz | 8 chains of 1,028 and 1,029 flops, shift simulated on the routed netlist |
-| bench, mutants, coverage | pass | 10 runs; 30 of 30 and 20 of 20 mutants; 99.8% of lines, 99.6% of branches |
-| hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built by `make views`; the models' port timing within 0.43 ps of the block's |
+| bench, mutants, coverage | pass | 11 runs; 30 of 30 and 20 of 20 mutants; 99.8% of lines, 99.6% of branches |
+| hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built by `make views`; the models' port timing within 0.42 ps of the block's; LEF equal to 1.0's, models within 1 ps but eight listed tables |
 
 Paths and power through the SRAMs are estimates, because their view is
 typical only. The [integration notes](doc/integration.rst) give the views,
@@ -75,13 +93,17 @@ with the RTL, the early sign-off of the constraints on the placed design,
 the floorplan check and the scan shift simulation, each with its failing
 inputs. It takes about nine minutes on 15 cores.
 
-`make signoff` builds everything to the GDS and the hand-off views (under
+`make signoff` builds release 1.0 from its commit (`make base`), the ECO of
+release 1.1 on it to the GDS, and the hand-off views (under
 `build/flow/views/`), runs the whole sign-off, which also compares the
-committed views in `views/` with the rebuilt ones, and then the project's own
-checks: the boundary timing of the Liberty models and its check on bad
-models, floorplan and scan targets, clock tree, the enable slack record, the
-four-state bench and the scan shift on the routed netlist. It takes about 45
-minutes. `make release-views` copies a new layout's LEF and Liberty files to
+committed views in `views/` with the rebuilt ones and the final layout with
+release 1.0's, and then the project's own checks: the boundary timing of
+the Liberty models and its check on bad models, the views against release
+1.0's and that comparison's check on bad models, floorplan and scan targets,
+clock tree, the enable slack record, the four-state bench, the scan shift
+on the routed netlist with every SRAM's enables sampled, and the same
+simulation failing on release 1.0's netlist. It takes about an hour.
+`make release-views` copies a new layout's LEF and Liberty files to
 `views/`.
 
 The project needs the machine's `signoff` command, which is its sign-off,
@@ -97,9 +119,9 @@ do the rest. `build/` holds every result and is never committed.
 | `model/` | the bit-exact reference model, its tests and the case generator |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | floorplan, power grid, placement and scan scripts and settings |
+| `flow/` | floorplan, power grid, placement, scan and ECO scripts and settings |
 | `scripts/` | the floorplan, clock tree, scan and boundary timing checks, record scripts, and the GDS stream |
-| `views/` | the release's LEF and Liberty files, written by `make release-views` |
+| `views/` | the release's LEF and Liberty files, written by `make release-views`, and the model tables that moved from release 1.0 with their causes |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface and design review |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -116,17 +138,27 @@ do the rest. `build/` holds every result and is never committed.
 ## Open items
 
 - Setup is limited by the `pix_out_ready` port paths into the output queue
-  (+34.3 ps). The budget leaves 284 ps inside the block, and the derates on
+  (+32.8 ps). The budget leaves 284 ps inside the block, and the derates on
   both clock paths take about 20 ps of it because the budget's reference
-  register shares no clock path that could be credited.
+  register shares no clock path that could be credited. The reference is
+  the register nearest the mean clock arrival, and near-ties between
+  registers move every port path by a few picoseconds when the mean moves
+  by hundredths (2.7 ps in the flow's timing of the ECO).
 - The latest register clock at SS is 262 ps by the own check, with the 5%
   late derate, against an aim of 250 ps; three SRAM clock taps drive their
   long wires from the root's net. Fixing that in the tap script costs the
   two farthest SRAMs their 50 ps clock lead ([record](runs/signoff_5.rst)).
 - The static drop (2.30%) sits in the LUT channels; M5 straps inside the
   channels would lower it and leave more of the 3% to the chip top.
-- The SRAMs' enables are not blocked during scan shift, so scan test leaves
-  the LUT and the grid buffer undefined.
+- Capture cycles can still read and write the SRAMs, since the block has no
+  test-mode pin; firmware reloads the tables after scan test.
+- Sign-off's equivalence checks hold `scan_en` at 0 and cannot see the SRAM
+  enable gates. The shift simulation of the routed netlist and the bench's
+  `scan` run check them; the bench cannot see a read in shift or a lone
+  write enable, and does not exercise the grid buffer's gate.
+- Eight tables of the timing models moved by 1 to 2.2 ps from release 1.0,
+  because the router moved wires of neighbouring nets during the ECO; the
+  chip top must take the 1.1 models.
 - Sign-off's DRC runs on a sample of windows, LVS traces metal to the cell
   pins only, and SRAM timing and power rest on a typical-only view.
 - 474 of 8,229 registers' next states are checked against the RTL by
