@@ -219,6 +219,15 @@ the commit named, with the change the record describes.
      - n/a
      - 0
      - 5,876
+   * - :doc:`release_1_1`
+     - d1a6d90, from a clean clone
+     - whole sign-off with the release bars: pass
+     - +32.8
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - 0
+     - 5,876
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map

@@ -25,10 +25,14 @@ balancing. What changed:
 - The tone unit's group decode no longer indexes past the end of its vector;
   synthesis gives the same netlist for it.
 
-The layout is built by the flow of commit d566958 and was signed off from
-commit 8ad254d: the whole sign-off gave SIGNOFF PASS with 31 checks, the
-frozen check against release 1.0 among them, and recorded `runs/signoff.csv`
-([record](runs/signoff_6.rst)). The ECO, the figures against 1.0 and the
+The release commit is d1a6d90. Its layout is built by the flow of commit
+d566958 and was signed off from commit 8ad254d: the whole sign-off gave
+SIGNOFF PASS with 31 checks, the frozen check against release 1.0 among
+them, and recorded `runs/signoff.csv` ([record](runs/signoff_6.rst)). From
+a clean clone of d1a6d90 with an empty build folder and HOME, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt releases 1.0 and 1.1 and gave SIGNOFF PASS
+with 32 checks and the same figures, and all 11 steps with the own checks
+passed ([record](runs/release_1_1.rst)). The ECO, the figures against 1.0 and the
 scan shift activity of both are in [runs/eco_1_1.rst](runs/eco_1_1.rst).
 The LEF is byte-identical to 1.0's; the Liberty models moved by less than
 1 ps but for eight tables, listed with their causes in
@@ -91,7 +95,7 @@ coverage and mutants through the sign-off tool, the four-state runs of the
 bench, synthesis, floorplan and placement, equivalence of the placed netlist
 with the RTL, the early sign-off of the constraints on the placed design,
 the floorplan check and the scan shift simulation, each with its failing
-inputs. It takes about nine minutes on 15 cores.
+inputs. It took six minutes on 15 cores from a clean clone.
 
 `make signoff` builds release 1.0 from its commit (`make base`), the ECO of
 release 1.1 on it to the GDS, and the hand-off views (under
@@ -102,7 +106,8 @@ the Liberty models and its check on bad models, the views against release
 1.0's and that comparison's check on bad models, floorplan and scan targets,
 clock tree, the enable slack record, the four-state bench, the scan shift
 on the routed netlist with every SRAM's enables sampled, and the same
-simulation failing on release 1.0's netlist. It takes about an hour.
+simulation failing on release 1.0's netlist. It took 27 minutes on 15
+cores from a clean clone.
 `make release-views` copies a new layout's LEF and Liberty files to
 `views/`.
 
