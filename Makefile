@@ -129,6 +129,57 @@ $(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha
 
 route: $(ROUTE)/$(DESIGN).odb
 
+# RELEASE 1.1
+# Release 1.1 is built and signed off from the sources of its release commit, as release 1.0 is built from its
+# own: git gives them into $(R11)/src, where their own Makefile builds release 1.0 (its make base) and the ECO of
+# release 1.1, alone, with this make's exported settings cleared. The sign-off configuration of release 1.1,
+# signoff/bodrog_tmo.toml, names the design file designs/bodrog_tmo.json, whose sources are those of that commit,
+# and writes its output into the folder where that Makefile's own checks look for it. So no change of this
+# checkout's RTL, constraints, synthesis script or flow settings reaches release 1.1.
+R11_COMMIT = d1a6d90734a4dd1cc6f16c87a80e3352d7cbc320
+R11_NAME   = release 1.1, commit $(shell echo $(R11_COMMIT) | cut -c1-7)
+R11        = build/release_1_1
+R11_SRC    = $(R11)/src
+R11_FLOW   = $(R11_SRC)/build/flow
+R11_SIGNOFF_OUT = $(R11_SRC)/build/signoff/$(DESIGN)
+R11_CONFIG = signoff/$(DESIGN).toml
+# The own checks of release 1.1, as its Makefile runs them after its sign-off.
+R11_OWN_STEPS = check-boundary-timing test-boundary-timing compare-views test-compare-views own-floorplan \
+                own-clock-tree own-enable-slack bench-4state own-scan-shift test-scan-shift-base
+# Its Makefile reads git for release 1.0's sources and views, so it is given this repository.
+R11_MAKE   = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTED)) \
+                 GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+                 $(MAKE) --no-print-directory -C $(R11_SRC) RUN_NAME='$(R11_NAME)'
+
+.PHONY: release-1.1-src release-1.1 signoff-1.1 signoff-run-1.1 bench-1.1 early-1.1
+$(R11_SRC)/Makefile: FORCE
+	@if [ "$$(cat $(R11)/commit 2>/dev/null)" != "$(R11_COMMIT)" ] || [ ! -f $@ ]; then \
+	    echo "$(R11_SRC): the sources of commit $(R11_COMMIT)"; \
+	    rm -rf $(R11_SRC) $(R11)/commit && mkdir -p $(R11_SRC) && \
+	    git archive --format=tar $(R11_COMMIT) | tar -x -C $(R11_SRC) && echo $(R11_COMMIT) > $(R11)/commit; \
+	fi
+
+release-1.1-src: $(R11_SRC)/Makefile
+
+# make release-1.1 builds the final layout and the views of release 1.1; make release-1.1-TARGET runs any target
+# of its Makefile there.
+release-1.1: $(R11_SRC)/Makefile
+	$(R11_MAKE) final views
+
+release-1.1-%: $(R11_SRC)/Makefile
+	$(R11_MAKE) $*
+
+signoff-run-1.1: release-1.1
+	signoff run $(R11_CONFIG) $(SIGNOFF_FLAGS) --out $(R11_SIGNOFF_OUT)
+
+bench-1.1: $(R11_SRC)/Makefile
+	signoff run $(R11_CONFIG) --only lock,design,bench,coverage,mutants --out $(R11_SRC)/build/signoff/bench
+
+early-1.1: $(R11_SRC)/Makefile
+	$(R11_MAKE) place
+	signoff run $(R11_CONFIG) --early $(R11_FLOW)/place/$(DESIGN).def --out $(R11_SRC)/build/signoff/early
+
+
 # RELEASE 1.0
 # Release 1.1 is an ECO on the layout of release 1.0. make base builds that layout from the sources of the release
 # commit, taken from git into $(BASE)/src and built there by their own Makefile, alone and with the same thread
@@ -332,8 +383,8 @@ test-compare-views:
 # The sign-off tool runs whole on the final layout, then the project's own checks of the targets that it does not
 # measure. Each step runs even when an earlier one failed, and the last line counts them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_STEPS = signoff-run check-boundary-timing test-boundary-timing compare-views test-compare-views own-floorplan \
-                own-clock-tree own-enable-slack bench-4state own-scan-shift test-scan-shift-base
+# Release 1.1 is signed off from its own sources (make release-1.1), with its own checks run by its own Makefile.
+SIGNOFF_STEPS = signoff-run-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS))
 
 signoff-run: $(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF)/$(DESIGN)
@@ -388,7 +439,7 @@ $(EQUIV)/passed: $(EQUIV)/inputs.sha
 equivalence: $(EQUIV)/passed
 
 # CHECKS
-early: $(PLACE)/$(DESIGN).odb
+early: $(PLACE)/$(DESIGN).odb | $(R11_SRC)/Makefile
 	signoff run $(CONFIG) --early $(PLACE)/$(DESIGN).def --out $(SIGNOFF)/early
 
 check-floorplan: $(PLACE)/$(DESIGN).odb
@@ -402,7 +453,7 @@ test-check-floorplan: $(PLACE)/$(DESIGN).odb
 lock:
 	signoff lock
 
-bench:
+bench: | $(R11_SRC)/Makefile
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF)/bench
 
 # Four-state runs of every bench test, for unknown control outputs after reset.

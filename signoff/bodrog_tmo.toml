@@ -1,20 +1,23 @@
 include = "signoff/bodrog_tmo.limits.toml"
-design = "design.json"
+# Release 1.1, built from the sources of its release commit, d1a6d90, which make release-1.1 takes from git into
+# build/release_1_1/src and builds there with their own Makefile. Its design file names those sources, so no change
+# of this checkout reaches it.
+design = "designs/bodrog_tmo.json"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/release_1_1/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/release_1_1/src/constraints/shift.sdc"]
 
-# The flow's build folder; an experiment in another folder is judged with -D build=FOLDER. base is the build of
-# release 1.0 that make base makes from the release commit's sources.
+# The build folder of release 1.1 in its own sources, and base, the build of release 1.0 that its make base makes
+# from that release commit's sources.
 [vars]
-build = "build/flow"
-base = "build/base/src/build/flow"
+build = "build/release_1_1/src/build/flow"
+base = "build/release_1_1/src/build/base/src/build/flow"
 
 # VIEWS
 [files]
@@ -56,7 +59,7 @@ reason = "the grid link carries one node in bits [95:0]; bits [127:96] are speci
 
 # FAULTS
 [[fault]]
-patch = "tests/faults/r1_ce_in_enable_only.patch"
+patch = "tests/faults/r1_ce_in_enable_only_1_1.patch"
 fails = "bench:run/test=prefetch"
 
 # RELEASE VIEWS
