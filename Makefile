@@ -161,10 +161,10 @@ $(R11_SRC)/Makefile: FORCE
 
 release-1.1-src: $(R11_SRC)/Makefile
 
-# make release-1.1 builds the final layout and the views of release 1.1; make release-1.1-TARGET runs any target
+# make release-1.1 builds the synthesized netlist, the final layout and the views of release 1.1; make release-1.1-TARGET runs any target
 # of its Makefile there.
 release-1.1: $(R11_SRC)/Makefile
-	$(R11_MAKE) final views
+	$(R11_MAKE) synth final views
 
 release-1.1-%: $(R11_SRC)/Makefile
 	$(R11_MAKE) $*
