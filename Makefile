@@ -143,9 +143,10 @@ R11_SRC    = $(R11)/src
 R11_FLOW   = $(R11_SRC)/build/flow
 R11_SIGNOFF_OUT = $(R11_SRC)/build/signoff/$(DESIGN)
 R11_CONFIG = signoff/$(DESIGN).toml
-# The own checks of release 1.1, as its Makefile runs them after its sign-off.
-R11_OWN_STEPS = check-boundary-timing test-boundary-timing compare-views test-compare-views own-floorplan \
-                own-clock-tree own-enable-slack bench-4state own-scan-shift test-scan-shift-base
+# The own checks of release 1.1, as its Makefile runs them after its sign-off. The boundary timing check finds the
+# sign-off's report by the path that the sign-off read, so it runs from here, with the scripts of those sources.
+R11_OWN_STEPS = compare-views test-compare-views own-floorplan own-clock-tree own-enable-slack bench-4state \
+                own-scan-shift test-scan-shift-base
 # Its Makefile reads git for release 1.0's sources and views, so it is given this repository.
 R11_MAKE   = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTED)) \
                  GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
@@ -171,6 +172,23 @@ release-1.1-%: $(R11_SRC)/Makefile
 
 signoff-run-1.1: release-1.1
 	signoff run $(R11_CONFIG) $(SIGNOFF_FLAGS) --out $(R11_SIGNOFF_OUT)
+
+R11_BOUNDARY_ARGS = --lef $(R11_FLOW)/views/$(DESIGN).lef --design $(DESIGN) --sdc $(R11_SRC)/constraints/func.sdc \
+                    --reference-db $(R11_SIGNOFF_OUT)/layout/final.odb --signoff-report $(R11_SIGNOFF_OUT)/report.json \
+                    --def $(R11_FLOW)/final/$(DESIGN).def --libs SS='$(SLOW_LIBS) $(SRAM_LIB)' \
+                    --libs FF='$(FAST_LIBS) $(SRAM_LIB)' --spef SS=$(R11_SIGNOFF_OUT)/parasitics/SS.spef \
+                    --spef FF=$(R11_SIGNOFF_OUT)/parasitics/FF.spef \
+                    --signoff-timing SS=$(R11_SIGNOFF_OUT)/timing/func/SS --signoff-timing FF=$(R11_SIGNOFF_OUT)/timing/func/FF \
+                    --tolerance $(BOUNDARY_TOLERANCE) --threads $(THREADS) --cache $(R11)/boundary/reference
+
+.PHONY: check-boundary-timing-1.1 test-boundary-timing-1.1
+check-boundary-timing-1.1: release-1.1
+	python3 $(R11_SRC)/scripts/check_boundary_timing.py $(R11_BOUNDARY_ARGS) --work $(R11)/boundary/check \
+	    --model SS=$(R11_FLOW)/views/$(DESIGN)_slow.lib --model FF=$(R11_FLOW)/views/$(DESIGN)_fast.lib
+
+test-boundary-timing-1.1: release-1.1
+	python3 $(R11_SRC)/scripts/test_check_boundary_timing.py --model $(R11_FLOW)/views/$(DESIGN)_slow.lib --corner SS \
+	    --work $(R11)/boundary/faults -- $(R11_BOUNDARY_ARGS)
 
 bench-1.1: $(R11_SRC)/Makefile
 	signoff run $(R11_CONFIG) --only lock,design,bench,coverage,mutants --out $(R11_SRC)/build/signoff/bench
@@ -384,7 +402,7 @@ test-compare-views:
 # measure. Each step runs even when an earlier one failed, and the last line counts them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # Release 1.1 is signed off from its own sources (make release-1.1), with its own checks run by its own Makefile.
-SIGNOFF_STEPS = signoff-run-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS))
+SIGNOFF_STEPS = signoff-run-1.1 check-boundary-timing-1.1 test-boundary-timing-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS))
 
 signoff-run: $(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF)/$(DESIGN)
