@@ -228,6 +228,15 @@ the commit named, with the change the record describes.
      - n/a
      - 0
      - 5,876
+   * - :doc:`signoff_7` (release 1.1 from its own sources)
+     - f77185a, from a clean clone
+     - whole sign-off: pass, figures equal to :doc:`signoff_6`
+     - +32.8
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - 0
+     - 5,876
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
