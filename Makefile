@@ -6,7 +6,10 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 
-BUILD     ?= build/flow
+# This checkout builds the 1.25 GHz grade, from synthesis up. Release 1.1 is built from its own sources (make
+# release-1.1).
+GRADE      = 1g25
+BUILD     ?= build/$(GRADE)
 SYNTH     = $(BUILD)/synth
 FLOORPLAN = $(BUILD)/floorplan
 PLACE     = $(BUILD)/place
@@ -18,7 +21,8 @@ VIEWS     = $(BUILD)/views
 EQUIV     = $(BUILD)/equivalence
 CHECK     = $(BUILD)/check
 SIGNOFF   = build/signoff
-CONFIG    = signoff/$(DESIGN).toml
+CONFIG    = signoff/$(DESIGN)_$(GRADE).toml
+SIGNOFF_OUT = $(SIGNOFF)/$(DESIGN)_$(GRADE)
 
 export FLOW_DIR ?= flow
 export CONSTRAINTS_DIR = constraints
@@ -102,6 +106,7 @@ cts: $(CTS)/$(DESIGN).odb
 
 # GLOBAL ROUTE
 GROUTE_SCRIPTS = flow/global_route.tcl flow/corners.tcl flow/timing_report.tcl flow/enable_paths.tcl flow/checks.tcl \
+                 flow/path_classes.tcl scripts/path_classes.py \
                  $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
 
 $(GROUTE)/inputs.sha: FORCE | $(CTS)/$(DESIGN).odb
@@ -111,6 +116,8 @@ $(GROUTE)/$(DESIGN).odb: $(GROUTE)/inputs.sha
 	CTS_DB=$(CTS)/$(DESIGN).odb OUT_DIR=$(GROUTE) \
 	    $(LAYOUT) flow/global_route.tcl > $(GROUTE)/groute.log 2>&1 || { tail -n 30 $(GROUTE)/groute.log; false; }
 	grep -E '^(TIMING|tns|ENABLE|CHECK)|GRT-(9038|9011|0018)' $(GROUTE)/groute.log
+	python3 scripts/path_classes.py --setup $(GROUTE)/classes_setup.tsv --hold $(GROUTE)/classes_hold.tsv \
+	    --title 'global route, func mode, setup at SS and hold at FF' | tee $(GROUTE)/classes.md
 
 groute: $(GROUTE)/$(DESIGN).odb
 
@@ -148,6 +155,7 @@ R11_CONFIG = signoff/$(DESIGN).toml
 R11_OWN_STEPS = compare-views test-compare-views own-floorplan own-clock-tree own-enable-slack bench-4state \
                 own-scan-shift test-scan-shift-base
 # Its Makefile reads git for release 1.0's sources and views, so it is given this repository.
+EXPORTED   = $(shell sed -n 's/^export \([A-Z_]*\).*/\1/p' Makefile flow/config.mk tools/tools.mk)
 R11_MAKE   = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTED)) \
                  GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
                  $(MAKE) --no-print-directory -C $(R11_SRC) RUN_NAME='$(R11_NAME)'
@@ -165,10 +173,12 @@ release-1.1-src: $(R11_SRC)/Makefile
 # make release-1.1 builds the synthesized netlist, the final layout and the views of release 1.1; make release-1.1-TARGET runs any target
 # of its Makefile there.
 release-1.1: $(R11_SRC)/Makefile
-	$(R11_MAKE) synth final views
+	@echo "make synth final views in $(R11_SRC), $(R11_NAME)"
+	@$(R11_MAKE) synth final views
 
 release-1.1-%: $(R11_SRC)/Makefile
-	$(R11_MAKE) $*
+	@echo "make $* in $(R11_SRC), $(R11_NAME)"
+	@$(R11_MAKE) $*
 
 signoff-run-1.1: release-1.1
 	signoff run $(R11_CONFIG) $(SIGNOFF_FLAGS) --out $(R11_SIGNOFF_OUT)
@@ -194,38 +204,14 @@ bench-1.1: $(R11_SRC)/Makefile
 	signoff run $(R11_CONFIG) --only lock,design,bench,coverage,mutants --out $(R11_SRC)/build/signoff/bench
 
 early-1.1: $(R11_SRC)/Makefile
-	$(R11_MAKE) place
+	@echo "make place in $(R11_SRC), $(R11_NAME)"
+	@$(R11_MAKE) place
 	signoff run $(R11_CONFIG) --early $(R11_FLOW)/place/$(DESIGN).def --out $(R11_SRC)/build/signoff/early
 
 
-# RELEASE 1.0
-# Release 1.1 is an ECO on the layout of release 1.0. make base builds that layout from the sources of the release
-# commit, taken from git into $(BASE)/src and built there by their own Makefile, alone and with the same thread
-# count, so that it equals the released layout. This make's exported settings are cleared for it.
-BASE_COMMIT = 38278dca05e654828615cd1cb129c1d4c83ca287
-BASE_NAME   = release 1.0, commit $(shell echo $(BASE_COMMIT) | cut -c1-7)
-BASE        = build/base
-BASE_FLOW   = $(BASE)/src/build/flow
-BASE_FINAL  = $(BASE_FLOW)/final
-EXPORTED    = $(shell sed -n 's/^export \([A-Z_]*\).*/\1/p' Makefile flow/config.mk tools/tools.mk)
-
-.PHONY: base
-$(BASE)/src/Makefile: FORCE
-	@if [ "$$(cat $(BASE)/commit 2>/dev/null)" != "$(BASE_COMMIT)" ] || [ ! -f $@ ]; then \
-	    echo "$(BASE)/src: the sources of commit $(BASE_COMMIT)"; \
-	    rm -rf $(BASE)/src $(BASE)/commit && mkdir -p $(BASE)/src && \
-	    git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE)/src && echo $(BASE_COMMIT) > $(BASE)/commit; \
-	fi
-
-$(BASE_FINAL)/$(DESIGN).gds: $(BASE)/src/Makefile FORCE
-	@echo "make final in $(BASE)/src, $(BASE_NAME)"
-	@env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTED)) \
-	    $(MAKE) --no-print-directory -C $(BASE)/src final RUN_NAME='$(BASE_NAME)'
-
-base: $(BASE_FINAL)/$(DESIGN).gds
-
 # FINAL DATABASE, GDS AND PICTURE
-FINAL_SCRIPTS = flow/extract.tcl flow/final_timing.tcl flow/corners.tcl flow/timing_report.tcl \
+FINAL_SCRIPTS = flow/extract.tcl flow/final_timing.tcl flow/corners.tcl flow/timing_report.tcl flow/path_classes.tcl \
+                scripts/path_classes.py \
                 flow/enable_paths.tcl flow/checks.tcl flow/scan_enable.tcl flow/picture.py scripts/def2gds.py \
                 $(TIMER_SETTINGS)
 # OpenROAD's extractor writes the SPEF. The layout tool's own extraction read 8% more capacitance than sign-off's
@@ -236,55 +222,24 @@ CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,
 RUN_NAME = $(shell git diff-index --quiet HEAD -- 2>/dev/null && echo commit || echo working tree on) \
            $(shell git rev-parse --short HEAD 2>/dev/null)
 
-# Release 1.1 is an ECO of release 1.0 (IMPLEMENTATION = eco): flow/eco.tcl starts from the final database of
-# make base, adds the gates on the SRAM enables and the spare cells, and routes them. IMPLEMENTATION = full finishes
-# this checkout's own route stage instead, for a layout built anew from the RTL.
-IMPLEMENTATION ?= eco
-ifeq ($(IMPLEMENTATION),eco)
-FINAL_START      = $(BASE_FINAL)/$(DESIGN).odb
-FINAL_START_RULE = $(BASE_FINAL)/$(DESIGN).gds
-FINAL_STEP_FILES = flow/eco.tcl flow/spare_sites.py
-LAYOUT_PLACE_LOG = $(BASE_FLOW)/place/place.log
-LAYOUT_CTS       = $(BASE_FLOW)/cts
-else
-FINAL_START      = $(ROUTE)/$(DESIGN).odb
-FINAL_START_RULE = $(ROUTE)/$(DESIGN).odb
-FINAL_STEP_FILES = flow/finish.tcl
-LAYOUT_PLACE_LOG = $(PLACE)/place.log
-LAYOUT_CTS       = $(CTS)
-endif
-
-define finish_full
+define finish_layout
 	ROUTED_DB=$(ROUTE)/$(DESIGN).odb OUT_DIR=$(FINAL) \
 	    $(LAYOUT) flow/finish.tcl > $(FINAL)/final.log 2>&1 || { tail -n 30 $(FINAL)/final.log; false; }
 	grep -E '^(SCAN|CHECK)' $(FINAL)/final.log
 endef
 
-define finish_eco
-	rm -f $(FINAL)/drc.rpt
-	python3 flow/spare_sites.py --def $(BASE_FINAL)/$(DESIGN).def --groups $(SPARE_GROUPS_COUNT) \
-	    -o $(FINAL)/spare_groups.tsv > $(FINAL)/spare_sites.log 2>&1 || { tail -n 30 $(FINAL)/spare_sites.log; false; }
-	grep '^SPARE' $(FINAL)/spare_sites.log
-	BASE_DB=$(FINAL_START) SPARE_GROUPS=$(FINAL)/spare_groups.tsv OUT_DIR=$(FINAL) \
-	    $(LAYOUT) flow/eco.tcl > $(FINAL)/final.log 2>&1 || { tail -n 30 $(FINAL)/final.log; false; }
-	grep -E '^(SCAN|CHECK|ECO (CELLS|spare cells))|DRT-0199' $(FINAL)/final.log | tail -n 8
-	test ! -s $(FINAL)/drc.rpt || { echo "router violations left in $(FINAL)/drc.rpt"; false; }
-	python3 flow/picture.py --spares 'spare_(\d+)_' --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
-	    --title '$(DESIGN) spare cells, $(strip $(RUN_NAME))' -o $(FINAL)/spare_cells.png \
-	    > $(FINAL)/spare_picture.log 2>&1 || { tail -n 30 $(FINAL)/spare_picture.log; false; }
-	grep '^PICTURE' $(FINAL)/spare_picture.log
-endef
-
-$(FINAL)/inputs.sha: FORCE | $(FINAL_START_RULE)
-	$(call stamp,$(FINAL_START) $(LAYOUT_COMMON) $(FINAL_SCRIPTS) $(FINAL_STEP_FILES),IMPLEMENTATION=$(IMPLEMENTATION))
+$(FINAL)/inputs.sha: FORCE | $(ROUTE)/$(DESIGN).odb
+	$(call stamp,$(ROUTE)/$(DESIGN).odb $(LAYOUT_COMMON) $(FINAL_SCRIPTS) flow/finish.tcl)
 
 $(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
-	$(finish_$(IMPLEMENTATION))
+	$(finish_layout)
 	FINAL_DEF=$(FINAL)/$(DESIGN).def SPEF=$(FINAL)/$(DESIGN).spef \
 	    $(EXTRACT) flow/extract.tcl > $(FINAL)/extract.log 2>&1 || { tail -n 30 $(FINAL)/extract.log; false; }
 	FINAL_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/$(DESIGN).spef OUT_DIR=$(FINAL) \
 	    $(LAYOUT) flow/final_timing.tcl > $(FINAL)/timing.log 2>&1 || { tail -n 30 $(FINAL)/timing.log; false; }
 	grep -E '^(TIMING|tns|ENABLE|Design area)' $(FINAL)/timing.log
+	python3 scripts/path_classes.py --setup $(FINAL)/classes_setup.tsv --hold $(FINAL)/classes_hold.tsv \
+	    --title 'extracted wires, func mode, setup at SS and hold at FF' > $(FINAL)/classes.md
 	python3 scripts/def2gds.py --def $(FINAL)/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) --allow-empty '$(SRAM_MASTER)' \
 	    --top $(DESIGN) -o $@
@@ -304,7 +259,7 @@ VIEW_SCRIPTS = flow/views.tcl flow/timing_view.tcl flow/corners.tcl flow/abstrac
 VIEW_HEADER = Generated by make views from the final layout; make release-views copies it to views/. Do not edit.
 
 $(VIEWS)/inputs.sha: FORCE | $(FINAL)/$(DESIGN).gds
-	$(call stamp,$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef $(FINAL)/$(DESIGN).gds $(LAYOUT_PLACE_LOG) \
+	$(call stamp,$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef $(FINAL)/$(DESIGN).gds $(PLACE)/place.log \
 	    $(LAYOUT_COMMON) $(VIEW_SCRIPTS) $(TIMER_SETTINGS))
 
 # The timing models come from the final stage's SPEF, which sign-off's extraction matches, with one corner a session
@@ -324,7 +279,7 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 	        --lef $@ --header '$(VIEW_HEADER)' -o $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 	python3 flow/scan_description.py --netlist $(VIEWS)/$(DESIGN).v --top $(DESIGN) --liberty $(SLOW_LIBS) \
-	    --sram-model $(PLATFORM_DIR)/verilog/$(SRAM_MASTER).v --chains $(SCAN_CHAINS) --stitch-report $(LAYOUT_PLACE_LOG) \
+	    --sram-model $(PLATFORM_DIR)/verilog/$(SRAM_MASTER).v --chains $(SCAN_CHAINS) --stitch-report $(PLACE)/place.log \
 	    --shift-sdc $(CONSTRAINTS_DIR)/shift.sdc --func-sdc $(CONSTRAINTS_DIR)/func.sdc --spares '$(SPARE_NAMES)' \
 	    --header 'Generated by make views from the final netlist. Do not edit.' -o $(VIEWS)/$(DESIGN)_scan.json
 	mkdir -p $(VIEWS)/constraints
@@ -335,8 +290,8 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 views: $(VIEWS)/$(DESIGN).lef
 
 # RELEASE VIEWS
-# The abstract and the two timing models that chip integration takes. They are committed under views/, and the
-# sign-off's rebuilt check compares them with the ones just built.
+# The abstract and the two timing models that chip integration takes. They are committed under views/ with the
+# grade in their names, beside release 1.1's, and the sign-off's rebuilt check compares them with the ones just built.
 RELEASE = views
 RELEASE_FILES = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
 
@@ -345,9 +300,9 @@ release-views: $(VIEWS)/$(DESIGN).lef
 	mkdir -p $(RELEASE)
 	for file in $(RELEASE_FILES); do \
 	    head -n 1 $(VIEWS)/$$file | grep -q 'Generated by make views' || { echo "$(VIEWS)/$$file: no generated header"; exit 1; }; \
-	    cp $(VIEWS)/$$file $(RELEASE)/; \
+	    cp $(VIEWS)/$$file $(RELEASE)/$$(echo $$file | sed 's/^$(DESIGN)/$(DESIGN)_$(GRADE)/'); \
 	done
-	ls -l $(addprefix $(RELEASE)/,$(RELEASE_FILES))
+	ls -l $(RELEASE)/$(DESIGN)_$(GRADE)*
 
 # BOUNDARY TIMING
 # The timing models stand as one cell in a wrapper, under the functional SDC with each port budget moved from its
@@ -357,7 +312,7 @@ release-views: $(VIEWS)/$(DESIGN).lef
 # stays well under the errors seen from another extraction (5 to 10 ps), inputs timed as switching together (15 ps)
 # or a lost derate (20 to 30 ps).
 BOUNDARY = build/boundary
-BOUNDARY_SIGNOFF = $(SIGNOFF)/$(DESIGN)
+BOUNDARY_SIGNOFF = $(SIGNOFF_OUT)
 BOUNDARY_TOLERANCE = 2
 BOUNDARY_ARGS = --lef $(VIEWS)/$(DESIGN).lef --design $(DESIGN) --sdc $(CONSTRAINTS_DIR)/func.sdc \
                 --reference-db $(BOUNDARY_SIGNOFF)/layout/final.odb --signoff-report $(BOUNDARY_SIGNOFF)/report.json \
@@ -375,44 +330,32 @@ test-boundary-timing: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/test_check_boundary_timing.py --model $(VIEWS)/$(DESIGN)_slow.lib --corner SS \
 	    --work $(BOUNDARY)/faults -- $(BOUNDARY_ARGS)
 
-# VIEWS AGAINST RELEASE 1.0
-# The abstract must equal release 1.0's, and every table of the timing models must lie within 1 ps of its own, or
-# within the bound that views/changes_from_1_0.tsv gives it with the reason.
-COMPARE = build/compare
-.PHONY: compare-views test-compare-views
-compare-views: $(VIEWS)/$(DESIGN).lef
-	rm -rf $(COMPARE)/base && mkdir -p $(COMPARE)/base
-	for file in $(RELEASE_FILES); do git show $(BASE_COMMIT):$(RELEASE)/$$file > $(COMPARE)/base/$$file; done
-	cmp $(COMPARE)/base/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
-	echo "$(VIEWS)/$(DESIGN).lef equals the abstract of $(BASE_NAME)"
-	for corner in slow fast; do \
-	    python3 scripts/compare_liberty.py $(COMPARE)/base/$(DESIGN)_$$corner.lib $(VIEWS)/$(DESIGN)_$$corner.lib \
-	        --tolerance 1 --explained $(RELEASE)/changes_from_1_0.tsv --corner $$corner || exit 1; \
-	done
-
-# A copy of release 1.0's slow model with one arc 1.5 ps slower, and one without that arc, must each fail.
-test-compare-views:
-	rm -rf $(COMPARE)/faults && mkdir -p $(COMPARE)
-	git show $(BASE_COMMIT):$(RELEASE)/$(DESIGN)_slow.lib > $(COMPARE)/base_slow.lib
-	python3 scripts/test_compare_liberty.py --reference $(COMPARE)/base_slow.lib --pin pix_out_valid \
-	    --work $(COMPARE)/faults -- --tolerance 1
+# ABSTRACT AGAINST RELEASE 1.1
+# The grade keeps the pins and outline of release 1.1. Whether its abstract equals 1.1's is reported, not required,
+# since the obstructions follow the routing.
+.PHONY: compare-lef
+compare-lef: $(VIEWS)/$(DESIGN).lef
+	if cmp -s $(RELEASE)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef; then echo "LEF equal to release 1.1's"; \
+	else echo "LEF differs from release 1.1's in $$(diff $(RELEASE)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef | grep -c '^[<>]') lines"; fi
 
 # SIGN-OFF
 # The sign-off tool runs whole on the final layout, then the project's own checks of the targets that it does not
 # measure. Each step runs even when an earlier one failed, and the last line counts them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # Release 1.1 is signed off from its own sources (make release-1.1), with its own checks run by its own Makefile.
-SIGNOFF_STEPS = signoff-run-1.1 check-boundary-timing-1.1 test-boundary-timing-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS))
+SIGNOFF_STEPS = signoff-run-1.1 check-boundary-timing-1.1 test-boundary-timing-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS)) \
+                signoff-run check-boundary-timing test-boundary-timing own-floorplan own-clock-tree own-enable-slack \
+                bench-4state own-scan-shift
 
 signoff-run: $(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF)/$(DESIGN)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 own-floorplan: $(FINAL)/$(DESIGN).gds
 	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def --config flow/config.mk \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
 own-clock-tree: $(FINAL)/$(DESIGN).gds
-	python3 scripts/check_clock_tree.py $(LAYOUT_CTS)/clock_arrivals.tsv --max-skew $(CLOCK_SKEW_LIMIT) \
+	python3 scripts/check_clock_tree.py $(CTS)/clock_arrivals.tsv --max-skew $(CLOCK_SKEW_LIMIT) \
 	    --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE)
 
 # The enable's worst setup slack by endpoint group on the final layout, the record of the specification's
@@ -422,7 +365,20 @@ own-enable-slack: $(FINAL)/$(DESIGN).gds
 	test $$(grep -c 'worst slack' $(FINAL)/enable_slack.txt) -eq 4
 
 own-scan-shift: $(FINAL)/$(DESIGN).gds
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v SCAN_STITCH_REPORT=$(LAYOUT_PLACE_LOG)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v SCAN_STITCH_REPORT=$(PLACE)/place.log
+
+# TIMING BY PATH CLASS
+# Sign-off's timing alone on the final layout, in a folder of its own, with its slacks by path class beside the
+# flow's ($(FINAL)/classes.md). The table is written whatever the verdict, and the verdict is the exit status.
+CLASSES_OUT = $(SIGNOFF)/classes_$(GRADE)
+.PHONY: timing-classes
+timing-classes: $(FINAL)/$(DESIGN).gds
+	status=0; signoff run $(CONFIG) --only timing --out $(CLASSES_OUT) > $(FINAL)/classes_signoff.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +fail' $(FINAL)/classes_signoff.log; \
+	python3 scripts/path_classes.py --signoff --setup $(CLASSES_OUT)/timing/func/SS/sta.tsv \
+	    --hold $(CLASSES_OUT)/timing/func/FF/sta.tsv --title 'sign-off, func mode, setup at SS and hold at FF' \
+	    > $(FINAL)/classes_signoff.md || status=1; \
+	exit $$status
 
 # IR MAP
 # The static drop of each supply net, drawn from the node voltages of the last sign-off run. It builds nothing,
@@ -431,7 +387,7 @@ IR_MAP ?= $(SIGNOFF)/ir_map.png
 .PHONY: ir-map
 ir-map:
 	@mkdir -p $(dir $(IR_MAP))
-	python3 scripts/ir_map.py --ir $(SIGNOFF)/$(DESIGN)/ir --report $(SIGNOFF)/$(DESIGN)/report.json \
+	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json \
 	    --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
 	    --title '$(DESIGN) static IR drop of the last sign-off run' -o $(IR_MAP)
 
@@ -457,8 +413,8 @@ $(EQUIV)/passed: $(EQUIV)/inputs.sha
 equivalence: $(EQUIV)/passed
 
 # CHECKS
-early: $(PLACE)/$(DESIGN).odb | $(R11_SRC)/Makefile
-	signoff run $(CONFIG) --early $(PLACE)/$(DESIGN).def --out $(SIGNOFF)/early
+early: $(PLACE)/$(DESIGN).odb
+	signoff run $(CONFIG) --early $(PLACE)/$(DESIGN).def --out $(SIGNOFF)/early_$(GRADE)
 
 check-floorplan: $(PLACE)/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --def $(PLACE)/$(DESIGN).def --config flow/config.mk \
@@ -471,8 +427,8 @@ test-check-floorplan: $(PLACE)/$(DESIGN).odb
 lock:
 	signoff lock
 
-bench: | $(R11_SRC)/Makefile
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF)/bench
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF)/bench_$(GRADE)
 
 # Four-state runs of every bench test, for unknown control outputs after reset.
 bench-4state:
@@ -506,8 +462,9 @@ test-lint:
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = lock model-test lint test-lint bench bench-4state place equivalence early check-floorplan test-check-floorplan \
-            scan-shift test-scan-shift
+# Both grades: release 1.1 from its own sources through placement and the early sign-off, then this checkout's.
+CI_STEPS = lock bench-1.1 early-1.1 model-test lint test-lint bench bench-4state place equivalence early check-floorplan \
+           test-check-floorplan scan-shift test-scan-shift
 
 ci:
 	@passed=0; failed=0; \
@@ -542,14 +499,3 @@ scan-shift:
 test-scan-shift:
 	python3 scripts/test_scan_shift.py --netlist $(SCAN_NETLIST) --stitch-report $(SCAN_STITCH_REPORT) \
 	    --work $(SCAN)/faults -- $(SCAN_ARGS)
-
-# Release 1.0 left the SRAM enables free in shift. The shift simulation of its routed netlist must fail on them,
-# and its log gives the enable activity that release 1.1 removes.
-.PHONY: test-scan-shift-base
-test-scan-shift-base: $(BASE_FINAL)/$(DESIGN).gds
-	rm -rf $(SCAN)/base && mkdir -p $(SCAN)
-	if python3 scripts/scan_shift.py $(SCAN_ARGS) --netlist $(BASE_FINAL)/$(DESIGN).v \
-	    --stitch-report $(BASE_FLOW)/place/place.log --work $(SCAN)/base > $(SCAN)/base.log 2>&1; then \
-	    echo "test-scan-shift-base: the shift simulation passed release 1.0"; false; fi
-	grep -E '^SHIFT (sram|CHAINS)|^SCAN' $(SCAN)/base.log
-	grep -qE '^SCAN FAIL SRAM .* (ce_in|we_in) is high in [0-9]+ of [0-9]+ shift cycles' $(SCAN)/base.log

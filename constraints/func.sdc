@@ -1,5 +1,7 @@
 # CLOCK
-create_clock -name clk -period 889 [get_ports clk]
+# The 1.25 GHz grade. Every other time that follows the clock is derived from this period.
+set period 800
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -45,7 +47,7 @@ set_output_delay {*}$outside -min 0 $pix_out_outputs
 # RESET
 # rst_n is asynchronous at the pin and goes only to the synchronizer's first stage. Its wire is held to one period,
 # and hold is left out because the synchronizer samples it at any phase.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN
@@ -54,4 +56,4 @@ set_false_path -hold -from [get_ports rst_n]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 # The scan outputs carry nothing in functional mode. Each is bounded to one period from its chain's last flop,
 # and timed against the budget in shift mode.
-set_max_delay 889 -to [get_ports {scan_out[*]}]
+set_max_delay $period -to [get_ports {scan_out[*]}]

@@ -1,4 +1,6 @@
 # CLOCK
+# The functional period is func.sdc's, which flow/config.mk requires to be equal.
+set functional_period 800
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -40,5 +42,5 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # RESET
 # rst_n is asynchronous at the pin and goes only to the synchronizer's first stage. Its wire is held to the
 # functional period, and hold is left out because the synchronizer samples it at any phase.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

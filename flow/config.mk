@@ -4,6 +4,14 @@ export KNOTS       ?= 129
 export RTL_FILELIST ?= rtl/files.f
 export THREADS      = 8
 
+# CLOCK PERIOD
+# The functional period in ps, read from the functional SDC, which the shift SDC must repeat.
+CLOCK_PERIOD := $(shell sed -n 's/^set period \([0-9]*\)$$/\1/p' constraints/func.sdc)
+ifneq ($(CLOCK_PERIOD),$(shell sed -n 's/^set functional_period \([0-9]*\)$$/\1/p' constraints/shift.sdc))
+$(error constraints/func.sdc and constraints/shift.sdc give different functional periods)
+endif
+export CLOCK_PERIOD
+
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -39,6 +47,9 @@ export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*
 # the frozen RTL at KNOTS = 129 gave this core at 54% utilization, for a die of 230.256 x 153.360 um.
 export CORE_SIZE    = 225.936 149.040
 export UTILIZATION  = 54
+# The grade keeps release 1.1's die, so its cells may fill the core only up to a ceiling of its own, set for
+# routability.
+export UTILIZATION_CEILING = 60
 export ASPECT       = 1.5
 export CORE_MARGIN  = 2.16
 export MACRO_HALO   = 1.0
@@ -75,7 +86,7 @@ export SRAM_CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_
                               BUFx16f_ASAP7_75t_SL
 # Registers on port paths stay within 5% of the period of the mean clock arrival, which the budgets count from.
 export BUDGET_PORTS     = pix_in_* grid_* pix_out_*
-export PORT_SKEW_WINDOW = 44
+export PORT_SKEW_WINDOW = $(shell echo $$(($(CLOCK_PERIOD) * 5 / 100)))
 export CLOCK_SKEW_LIMIT = 60
 # Hold is repaired on estimated wires. On the layout of commit b8ec571 the fast corner's hold slack fell by 5.8 ps
 # from the repair on global routes to sign-off, so the margin over the SDC's hold uncertainty covers that and 4 ps.

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/enable_paths.tcl
 source $::env(FLOW_DIR)/timing_report.tcl
+source $::env(FLOW_DIR)/path_classes.tcl
 
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
@@ -33,6 +34,8 @@ report_scene_slacks REPAIRED
 report_checks -path_delay max -group_path_count 10 -format end > $::env(OUT_DIR)/endpoints.txt
 report_checks -path_delay min -group_path_count 10 -format end >> $::env(OUT_DIR)/endpoints.txt
 report_enable_paths
+write_path_classes func_slow max $::env(OUT_DIR)/classes_setup.tsv
+write_path_classes func_fast min $::env(OUT_DIR)/classes_hold.tsv
 
 write_db $::env(OUT_DIR)/$::env(DESIGN).odb
 write_def $::env(OUT_DIR)/$::env(DESIGN).def

@@ -5,8 +5,6 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-UTILIZATION_PCT = 54.0
-UTILIZATION_TOLERANCE = 2.0  # points: taps are estimated when the die is sized, and repair adds buffers
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 CHAINS = 8
@@ -175,9 +173,13 @@ class Checker:
             area += width * height
         percent = 100 * area / ((x1 - x0) * (y1 - y0))
         faults = [f"no LEF size for {sorted(missing)[:5]}"] if missing else []
-        if abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
-            faults.append(f"{percent:.1f}% of the core, not {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE}")
-        self.report("utilization", faults, f"{percent:.1f}% of the {x1 - x0:.3f} x {y1 - y0:.3f} um core (cells, taps and SRAMs)")
+        if "UTILIZATION_CEILING" not in self.settings:
+            sys.exit("check_floorplan: the settings give no UTILIZATION_CEILING")
+        ceiling = float(self.settings["UTILIZATION_CEILING"])
+        if percent > ceiling:
+            faults.append(f"{percent:.1f}% of the core, over the ceiling of {ceiling:g}%")
+        self.report("utilization", faults, f"{percent:.1f}% of the {x1 - x0:.3f} x {y1 - y0:.3f} um core (cells, taps and SRAMs), "
+                                           f"ceiling {ceiling:g}%")
 
     def macros(self):
         banks, grids, others = self.srams()

@@ -40,9 +40,9 @@ CASES = [
 ]
 
 
-def run(def_file, options):
+def run(def_file, options, config=None):
     command = [sys.executable, os.path.join(os.path.dirname(__file__), "check_floorplan.py"),
-               "--def", def_file, "--config", options.config, "--lef", *options.lef]
+               "--def", def_file, "--config", config or options.config, "--lef", *options.lef]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -80,6 +80,24 @@ def main():
             print(f"PASS {name} is caught: {lines[0]}")
         else:
             print(f"FAIL {name} is not caught by '{check}' (exit {result.returncode}):\n{result.stdout}{result.stderr}")
+            failures += 1
+    # The utilization ceiling comes from the settings: a copy whose ceiling lies below the SRAMs' own share must fail.
+    path = os.path.join(options.work, "low_ceiling.mk")
+    with open(options.config) as file:
+        settings = file.read()
+    lowered = re.sub(r"^(export\s+UTILIZATION_CEILING\s*=\s*)\S+", r"\g<1>30", settings, count=1, flags=re.M)
+    if lowered == settings:
+        print("FAIL low_ceiling: the settings hold no UTILIZATION_CEILING to lower")
+        failures += 1
+    else:
+        with open(path, "w") as file:
+            file.write(lowered)
+        result = run(options.def_file, options, config=path)
+        lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL utilization:")]
+        if result.returncode == 1 and lines:
+            print(f"PASS low_ceiling is caught: {lines[0]}")
+        else:
+            print(f"FAIL low_ceiling is not caught by 'utilization' (exit {result.returncode}):\n{result.stdout}{result.stderr}")
             failures += 1
     print(f"{failures} failures")
     sys.exit(1 if failures else 0)
