@@ -72,8 +72,8 @@ $(FLOORPLAN)/$(DESIGN).odb: $(FLOORPLAN)/inputs.sha
 floorplan: $(FLOORPLAN)/$(DESIGN).odb
 
 # PLACEMENT
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/enable_paths.tcl flow/constraints.tcl \
-                $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.py flow/enable_paths.tcl \
+                flow/constraints.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
 
 $(PLACE)/inputs.sha: FORCE | $(FLOORPLAN)/$(DESIGN).odb
 	$(call stamp,$(FLOORPLAN)/$(DESIGN).odb $(LAYOUT_COMMON) $(PLACE_SCRIPTS))
@@ -81,7 +81,7 @@ $(PLACE)/inputs.sha: FORCE | $(FLOORPLAN)/$(DESIGN).odb
 $(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha
 	FLOORPLAN_DB=$(FLOORPLAN)/$(DESIGN).odb OUT_DIR=$(PLACE) \
 	    $(LAYOUT) flow/place.tcl > $(PLACE)/place.log 2>&1 || { tail -n 30 $(PLACE)/place.log; false; }
-	grep -E '^(SCAN|CHECK|worst slack|tns|ENABLE)' $(PLACE)/place.log
+	grep -E '^(SCAN|SPARE|CHECK|worst slack|tns|ENABLE)' $(PLACE)/place.log
 	PLACED_DB=$@ $(LAYOUT) flow/constraints.tcl > $(PLACE)/constraints.log 2>&1 || { tail -n 30 $(PLACE)/constraints.log; false; }
 	grep -E '^CONSTRAINTS' $(PLACE)/constraints.log
 

@@ -38,6 +38,8 @@ proc write_clock_arrivals {file launch_registers} {
     set kinds [dict create]
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set cell [get_cells -of_objects $pin]
+        # Spare flops have their clock tied low, so they have no arrival.
+        if {[string match $::env(SPARE_NAMES) [get_full_name $cell]]} continue
         set master [get_property $cell ref_name]
         if {$master eq $::env(SRAM_MASTER)} {
             dict set kinds [get_full_name $pin] [list $pin sram [get_full_name $cell]]

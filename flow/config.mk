@@ -69,6 +69,17 @@ export SCAN_CHAINS   = 8
 # Chains walk each half strip in bands of SCAN_BAND um, the flops of one clock net together within a band.
 export SCAN_BAND     = 4.32
 export MAX_FANOUT    = 24
+# Spare cells as in release 1.1, put in after global placement. One group of SPARE_CELLS and its two ties takes
+# 1.85 um2, so SPARE_GROUPS_COUNT = 52 adds 96 um2, 1.7% of the 5,640 um2 of placed standard cells. The enable
+# copies take as many groups as put each within SPARE_ENABLE_REACH um of one (four on the first placement), and
+# the units share the rest. The kit has no mux cell, so AO22x1 with one of the group's inverters on its selects
+# stands for it.
+export SPARE_GROUPS_COUNT = 52
+export SPARE_ENABLE_REACH = 15
+export SPARE_NAMES   = spare_*
+export SPARE_TIE     = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS   = $(foreach cell,NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx4 BUFx2 BUFx6f AOI21x1 OAI21x1 \
+                         AOI22x1 OAI22x1 AO22x1 SDFHx1,$(cell)_ASAP7_75t_R)
 
 # CLOCK TREE
 export CLOCK_PORT   = clk
@@ -102,17 +113,3 @@ export ROUTE_ADJUSTMENTS = M2 0.3 M3 0.2 M4-M7 0.1
 # Each Vt has its own implant, so each needs its own fillers.
 fillers             = FILLER FILLERxp5 DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1
 export FILL_CELLS   = $(foreach vt,$(VTS),$(foreach cell,$(fillers),$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
-
-# ECO OF RELEASE 1.1
-# The gates that hold each SRAM's enables off in shift, and the spare cells. One group of SPARE_CELLS and two
-# ties takes 1.85 um2, so SPARE_GROUPS_COUNT = 48 adds 89 um2, 1.5% of the 5,785 um2 of cells of release 1.0. The kit
-# has no mux cell, so AO22x1 with one of the group's inverters on its selects stands for it.
-export SCAN_HOLD_GATE     = AND2x2_ASAP7_75t_R
-export SCAN_HOLD_SIZES    = $(foreach size,2 4 6,AND2x$(size)_ASAP7_75t_R)
-export SCAN_HOLD_BUFFER   = BUFx2_ASAP7_75t_R
-export SCAN_HOLD_INVERTER = INVx2_ASAP7_75t_R
-export SPARE_GROUPS_COUNT = 48
-export SPARE_NAMES        = spare_*
-export SPARE_TIE          = TIELOx1_ASAP7_75t_R
-export SPARE_CELLS        = $(foreach cell,NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx4 BUFx2 BUFx6f AOI21x1 OAI21x1 \
-                              AOI22x1 OAI22x1 AO22x1 SDFHx1,$(cell)_ASAP7_75t_R)

@@ -12,6 +12,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# SPARE CELLS
+# They come after the chains, which take every flop with a scan input.
+source $::env(FLOW_DIR)/spares.tcl
+
 # REPAIR
 # The fan-out limit also builds the scan_en buffer tree.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
@@ -27,6 +31,7 @@ optimize_mirroring
 check_placement -verbose
 check_macros
 check_supplies
+report_spares
 
 # TIMING
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -19,15 +20,22 @@ def read_components(path):
 
 # UNITS
 # Flat synthesis keeps the unit's name on registers only. Every other logic cell joins the unit of the register
-# nearest to it.
-def unit_of(name):
-    found = re.match(r"(u_[a-z_]+)\.", name.replace("\\", ""))
+# nearest to it. The enable copies form a unit of their own, named enable.
+def plain(name):
+    return name.replace("\\", "")
+
+
+def unit_of(name, enable):
+    if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in enable):
+        return "enable"
+    found = re.match(r"(u_[a-z_]+)\.", plain(name))
     return found.group(1) if found else None
 
 
-def assign_units(cells, skipped):
-    named = [(unit_of(name), x, y) for name, master, x, y in cells if unit_of(name) and not skipped(master)]
-    unnamed = [(x, y) for name, master, x, y in cells if not unit_of(name) and not skipped(master)]
+def assign_units(cells, skipped, enable):
+    named = [(unit_of(name, enable), x, y) for name, master, x, y in cells
+             if unit_of(name, enable) and not skipped(master)]
+    unnamed = [(x, y) for name, master, x, y in cells if not unit_of(name, enable) and not skipped(master)]
     names = sorted({unit for unit, _, _ in named})
     anchor = numpy.array([(x, y) for _, x, y in named], dtype=float)
     anchor_unit = numpy.array([names.index(unit) for unit, _, _ in named])
@@ -49,6 +57,8 @@ def assign_units(cells, skipped):
 # its cluster's centre.
 def share(counts, total, minimum):
     eligible = {unit: count for unit, count in counts.items() if count >= minimum}
+    if total < len(eligible):
+        raise ValueError(f"{total} groups left for {len(eligible)} units")
     groups = {unit: 1 for unit in eligible}
     left = total - len(groups)
     whole = sum(eligible.values())
@@ -77,11 +87,27 @@ def clusters(points, count, rounds=30):
     return sites
 
 
+# ENABLE GROUPS
+# The enable copies stand beside the loads of each unit, far apart. They are split by k-means over the copies alone
+# into the fewest groups that put every copy within the given reach of a group's site.
+def enable_sites(copies, reach):
+    for count in range(1, len(copies) + 1):
+        sites = clusters(copies, count)
+        centres = numpy.array([(x, y) for x, y, _ in sites], dtype=float)
+        farthest = numpy.sqrt(((copies[:, None, :] - centres[None, :, :]) ** 2).sum(axis=2).min(axis=1)).max()
+        if farthest <= reach:
+            return sites, farthest
+
+
 def main():
     parser = argparse.ArgumentParser(description="Choose the sites of the spare-cell groups on a placed layout.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--min-unit-cells", type=int, default=100)
+    parser.add_argument("--enable", nargs="+", required=True, metavar="PATTERN",
+                        help="name patterns of the enable copies, which get groups of their own")
+    parser.add_argument("--enable-reach", type=float, required=True, metavar="UM",
+                        help="farthest an enable copy may stand from the site of an enable group")
     parser.add_argument("--skip", nargs="*", default=["FILLER", "DECAP", "TAPCELL", "fakeram"])
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
@@ -90,17 +116,32 @@ def main():
     if not cells:
         print(f"SPARE FAIL no placed components in {arguments.def_file}")
         return 1
-    by_unit = assign_units(cells, lambda master: master.startswith(tuple(arguments.skip)))
+    skipped = tuple(arguments.skip)
+    by_unit = assign_units(cells, lambda master: master.startswith(skipped), arguments.enable)
+    copies = numpy.array([(x, y) for name, master, x, y in cells
+                          if unit_of(name, arguments.enable) == "enable" and not master.startswith(skipped)],
+                         dtype=float)
+    if not len(copies):
+        print(f"SPARE FAIL no placed cell matches {' '.join(arguments.enable)}")
+        return 1
+    enable, farthest = enable_sites(copies, arguments.enable_reach * units)
     counts = {unit: len(points) for unit, points in by_unit.items()}
-    groups = share(counts, arguments.groups, arguments.min_unit_cells)
+    try:
+        groups = share({unit: count for unit, count in counts.items() if unit != "enable"},
+                       arguments.groups - len(enable), arguments.min_unit_cells)
+    except ValueError as error:
+        print(f"SPARE FAIL {error}")
+        return 1
+    groups["enable"] = len(enable)
 
     rows = ["group\tunit\tx\ty\tcells"]
     number = 0
     for unit in sorted(groups):
-        for x, y, members in clusters(by_unit[unit], groups[unit]):
+        for x, y, members in enable if unit == "enable" else clusters(by_unit[unit], groups[unit]):
             rows.append(f"{number}\t{unit}\t{x}\t{y}\t{members}")
             number += 1
-        print(f"SPARE unit {unit}: {counts[unit]} cells, {groups[unit]} groups")
+        print(f"SPARE unit {unit}: {counts[unit]} cells, {groups[unit]} group{'s' if groups[unit] > 1 else ''}")
+    print(f"SPARE enable copies: {len(copies)}, each within {farthest / units:.1f} um of an enable group's site")
     for unit in sorted(set(counts) - set(groups)):
         print(f"SPARE unit {unit}: {counts[unit]} cells, no group of its own (under {arguments.min_unit_cells})")
     Path(arguments.output).write_text("\n".join(rows) + "\n")
