@@ -38,27 +38,29 @@ module tmo_out_queue
 
   // NEXT STATE
   // Both outcomes of Q0 and Q1 are formed from registers, and the late
-  // pix_out_ready only picks one. Q2 needs no ready, because a word stays
-  // there only while Q0 and Q1 stay full. An empty entry loads the incoming
-  // word whatever its valid bit becomes.
+  // pix_out_ready only picks one. Q2 needs no ready for its word, because a
+  // word stays there only while Q0 and Q1 stay full. An empty entry loads the
+  // incoming word whatever its valid bit becomes, so when the head leaves,
+  // each entry takes the word that the entry above it would hold.
+  // The synchronous reset is folded into both outcomes, so nothing follows
+  // the select. The outcomes are kept nets, because synthesis otherwise merges
+  // the select into their logic and puts the reset behind it.
   logic [2:0]   valid;
   entry_flags_t flags [3];
   logic [35:0]  data [3];
-  logic [2:0]   valid_hold;
-  logic [2:0]   valid_shift;
-  entry_flags_t flags_hold [2];
-  entry_flags_t flags_shift [2];
-  logic [35:0]  data_hold [2];
-  logic [35:0]  data_shift [2];
+  (* keep *) logic [2:0]   valid_hold;
+  (* keep *) logic         valid_head_shift;
+  (* keep *) logic         valid_tail_shift;
+  (* keep *) entry_flags_t flags_hold [3];
+  (* keep *) logic [35:0]  data_hold [3];
 
   always_comb begin
-    valid_hold[0]  = valid[0] | incoming;
-    valid_hold[1]  = valid[1] | (incoming & valid[0]);
-    valid_hold[2]  = valid[2] | (incoming & valid[1]);
-    valid_shift[0] = valid[1] | incoming;
-    valid_shift[1] = valid[2] | (incoming & valid[1]);
-    valid_shift[2] = incoming & valid[2];
-    for (int entry = 0; entry < 2; entry++) begin
+    valid_hold[0]    = valid[0] | incoming;
+    valid_hold[1]    = valid[1] | (incoming & valid[0]);
+    valid_hold[2]    = valid[2] | (incoming & valid[1]);
+    valid_head_shift = valid[1] | incoming;
+    valid_tail_shift = incoming & valid[2];
+    for (int entry = 0; entry < 3; entry++) begin
       if (valid[entry]) begin
         flags_hold[entry] = flags[entry];
         data_hold[entry]  = data[entry];
@@ -66,13 +68,12 @@ module tmo_out_queue
         flags_hold[entry] = incoming_flags;
         data_hold[entry]  = in_word.data;
       end
-      if (valid[entry + 1]) begin
-        flags_shift[entry] = flags[entry + 1];
-        data_shift[entry]  = data[entry + 1];
-      end else begin
-        flags_shift[entry] = incoming_flags;
-        data_shift[entry]  = in_word.data;
-      end
+    end
+    if (rst) begin
+      valid_hold       = '0;
+      valid_head_shift = 1'b0;
+      valid_tail_shift = 1'b0;
+      flags_hold       = '{default: '0};
     end
   end
 
@@ -81,22 +82,19 @@ module tmo_out_queue
   logic [2:0] entry_enable;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid <= '0;
-      flags <= '{default: '0};
+    if (pix_out_ready) begin
+      valid    <= {valid_tail_shift, valid_hold[2], valid_head_shift};
+      flags[0] <= flags_hold[1];
+      flags[1] <= flags_hold[2];
     end else begin
-      if (pix_out_ready) begin
-        valid    <= valid_shift;
-        flags[0] <= flags_shift[0];
-        flags[1] <= flags_shift[1];
-      end else begin
-        valid    <= valid_hold;
-        flags[0] <= flags_hold[0];
-        flags[1] <= flags_hold[1];
-      end
-      if (incoming) begin
-        flags[2] <= incoming_flags;
-      end
+      valid    <= valid_hold;
+      flags[0] <= flags_hold[0];
+      flags[1] <= flags_hold[1];
+    end
+    if (rst) begin
+      flags[2] <= '0;
+    end else if (incoming) begin
+      flags[2] <= incoming_flags;
     end
   end
 
@@ -119,7 +117,7 @@ module tmo_out_queue
     if (entry < 2) begin : g_shift
       always_ff @(posedge clock_entry[entry]) begin
         if (pix_out_ready) begin
-          value <= data_shift[entry];
+          value <= data_hold[entry + 1];
         end else begin
           value <= data_hold[entry];
         end
@@ -156,5 +154,6 @@ module tmo_out_queue
   assert property (@(posedge clk) disable iff (rst !== 1'b0) occupancy_next <= 3'd3);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) incoming |-> ~valid[2] | taken);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (valid[0] | ~valid[1]) & (valid[1] | ~valid[2]));
+  assert property (@(posedge clk) rst === 1'b1 |=> valid === 3'd0 && flags[0] === '0 && flags[1] === '0 && flags[2] === '0);
 
 endmodule
