@@ -348,7 +348,7 @@ SIGNOFF_STEPS = signoff-run-1.1 check-boundary-timing-1.1 test-boundary-timing-1
                 bench-4state own-scan-shift
 
 signoff-run: $(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 own-floorplan: $(FINAL)/$(DESIGN).gds
 	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def --config flow/config.mk \
@@ -373,7 +373,7 @@ own-scan-shift: $(FINAL)/$(DESIGN).gds
 CLASSES_OUT = $(SIGNOFF)/classes_$(GRADE)
 .PHONY: timing-classes
 timing-classes: $(FINAL)/$(DESIGN).gds
-	status=0; signoff run $(CONFIG) --only timing --out $(CLASSES_OUT) > $(FINAL)/classes_signoff.log 2>&1 || status=$$?; \
+	status=0; signoff run $(CONFIG) -D build=$(BUILD) --only timing --out $(CLASSES_OUT) > $(FINAL)/classes_signoff.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +fail' $(FINAL)/classes_signoff.log; \
 	python3 scripts/path_classes.py --signoff --setup $(CLASSES_OUT)/timing/func/SS/sta.tsv \
 	    --hold $(CLASSES_OUT)/timing/func/FF/sta.tsv --title 'sign-off, func mode, setup at SS and hold at FF' \

@@ -105,6 +105,9 @@ export HOLD_MARGIN      = 10
 # Setup is repaired to a margin for the routed wires and for the hold cells that come after it, which must not
 # take the slack that setup repair left.
 export SETUP_MARGIN     = 25
+# Ends that still miss hold after that are padded again, down to this setup slack. Only the pix_out_ready paths
+# are left then: their window is about 60 ps at SS and 48 ps at FF, too narrow for the margin above.
+export HOLD_SETUP_MARGIN = 8
 
 # ROUTING
 # Global routing reserves a share of each layer for detailed routing. M2 and M3 carry the pin access and fill

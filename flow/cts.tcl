@@ -123,6 +123,7 @@ strengthen_scan_enable_tree
 set_dont_touch [scan_enable_buffers]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 global_connect
 
 # DETAILED PLACEMENT
