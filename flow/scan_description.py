@@ -12,6 +12,9 @@ import scan_shift  # noqa: E402
 def shift_settings(path):
     """The shift mode's clock, held pins and port delays, from its SDC."""
     text = Path(path).read_text()
+    # A period given by a variable of the SDC's own, such as set period 800, is read through it.
+    values = dict(re.findall(r"^set\s+(\w+)\s+([\d.]+)\s*$", text, re.M))
+    text = re.sub(r"\$(\w+)", lambda match: values.get(match.group(1), match.group(0)), text)
     clock = re.search(r"^create_clock\s.*-period\s+([\d.]+)\s+\[get_ports\s+\{?(\w+)\}?\]", text, re.M)
     held = {port: int(value) for value, port in
             re.findall(r"^set_case_analysis\s+([01])\s+\[get_ports\s+\{?([\w\[\]*]+)\}?\]", text, re.M)}
