@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. A second reading of the
 plan and the requirements later raised four more cases (C1 to C4), and the
-weaknesses listed at release 1.0 led to one change in release 1.1 (E1). Each row
+weaknesses listed at release 1.0 led to one change in release 1.1 (E1). The plan
+of the 1.25 GHz grade was reviewed against its budgets and mode changes
+(G1 to G5), and its study at 800 ps added S1. Each row
 below gives the failing case as found, its severity, the fix now in
 :doc:`plan`, and the bench run or flow run that covers it. Bench runs are
 named by their `+test=` value.
@@ -160,3 +162,67 @@ named by their `+test=` value.
        macro in every shift cycle, and fails on the 1.0 netlist
        (``make test-scan-shift-base``). No test at the ports sees a read in
        shift, or a write enable left free while the chip enable is held.
+   * - G1
+     - At 800 ps, 800 - 578 - 27 leaves 195 ps inside the block for
+       `pix_out_ready`. Less setup, the derates and the port skew, the path
+       must be short at SS and still long enough at FF for hold with a
+       minimum input delay of 0 ps. Release 1.1's path of 4 to 7 levels,
+       with different branches for the two ends, does not fit.
+     - serious
+     - The specification derives the window (the 1.25 GHz grade, The window
+       of pix_out_ready). In the output queue, `pix_out_ready` is the last
+       2:1 select into each register, both candidates come from registers,
+       and the reset is folded into them.
+     - The study's port class after the clock tree, hold repair and
+       routing, flow beside sign-off (:doc:`../runs/study_1g25`), and the
+       grade's sign-off at SS and FF.
+   * - G2
+     - A study at placement reads the port path with an ideal clock and no
+       hold repair, so it misses the capture clock's skew and the hold
+       padding, and it misreads clock gates and SRAM paths.
+     - serious
+     - The study runs through the clock tree with the SDC read again, hold
+       repair, global and detailed routing, and times the ports from
+       sign-off's reference register.
+     - :doc:`../runs/study_1g25`: each class at placement, global route and
+       routed, the flow's figure beside sign-off's on the routed layout.
+       At placement `pix_out_ready` read +24 ps of hold; routed, -10 ps.
+   * - G3
+     - One RTL for both grades breaks the sign-off of release 1.1: logic
+       moved between registers changes their next-state functions, so 1.1's
+       equiv and rtl fail, and shared settings move its recorded figures.
+     - serious
+     - Release 1.1 is built and signed off from the sources of its release
+       commit (``make release-1.1``), with its own design file
+       (``designs/bodrog_tmo.json``), synthesized netlist and build folder.
+     - :doc:`../runs/signoff_7`: a whole sign-off of release 1.1 after that
+       change, SIGNOFF PASS with the frozen check and every recorded figure
+       equal. Both grades in the release run.
+   * - G4
+     - The floorplan check held utilization to 54 +/- 2%, which left about
+       200 um2 of growth to a grade on the same die.
+     - serious
+     - The grade's utilization ceiling is its own (60%, UTILIZATION_CEILING,
+       reasoned in the specification), and the check reads it from the
+       settings.
+     - ``make test-check-floorplan``: a copy of the settings with the
+       ceiling lowered to 30% must fail the utilization check, and does.
+   * - G5
+     - A locked open-items row of ``*`` would also let misses of release 1.1
+       be listed, and ``make signoff`` would exit 0 on SIGNOFF OPEN.
+     - serious
+     - The locked list holds the one row ``bodrog_tmo_1g25:*``.
+     - The lock comparison (``make lock``, first step of CI). On a copy of
+       the project, a ``tb/pending`` row ``bodrog_tmo:equiv`` failed it
+       (LOCK FAIL) and a row ``bodrog_tmo_1g25:slack`` passed.
+   * - S1
+     - On the routed study, the queue's registers at the east edge were
+       clocked 22 ps after the reference register at FF but 6 ps before it
+       at SS: their branch has long wires, which scale less with the corner
+       than the buffers. With the derates that costs 38 ps of the hold
+       window at FF.
+     - moderate
+     - The queue's structure frees setup slack at SS, and a second hold
+       repair pass may spend it, down to 8 ps, on the `pix_out_ready`
+       ends.
+     - The grade's sign-off, hold at FF in both modes.

@@ -498,7 +498,7 @@ There is one clock, `clk`, timed at SS, 0.63 V, 100 C.
      - period
      - use
    * - func
-     - 0.889 ns
+     - 0.889 ns (release 1.1), 0.800 ns (1.25 GHz grade)
      - functional, setup uncertainty 27 ps, hold 8 ps
    * - shift
      - 10 ns
@@ -506,3 +506,113 @@ There is one clock, `clk`, timed at SS, 0.63 V, 100 C.
 
 Hold is met at SS and FF. The derates are 5% on cells and nets, early and
 late, and 10% on the SRAMs.
+
+The 1.25 GHz grade
+------------------
+
+The grade is the same block closed at 800 ps, so that it drops into the
+place of release 1.1 in the chip floorplan and keeps the sync delay
+downstream. It is a layout of its own, built from synthesis up.
+
+What stays identical to release 1.1:
+
+- the function, the model and every port's behaviour in every cycle: the
+  latency of 18 cycles, the stalls and bubbles, the configuration timing,
+  and the bench's 11 runs, which are unchanged;
+- the pins, their order and shapes, and the die and core outline, which the
+  grade's sign-off compares with the final DEF of release 1.1;
+- the SRAMs and their places, scan in 8 chains at 100 MHz, and the SRAM
+  enables held off while `scan_en` is high.
+
+The port budgets stay in picoseconds (400 ps west, 356 ps north, 578 ps
+east), since the fabric's and the panel-compensation block's logic and
+channels are no shorter at the faster clock. Every other time in the
+constraints follows the period: the bounds on `rst_n` and `scan_out` are one
+period, and the clock tree's port window is 5% of it (40 ps).
+
+Output queue
+~~~~~~~~~~~~
+
+`pix_out_ready` is the last 2:1 select into each of the 83 queue registers
+that it reaches (valid, flags and the words of entries 0 and 1). Both
+candidates are formed from registers only: on a hold each entry keeps its
+own next state, on a shift it takes the next state that the entry above it
+would hold. The synchronous reset is folded into both candidates, and the
+candidate nets are kept through synthesis, so that nothing follows the
+select. Each register puts one pin on `ready` and one on its complement.
+`pix_out_ready` reaches no other register.
+
+The window of pix_out_ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input's delay is 578 ps at most and 0 ps at least, counted from the
+reference register nearest the mean clock arrival. For a path of delay d
+from the pin to a queue register, with A the clock arrivals of the reference
+and the capture register (late with the 5% late derate, early with the 5%
+early derate):
+
+- at SS, d(max) <= 800 - 578 - 27 - t(setup) - (A(reference, late) - A(capture, early));
+- at FF, d(min) >= 8 + t(hold) + (A(capture, late) - A(reference, early)).
+
+On the routed layout of the study (:doc:`../runs/study_1g25`), sign-off read
+t(setup) = 25.6 ps and a clock term of 33.5 ps at SS (24 ps of it the
+derates on about 240 ps of insertion), so d(max) <= 136 ps; and t(hold) =
+5.0 ps with a clock term of 37.8 ps at FF (16 ps of derates, and the queue's
+registers 22 ps later than the reference), so d(min) >= 51 ps. A buffered
+path is about 2.6 times slower at SS with its derate than at FF, so 51 ps
+at FF is about 132 ps at SS: the window is only a few picoseconds wide.
+With release 1.1's structure the path was 126 ps at SS and 41 ps at FF, and
+the same 4 to 7 levels served both ends through different branches, so hold
+missed by 10 ps. The fix is in the structure above, which makes the path
+short at SS, and in the layout, which then pads the short branches at FF
+and keeps the queue's clock near the reference at FF.
+
+Study at 800 ps
+~~~~~~~~~~~~~~~
+
+The RTL of release 1.1 was synthesized at 800 ps and taken through the 1.1
+floorplan, scan, the clock tree with the SDC read again, hold repair, global
+and detailed routing (:doc:`../runs/study_1g25`). Setup was met in every
+class by the flow and by sign-off; within a unit the worst slack was
++37 ps, across units +61 ps, and the thinnest was `pix_out_ready` at +10 ps.
+Hold missed only on `pix_out_ready` paths (-10 ps at FF, 37 endpoints),
+because the hold repair would not take their setup slack. Utilization was
+55.4%, as in release 1.1, and SLVT 8.5% of the cells.
+
+Planned changes, each with the paths it serves and the gain expected:
+
+- Output queue as above: `pix_out_ready` paths. Synthesis at 800 ps took the
+  worst setup path from the pin from 4 cells and 192 ps to 3 cells and
+  157 ps, unbuffered; on the global routes of the trial layout in
+  :doc:`../runs/study_1g25` the setup slack rose from +7 to +36 ps at SS
+  and hold from -19 to -9 ps at FF.
+- Hold repair in a second pass that may take setup slack down to 8 ps
+  (HOLD_SETUP_MARGIN) on ends that still miss hold after the first pass:
+  only the `pix_out_ready` ends are left then, and the 36 ps of setup slack
+  that the queue freed pays for the 10 to 15 ps that their short branches
+  need at FF.
+- Spare cells placed with the design (below).
+- Everything else as in release 1.1. The study found no other class short
+  of time, so the floorplan, power grid, clock tree settings, Vt choice and
+  repair margins stay.
+
+Floorplan and size of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, core, SRAM places, power grid and pins are those of release 1.1.
+The utilization ceiling of the grade is 60% of the core (cells, taps and
+SRAMs), read by the floorplan check from UTILIZATION_CEILING: the SRAMs take
+37.5% of the core, the cells of release 1.1 17.9%, so 60% leaves about 1,500
+um2 (25%) for growth, the upper end of what repair added from the scan
+netlist to routing on ASAP7 at tight clocks. The study's global route at
+55.4% left 5 tracks of overflow, with its tightest spot at 118% in the LUT
+row's channel near the east edge.
+
+Spare cells go in after global placement: groups of the kinds of release
+1.1 (2 NAND2x1, 2 NOR2x1, 2 INVx1, INVx4, BUFx2, BUFx6f, AOI21x1, OAI21x1,
+AOI22x1, OAI22x1, AO22x1 and SDFHx1, inputs on two TIELOx1), sited by
+k-means over each unit's cells, and the enable copies get the fewest groups
+that put each copy within 15 um of one.
+
+SLVT stays under 25% of the cells, chosen by timing in repair (9.7% on the
+first routed layout of the grade).

@@ -228,6 +228,24 @@ the commit named, with the change the record describes.
      - n/a
      - 0
      - 5,876
+   * - :doc:`study_1g25` (1.25 GHz grade, RTL of release 1.1)
+     - 6f91394, from a clean clone
+     - routed; sign-off timing only
+     - +9.7
+     - 0
+     - -10.2 (FF)
+     - 5
+     - n/a
+     - 6,015 (cells and taps)
+   * - :doc:`study_1g25` (trial, new output queue)
+     - working tree, e489f6d's queue on 6f91394
+     - global route
+     - +30.9
+     - 0
+     - -9.0 (FF)
+     - 6
+     - n/a
+     - 6,015 (cells and taps)
    * - :doc:`signoff_7` (release 1.1 from its own sources)
      - f77185a, from a clean clone
      - whole sign-off: pass, figures equal to :doc:`signoff_6`
