@@ -59,7 +59,8 @@ $(SYNTH)/$(DESIGN).v: $(SYNTH)/inputs.sha
 synth: $(SYNTH)/$(DESIGN).v
 
 # FLOORPLAN
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl \
+                    flow/lef_pins.py $(PIN_ABSTRACT)
 
 $(FLOORPLAN)/inputs.sha: FORCE | $(SYNTH)/$(DESIGN).v
 	$(call stamp,$(SYNTH)/$(DESIGN).v $(SDC) $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS))

@@ -56,6 +56,8 @@ export MACRO_HALO   = 1.0
 export LUT_CHANNEL  = 16.2
 export TAP_CELL     = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
+# Every signal pin as in the abstract of release 1.1.
+export PIN_ABSTRACT = views/bodrog_tmo.lef
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL   = M5
 export SIGNAL_LAYERS = M2-M7
