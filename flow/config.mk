@@ -108,7 +108,7 @@ export HOLD_MARGIN      = 10
 # take the slack that setup repair left.
 export SETUP_MARGIN     = 25
 # Ends that still miss hold after that are padded again, down to this setup slack. Only the pix_out_ready paths
-# are left then: their window is about 60 ps at SS and 48 ps at FF, too narrow for the margin above.
+# are left then, whose window between setup at SS and hold at FF is a few ps wide.
 export HOLD_SETUP_MARGIN = 8
 
 # ROUTING

@@ -121,6 +121,8 @@ report_scene_slacks "CTS"
 repair_design -case_ports -slew_margin 20
 strengthen_scan_enable_tree
 set_dont_touch [scan_enable_buffers]
+# Threshold voltage first, then sizes and buffers.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)

@@ -19,6 +19,8 @@ report_scene_slacks ROUTED
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
+# Threshold voltage first, then sizes and buffers.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)

@@ -22,6 +22,7 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design
 # Setup is repaired on ideal clocks here, once the chains are in. Hold waits for the clock tree.
+repair_timing -setup -sequence vt_swap
 repair_timing -setup
 global_connect
 
