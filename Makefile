@@ -229,6 +229,18 @@ define finish_layout
 	grep -E '^(SCAN|CHECK)' $(FINAL)/final.log
 endef
 
+define spare_picture
+	python3 flow/picture.py --spares 'spare_(\d+)_' --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	    --title '$(DESIGN) spare cells, $(strip $(RUN_NAME))' -o $(FINAL)/spare_cells.png \
+	    >> $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; false; }
+endef
+
+# The spare cell picture alone, for a final layout drawn before the final stage drew it.
+.PHONY: spare-picture
+spare-picture: $(FINAL)/$(DESIGN).gds
+	$(spare_picture)
+	grep '^PICTURE.*spare' $(FINAL)/picture.log
+
 $(FINAL)/inputs.sha: FORCE | $(ROUTE)/$(DESIGN).odb
 	$(call stamp,$(ROUTE)/$(DESIGN).odb $(LAYOUT_COMMON) $(FINAL_SCRIPTS) flow/finish.tcl)
 
@@ -250,6 +262,7 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
 	python3 flow/picture.py --clock-tree --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
 	    --title '$(DESIGN) clock tree, $(strip $(RUN_NAME))' -o $(FINAL)/clock_tree.png \
 	    >> $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; false; }
+	$(spare_picture)
 	grep '^PICTURE' $(FINAL)/picture.log
 
 final: $(FINAL)/$(DESIGN).gds

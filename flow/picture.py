@@ -375,9 +375,10 @@ def draw_spares(design, lef, layout, top, logic, spare_pattern, eco_pattern):
     under = [(2, "#f3f3f3", "#b0b0b0", 1), (100, FAINT_CELL_COLOR, None, 1)]
     over = [(101, SPARE_COLOR, None, 1), (102, ECO_GATE_COLOR, None, 1), (103, TEXT_COLOR, None, 1),
             (104, "#ffffff", None, 1)]
-    entries = [(101, f"spare cells ({counts['spare']:,} in {len(groups)} groups, framed and numbered)"),
-               (102, f"SRAM enable gates of the ECO ({counts['eco']} cells)"),
-               (100, f"other cells ({counts['other']:,})")]
+    entries = [(101, f"spare cells ({counts['spare']:,} in {len(groups)} groups, framed and numbered)")]
+    if counts["eco"]:
+        entries.append((102, f"SRAM enable gates of the ECO ({counts['eco']} cells)"))
+    entries.append((100, f"other cells ({counts['other']:,})"))
     notes = ["Macros are outlined with their pin edge in red. Power grid, routing, fillers, decaps and taps "
              "are not drawn."]
     return under, over, entries, 2, notes
