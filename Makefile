@@ -201,8 +201,10 @@ test-boundary-timing-1.1: release-1.1
 	python3 $(R11_SRC)/scripts/test_check_boundary_timing.py --model $(R11_FLOW)/views/$(DESIGN)_slow.lib --corner SS \
 	    --work $(R11)/boundary/faults -- $(R11_BOUNDARY_ARGS)
 
+# Release 1.1's RTL is that of its release, whose coverage and mutants its release run settled, so CI runs its
+# bench alone.
 bench-1.1: $(R11_SRC)/Makefile
-	signoff run $(R11_CONFIG) --only lock,design,bench,coverage,mutants --out $(R11_SRC)/build/signoff/bench
+	signoff run $(R11_CONFIG) --only lock,design,bench --out $(R11_SRC)/build/signoff/bench
 
 early-1.1: $(R11_SRC)/Makefile
 	@echo "make place in $(R11_SRC), $(R11_NAME)"
