@@ -246,6 +246,24 @@ the commit named, with the change the record describes.
      - 6
      - n/a
      - 6,015 (cells and taps)
+   * - :doc:`signoff_8` (1.25 GHz grade, first layout, ``build/run1``)
+     - 3128731
+     - whole sign-off: frozen failed on the pins
+     - +9.9
+     - 0
+     - +3.1 (FF)
+     - 7
+     - 0
+     - 5,975
+   * - :doc:`signoff_8` (1.25 GHz grade, ``build/run3``)
+     - 57d39d5's flow, recorded at 00feabb
+     - whole sign-off with --record: pass
+     - +24.5
+     - 0
+     - +5.9 (FF)
+     - 8
+     - 0
+     - 5,964
    * - :doc:`signoff_7` (release 1.1 from its own sources)
      - f77185a, from a clean clone
      - whole sign-off: pass, figures equal to :doc:`signoff_6`
@@ -263,6 +281,8 @@ The placement picture (:file:`placement.png`) was written by
 ``--record`` option in the run of :doc:`signoff_6`. The layout, clock tree
 and spare cell pictures (:file:`layout.png`, :file:`clock_tree.png`,
 :file:`spare_cells.png`) are those of the release 1.1 layout, named in
-:doc:`release_1_1`.
+:doc:`release_1_1`; the pictures with ``_1g25`` are those of the grade's
+layout in :doc:`signoff_8`. The grade's rows of :file:`signoff.csv` were
+written by the run of :doc:`signoff_8`.
 Slacks from the sign-off runs are the tool's own, with extracted
 parasitics; the others are the flow's.

@@ -18,3 +18,22 @@ bodrog_tmo,setup_slack_ns,0.032783
 bodrog_tmo,synth_cells,28863
 bodrog_tmo,timed_endpoints,36038
 bodrog_tmo,wire_length_um,258443
+bodrog_tmo_1g25,bench_cycles,35329
+bodrog_tmo_1g25,bench_latency_cycles,18
+bodrog_tmo_1g25,bench_pixels_per_cycle,1
+bodrog_tmo_1g25,bench_scan_chains,0
+bodrog_tmo_1g25,bench_scan_shift_edges,5694
+bodrog_tmo_1g25,bench_scan_shift_words,1926
+bodrog_tmo_1g25,cell_area_um2,5963.7
+bodrog_tmo_1g25,core_area_um2,33673.5
+bodrog_tmo_1g25,die_area_um2,35312.1
+bodrog_tmo_1g25,excepted_endpoints,12
+bodrog_tmo_1g25,exceptions,8
+bodrog_tmo_1g25,hold_slack_ns,0.005851
+bodrog_tmo_1g25,max_delays_ns,0.8
+bodrog_tmo_1g25,period_ns,0.8
+bodrog_tmo_1g25,power_mw,80.6677
+bodrog_tmo_1g25,setup_slack_ns,0.024477
+bodrog_tmo_1g25,synth_cells,29554
+bodrog_tmo_1g25,timed_endpoints,35994
+bodrog_tmo_1g25,wire_length_um,268561
