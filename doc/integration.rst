@@ -5,10 +5,11 @@ Bodrog-TMO is placed once, at the end of the main video path and ahead of
 panel compensation. It is one flat hard macro of 230.256 x 153.360 um with
 nine SRAMs inside, clocked by one clock and fed over its M9 straps. These
 notes give what the chip top, the fabric and the firmware need for release
-1.1 of the block. Ports and packets are in :doc:`interface`.
+1.1 of the block, at 1.125 GHz, and for its 1.25 GHz grade (section The
+1.25 GHz grade). Ports and packets are in :doc:`interface`.
 
-Unless another run is named, every figure comes from the whole sign-off of
-the release 1.1 layout (record ``runs/signoff_6.rst``, Sixth whole
+Unless another run or the grade is named, every figure comes from the whole
+sign-off of the release 1.1 layout (record ``runs/signoff_6.rst``, Sixth whole
 sign-off). All timing figures are with the SDC's derates and uncertainty.
 
 Release 1.1
@@ -50,6 +51,74 @@ lists each with its cause). The chip top takes these views again:
      - take again for flat timing; the SDC sources are unchanged
    * - ``bodrog_tmo_scan.json``
      - chains unchanged; take again with the netlist
+
+The 1.25 GHz grade
+------------------
+
+The grade is the same block closed at 800 ps, a layout of its own built
+from synthesis up (record ``runs/signoff_8.rst``, Sign-off 8). It drops into
+the place of release 1.1:
+
+- The pins, their order and shapes, and the die and core are those of
+  release 1.1; the grade's sign-off compares them with release 1.1's final
+  layout. The abstract is byte-identical to release 1.1's.
+- The function, the latency of 18 cycles and every port's behaviour in
+  every cycle are unchanged, and so are the packets, the firmware sequence,
+  scan in 8 chains and the SRAM enables held off in shift.
+- The port budgets stay in picoseconds: 400 ps west, 356 ps north, 578 ps
+  east, counted from the mean clock arrival as before.
+
+The chip top takes the grade's own views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 1.25 GHz grade
+   * - ``views/bodrog_tmo_1g25.lef``
+     - equal to ``views/bodrog_tmo.lef``
+   * - ``views/bodrog_tmo_1g25_slow.lib``, ``views/bodrog_tmo_1g25_fast.lib``
+     - take: every arc is new (800 ps constraints, new layout); the cell is
+       still named ``bodrog_tmo``
+   * - GDS, netlists, SPEF, SDC, scan description
+     - take from ``make views`` of the grade (``build/1g25/views/``); the
+       SDCs state the period once (``set period 800``)
+
+Clock insertion and power of the grade, from its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean clock arrival at the registers
+     - 218.3 ps
+     - 172.2 ps
+     - 147.7 ps
+   * - skew at the registers
+     - 27.5 ps
+     - not reported
+     - not reported
+   * - latest register clock, 5% late derate (own check)
+     - 271.3 ps
+     - not measured
+     - 189.3 ps
+
+Sign-off puts the registers on port paths within 18.0 ps of the mean
+arrival (release 1.1: 7.3 ps). The output queue's registers at the east
+edge are clocked later than the mean at FF, and the `pix_out_ready` paths
+carry one hold buffer at the port for it. Their hold slack at FF is 5.9 ps,
+so a top whose clock reaches the block later at FF, against the registers
+that drive `pix_out_ready`, than its balance at SS implies must check that
+hold flat.
+
+Power on the bench's ``workload`` test at 800 ps, TT: 80.7 mW, of which
+61.6 mW the SRAMs (each at the specification's 3.34 mW plus its view's own
+internal power, estimated), 5.0 mW the clock network and 1.23 mW leakage.
+The static drop of the worst rail is 2.25% (15.7 mV) of the 3%, fed at the
+same 11 M9 pins of each net, so 0.75% (5.3 mV) is left for the chip's grid.
 
 Hand-off views
 --------------

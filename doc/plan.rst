@@ -592,9 +592,20 @@ Planned changes, each with the paths it serves and the gain expected:
   that the queue freed pays for the 10 to 15 ps that their short branches
   need at FF.
 - Spare cells placed with the design (below).
+- Every signal pin placed as in release 1.1's abstract, since the pin
+  placer spreads the pins anew for each netlist (the grade's first layout
+  failed the frozen check on 162 pins).
+- Each setup repair first swaps threshold voltages alone, then sizes and
+  buffers.
 - Everything else as in release 1.1. The study found no other class short
-  of time, so the floorplan, power grid, clock tree settings, Vt choice and
-  repair margins stay.
+  of time, so the floorplan, power grid, clock tree settings and repair
+  margins stay.
+
+On the grade's layout (:doc:`../runs/signoff_8`) sign-off read +24.5 ps of
+setup at SS and +5.9 ps of hold at FF. The hold repair padded the
+`pix_out_ready` paths with one buffer at the port, which all 83 share, and
+one more on one branch, so the aim of no hold buffer on that path is not
+met.
 
 Floorplan and size of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,81 +2,67 @@
 
 Bodrog-TMO is the HDR tone and color-volume mapper at the end of the main
 video path of a television SoC, ahead of panel compensation. It takes one
-12-bit PQ-coded RGB pixel per clock at 1.125 GHz through a fixed-latency
+12-bit PQ-coded RGB pixel per clock at 1.125 GHz, or at 1.25 GHz in its
+faster grade, through a fixed-latency
 pipeline of four units: a 64-bin histogram of each frame, a double-buffered
 tone curve, a local offset interpolated trilinearly from a streamed grid,
 and a 17x17x17 gamut LUT with tetrahedral interpolation. It is one flat hard
 macro on ASAP7 with nine fakeram_256x128 SRAMs.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is a functional ECO on the routed layout of release 1.0
-(layout of commit 85595a0, release commit 38278dc), which chip integration
-already holds. Its pins, outline, the place of every 1.0 cell and its clock
-tree are unchanged, so the chip top keeps its floorplan and clock
-balancing. What changed:
+Release 1.2 is the block in two speed grades with the same pins, outline,
+SRAMs, function and pixel latency, so that either drops into the same place
+of the chip floorplan:
 
-- Every SRAM's chip enable and write enable are held off while `scan_en` is
-  high, so scan shift no longer reads or writes the nine macros (27 gates
-  added by ECO; the specification's Scan section). A capture cycle is still
-  a functional cycle, since the block has no test-mode pin.
-- 48 groups of spare cells (816 cells, 1.5% of the cell area) stand in the
-  free sites of every unit, for metal-only fixes ([map](runs/spare_cells.png)).
-- The tone unit's group decode no longer indexes past the end of its vector;
-  synthesis gives the same netlist for it.
+- **Release 1.1, 1.125 GHz (889 ps)**, unchanged. It is built and signed off
+  from the sources of its release commit d1a6d90 (`make release-1.1`), with
+  its own design file, netlist and build folder, so no change of this
+  checkout reaches it. Its whole sign-off after that change passed with
+  every recorded figure equal ([record](runs/signoff_7.rst)).
+- **The 1.25 GHz grade (800 ps)**, a layout of its own built from synthesis
+  up. The output queue now takes `pix_out_ready` as the last 2:1 select into
+  each of its registers, the pins are placed from release 1.1's abstract,
+  and the spare cells are placed with the design. Its sign-off passed with
+  the frozen check of pins, pin order and outline against release 1.1
+  ([record](runs/signoff_8.rst)); the LEF is byte-identical to 1.1's, and the
+  grade's Liberty models stand beside 1.1's as `views/bodrog_tmo_1g25_*.lib`.
 
-The release commit is d1a6d90. Its layout is built by the flow of commit
-d566958 and was signed off from commit 8ad254d: the whole sign-off gave
-SIGNOFF PASS with 31 checks, the frozen check against release 1.0 among
-them, and recorded `runs/signoff.csv` ([record](runs/signoff_6.rst)). From
-a clean clone of d1a6d90 with an empty build folder and HOME, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt releases 1.0 and 1.1 and gave SIGNOFF PASS
-with 32 checks and the same figures, and all 11 steps with the own checks
-passed ([record](runs/release_1_1.rst)). The ECO, the figures against 1.0 and the
-scan shift activity of both are in [runs/eco_1_1.rst](runs/eco_1_1.rst).
-The LEF is byte-identical to 1.0's; the Liberty models moved by less than
-1 ps but for eight tables, listed with their causes in
-`views/changes_from_1_0.tsv` (at most 2.17 ps). The
-[integration notes](doc/integration.rst) say which views the chip top takes
-again.
+The grade was planned from a study of the 1.1 RTL at 800 ps through routing
+([record](runs/study_1g25.rst)), which found only the `pix_out_ready` hold
+window short. The specification's section on the grade derives that window,
+and the [design review](doc/design_review.rst) has its findings G1 to G5 and
+S1.
 
-`make base` builds release 1.0 by itself: it takes the sources of commit
-38278dc from git into `build/base/src` and runs that commit's own Makefile,
-which gives the released DEF and netlist byte for byte. The final stage of
-this checkout (`IMPLEMENTATION = eco`, the default) starts from that
-database, so `make signoff` rebuilds release 1.0 and then 1.1 from
-committed files. `IMPLEMENTATION=full` finishes a layout built anew from
-the current RTL instead.
-
-![Routed layout of release 1.1, cells coloured by unit](runs/layout.png)
+![Routed layout of the 1.25 GHz grade, cells coloured by unit](runs/layout_1g25.png)
 
 ## Targets and results
 
-Figures are from the sign-off of release 1.1 at commit 8ad254d
-([record](runs/signoff_6.rst)) unless another run is named.
+Figures are sign-off's, from [signoff_7](runs/signoff_7.rst) for release 1.1
+(equal to its release record) and [signoff_8](runs/signoff_8.rst) for the
+grade, unless another run is named.
 
-| target | specification | measured |
-|---|---|---|
-| clock | 889 ps at SS, 0.63 V, 100 C | setup slack +32.8 ps (func, SS), shift mode +832 ps |
-| hold | met at SS and FF | +29.1 ps at SS, +9.3 ps at FF, in both modes |
-| uncertainty and derates | 27 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | in the SDC of both modes; sign-off's sdc check passes |
-| port budgets | 400 ps west, 356 ps north, 578 ps east | met; registers on port paths within 7.3 ps of the mean arrival |
-| clock tree | built, sharp edges | mean arrival 216 ps at SS, skew 17.2 ps, slew 26.9 ps at TT |
-| throughput | 1 pixel a cycle | 1.0000 (bench `workload`) |
-| latency | at most 22 cycles, fixed | 18 in every run that measures it |
-| stall test | two 128x64 frames, 30% backpressure, bit-exact | pass, seeds 1 and 2 (bench `stalls`); stalls after every grid prefetch read (bench `prefetch`) |
-| SRAMs in scan shift | no read or write | `ce_in` and `we_in` low on all nine macros in all 2,314 shift cycles of the routed netlist; bench `scan` |
-| enable slack by group | recorded | pipeline flops 169.5, clock gates 214.6, SRAM enables 279.6, `pix_in_ready` 151.8 ps |
-| outline | 3:2 at 54% with the SRAMs | 1.501:1, 55.4% on the final layout |
-| size | about 50,000 cells | 28,863 synthesized at KNOTS = 129 ([size setting](runs/knots.rst)), 33,913 placed (release 1.0: 28,734 and 33,070) |
-| SLVT share | at most 25% of cells | 9.5% |
-| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 only |
-| static IR drop | at most 3% per rail, SRAMs at 3 mW | 2.30% (16.1 mV), fed at the M9 pins |
-| power | on the workload | 72.4 mW at TT, 55.5 mW of it the SRAMs (estimated) |
-| DRC, LVS | clean | pass (ASAP7: metal traced to cell pins, no device deck) |
-| scan | full scan, 8 chains at 100 MHz | 8 chains of 1,028 and 1,029 flops, shift simulated on the routed netlist |
-| bench, mutants, coverage | pass | 11 runs; 30 of 30 and 20 of 20 mutants; 99.8% of lines, 99.6% of branches |
-| hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | built by `make views`; the models' port timing within 0.42 ps of the block's; LEF equal to 1.0's, models within 1 ps but eight listed tables |
+| target | specification | release 1.1, 889 ps | grade, 800 ps |
+|---|---|---|---|
+| clock | the period at SS, 0.63 V, 100 C | setup +32.8 ps (func, SS), shift +832 ps | setup +24.5 ps (func, SS), shift +748 ps |
+| hold | met at SS and FF | +29.1 ps at SS, +9.3 ps at FF, both modes | +25.5 ps at SS, +5.9 ps at FF, both modes |
+| uncertainty and derates | 27 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | in the SDC of both modes; sdc check passes | the same; every time but the port budgets follows `set period 800` |
+| port budgets | 400 ps west, 356 ps north, 578 ps east | met; port registers within 7.3 ps of the mean arrival | met; within 18.0 ps |
+| clock tree | built, sharp edges | mean arrival 216 ps at SS, skew 17.2 ps, slew 26.9 ps at TT | 218 ps, 27.5 ps, 27.6 ps |
+| throughput, latency | 1 pixel a cycle, at most 22 cycles | 1.0000 and 18 cycles (bench) | the same |
+| SRAMs in scan shift | no read or write | `ce_in`, `we_in` low in all 2,314 shift cycles; bench `scan` | low in all 2,316 shift cycles |
+| enable slack by group | recorded | flops 169.5, gates 214.6, SRAM enables 279.6, `pix_in_ready` 151.8 ps | 174.9, 219.0, 320.6, 76.3 ps |
+| outline | 230.256 x 153.360 um die | 55.4% utilization | the same die, 55.7% (ceiling 60%) |
+| size | about 50,000 cells | 28,863 synthesized, 33,913 placed | 29,554 synthesized, 34,751 placed |
+| SLVT share | at most 25% of cells | 9.5% | 9.8% |
+| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | the same |
+| static IR drop | at most 3% per rail | 2.30%, SRAMs at 3 mW | 2.25%, SRAMs at 3.34 mW |
+| power | on the workload | 72.4 mW at TT | 80.7 mW at TT |
+| DRC, LVS | clean | pass (ASAP7: metal traced to cell pins) | pass |
+| scan | full scan, 8 chains at 100 MHz | 8 chains, shift simulated on the routed netlist | the same |
+| bench, mutants, coverage | pass | 11 runs; 30/30 and 20/20 mutants; 99.8% lines, 99.6% branches | the same figures on the grade's RTL |
+| spare cells | 1 to 2% of cell area | 816 in 48 groups, by ECO | 884 in 52 groups, 4 at the enable copies |
+| hand-off views | LEF, Liberty at SS and FF | models within 0.42 ps of the block | models within 0.73 ps of the block; LEF equal to 1.1's |
 
 Paths and power through the SRAMs are estimates, because their view is
 typical only. The [integration notes](doc/integration.rst) give the views,
@@ -88,28 +74,35 @@ The test command is:
 
     make ci
 
-It runs the lock comparison, the model's unit tests, Verilator's lint of the
-RTL (waivers and their reasons in `rtl/lint.vlt`) and its check on a planted
-fault, the bench with
-coverage and mutants through the sign-off tool, the four-state runs of the
-bench, synthesis, floorplan and placement, equivalence of the placed netlist
-with the RTL, the early sign-off of the constraints on the placed design,
-the floorplan check and the scan shift simulation, each with its failing
-inputs. It took six minutes on 15 cores from a clean clone.
+It checks both grades through placement and the early sign-off. For release
+1.1 it takes the sources of its release commit from git (`make
+release-1.1`), runs the bench through the sign-off tool, and places that
+RTL and runs the early sign-off on it. For the
+1.25 GHz grade it runs the lock comparison, the model's unit tests,
+Verilator's lint of the RTL (waivers and their reasons in `rtl/lint.vlt`)
+and its check on a planted fault, the bench with coverage and mutants, the
+four-state runs of the bench, synthesis, floorplan and placement,
+equivalence of the placed netlist with the RTL, the early sign-off of the
+constraints, the floorplan check and the scan shift simulation, each with
+its failing inputs. It took 23 minutes from a clean clone of commit 17f0040,
+with coverage and mutants of release 1.1 too, on 15 cores that were also
+running two layouts.
 
-`make signoff` builds release 1.0 from its commit (`make base`), the ECO of
-release 1.1 on it to the GDS, and the hand-off views (under
-`build/flow/views/`), runs the whole sign-off, which also compares the
-committed views in `views/` with the rebuilt ones and the final layout with
-release 1.0's, and then the project's own checks: the boundary timing of
-the Liberty models and its check on bad models, the views against release
-1.0's and that comparison's check on bad models, floorplan and scan targets,
-clock tree, the enable slack record, the four-state bench, the scan shift
-on the routed netlist with every SRAM's enables sampled, and the same
-simulation failing on release 1.0's netlist. It took 27 minutes on 15
-cores from a clean clone.
-`make release-views` copies a new layout's LEF and Liberty files to
-`views/`.
+`make signoff` signs off both grades. For release 1.1 it builds release 1.0
+and the ECO of 1.1 from the release commit's sources in
+`build/release_1_1/src`, with that commit's own Makefile, runs the whole
+sign-off of `signoff/bodrog_tmo.toml` and the own checks of that release.
+For the 1.25 GHz grade it builds the layout from synthesis up in
+`build/1g25` (or the folder that `BUILD` names), with its hand-off views,
+runs the whole sign-off of `signoff/bodrog_tmo_1g25.toml`, which also
+compares the committed views with the rebuilt ones and the pins and outline
+with release 1.1's final layout, and then the own checks: the boundary
+timing of the Liberty models and its check on bad models, floorplan, clock
+tree, the enable slack record, the four-state bench and the scan shift on
+the routed netlist. `make release-views` copies the grade's new LEF and
+Liberty files to `views/` under names with `_1g25`. `make timing-classes`
+runs sign-off's timing alone on the grade's final layout and tables the
+worst path of each class beside the flow's.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
@@ -124,10 +117,11 @@ do the rest. `build/` holds every result and is never committed.
 | `model/` | the bit-exact reference model, its tests and the case generator |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | floorplan, power grid, placement, scan and ECO scripts and settings |
+| `flow/` | floorplan, power grid, placement, scan, spare cell and clock tree scripts and settings of the grade |
 | `scripts/` | the floorplan, clock tree, scan and boundary timing checks, record scripts, and the GDS stream |
-| `views/` | the release's LEF and Liberty files, written by `make release-views`, and the model tables that moved from release 1.0 with their causes |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `views/` | release 1.1's LEF and Liberty files and the model tables that moved from release 1.0 with their causes, and the grade's files (`*_1g25*`), written by `make release-views` |
+| `designs/` | the design files of release 1.1 (its release commit's sources) and of the grade |
+| `signoff/` | the sign-off configurations and the specification's locked limits of both grades |
 | `doc/` | specification, interface and design review |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | everything that names a tool, and their versions |
@@ -142,32 +136,46 @@ do the rest. `build/` holds every result and is never committed.
 
 ## Open items
 
-- Setup is limited by the `pix_out_ready` port paths into the output queue
-  (+32.8 ps). The budget leaves 284 ps inside the block, and the derates on
-  both clock paths take about 20 ps of it because the budget's reference
-  register shares no clock path that could be credited. The reference is
-  the register nearest the mean clock arrival, and near-ties between
-  registers move every port path by a few picoseconds when the mean moves
-  by hundredths (2.7 ps in the flow's timing of the ECO).
-- The latest register clock at SS is 262 ps by the own check, with the 5%
-  late derate, against an aim of 250 ps; three SRAM clock taps drive their
-  long wires from the root's net. Fixing that in the tap script costs the
-  two farthest SRAMs their 50 ps clock lead ([record](runs/signoff_5.rst)).
-- The static drop (2.30%) sits in the LUT channels; M5 straps inside the
-  channels would lower it and leave more of the 3% to the chip top.
+The 1.25 GHz grade:
+
+- All 83 `pix_out_ready` paths pass through one hold buffer at the port,
+  and one branch of the ready tree has a second. The specification's aim of
+  no hold buffer on that path is not met: the queue's registers at the east
+  edge are clocked later than the reference register at FF (design review
+  S1), so the balanced tree alone missed hold by about 10 ps. Hold there is
+  +5.9 ps at FF, setup +24.5 ps at SS.
+- Registers on port paths lie within 18.0 ps of the mean arrival (release
+  1.1: 7.3 ps), and the skew at the registers is 27.5 ps (17.2 ps).
+- The flow reads the output ports up to 22 ps more pessimistically than
+  sign-off (`pix_out_*` setup +56.1 against +77.8 ps); every other class
+  agrees within 1 ps.
+- The static drop (2.25%) sits again in the LUT channel of banks 4 and 5.
+- The reset synchronizer (6 cells) has no spare group of its own.
+
+Both grades:
+
 - Capture cycles can still read and write the SRAMs, since the block has no
   test-mode pin; firmware reloads the tables after scan test.
 - Sign-off's equivalence checks hold `scan_en` at 0 and cannot see the SRAM
   enable gates. The shift simulation of the routed netlist and the bench's
   `scan` run check them; the bench cannot see a read in shift or a lone
   write enable, and does not exercise the grid buffer's gate.
-- Eight tables of the timing models moved by 1 to 2.2 ps from release 1.0,
-  because the router moved wires of neighbouring nets during the ECO; the
-  chip top must take the 1.1 models.
-- Sign-off's DRC runs on a sample of windows, LVS traces metal to the cell
-  pins only, and SRAM timing and power rest on a typical-only view.
-- 474 of 8,229 registers' next states are checked against the RTL by
-  random runs rather than proved.
+- Sign-off's DRC runs on a sample of windows (77 of 384 on the grade), LVS
+  traces metal to the cell pins only, and SRAM timing and power rest on a
+  typical-only view.
+- About 470 of 8,229 registers' next states are checked against the RTL by
+  random runs rather than proved (473 on the grade).
 - Back-to-back active frames have about 13 cycles of `pix_in_ready` low
   between them, and the grid link takes at most one word every two cycles;
   both are within the specification.
+
+Release 1.1, unchanged from its release:
+
+- The latest register clock at SS is 262 ps by the own check, against an
+  aim of 250 ps ([record](runs/signoff_5.rst)); setup is limited by the
+  `pix_out_ready` port paths (+32.8 ps).
+- Eight tables of its timing models moved by 1 to 2.2 ps from release 1.0
+  (`views/changes_from_1_0.tsv`).
+- Its boundary timing checks run from this checkout, with the scripts of
+  its sources, because the check finds sign-off's report by the path that
+  sign-off read.
