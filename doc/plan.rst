@@ -446,7 +446,8 @@ or their own condition as a multiplexer enable.
 Floorplan
 ---------
 
-The RTL is frozen, and the outline with it. The frozen RTL at KNOTS = 129
+The RTL of release 1.1 is frozen, and the outline with it; the 1.25 GHz grade
+keeps that outline and changes only the output queue. The frozen RTL at KNOTS = 129
 synthesizes to 28,743 cells of 4,659 um2. Scan flops add 600 um2, taps about
 242 um2, and the nine SRAMs 12,640 um2 (16.72 x 84 um each), 18,141 um2 in
 all. At 54% utilization that asks for a core of 33,594 um2. For a 3:2 die

@@ -177,6 +177,41 @@ that path is not met. Without them the short branches would miss hold at FF
 by about 10 ps, because the queue's registers are clocked later than the
 reference register at FF (design review, S1).
 
+No hold buffer on pix_out_ready: three attempts
+-----------------------------------------------
+
+The specification aimed at no hold buffer on the ``pix_out_ready`` paths.
+Three changes, each at a cause, were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - cause addressed
+     - result
+   * - ``pix_out_ready`` as the last select (e489f6d), on the global routes
+       of the trial in :doc:`study_1g25`
+     - 4 to 7 levels with different branches for setup and hold
+     - setup +35.9 ps at SS, hold -9.0 ps at FF (70 ends); the first hold
+       pass would not pad them
+   * - a second hold pass down to 8 ps of setup (3128731), this run
+     - the 25 ps setup margin of the hold repair
+     - sign-off setup +24.5 ps, hold +5.9 ps, with one buffer at the port
+       on all 83 paths and one more on one branch
+   * - the ready tree's 12 buffers and inverters swapped to RVT and held
+       there through the repair at the clock tree stage (a trial on the
+       flow of fa55cf5, not kept)
+     - SLVT on the short branches, too fast at FF
+     - at the clock tree stage setup -33.2 ps at SS, hold +9.5 ps at FF;
+       the repair added 12 cells on the tree's nets and still missed
+       setup, so the trial was stopped there
+
+The best is this run's, with one buffer at the port. What limits it is the
+queue registers' clock at FF (design review S1): they are clocked after the
+reference register at FF but not at SS, which takes about 38 ps of the hold
+window at FF, and any delay added in cells costs about 2.5 times as much at
+SS.
+
 Pictures
 --------
 
