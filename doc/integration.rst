@@ -430,7 +430,8 @@ minimum of 0.
 Clock
 -----
 
-One clock, `clk`, runs at 889 ps in functional mode and 10 ns in scan
+One clock, `clk`, runs at 889 ps (800 ps in the 1.25 GHz grade, section The
+1.25 GHz grade) in functional mode and 10 ns in scan
 shift. The tree is built from SLVT buffers, with a BUFx24 root at the
 pin. The clock must run during reset.
 
@@ -475,7 +476,8 @@ resets the design synchronously (see :doc:`plan`, section Reset). Reset
 therefore needs a running clock, and it asserts and releases two to three
 cycles after the pin. This is the block's one clock domain crossing, and it
 is listed as a synchronizer in the sign-off configuration. The pin's wire
-is held to 889 ps with clock latency ignored, and hold is not timed.
+is held to one period (889 ps, 800 ps in the 1.25 GHz grade) with clock
+latency ignored, and hold is not timed.
 
 During reset `pix_in_ready`, `grid_ready` and `pix_out_valid` are low.
 After reset every unit is in bypass and statistics are off. The curve

@@ -24,7 +24,7 @@ transfer happens on an edge where both valid and ready are high.
      - in
      - 1
      - south
-     - clock, 1.125 GHz
+     - clock, 1.125 GHz (1.25 GHz in the faster grade)
    * - `rst_n`
      - in
      - 1

@@ -84,9 +84,9 @@ and its check on a planted fault, the bench with coverage and mutants, the
 four-state runs of the bench, synthesis, floorplan and placement,
 equivalence of the placed netlist with the RTL, the early sign-off of the
 constraints, the floorplan check and the scan shift simulation, each with
-its failing inputs. It took 23 minutes from a clean clone of commit 17f0040,
-with coverage and mutants of release 1.1 too, on 15 cores that were also
-running two layouts.
+its failing inputs. It passed all 15 steps in 13 minutes from a clean clone
+of commit cfc284e with an empty HOME, on 15 cores that were also running the
+release run.
 
 `make signoff` signs off both grades. For release 1.1 it builds release 1.0
 and the ECO of 1.1 from the release commit's sources in
