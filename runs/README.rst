@@ -264,6 +264,24 @@ the commit named, with the change the record describes.
      - 8
      - 0
      - 5,964
+   * - :doc:`release_1_2` (release 1.1)
+     - fa55cf5, from a clean clone
+     - whole sign-off with the release bars: pass
+     - +32.8
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - 0
+     - 5,876
+   * - :doc:`release_1_2` (1.25 GHz grade)
+     - fa55cf5, from a clean clone
+     - whole sign-off with the release bars: pass
+     - +24.5
+     - 0
+     - +5.9 (FF)
+     - 8
+     - 0
+     - 5,964
    * - :doc:`signoff_7` (release 1.1 from its own sources)
      - f77185a, from a clean clone
      - whole sign-off: pass, figures equal to :doc:`signoff_6`
@@ -282,7 +300,8 @@ The placement picture (:file:`placement.png`) was written by
 and spare cell pictures (:file:`layout.png`, :file:`clock_tree.png`,
 :file:`spare_cells.png`) are those of the release 1.1 layout, named in
 :doc:`release_1_1`; the pictures with ``_1g25`` are those of the grade's
-layout in :doc:`signoff_8`. The grade's rows of :file:`signoff.csv` were
-written by the run of :doc:`signoff_8`.
+layout from the run of :doc:`release_1_2`, whose layout equals that of
+:doc:`signoff_8`. The grade's rows of :file:`signoff.csv` were written by
+the run of :doc:`signoff_8`.
 Slacks from the sign-off runs are the tool's own, with extracted
 parasitics; the others are the flow's.

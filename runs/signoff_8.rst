@@ -215,9 +215,10 @@ SS.
 Pictures
 --------
 
-From this run: :file:`layout_1g25.png` (cells by unit),
-:file:`clock_tree_1g25.png`, :file:`spare_cells_1g25.png` and
-:file:`ir_map_1g25.png` (``make ir-map`` from this sign-off's node voltages).
+:file:`layout_1g25.png` (cells by unit), :file:`clock_tree_1g25.png`,
+:file:`spare_cells_1g25.png` and :file:`ir_map_1g25.png` (``make ir-map`` from
+the sign-off's node voltages) are from the release run of
+:doc:`release_1_2`, whose layout is byte-identical to this one.
 The IR hotspot is again the LUT channel of banks 4 and 5.
 
 Not run: the release bars, which the release run uses.

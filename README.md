@@ -28,6 +28,14 @@ of the chip floorplan:
   ([record](runs/signoff_8.rst)); the LEF is byte-identical to 1.1's, and the
   grade's Liberty models stand beside 1.1's as `views/bodrog_tmo_1g25_*.lib`.
 
+The release commit is fa55cf5. From a clean clone of it with an empty build
+folder and HOME, `make signoff SIGNOFF_FLAGS=--release` rebuilt releases 1.0
+and 1.1 and the grade and gave SIGNOFF PASS on both, 32 checks each with the
+record, and all 19 own steps passed, in 68 minutes
+([record](runs/release_1_2.rst)). Every recorded figure of both came out
+equal to the records named below, and the grade's layout byte for byte.
+Later commits add only records and documents.
+
 The grade was planned from a study of the 1.1 RTL at 800 ps through routing
 ([record](runs/study_1g25.rst)), which found only the `pix_out_ready` hold
 window short. The specification's section on the grade derives that window,
