@@ -158,7 +158,9 @@ The 1.25 GHz grade:
   sign-off (`pix_out_*` setup +56.1 against +77.8 ps); every other class
   agrees within 1 ps.
 - The static drop (2.25%) sits again in the LUT channel of banks 4 and 5.
-- The reset synchronizer (6 cells) has no spare group of its own.
+- The reset synchronizer has no spare group of its own: its first stage,
+  beside the `rst_n` pin, is 28 um from the nearest spare cell (its second
+  stage 5.8 um).
 
 Both grades:
 
