@@ -137,78 +137,104 @@ $(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha
 
 route: $(ROUTE)/$(DESIGN).odb
 
-# RELEASE 1.1
-# Release 1.1 is built and signed off from the sources of its release commit, as release 1.0 is built from its
-# own: git gives them into $(R11)/src, where their own Makefile builds release 1.0 (its make base) and the ECO of
-# release 1.1, alone, with this make's exported settings cleared. The sign-off configuration of release 1.1,
-# signoff/bodrog_tmo.toml, names the design file designs/bodrog_tmo.json, whose sources are those of that commit,
-# and writes its output into the folder where that Makefile's own checks look for it. So no change of this
-# checkout's RTL, constraints, synthesis script or flow settings reaches release 1.1.
+# RELEASES 1.1 AND 1.2
+# Each release is built and signed off from the sources of its release commit, as release 1.0 is built from its
+# own: git gives them into build/release_N_M/src, where their own Makefile builds them alone, with this make's
+# exported settings cleared. Release 1.1 is release 1.0 (its make base) with an ECO. Release 1.2 adds the 1.25 GHz
+# grade, whose Makefile builds it into build/1g25. Each sign-off configuration names a design file whose sources are
+# those of the release commit, and writes its output into the folder where that Makefile's own checks look for it.
+# So no change of this checkout's RTL, constraints, synthesis script or flow settings reaches either release.
 R11_COMMIT = d1a6d90734a4dd1cc6f16c87a80e3352d7cbc320
-R11_NAME   = release 1.1, commit $(shell echo $(R11_COMMIT) | cut -c1-7)
+R12_COMMIT = fa55cf52880fa456792ae19a53bffcaad6c6abee
 R11        = build/release_1_1
+R12        = build/release_1_2
 R11_SRC    = $(R11)/src
+R12_SRC    = $(R12)/src
+R11_NAME   = release 1.1, commit $(shell echo $(R11_COMMIT) | cut -c1-7)
+R12_NAME   = release 1.2, commit $(shell echo $(R12_COMMIT) | cut -c1-7)
 R11_FLOW   = $(R11_SRC)/build/flow
-R11_SIGNOFF_OUT = $(R11_SRC)/build/signoff/$(DESIGN)
+R12_FLOW   = $(R12_SRC)/build/1g25
 R11_CONFIG = signoff/$(DESIGN).toml
-# The own checks of release 1.1, as its Makefile runs them after its sign-off. The boundary timing check finds the
+R12_CONFIG = signoff/$(DESIGN)_1g25.toml
+R11_SIGNOFF_OUT = $(R11_SRC)/build/signoff/$(DESIGN)
+R12_SIGNOFF_OUT = $(R12_SRC)/build/signoff/$(DESIGN)_1g25
+# The own checks of each release, as its Makefile runs them after its sign-off. The boundary timing check finds the
 # sign-off's report by the path that the sign-off read, so it runs from here, with the scripts of those sources.
 R11_OWN_STEPS = compare-views test-compare-views own-floorplan own-clock-tree own-enable-slack bench-4state \
                 own-scan-shift test-scan-shift-base
-# Its Makefile reads git for release 1.0's sources and views, so it is given this repository.
-EXPORTED   = $(shell sed -n 's/^export \([A-Z_]*\).*/\1/p' Makefile flow/config.mk tools/tools.mk)
-R11_MAKE   = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTED)) \
-                 GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
-                 $(MAKE) --no-print-directory -C $(R11_SRC) RUN_NAME='$(R11_NAME)'
+R12_OWN_STEPS = own-floorplan own-clock-tree own-enable-slack bench-4state own-scan-shift
+# Release 1.1's Makefile reads git for release 1.0's sources and views, so each is given this repository.
+EXPORTED     = $(shell sed -n 's/^export \([A-Z_]*\).*/\1/p' Makefile flow/config.mk tools/tools.mk)
+release_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTED)) \
+                   GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+                   $(MAKE) --no-print-directory -C $(R$(1)_SRC) RUN_NAME='$(R$(1)_NAME)'
 
-.PHONY: release-1.1-src release-1.1 signoff-1.1 signoff-run-1.1 bench-1.1 early-1.1
-$(R11_SRC)/Makefile: FORCE
-	@if [ "$$(cat $(R11)/commit 2>/dev/null)" != "$(R11_COMMIT)" ] || [ ! -f $@ ]; then \
-	    echo "$(R11_SRC): the sources of commit $(R11_COMMIT)"; \
-	    rm -rf $(R11_SRC) $(R11)/commit && mkdir -p $(R11_SRC) && \
-	    git archive --format=tar $(R11_COMMIT) | tar -x -C $(R11_SRC) && echo $(R11_COMMIT) > $(R11)/commit; \
+.PHONY: release-1.1-src release-1.1 signoff-run-1.1 bench-1.1 early-1.1 check-boundary-timing-1.1 \
+        test-boundary-timing-1.1 release-1.2-src release-1.2 signoff-run-1.2 bench-1.2 check-boundary-timing-1.2 \
+        test-boundary-timing-1.2
+$(R11_SRC)/Makefile $(R12_SRC)/Makefile: build/release_%/src/Makefile: FORCE
+	@if [ "$$(cat build/release_$*/commit 2>/dev/null)" != "$(R$(subst _,,$*)_COMMIT)" ] || [ ! -f $@ ]; then \
+	    echo "$(@D): the sources of commit $(R$(subst _,,$*)_COMMIT)"; \
+	    rm -rf $(@D) build/release_$*/commit && mkdir -p $(@D) && \
+	    git archive --format=tar $(R$(subst _,,$*)_COMMIT) | tar -x -C $(@D) && \
+	    echo $(R$(subst _,,$*)_COMMIT) > build/release_$*/commit; \
 	fi
 
 release-1.1-src: $(R11_SRC)/Makefile
+release-1.2-src: $(R12_SRC)/Makefile
 
-# make release-1.1 builds the synthesized netlist, the final layout and the views of release 1.1; make release-1.1-TARGET runs any target
-# of its Makefile there.
+# make release-1.1 and make release-1.2 build the synthesized netlist, the final layout and the views of each;
+# make release-1.1-TARGET runs any target of its Makefile there.
 release-1.1: $(R11_SRC)/Makefile
-	@echo "make synth final views in $(R11_SRC), $(R11_NAME)"
-	@$(R11_MAKE) synth final views
+release-1.2: $(R12_SRC)/Makefile
+release-1.1 release-1.2: release-%:
+	@echo "make synth final views in $(R$(subst .,,$*)_SRC), $(R$(subst .,,$*)_NAME)"
+	@$(call release_make,$(subst .,,$*)) synth final views
 
 release-1.1-%: $(R11_SRC)/Makefile
 	@echo "make $* in $(R11_SRC), $(R11_NAME)"
-	@$(R11_MAKE) $*
+	@$(call release_make,11) $*
 
+release-1.2-%: $(R12_SRC)/Makefile
+	@echo "make $* in $(R12_SRC), $(R12_NAME)"
+	@$(call release_make,12) $*
+
+# The grade's frozen check starts from release 1.1's final DEF.
 signoff-run-1.1: release-1.1
-	signoff run $(R11_CONFIG) $(SIGNOFF_FLAGS) --out $(R11_SIGNOFF_OUT)
+signoff-run-1.2: release-1.2 release-1.1
+signoff-run-1.1 signoff-run-1.2: signoff-run-%:
+	signoff run $(R$(subst .,,$*)_CONFIG) $(SIGNOFF_FLAGS) --out $(R$(subst .,,$*)_SIGNOFF_OUT)
 
-R11_BOUNDARY_ARGS = --lef $(R11_FLOW)/views/$(DESIGN).lef --design $(DESIGN) --sdc $(R11_SRC)/constraints/func.sdc \
-                    --reference-db $(R11_SIGNOFF_OUT)/layout/final.odb --signoff-report $(R11_SIGNOFF_OUT)/report.json \
-                    --def $(R11_FLOW)/final/$(DESIGN).def --libs SS='$(SLOW_LIBS) $(SRAM_LIB)' \
-                    --libs FF='$(FAST_LIBS) $(SRAM_LIB)' --spef SS=$(R11_SIGNOFF_OUT)/parasitics/SS.spef \
-                    --spef FF=$(R11_SIGNOFF_OUT)/parasitics/FF.spef \
-                    --signoff-timing SS=$(R11_SIGNOFF_OUT)/timing/func/SS --signoff-timing FF=$(R11_SIGNOFF_OUT)/timing/func/FF \
-                    --tolerance $(BOUNDARY_TOLERANCE) --threads $(THREADS) --cache $(R11)/boundary/reference
+# The boundary timing check of release N.M, on the views and the sign-off output of its own build.
+boundary_args = --lef $(R$(1)_FLOW)/views/$(DESIGN).lef --design $(DESIGN) --sdc $(R$(1)_SRC)/constraints/func.sdc \
+                --reference-db $(R$(1)_SIGNOFF_OUT)/layout/final.odb --signoff-report $(R$(1)_SIGNOFF_OUT)/report.json \
+                --def $(R$(1)_FLOW)/final/$(DESIGN).def --libs SS='$(SLOW_LIBS) $(SRAM_LIB)' \
+                --libs FF='$(FAST_LIBS) $(SRAM_LIB)' --spef SS=$(R$(1)_SIGNOFF_OUT)/parasitics/SS.spef \
+                --spef FF=$(R$(1)_SIGNOFF_OUT)/parasitics/FF.spef \
+                --signoff-timing SS=$(R$(1)_SIGNOFF_OUT)/timing/func/SS \
+                --signoff-timing FF=$(R$(1)_SIGNOFF_OUT)/timing/func/FF \
+                --tolerance $(BOUNDARY_TOLERANCE) --threads $(THREADS) --cache $(R$(1))/boundary/reference
 
-.PHONY: check-boundary-timing-1.1 test-boundary-timing-1.1
-check-boundary-timing-1.1: release-1.1
-	python3 $(R11_SRC)/scripts/check_boundary_timing.py $(R11_BOUNDARY_ARGS) --work $(R11)/boundary/check \
-	    --model SS=$(R11_FLOW)/views/$(DESIGN)_slow.lib --model FF=$(R11_FLOW)/views/$(DESIGN)_fast.lib
+check-boundary-timing-1.1 check-boundary-timing-1.2: check-boundary-timing-%: release-%
+	python3 $(R$(subst .,,$*)_SRC)/scripts/check_boundary_timing.py $(call boundary_args,$(subst .,,$*)) \
+	    --work $(R$(subst .,,$*))/boundary/check --model SS=$(R$(subst .,,$*)_FLOW)/views/$(DESIGN)_slow.lib \
+	    --model FF=$(R$(subst .,,$*)_FLOW)/views/$(DESIGN)_fast.lib
 
-test-boundary-timing-1.1: release-1.1
-	python3 $(R11_SRC)/scripts/test_check_boundary_timing.py --model $(R11_FLOW)/views/$(DESIGN)_slow.lib --corner SS \
-	    --work $(R11)/boundary/faults -- $(R11_BOUNDARY_ARGS)
+test-boundary-timing-1.1 test-boundary-timing-1.2: test-boundary-timing-%: release-%
+	python3 $(R$(subst .,,$*)_SRC)/scripts/test_check_boundary_timing.py \
+	    --model $(R$(subst .,,$*)_FLOW)/views/$(DESIGN)_slow.lib --corner SS --work $(R$(subst .,,$*))/boundary/faults \
+	    -- $(call boundary_args,$(subst .,,$*))
 
-# Release 1.1's RTL is that of its release, whose coverage and mutants its release run settled, so CI runs its
-# bench alone.
+# Each release's RTL is that of its release commit, whose coverage and mutants its release run settled, so CI runs
+# its bench alone.
 bench-1.1: $(R11_SRC)/Makefile
-	signoff run $(R11_CONFIG) --only lock,design,bench --out $(R11_SRC)/build/signoff/bench
+bench-1.2: $(R12_SRC)/Makefile
+bench-1.1 bench-1.2: bench-%:
+	signoff run $(R$(subst .,,$*)_CONFIG) --only lock,design,bench --out $(R$(subst .,,$*)_SRC)/build/signoff/bench
 
 early-1.1: $(R11_SRC)/Makefile
 	@echo "make place in $(R11_SRC), $(R11_NAME)"
-	@$(R11_MAKE) place
+	@$(call release_make,11) place
 	signoff run $(R11_CONFIG) --early $(R11_FLOW)/place/$(DESIGN).def --out $(R11_SRC)/build/signoff/early
 
 
@@ -358,10 +384,10 @@ compare-lef: $(VIEWS)/$(DESIGN).lef
 # The sign-off tool runs whole on the final layout, then the project's own checks of the targets that it does not
 # measure. Each step runs even when an earlier one failed, and the last line counts them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# Release 1.1 is signed off from its own sources (make release-1.1), with its own checks run by its own Makefile.
+# Releases 1.1 and 1.2 are signed off from their own sources (make release-1.1, make release-1.2), with their own
+# checks run by their own Makefiles.
 SIGNOFF_STEPS = signoff-run-1.1 check-boundary-timing-1.1 test-boundary-timing-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS)) \
-                signoff-run check-boundary-timing test-boundary-timing own-floorplan own-clock-tree own-enable-slack \
-                bench-4state own-scan-shift
+                signoff-run-1.2 check-boundary-timing-1.2 test-boundary-timing-1.2 $(addprefix release-1.2-,$(R12_OWN_STEPS))
 
 signoff-run: $(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
 	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
@@ -479,7 +505,7 @@ test-lint:
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 # Both grades: release 1.1 from its own sources through placement and the early sign-off, then this checkout's.
-CI_STEPS = lock bench-1.1 early-1.1 model-test lint test-lint bench bench-4state place equivalence early check-floorplan \
+CI_STEPS = lock bench-1.1 bench-1.2 early-1.1 model-test lint test-lint bench bench-4state place equivalence early check-floorplan \
            test-check-floorplan scan-shift test-scan-shift
 
 ci:

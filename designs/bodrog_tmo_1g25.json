@@ -1,22 +1,22 @@
 {
   "top": "bodrog_tmo",
   "files": [
-    "rtl/tmo_pkg.sv",
-    "rtl/tmo_clock_gate.sv",
-    "rtl/tmo_reset_sync.sv",
-    "rtl/tmo_sram.sv",
-    "rtl/tmo_head.sv",
-    "rtl/tmo_stats.sv",
-    "rtl/tmo_tone.sv",
-    "rtl/tmo_grid_link.sv",
-    "rtl/tmo_grid_prefetch.sv",
-    "rtl/tmo_local_interp.sv",
-    "rtl/tmo_local.sv",
-    "rtl/tmo_lut_bank.sv",
-    "rtl/tmo_gamut.sv",
-    "rtl/tmo_out_queue.sv",
-    "rtl/tmo_enable.sv",
-    "rtl/bodrog_tmo.sv"
+    "build/release_1_2/src/rtl/tmo_pkg.sv",
+    "build/release_1_2/src/rtl/tmo_clock_gate.sv",
+    "build/release_1_2/src/rtl/tmo_reset_sync.sv",
+    "build/release_1_2/src/rtl/tmo_sram.sv",
+    "build/release_1_2/src/rtl/tmo_head.sv",
+    "build/release_1_2/src/rtl/tmo_stats.sv",
+    "build/release_1_2/src/rtl/tmo_tone.sv",
+    "build/release_1_2/src/rtl/tmo_grid_link.sv",
+    "build/release_1_2/src/rtl/tmo_grid_prefetch.sv",
+    "build/release_1_2/src/rtl/tmo_local_interp.sv",
+    "build/release_1_2/src/rtl/tmo_local.sv",
+    "build/release_1_2/src/rtl/tmo_lut_bank.sv",
+    "build/release_1_2/src/rtl/tmo_gamut.sv",
+    "build/release_1_2/src/rtl/tmo_out_queue.sv",
+    "build/release_1_2/src/rtl/tmo_enable.sv",
+    "build/release_1_2/src/rtl/bodrog_tmo.sv"
   ],
   "inc": [],
   "clocks": [
@@ -34,11 +34,11 @@
   "bench": {
     "top": "bodrog_tmo_tb",
     "files": [
-      "tb/bodrog_tmo_tb.sv"
+      "build/release_1_2/src/tb/bodrog_tmo_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/release_1_2/src/tests/cases"
     ],
     "seconds": 30,
     "plusargs": [
@@ -55,16 +55,16 @@
       "+test=scan"
     ]
   },
-  "spec": "doc/plan.rst",
-  "model": "model/tmo_model.py",
+  "spec": "build/release_1_2/src/doc/plan.rst",
+  "model": "build/release_1_2/src/model/tmo_model.py",
   "macros": [
     "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "build/release_1_2/src/flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "build/release_1_2/src/constraints/func.sdc"
     ]
   },
   "goal": {

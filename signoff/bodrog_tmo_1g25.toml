@@ -1,20 +1,22 @@
 include = "signoff/bodrog_tmo_1g25.limits.toml"
-# The 1.25 GHz grade, built from this checkout's sources from synthesis up.
+# The 1.25 GHz grade of release 1.2, built from the sources of its release commit, fa55cf5, which make release-1.2
+# takes from git into build/release_1_2/src and builds there with their own Makefile. Its design file names those
+# sources, so no change of this checkout reaches it.
 design = "designs/bodrog_tmo_1g25.json"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/release_1_2/src/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/release_1_2/src/constraints/shift.sdc"]
 
-# The grade's build folder; an experiment in another folder is judged with -D build=FOLDER. release is the build
-# of release 1.1 that make release-1.1 makes from its release commit's sources.
+# The grade's build folder in its own sources, and release, the build of release 1.1 that make release-1.1 makes
+# from its release commit's sources.
 [vars]
-build = "build/1g25"
+build = "build/release_1_2/src/build/1g25"
 release = "build/release_1_1/src/build/flow"
 
 # VIEWS
@@ -54,7 +56,7 @@ reason = "the grid link carries one node in bits [95:0]; bits [127:96] are speci
 
 # FAULTS
 [[fault]]
-patch = "tests/faults/r1_ce_in_enable_only.patch"
+patch = "tests/faults/r1_ce_in_enable_only_1g25.patch"
 fails = "bench:run/test=prefetch"
 
 # RELEASE VIEWS
