@@ -6,9 +6,9 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 
-# This checkout builds the 1.25 GHz grade, from synthesis up. Release 1.1 is built from its own sources (make
-# release-1.1).
-GRADE      = 1g25
+# This checkout builds the low-power revision of the 1.125 GHz block, from synthesis up. Releases 1.1 and 1.2 are
+# built from their own sources (make release-1.1, make release-1.2).
+GRADE      = lp
 BUILD     ?= build/$(GRADE)
 SYNTH     = $(BUILD)/synth
 FLOORPLAN = $(BUILD)/floorplan
@@ -333,7 +333,7 @@ views: $(VIEWS)/$(DESIGN).lef
 
 # RELEASE VIEWS
 # The abstract and the two timing models that chip integration takes. They are committed under views/ with the
-# grade in their names, beside release 1.1's, and the sign-off's rebuilt check compares them with the ones just built.
+# revision's name in theirs, beside those of releases 1.1 and 1.2, and the sign-off's rebuilt check compares them with the ones just built.
 RELEASE = views
 RELEASE_FILES = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
 
@@ -373,7 +373,7 @@ test-boundary-timing: $(VIEWS)/$(DESIGN).lef
 	    --work $(BOUNDARY)/faults -- $(BOUNDARY_ARGS)
 
 # ABSTRACT AGAINST RELEASE 1.1
-# The grade keeps the pins and outline of release 1.1. Whether its abstract equals 1.1's is reported, not required,
+# The revision keeps the pins and outline of release 1.1. Whether its abstract equals 1.1's is reported, not required,
 # since the obstructions follow the routing.
 .PHONY: compare-lef
 compare-lef: $(VIEWS)/$(DESIGN).lef
@@ -387,9 +387,11 @@ compare-lef: $(VIEWS)/$(DESIGN).lef
 # Releases 1.1 and 1.2 are signed off from their own sources (make release-1.1, make release-1.2), with their own
 # checks run by their own Makefiles.
 SIGNOFF_STEPS = signoff-run-1.1 check-boundary-timing-1.1 test-boundary-timing-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS)) \
-                signoff-run-1.2 check-boundary-timing-1.2 test-boundary-timing-1.2 $(addprefix release-1.2-,$(R12_OWN_STEPS))
+                signoff-run-1.2 check-boundary-timing-1.2 test-boundary-timing-1.2 $(addprefix release-1.2-,$(R12_OWN_STEPS)) \
+                signoff-run check-boundary-timing test-boundary-timing own-floorplan own-clock-tree own-enable-slack \
+                bench-4state own-scan-shift
 
-signoff-run: $(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
+signoff-run: $(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef release-1.1
 	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 own-floorplan: $(FINAL)/$(DESIGN).gds
@@ -504,8 +506,9 @@ test-lint:
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
-# Both grades: release 1.1 from its own sources through placement and the early sign-off, then this checkout's.
-CI_STEPS = lock bench-1.1 bench-1.2 early-1.1 model-test lint test-lint bench bench-4state place equivalence early check-floorplan \
+# The benches of releases 1.1 and 1.2 from their own sources, then this checkout's revision through placement and
+# the early sign-off.
+CI_STEPS = lock bench-1.1 bench-1.2 model-test lint test-lint bench bench-4state place equivalence early check-floorplan \
            test-check-floorplan scan-shift test-scan-shift
 
 ci:

@@ -1,6 +1,7 @@
 # CLOCK
-# The 1.25 GHz grade. Every other time that follows the clock is derived from this period.
-set period 800
+# The low-power revision of the 1.125 GHz block. Every other time that follows the clock is derived from this
+# period.
+set period 889
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

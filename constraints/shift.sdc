@@ -1,6 +1,6 @@
 # CLOCK
 # The functional period is func.sdc's, which flow/config.mk requires to be equal.
-set functional_period 800
+set functional_period 889
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -47,7 +47,7 @@ export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*
 # the frozen RTL at KNOTS = 129 gave this core at 54% utilization, for a die of 230.256 x 153.360 um.
 export CORE_SIZE    = 225.936 149.040
 export UTILIZATION  = 54
-# The grade keeps release 1.1's die, so its cells may fill the core only up to a ceiling of its own, set for
+# The revision keeps release 1.1's die, so its cells may fill the core only up to a ceiling of its own, set for
 # routability.
 export UTILIZATION_CEILING = 60
 export ASPECT       = 1.5

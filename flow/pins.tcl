@@ -1,5 +1,5 @@
 # PINS OF RELEASE 1.1
-# The grade drops into the place of release 1.1, so every signal pin takes the shape that 1.1's abstract gives it,
+# The revision drops into the place of release 1.1, so every signal pin takes the shape that 1.1's abstract gives it,
 # placed as firmly as the pin placer places them, and no port may be left over on either side.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -1,0 +1,71 @@
+include = "signoff/bodrog_tmo_lp.limits.toml"
+# The low-power revision of the 1.125 GHz block, built from this checkout's sources from synthesis up.
+design = "designs/bodrog_tmo_lp.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The revision's build folder; an experiment in another folder is judged with -D build=FOLDER. release is the build
+# of release 1.1 that make release-1.1 makes from its release commit's sources.
+[vars]
+build = "build/lp"
+release = "build/release_1_1/src/build/flow"
+
+# VIEWS
+[files]
+synth = "$build/synth/bodrog_tmo.v"
+def = "$build/final/bodrog_tmo.def"
+gds = "$build/final/bodrog_tmo.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# DROP-IN FOR RELEASE 1.1
+[frozen]
+start = "$release/final/bodrog_tmo.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the revision drops into the place of release 1.1 in the chip floorplan, so its pins and outline stay"
+
+# RESET
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer tmo_reset_sync"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into eight chains after placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["grid_data[96]", "grid_data[97]", "grid_data[98]", "grid_data[99]", "grid_data[100]", "grid_data[101]", "grid_data[102]", "grid_data[103]", "grid_data[104]", "grid_data[105]", "grid_data[106]", "grid_data[107]", "grid_data[108]", "grid_data[109]", "grid_data[110]", "grid_data[111]", "grid_data[112]", "grid_data[113]", "grid_data[114]", "grid_data[115]", "grid_data[116]", "grid_data[117]", "grid_data[118]", "grid_data[119]", "grid_data[120]", "grid_data[121]", "grid_data[122]", "grid_data[123]", "grid_data[124]", "grid_data[125]", "grid_data[126]", "grid_data[127]"]
+reason = "the grid link carries one node in bits [95:0]; bits [127:96] are specified as ignored"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/r1_ce_in_enable_only.patch"
+fails = "bench:run/test=prefetch"
+
+# RELEASE VIEWS
+[[rebuilt]]
+committed = "views/bodrog_tmo_lp.lef"
+built = "$build/views/bodrog_tmo.lef"
+
+[[rebuilt]]
+committed = "views/bodrog_tmo_lp_slow.lib"
+built = "$build/views/bodrog_tmo_slow.lib"
+
+[[rebuilt]]
+committed = "views/bodrog_tmo_lp_fast.lib"
+built = "$build/views/bodrog_tmo_fast.lib"
