@@ -623,8 +623,11 @@ row's channel near the east edge.
 Spare cells go in after global placement: groups of the kinds of release
 1.1 (2 NAND2x1, 2 NOR2x1, 2 INVx1, INVx4, BUFx2, BUFx6f, AOI21x1, OAI21x1,
 AOI22x1, OAI22x1, AO22x1 and SDFHx1, inputs on two TIELOx1), sited by
-k-means over each unit's cells, and the enable copies get the fewest groups
-that put each copy within 15 um of one.
+k-means over each unit's cells. The enable copies get the fewest groups
+that put each copy within 15 um of one, and the reset synchronizer's two
+flops are given groups in the same way, since its first stage stands alone
+by the `rst_n` pin (28 um from the nearest unit's group on the grade's
+released layout).
 
 SLVT stays under 25% of the cells, chosen by timing in repair (9.7% on the
 first routed layout of the grade).

@@ -66,6 +66,7 @@ export CLOCK_LAYERS  = M4-M7
 # PLACEMENT
 # The copies of the block enable, the tmo_enable instance's registers.
 export ENABLE_REGISTERS = u_enable.*
+export RESET_REGISTERS  = u_reset_sync.*
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS   = 8
 # Chains walk each half strip in bands of SCAN_BAND um, the flops of one clock net together within a band.
@@ -73,11 +74,11 @@ export SCAN_BAND     = 4.32
 export MAX_FANOUT    = 24
 # Spare cells as in release 1.1, put in after global placement. One group of SPARE_CELLS and its two ties takes
 # 1.85 um2, so SPARE_GROUPS_COUNT = 52 adds 96 um2, 1.7% of the 5,640 um2 of placed standard cells. The enable
-# copies take as many groups as put each within SPARE_ENABLE_REACH um of one (four on the first placement), and
-# the units share the rest. The kit has no mux cell, so AO22x1 with one of the group's inverters on its selects
-# stands for it.
+# copies take as many groups as put each within SPARE_REACH um of one (four on the first placement), the reset
+# synchronizer's two flops by the rst_n pin likewise, and the units share the rest. The kit has no mux cell, so
+# AO22x1 with one of the group's inverters on its selects stands for it.
 export SPARE_GROUPS_COUNT = 52
-export SPARE_ENABLE_REACH = 15
+export SPARE_REACH   = 15
 export SPARE_NAMES   = spare_*
 export SPARE_TIE     = TIELOx1_ASAP7_75t_R
 export SPARE_CELLS   = $(foreach cell,NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx4 BUFx2 BUFx6f AOI21x1 OAI21x1 \

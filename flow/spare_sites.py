@@ -20,22 +20,24 @@ def read_components(path):
 
 # UNITS
 # Flat synthesis keeps the unit's name on registers only. Every other logic cell joins the unit of the register
-# nearest to it. The enable copies form a unit of their own, named enable.
+# nearest to it. The enable copies and the reset synchronizer's flops form units of their own, named enable and
+# reset.
 def plain(name):
     return name.replace("\\", "")
 
 
-def unit_of(name, enable):
-    if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in enable):
-        return "enable"
+def unit_of(name, reached):
+    for unit, patterns in reached.items():
+        if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns):
+            return unit
     found = re.match(r"(u_[a-z_]+)\.", plain(name))
     return found.group(1) if found else None
 
 
-def assign_units(cells, skipped, enable):
-    named = [(unit_of(name, enable), x, y) for name, master, x, y in cells
-             if unit_of(name, enable) and not skipped(master)]
-    unnamed = [(x, y) for name, master, x, y in cells if not unit_of(name, enable) and not skipped(master)]
+def assign_units(cells, skipped, reached):
+    named = [(unit_of(name, reached), x, y) for name, master, x, y in cells
+             if unit_of(name, reached) and not skipped(master)]
+    unnamed = [(x, y) for name, master, x, y in cells if not unit_of(name, reached) and not skipped(master)]
     names = sorted({unit for unit, _, _ in named})
     anchor = numpy.array([(x, y) for _, x, y in named], dtype=float)
     anchor_unit = numpy.array([names.index(unit) for unit, _, _ in named])
@@ -87,14 +89,15 @@ def clusters(points, count, rounds=30):
     return sites
 
 
-# ENABLE GROUPS
-# The enable copies stand beside the loads of each unit, far apart. They are split by k-means over the copies alone
-# into the fewest groups that put every copy within the given reach of a group's site.
-def enable_sites(copies, reach):
-    for count in range(1, len(copies) + 1):
-        sites = clusters(copies, count)
+# GROUPS WITHIN REACH
+# The enable copies stand beside the loads of each unit, far apart, and the reset synchronizer stands by the rst_n
+# pin, away from the units' groups. Each set is split by k-means over its own cells into the fewest groups that
+# put every cell within the given reach of a group's site.
+def sites_within(points, reach):
+    for count in range(1, len(points) + 1):
+        sites = clusters(points, count)
         centres = numpy.array([(x, y) for x, y, _ in sites], dtype=float)
-        farthest = numpy.sqrt(((copies[:, None, :] - centres[None, :, :]) ** 2).sum(axis=2).min(axis=1)).max()
+        farthest = numpy.sqrt(((points[:, None, :] - centres[None, :, :]) ** 2).sum(axis=2).min(axis=1)).max()
         if farthest <= reach:
             return sites, farthest
 
@@ -106,8 +109,10 @@ def main():
     parser.add_argument("--min-unit-cells", type=int, default=100)
     parser.add_argument("--enable", nargs="+", required=True, metavar="PATTERN",
                         help="name patterns of the enable copies, which get groups of their own")
-    parser.add_argument("--enable-reach", type=float, required=True, metavar="UM",
-                        help="farthest an enable copy may stand from the site of an enable group")
+    parser.add_argument("--reset", nargs="+", required=True, metavar="PATTERN",
+                        help="name patterns of the reset synchronizer's flops, which get groups of their own")
+    parser.add_argument("--reach", type=float, required=True, metavar="UM",
+                        help="farthest an enable copy or reset flop may stand from the site of a group of its own")
     parser.add_argument("--skip", nargs="*", default=["FILLER", "DECAP", "TAPCELL", "fakeram"])
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
@@ -117,31 +122,35 @@ def main():
         print(f"SPARE FAIL no placed components in {arguments.def_file}")
         return 1
     skipped = tuple(arguments.skip)
-    by_unit = assign_units(cells, lambda master: master.startswith(skipped), arguments.enable)
-    copies = numpy.array([(x, y) for name, master, x, y in cells
-                          if unit_of(name, arguments.enable) == "enable" and not master.startswith(skipped)],
-                         dtype=float)
-    if not len(copies):
-        print(f"SPARE FAIL no placed cell matches {' '.join(arguments.enable)}")
-        return 1
-    enable, farthest = enable_sites(copies, arguments.enable_reach * units)
+    reached = {"enable": arguments.enable, "reset": arguments.reset}
+    by_unit = assign_units(cells, lambda master: master.startswith(skipped), reached)
+    near = {}
+    for unit, patterns in reached.items():
+        points = numpy.array([(x, y) for name, master, x, y in cells
+                              if unit_of(name, reached) == unit and not master.startswith(skipped)], dtype=float)
+        if not len(points):
+            print(f"SPARE FAIL no placed cell matches {' '.join(patterns)}")
+            return 1
+        near[unit] = sites_within(points, arguments.reach * units)
     counts = {unit: len(points) for unit, points in by_unit.items()}
     try:
-        groups = share({unit: count for unit, count in counts.items() if unit != "enable"},
-                       arguments.groups - len(enable), arguments.min_unit_cells)
+        groups = share({unit: count for unit, count in counts.items() if unit not in reached},
+                       arguments.groups - sum(len(sites) for sites, _ in near.values()), arguments.min_unit_cells)
     except ValueError as error:
         print(f"SPARE FAIL {error}")
         return 1
-    groups["enable"] = len(enable)
+    for unit, (sites, _) in near.items():
+        groups[unit] = len(sites)
 
     rows = ["group\tunit\tx\ty\tcells"]
     number = 0
     for unit in sorted(groups):
-        for x, y, members in enable if unit == "enable" else clusters(by_unit[unit], groups[unit]):
+        for x, y, members in near[unit][0] if unit in near else clusters(by_unit[unit], groups[unit]):
             rows.append(f"{number}\t{unit}\t{x}\t{y}\t{members}")
             number += 1
         print(f"SPARE unit {unit}: {counts[unit]} cells, {groups[unit]} group{'s' if groups[unit] > 1 else ''}")
-    print(f"SPARE enable copies: {len(copies)}, each within {farthest / units:.1f} um of an enable group's site")
+    for unit, (_, farthest) in near.items():
+        print(f"SPARE {unit}: each cell within {farthest / units:.1f} um of a group's site")
     for unit in sorted(set(counts) - set(groups)):
         print(f"SPARE unit {unit}: {counts[unit]} cells, no group of its own (under {arguments.min_unit_cells})")
     Path(arguments.output).write_text("\n".join(rows) + "\n")

@@ -1,11 +1,12 @@
 # SITES
-# The groups are sited on the global placement, by k-means over each unit's cells, and the enable copies have
-# groups of their own.
+# The groups are sited on the global placement, by k-means over each unit's cells, and the enable copies and the
+# reset synchronizer have groups of their own.
 set spare_def $::env(OUT_DIR)/global_place.def
 set spare_groups $::env(OUT_DIR)/spare_groups.tsv
 write_def $spare_def
 puts [exec python3 $::env(FLOW_DIR)/spare_sites.py --def $spare_def --groups $::env(SPARE_GROUPS_COUNT) \
-          --enable {*}$::env(ENABLE_REGISTERS) --enable-reach $::env(SPARE_ENABLE_REACH) -o $spare_groups 2>@1]
+          --enable {*}$::env(ENABLE_REGISTERS) --reset {*}$::env(RESET_REGISTERS) --reach $::env(SPARE_REACH) \
+          -o $spare_groups 2>@1]
 file delete $spare_def
 
 # CELLS
@@ -78,8 +79,8 @@ set by_unit [join [lmap {unit count} $spare_units {list $unit $count}] {, }]
 puts "SPARE $spare_group_count groups, $spare_count cells, by unit: $by_unit"
 
 # REPORT
-# Count, area and share of the spare cells among the standard cells (taps aside), and how far each enable copy
-# stands from the nearest spare cell. Stops the stage when repair has taken out a spare cell.
+# Count, area and share of the spare cells among the standard cells (taps aside), and how far each enable copy and
+# reset synchronizer flop stands from the nearest spare cell. Stops the stage when repair has taken out a spare cell.
 proc report_spares {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -101,20 +102,23 @@ proc report_spares {} {
     puts [format "SPARE %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells" [llength $spares] $spare_area \
               [expr {100 * $spare_area / $area}] $area]
 
-    set nearest {}
-    foreach pattern $::env(ENABLE_REGISTERS) {
-        foreach copy [get_cells $pattern] {
-            set copy_box [[sta::sta_to_db_inst $copy] getBBox]
-            set best 1e18
-            foreach spare $spares {
-                set box [$spare getBBox]
-                set distance [expr {hypot([$box xCenter] - [$copy_box xCenter], [$box yCenter] - [$copy_box yCenter])}]
-                set best [expr {min($best, $distance)}]
+    foreach {label patterns} [list "enable copies" $::env(ENABLE_REGISTERS) "reset flops" $::env(RESET_REGISTERS)] {
+        set nearest {}
+        foreach pattern $patterns {
+            foreach register [get_cells $pattern] {
+                set register_box [[sta::sta_to_db_inst $register] getBBox]
+                set best 1e18
+                foreach spare $spares {
+                    set box [$spare getBBox]
+                    set distance [expr {hypot([$box xCenter] - [$register_box xCenter], [$box yCenter] - [$register_box yCenter])}]
+                    set best [expr {min($best, $distance)}]
+                }
+                lappend nearest [list [get_full_name $register] [expr {$best / $dbu}]]
             }
-            lappend nearest [expr {$best / $dbu}]
         }
+        if {![llength $nearest]} { error "no cell matches $patterns" }
+        set nearest [lsort -real -index 1 $nearest]
+        puts [format "SPARE %s %.1f to %.1f um from the nearest spare cell (%d cells, farthest %s)" $label \
+                  [lindex $nearest 0 1] [lindex $nearest end 1] [llength $nearest] [lindex $nearest end 0]]
     }
-    set nearest [lsort -real $nearest]
-    puts [format "SPARE enable copies %.1f to %.1f um from the nearest spare cell (%d copies)" \
-              [lindex $nearest 0] [lindex $nearest end] [llength $nearest]]
 }
