@@ -73,6 +73,53 @@ module tmo_gamut
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) node_count != 2'd3);
 
+  // VERTEX BANKS
+  // The tetrahedron is picked as the word enters S11, so that a pixel reads
+  // only the four banks of its vertices. The tests run in the order of the
+  // vertex select, ties included, and their results travel with the word.
+  logic [2:0] order_in;      // fr >= fg, fg >= fb, fr >= fb
+  logic [2:0] parity_in;
+  logic [2:0] step1_in;
+  logic [2:0] step2_in;
+  logic [7:0] corner_read;   // corner offsets of V0 to V3
+  logic [7:0] bank_read;
+
+  assign order_in  = {in_word.data[31:24] >= in_word.data[19:12],
+                      in_word.data[19:12] >= in_word.data[7:0],
+                      in_word.data[31:24] >= in_word.data[7:0]};
+  assign parity_in = {in_word.data[32], in_word.data[20], in_word.data[8]};
+
+  always_comb begin
+    if (order_in[2] & order_in[1]) begin
+      step1_in = 3'b100;
+      step2_in = 3'b110;
+    end else if (order_in[2] & order_in[0]) begin
+      step1_in = 3'b100;
+      step2_in = 3'b101;
+    end else if (order_in[2]) begin
+      step1_in = 3'b001;
+      step2_in = 3'b101;
+    end else if (order_in[1] & order_in[0]) begin
+      step1_in = 3'b010;
+      step2_in = 3'b110;
+    end else if (order_in[1]) begin
+      step1_in = 3'b010;
+      step2_in = 3'b011;
+    end else begin
+      step1_in = 3'b001;
+      step2_in = 3'b011;
+    end
+  end
+
+  always_comb begin
+    corner_read           = 8'b1000_0001;
+    corner_read[step1_in] = 1'b1;
+    corner_read[step2_in] = 1'b1;
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_read[bank] = read_request & corner_read[3'(bank) ^ parity_in];
+    end
+  end
+
   // LUT WRITE STAGING
   // The third node of a bank word is not staged. The write data takes it
   // straight from the S11 data register while the write waits in S11.
@@ -124,6 +171,9 @@ module tmo_gamut
   logic [35:0] data_s11;
   logic [35:0] data_s12;
   logic [35:0] data_s13;
+  logic [2:0]  order_s11;   // tetrahedron tests of the word
+  logic [2:0]  order_s12;
+  logic [2:0]  order_s13;
   logic        clock_s11;
   logic        clock_s12;
   logic        clock_s13;
@@ -179,18 +229,62 @@ module tmo_gamut
   );
 
   always_ff @(posedge clock_s11) begin
-    data_s11 <= in_word.data;
+    data_s11  <= in_word.data;
+    order_s11 <= order_in;
   end
 
   always_ff @(posedge clock_s12) begin
-    data_s12 <= data_s11;
+    data_s12  <= data_s11;
+    order_s12 <= order_s11;
   end
 
   always_ff @(posedge clock_s13) begin
-    data_s13 <= data_s12;
+    data_s13  <= data_s12;
+    order_s13 <= order_s12;
   end
 
   assign write_data = {20'd0, data_s11, staged_node1, staged_node0};
+
+  // READ CHECK
+  // The vertices of the word in S11, found apart from the read decision.
+  // V1 steps along the largest fraction and V2 along all but the smallest,
+  // a tie going to r, then g, then b. Each bank asserts that it reads only
+  // for one of them.
+  logic [7:0] check_r;
+  logic [7:0] check_g;
+  logic [7:0] check_b;
+  logic [2:0] check_parity;
+  logic [2:0] largest_axis;   // one-hot r, g, b
+  logic [2:0] smallest_axis;
+  logic [2:0] check_corner;
+  logic [7:0] vertex_s11;
+
+  assign check_r      = data_s11[31:24];
+  assign check_g      = data_s11[19:12];
+  assign check_b      = data_s11[7:0];
+  assign check_parity = {data_s11[32], data_s11[20], data_s11[8]};
+
+  always_comb begin
+    if (check_r >= check_g && check_r >= check_b) begin
+      largest_axis = 3'b100;
+    end else if (check_g >= check_b) begin
+      largest_axis = 3'b010;
+    end else begin
+      largest_axis = 3'b001;
+    end
+    if (check_b <= check_r && check_b <= check_g) begin
+      smallest_axis = 3'b001;
+    end else if (check_g <= check_r) begin
+      smallest_axis = 3'b010;
+    end else begin
+      smallest_axis = 3'b100;
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      check_corner     = 3'(bank) ^ check_parity;
+      vertex_s11[bank] = check_corner == 3'b000 || check_corner == largest_axis
+                         || check_corner == ~smallest_axis || check_corner == 3'b111;
+    end
+  end
 
   // LUT BANKS
   logic [35:0] bank_node [8];
@@ -203,16 +297,19 @@ module tmo_gamut
       .rst           (rst),
       .en            (en_lut[bank / 2]),
       .scan_en       (scan_en),
-      .read_request  (read_request),
+      .read_request  (bank_read[bank]),
       .write_request (write_request[bank]),
       .node_index    ({in_word.data[35:32], in_word.data[23:20], in_word.data[11:8]}),
       .write_address (pointer[7:0]),
       .write_data    (write_data),
+      .vertex_s11    (vertex_s11[bank]),
       .node          (bank_node[bank])
     );
   end
 
   // S14 TETRAHEDRON
+  // The tests come with the word from S11, so the select takes exactly the
+  // banks that were read.
   logic [7:0] fraction_r;
   logic [7:0] fraction_g;
   logic [7:0] fraction_b;
@@ -228,9 +325,9 @@ module tmo_gamut
   assign fraction_r = data_s13[31:24];
   assign fraction_g = data_s13[19:12];
   assign fraction_b = data_s13[7:0];
-  assign r_over_g   = fraction_r >= fraction_g;
-  assign g_over_b   = fraction_g >= fraction_b;
-  assign r_over_b   = fraction_r >= fraction_b;
+  assign r_over_g   = order_s13[2];
+  assign g_over_b   = order_s13[1];
+  assign r_over_b   = order_s13[0];
 
   always_comb begin
     if (r_over_g & g_over_b) begin

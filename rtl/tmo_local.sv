@@ -298,6 +298,7 @@ module tmo_local (
 
   tmo_sram u_grid_buffer (
     .clk          (clk),
+    .rst          (rst),
     .scan_en      (scan_en),
     .chip_enable  (buffer_enable),
     .write_enable (write_enable),

@@ -6,11 +6,12 @@ module tmo_lut_bank #(
   input  logic         rst,
   input  logic         en,
   input  logic         scan_en,
-  input  logic         read_request,   // pixel entering S11 reads the LUT
+  input  logic         read_request,   // pixel entering S11 reads this bank
   input  logic         write_request,  // word entering S11 writes this bank
   input  logic [11:0]  node_index,     // r, g and b, four bits each
   input  logic [7:0]   write_address,
   input  logic [127:0] write_data,
+  input  logic         vertex_s11,     // word in S11 has a vertex here, for the read check
   output logic [35:0]  node            // S13
 );
 
@@ -82,6 +83,7 @@ module tmo_lut_bank #(
 
   tmo_sram u_sram (
     .clk          (clk),
+    .rst          (rst),
     .scan_en      (scan_en),
     .chip_enable  (en & access_s11),
     .write_enable (write_s11),
@@ -108,6 +110,10 @@ module tmo_lut_bank #(
   always_ff @(posedge clock_s12) begin
     slot_s12 <= slot_s11;
   end
+
+  // READ CHECK
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    en & access_s11 & ~write_s11 & ~scan_en |-> vertex_s11);
 
   // SLOT SELECT
   logic [35:0] selected;
