@@ -191,7 +191,12 @@ Memories
 All nine SRAMs are fakeram_256x128: 256 words of 128 bits, one port, 16.72 x
 84 um, every pin on the left edge in M4. The view has a typical corner only,
 with 218 ps clock to output and 50 ps setup and hold, and we time it with
-10% more at every corner. Each SRAM sits behind the wrapper `tmo_sram`.
+10% more at every corner. Each SRAM sits behind the wrapper `tmo_sram`,
+which in the low-power revision clocks the macro through a clock gate of its
+own, enabled by exactly the term that drives `ce_in` and with its test
+enable on `scan_en`. The view charges its clock-pin energy on every edge,
+whether `ce_in` is high or not, so the gate gives the macro only the edges
+that access it.
 
 The kit's simulation model makes the read data unknown after any edge with
 `ce_in` low, turns the whole array unknown on an access with an unknown
@@ -209,7 +214,9 @@ Gamut LUT banks
   `b' mod 3`. Slot s holds the node in bits `[36 s + 35 : 36 s]`, with R in
   the top 12 bits, then G, then B. Bits [127:108] are written as zero and not
   read. The eight corners of any cube have eight different parity patterns,
-  so every pixel reads each bank exactly once.
+  so each bank holds exactly one corner of a pixel's cube. A pixel reads
+  the four banks that hold the vertices of its tetrahedron (releases 1.1
+  and 1.2 read all eight).
 
 Grid buffer
   One macro holds three grid rows as a ring of row slots. Slot `s` (0..2)
@@ -248,7 +255,10 @@ Gamut read hold
   after a read, the SRAM output becomes unknown. Each bank therefore has a
   36-bit read-hold register after its slot select. It takes the selected
   node on the first stalled edge after a read, and S13 takes the held copy
-  instead of the SRAM output when the pipeline moves again.
+  instead of the SRAM output when the pipeline moves again. With the SRAM
+  clock gates of the low-power revision a stalled macro gets no edge and
+  keeps its output, but the read hold stays, so that the behaviour does not
+  rest on the gate.
 
 Head
 ----
@@ -382,10 +392,16 @@ Gamut unit
 ----------
 
 S11 computes the node indices and fractions, and for each bank the address
-and slot of the corner whose parity matches it. The address registers of
+and slot of the corner whose parity matches it. As the word enters S11, the
+three fraction comparisons (`fr >= fg`, `fg >= fb`, `fr >= fb`) choose the
+tetrahedron, and each bank's access register takes a read request only if
+the bank holds one of its vertices V0 to V3. The three comparison bits are
+registered with every valid word, pixel or not, and travel to S14, whose
+select and weights use them, so the select takes exactly the banks that
+were read. The address registers of
 each pair of banks sit in the channel between them. S12 is the SRAM read.
 S13 selects each bank's slot, with the read hold. S14 picks the tetrahedron
-from the three fraction comparisons, routes four of the eight bank outputs
+from the three comparison bits, routes four of the eight bank outputs
 to V0..V3 and forms the weights. S15 forms the twelve products and S16 sums,
 rounds and clamps.
 
@@ -499,7 +515,8 @@ There is one clock, `clk`, timed at SS, 0.63 V, 100 C.
      - period
      - use
    * - func
-     - 0.889 ns (release 1.1), 0.800 ns (1.25 GHz grade)
+     - 0.889 ns (release 1.1 and the low-power revision), 0.800 ns (1.25 GHz
+       grade)
      - functional, setup uncertainty 27 ps, hold 8 ps
    * - shift
      - 10 ns
@@ -631,3 +648,103 @@ released layout).
 
 SLVT stays under 25% of the cells, chosen by timing in repair (9.7% on the
 first routed layout of the grade).
+
+The low-power revision
+----------------------
+
+The revision is the 1.125 GHz block of release 1.1 with its power on the
+bench's workload held to 58.0 mW at TT, against 72.4 mW. It drops into the
+place of release 1.1 and is a layout of its own, built from synthesis up at
+889 ps.
+
+What stays identical to release 1.1:
+
+- the function, the model and every port's behaviour in every cycle: the
+  latency of 18 cycles, the stalls and bubbles, the configuration timing,
+  and the bench's 11 runs, which are unchanged;
+- the pins, their order and shapes, and the die and core outline, which the
+  revision's sign-off compares with the final DEF of release 1.1;
+- the SRAMs and their places, scan in 8 chains at 100 MHz, and the SRAM
+  enables held off while `scan_en` is high;
+- every limit of release 1.1, and the mean clock insertion to which the chip
+  top balances (215.8 ps at SS and 145.8 ps at FF), within 10 ps.
+
+Power by unit
+~~~~~~~~~~~~~
+
+Sign-off's per-instance power report of release 1.1 (:doc:`../runs/power_study`)
+puts 55.5 of its 72.4 mW in the nine SRAMs. 27.0 mW of that is the 3 mW per
+macro that the specification adds, and 27.2 mW is the view's clock pin,
+which is charged 1.345 pJ on every edge whether `ce_in` is high or not. The
+LUT banks' `ce_in` is high in 81.8% of the workload's cycles, the grid
+buffer's in 4.0%. Every other unit together draws 16.8 mW, of which cell
+leakage is 0.06 mW, so threshold swaps recover nothing.
+
+Two changes serve the budget, and both are needed, because in this view a
+read that is not made saves nothing while the macro is still clocked:
+
+- a clock gate in front of each SRAM, enabled by exactly the term that
+  drives its `ce_in` (the grid buffer then clocks on 4% of the cycles);
+- reads of the four banks that hold the vertices of the pixel's
+  tetrahedron, instead of all eight. Every pixel reads exactly four
+  distinct banks, so the banks' mean `ce_in` duty falls to 41.3% whatever
+  the image.
+
+.. list-table:: Power on the workload at TT, in mW
+   :header-rows: 1
+
+   * - unit
+     - release 1.1
+     - revision, budget
+   * - gamut, eight LUT banks (SRAMs)
+     - 49.38
+     - 35.17
+   * - gamut, logic and registers
+     - 5.89
+     - 5.89
+   * - grid buffer (SRAM)
+     - 6.16
+     - 3.26
+   * - local unit
+     - 4.14
+     - 4.14
+   * - clock tree
+     - 3.16
+     - 3.16
+   * - tone unit
+     - 2.30
+     - 2.30
+   * - input and head, statistics, output queue, enable copies, reset
+     - 1.35
+     - 1.35
+   * - total
+     - 72.38
+     - 55.26
+
+The SRAM figures rest on the kit's typical-only view, which has one flat
+clock energy and no split between read, write and idle cycles, and on the
+specification's flat 3 mW per macro, so they are estimates. The view's
+power on the address and write data buses is not counted by sign-off. The
+budget leaves 2.7 mW under the goal.
+
+Tetrahedron decision
+~~~~~~~~~~~~~~~~~~~~
+
+The decision could be made before S11, on the paths from the local unit's
+S10 registers into the LUT row, or in S11, on the paths onto `ce_in` and
+the SRAM's clock gate, whose clock leads the registers. On release 1.1's
+sign-off database the access registers had +218 to +367 ps at SS and the
+address registers +123 ps; `ce_in` had +439 to +513 ps. The comparisons and
+the bank decode cost about 190 ps each at SS and about 60 ps of spread
+along the row. Before S11 they leave about +130 ps on the access registers,
+beside the unchanged address paths, and keep `ce_in` and the new gate two to
+five levels from a register. In S11 they would leave about +100 ps on paths
+clocked ahead of the registers. The decision is therefore made before S11.
+
+Clock tree
+~~~~~~~~~~
+
+The SRAM clock gates sit at the SRAMs' clock taps, where release 1.1 had a
+buffer, and keep the 50 ps lead over the registers that launch into each
+SRAM. Each gate is sized for the macro's clock pin and its wire within the
+clock slew limit.

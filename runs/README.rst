@@ -291,6 +291,24 @@ the commit named, with the change the record describes.
      - n/a
      - 0
      - 5,876
+   * - :doc:`signoff_9` (1.25 GHz grade from its own sources)
+     - a554efc
+     - whole sign-off: pass, figures equal to :doc:`signoff_8`
+     - +24.5
+     - 0
+     - +5.9 (FF)
+     - 8
+     - 0
+     - 5,964
+   * - :doc:`power_study` (release 1.1's power by unit)
+     - working tree, 0bf69a5
+     - reading of sign-off's power report, and timing at SS
+     - +122.7 (LUT row)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,876
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
