@@ -16,6 +16,9 @@ endef
 # settings.
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 export TIMER_SETTINGS = tools/timer.tcl
+# laypnr's tree builder spends skew on paths that miss setup unless -max_skew bounds it, and -clone_clock_gates
+# copies each clock gate into the leaf clusters of its registers. Neither option is OpenROAD's.
+export CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
 
 # EQUIVALENCE
 # eqcheck compares the placed netlist with the RTL, with scan_en held at 0 and the scan outputs taken off both.
