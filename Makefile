@@ -90,7 +90,7 @@ place: $(PLACE)/$(DESIGN).odb
 
 # CLOCK TREE
 CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/sram_clocks.tcl flow/clock_report.tcl flow/timing_report.tcl \
-              flow/scan_enable.tcl flow/enable_paths.tcl flow/checks.tcl scripts/check_clock_tree.py \
+              flow/scan_enable.tcl flow/enable_paths.tcl flow/checks.tcl scripts/check_clock_tree.py tools/tools.mk \
               $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
 
 $(CTS)/inputs.sha: FORCE | $(PLACE)/$(DESIGN).odb

@@ -490,13 +490,25 @@ two SRAM heights (168 um) tall.
 
 The clock tree is rooted at the clock pin near the die's centre and built
 from SLVT buffers, with the clock gates copied to the leaf clusters. Each SRAM's
-clock is a buffer taken from the branch of the registers that launch into
-it, so that it leads them by about 50 ps at SS (the SRAM's hold of 55 ps
-with the derate is then met at its inputs, and the read gets the same
-margin). On the release layout of commit 85595a0 the mean clock arrival is
-216 ps at SS and 146 ps at FF, the latest register clock 262 ps at SS with
-the 5% late derate, the skew at the registers 17 ps at SS, and the SRAM lead
-38 to 51 ps at SS.
+clock is taken from the branch of the registers that launch into it, so that
+it leads them by about 50 ps at SS (the SRAM's hold of 55 ps with the derate
+is then met at its inputs, and the read gets the same margin). On the release
+layout of commit 85595a0 the mean clock arrival is 216 ps at SS and 146 ps at
+FF, the latest register clock 262 ps at SS with the 5% late derate, the skew
+at the registers 17 ps at SS, and the SRAM lead 38 to 51 ps at SS.
+
+In the low-power revision each SRAM has a clock gate of its own in the
+wrapper `tmo_sram` (`u_clock_gate`), enabled by the SRAM's `ce_in` term and
+with `scan_en` on its test enable. The gate is the SRAM's tap: its clock pin
+is hung on the branch of the launching registers, it stands at the SRAM's
+clock pin, and it is sized among the light ICG cells for the macro's pin.
+The tree's own buffer drives the wire to it, because an ICG cell drives a
+long wire and the 25 fF pin at its end far too slowly, and a buffer after
+the gate would cost the lead. The SRAMs more than 90 um from the root's
+branch point (banks 6 and 7 and the grid buffer) hang on the root's net, as
+the three far SRAMs of release 1.1 did. The chip top balances to the mean
+clock arrival, which must stay within 10 ps of release 1.1's (215.8 ps at SS
+and 145.8 ps at FF).
 
 The tightest port budget is `pix_out_ready`: of 889 ps, 578 ps are used
 outside and 27 ps by uncertainty, which leaves 284 ps for the input buffer,

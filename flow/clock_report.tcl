@@ -10,31 +10,40 @@ proc clock_arrival {pin scene} {
     return [list $early $late]
 }
 
-# Registers that take data from the named ports or drive them, as clock pins.
-proc port_registers {inputs outputs} {
+# Registers that take data from a port other than the clock, or drive one, in any mode, as clock pins. Sign-off
+# holds all of them to the port window, the reset synchronizer's first stage and the ends of the scan chains too.
+proc port_registers {} {
+    set inputs {}
+    foreach port [get_ports -filter "direction == input" *] {
+        if {[get_full_name $port] ne $::env(CLOCK_PORT)} { lappend inputs $port }
+    }
+    set outputs [get_ports -filter "direction == output" *]
     set found {}
-    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        set end [get_property $path endpoint]
-        if {[get_property $end is_port]} continue
-        foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"] {
-            dict set found [get_full_name $pin] $pin
+    foreach mode $::env(MODES) {
+        set_mode ${mode}_slow
+        foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            set end [get_property $path endpoint]
+            if {[get_property $end is_port]} continue
+            foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"] {
+                dict set found [get_full_name $pin] $pin
+            }
+        }
+        foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            set start [get_property $path startpoint]
+            if {[get_property $start is_port]} continue
+            foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"] {
+                dict set found [get_full_name $pin] $pin
+            }
         }
     }
-    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        set start [get_property $path startpoint]
-        if {[get_property $start is_port]} continue
-        foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"] {
-            dict set found [get_full_name $pin] $pin
-        }
-    }
+    set_mode [lindex [scene_names] 0]
     return [dict values $found]
 }
 
-# One line for each register, clock gate and SRAM clock pin at both corners of the first mode: its kind, the SRAM it
-# launches into if any, and the early and late arrival in ps.
-proc write_clock_arrivals {file launch_registers} {
-    set port_pins [port_registers [get_ports -filter "direction == input" $::env(BUDGET_PORTS)] \
-                       [get_ports -filter "direction == output" $::env(BUDGET_PORTS)]]
+# One line for each register, clock gate and SRAM clock pin at both corners of the first mode: its kind, the SRAM
+# it launches into or clocks if any, and the early and late arrival in ps.
+proc write_clock_arrivals {file launch_registers sram_gates} {
+    set port_pins [port_registers]
     set kinds [dict create]
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set cell [get_cells -of_objects $pin]
@@ -50,6 +59,10 @@ proc write_clock_arrivals {file launch_registers} {
         }
     }
     foreach pin $port_pins { dict set kinds [get_full_name $pin] [list $pin port_register -] }
+    dict for {sram gate} $sram_gates {
+        set pin [gate_clock_pin $gate]
+        dict set kinds [get_full_name $pin] [list $pin sram_gate $sram]
+    }
 
     set out [open $file w]
     puts $out "pin\tkind\tsram\tscene\tearly\tlate"

@@ -89,17 +89,19 @@ export CLOCK_PORT   = clk
 export CTS_MAX_SKEW = 30
 export CLOCK_BUFFERS     = $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
-# The SRAM clocks lead the registers that launch into them by SRAM_CLOCK_LEAD ps. Each is tapped from the
-# register tree through a buffer of its own, taken first as SRAM_CLOCK_TAP_DELAY ps with its wire at SS, and
-# trimmed among SRAM_CLOCK_BUFFERS, the first of which is tried first.
+# The SRAM clocks lead the registers that launch into them by SRAM_CLOCK_LEAD ps. Each SRAM's clock gate stands at
+# the SRAM's clock pin and is tapped from the register tree, taken first as SRAM_CLOCK_TAP_DELAY ps with half a ps
+# for each um of wire at SS, then sized among SRAM_CLOCK_GATES, the first of which is tried first, to within
+# SRAM_CLOCK_TRIM ps. Sign-off holds clock pins to 60 ps of slew at TT. Edges at TT take about two thirds of their
+# time at SS in the kit's tables, so the SRAM clocks are held to 80 ps at SS.
 export SRAM_CLOCK_LEAD      = 50
 export SRAM_CLOCK_TOLERANCE = 15
-export SRAM_CLOCK_TAP_DELAY = 65
-export SRAM_CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
-                              BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx12f_ASAP7_75t_SL \
-                              BUFx16f_ASAP7_75t_SL
+export SRAM_CLOCK_GATES     = $(foreach cell,x5_ASAP7_75t_SL x3_ASAP7_75t_SL x5_ASAP7_75t_L x5_ASAP7_75t_R x3_ASAP7_75t_R,ICG$(cell))
+export SRAM_CLOCK_TAP_DELAY = 30
+export SRAM_CLOCK_ROOT_REACH = 90
+export SRAM_CLOCK_TRIM      = 5
+export SRAM_CLOCK_SLEW      = 80
 # Registers on port paths stay within 5% of the period of the mean clock arrival, which the budgets count from.
-export BUDGET_PORTS     = pix_in_* grid_* pix_out_*
 export PORT_SKEW_WINDOW = $(shell echo $$(($(CLOCK_PERIOD) * 5 / 100)))
 export CLOCK_SKEW_LIMIT = 60
 # Hold is repaired on estimated wires. On the layout of commit b8ec571 the fast corner's hold slack fell by 5.8 ps

@@ -18,95 +18,94 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
-# SRAM CLOCKS OFF THE NET
-# The tree builder would give the SRAMs a tree of their own, balanced apart from the registers. They leave the
-# clock net here and are hung on the register tree once it stands.
+# SRAM CLOCK GATES OFF THE NET
+# Each SRAM is clocked through a gate of its own. The tree builder would copy these gates into the leaf clusters and
+# balance the SRAMs with the registers, so the gates leave the clock net here and are hung on the register tree
+# once it stands.
 set block [ord::get_db_block]
 set srams [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *]
 set launch_registers [sram_launch_registers $srams]
 set clock_net [[[$block findBTerm $::env(CLOCK_PORT)] getNet] getName]
-foreach sram $srams {
-    set pin [get_pins -of_objects $sram -filter "lib_pin_name == clk"]
-    if {[get_full_name [get_nets -of_objects $pin]] ne $clock_net} { error "[get_full_name $pin] is not on $clock_net" }
-    disconnect_pin $clock_net $pin
+set sram_gates [sram_clock_gates $srams $clock_net]
+dict for {name gate} $sram_gates {
+    disconnect_pin $clock_net [gate_clock_pin $gate]
 }
 
 # CLOCK TREE
 # SLVT buffers cut the insertion delay by a quarter against the RVT ones that the builder picks by itself. Clock
 # gates are copied to the leaf clusters, so that a gate with hundreds of registers needs no subtree of its own.
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-    -clone_clock_gates
+clock_tree_synthesis {*}$::env(CTS_TOOL_OPTIONS) -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER)
 estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
-# Each SRAM gets a buffer of its own, fed from the branch of the register tree that clocks the registers launching
-# into it, at the level that brings its clock SRAM_CLOCK_LEAD ahead of theirs. That eases hold at the SRAM's
-# inputs and gives the read path the same time, and the shared branch keeps the hold check's common path. A tap
-# that misses by more than 10 ps is chosen again with the delay that it showed.
+# Each SRAM's gate takes its clock from the branch of the register tree that clocks the registers launching into
+# the SRAM, at the level that brings the SRAM's clock SRAM_CLOCK_LEAD ahead of theirs. That eases hold at the SRAM's
+# inputs and gives the read path the same time, and the shared branch keeps the hold check's common path. The gate
+# stands at the SRAM's clock pin and the tree's own buffer drives the wire to it: an ICG cell drives a long
+# estimated wire and the 25 fF pin at its end far too slowly, and a buffer after the gate costs the lead. An SRAM
+# more than SRAM_CLOCK_ROOT_REACH um from the root's branch point is hung on the root's net, since no later branch
+# comes early enough over that distance, as the three far SRAMs of release 1.1 were. Those long wires also set the
+# root's load, and so the mean insertion, near release 1.1's. A tap that misses by more than 10 ps is chosen again
+# with the delay that it showed.
+set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set root_tap [[[lindex [$port_net getITerms] 0] getInst] getFirstOutput]
 set hung [dict create]
-set index 0
-foreach sram $srams {
-    set name [get_full_name $sram]
-    set pin [get_pins -of_objects $sram -filter "lib_pin_name == clk"]
-    set pin_box [[[sta::sta_to_db_inst $sram] findITerm clk] getBBox]
+dict for {name gate} $sram_gates {
+    set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == clk"]
+    set pin_box [[[sta::sta_to_db_inst [get_cells $name]] findITerm clk] getBBox]
     set x [$pin_box xCenter]
     set y [$pin_box yCenter]
-    set taps [dict keys [tree_ancestors [dict get $launch_registers $name]]]
-    set target [expr {[mean_late_arrival [dict get $launch_registers $name]] - $::env(SRAM_CLOCK_LEAD)}]
-    set tap [choose_tap $taps $target $::env(SRAM_CLOCK_TAP_DELAY) $x $y]
-    connect_pin [[$tap getNet] getName] $pin
-    set buffer [insert_buffer -buffer_cell [lindex $::env(SRAM_CLOCK_BUFFERS) 0] -load_pins $pin \
-                    -location [lrange [nearest_point $tap $x $y] 0 1] \
-                    -buffer_name sram_clock_tap_$index -net_name sram_clock_$index]
-    dict set hung $name [list $buffer $tap $taps $pin $x $y]
-    incr index
+    set target [expr {[mean_clock_time [dict get $launch_registers $name]] - $::env(SRAM_CLOCK_LEAD)}]
+    if {[lindex [nearest_point $root_tap $x $y] 2] > $::env(SRAM_CLOCK_ROOT_REACH)} {
+        set taps [list $root_tap]
+    } else {
+        set taps [dict keys [tree_ancestors [dict get $launch_registers $name]]]
+    }
+    set tap [lindex [choose_tap $taps $target $::env(SRAM_CLOCK_TAP_DELAY) $x $y 1e9] 0]
+    replace_cell $gate [lindex $::env(SRAM_CLOCK_GATES) 0]
+    hang_gate $gate $tap $x $y
+    dict set hung $name [list $gate $tap $taps $pin $x $y]
 }
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set moved 0
     dict for {name entry} $hung {
-        lassign $entry buffer tap taps pin x y
-        set target [expr {[mean_late_arrival [dict get $launch_registers $name]] - $::env(SRAM_CLOCK_LEAD)}]
-        set arrival [late_arrival $pin]
+        lassign $entry gate tap taps pin x y
+        set target [expr {[mean_clock_time [dict get $launch_registers $name]] - $::env(SRAM_CLOCK_LEAD)}]
+        set arrival [clock_time $pin]
         if {abs($arrival - $target) <= 10.0} continue
-        set distance [lindex [nearest_point $tap $x $y] 2]
-        set delay [expr {$arrival - [late_arrival [tap_pin $tap]] - 0.5 * $distance}]
-        set new_tap [choose_tap $taps $target $delay $x $y]
+        lassign [nearest_point $tap $x $y] - - distance tap_pin
+        set delay [expr {$arrival - [clock_time $tap_pin] - 0.5 * $distance}]
+        set new_tap [lindex [choose_tap $taps $target $delay $x $y 1e9] 0]
         if {$new_tap eq $tap} continue
-        hang_buffer $buffer $new_tap $x $y
-        dict set hung $name [list $buffer $new_tap $taps $pin $x $y]
+        hang_gate $gate $new_tap $x $y
+        dict set hung $name [list $gate $new_tap $taps $pin $x $y]
         incr moved
     }
     if {!$moved} break
 }
 
-# The buffer's size and threshold voltage then trim what the tap leaves.
+# The gate's size and threshold voltage then trim what the tap leaves. The first cell of the list that comes within
+# SRAM_CLOCK_TRIM of the target is kept, else the nearest, so that light RVT gates win where they serve, and never
+# one whose edge at the SRAM is slower than SRAM_CLOCK_SLEW. The edge at the gate's own clock pin, at the end of
+# the tree's wire, is reported: on the root's long wires the estimate reads it well above the routed wire.
 estimate_parasitics -placement
 dict for {name entry} $hung {
-    lassign $entry buffer tap taps pin
-    set target [expr {[mean_late_arrival [dict get $launch_registers $name]] - $::env(SRAM_CLOCK_LEAD)}]
-    set best [get_property $buffer ref_name]
-    set best_error [expr {abs([late_arrival $pin] - $target)}]
-    if {$best_error <= 5.0} continue
-    foreach cell $::env(SRAM_CLOCK_BUFFERS) {
-        replace_cell $buffer $cell
-        estimate_parasitics -placement
-        set error [expr {abs([late_arrival $pin] - $target)}]
-        if {$error < $best_error} {
-            set best $cell
-            set best_error $error
-        }
+    lassign $entry gate tap taps pin
+    set target [expr {[mean_clock_time [dict get $launch_registers $name]] - $::env(SRAM_CLOCK_LEAD)}]
+    if {![trim_sram_clock $gate $::env(SRAM_CLOCK_GATES) $pin $target]} {
+        error "no gate drives the clock of $name within $::env(SRAM_CLOCK_SLEW) ps of slew"
     }
-    replace_cell $buffer $best
 }
 estimate_parasitics -placement
 dict for {name entry} $hung {
-    lassign $entry buffer tap taps pin
-    set_dont_touch $buffer
-    set arrival [late_arrival $pin]
-    set lead [expr {[mean_late_arrival [dict get $launch_registers $name]] - $arrival}]
-    puts [format "CLOCK %-45s at %6.1f ps, %5.1f ps ahead of its launching registers, %s from %s" \
-              $name $arrival $lead [get_property $buffer ref_name] [[$tap getNet] getName]]
+    lassign $entry gate tap taps pin
+    set_dont_touch $gate
+    set arrival [clock_time $pin]
+    set lead [expr {[mean_clock_time [dict get $launch_registers $name]] - $arrival}]
+    puts [format "CLOCK %-45s at %6.1f ps, %5.1f ps ahead of its launching registers, slew %4.1f ps at the SRAM and %4.1f ps at the gate, %s from %s" \
+              $name $arrival $lead [late_slew $pin] [late_slew [gate_clock_pin $gate]] [get_property $gate ref_name] \
+              [[$tap getNet] getName]]
 }
 
 # CONSTRAINTS AFTER THE TREE
@@ -143,7 +142,7 @@ report_checks -path_delay max -group_path_count 10 -format end > $::env(OUT_DIR)
 report_checks -path_delay min -group_path_count 10 -format end >> $::env(OUT_DIR)/endpoints.txt
 report_enable_paths
 report_scan_enable
-write_clock_arrivals $::env(OUT_DIR)/clock_arrivals.tsv $launch_registers
+write_clock_arrivals $::env(OUT_DIR)/clock_arrivals.tsv $launch_registers $sram_gates
 
 write_db $::env(OUT_DIR)/$::env(DESIGN).odb
 write_def $::env(OUT_DIR)/$::env(DESIGN).def

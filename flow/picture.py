@@ -24,12 +24,11 @@ TEXT_COLOR = "#202020"
 
 PHYSICAL_CELL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 SYNTHESIZED = re.compile(r"_\d+_")
-CLOCK_BUFFER = re.compile(r"(clkbuf|clkload|sram_clock_tap)")
+CLOCK_BUFFER = re.compile(r"(clkbuf|clkload|sram_clock_buffer)")
 HOLD_BUFFER = re.compile(r"hold")
 
 # Clock tree cells as the tree builder names them, and the clock gates of the RTL with the builder's copies
-TREE_BUFFER = re.compile(r"(clkbuf|sram_clock_tap)")
-SRAM_TAP = re.compile(r"sram_clock_tap")
+TREE_BUFFER = re.compile(r"(clkbuf|sram_clock_buffer)")
 CLOCK_GATE = re.compile(r"ICG")
 DUMMY_LOAD = re.compile(r"clkload")
 REGISTER_CLOCK_PINS = {"CLK", "clk"}
@@ -439,8 +438,8 @@ def trace_clock_tree(design, lef, masters, port):
 KINDS = ("buffer", "clock gate", "SRAM tap")
 
 
-def kind_of(name, master):
-    if SRAM_TAP.match(plain(name)):
+def kind_of(name, master, sram_drivers):
+    if name in sram_drivers:
         return "SRAM tap"
     return "clock gate" if CLOCK_GATE.match(master) else "buffer"
 
@@ -509,8 +508,9 @@ def draw_clock_tree(design, lef, layout, top, logic, port):
 
     # Tree cell marks
     counts = collections.defaultdict(collections.Counter)
+    sram_drivers = {driver for driver, loads in registers.items() if any(masters[cell] in lef.blocks for cell, _ in loads)}
     for cell, depth_of_cell in level.items():
-        kind = kind_of(cell, masters[cell])
+        kind = kind_of(cell, masters[cell], sram_drivers)
         counts[depth_of_cell][kind] += 1
         center = point(cell)
         shapes = top.shapes(layout.layer(400 + depth_of_cell, 0))

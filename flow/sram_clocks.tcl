@@ -35,7 +35,7 @@ proc tree_ancestors {clock_pins} {
                 set net [[$inst findITerm CLK] getNet]
                 continue
             }
-            if {![string match BUF* $master] || [string match sram_clock_tap* [$inst getName]]} break
+            if {![string match BUF* $master]} break
             lappend chain $driver
             set net [[$inst findITerm A] getNet]
         }
@@ -44,54 +44,120 @@ proc tree_ancestors {clock_pins} {
     return $found
 }
 
-proc late_arrival {pin} {
-    set time [get_property $pin arrival_max_rise]
-    if {$time eq "" || $time eq "INF" || $time eq "-INF"} { error "no clock arrives at [get_full_name $pin]" }
-    return $time
+# Clock arrival at a pin, the middle of early and late in the current scene, as the own clock tree check takes it.
+proc clock_time {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    foreach time [list $early $late] {
+        if {$time eq "" || $time eq "INF" || $time eq "-INF"} { error "no clock arrives at [get_full_name $pin]" }
+    }
+    return [expr {($early + $late) / 2.0}]
 }
 
-proc mean_late_arrival {names} {
+proc mean_clock_time {names} {
     set sum 0.0
-    foreach name $names { set sum [expr {$sum + [late_arrival [get_pins $name]]}] }
+    foreach name $names { set sum [expr {$sum + [clock_time [get_pins $name]]}] }
     return [expr {$sum / [llength $names]}]
 }
 
 proc microns {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
-# The pin of the tap's net nearest to a point, as {x y distance} in microns. Other SRAMs' buffers on the net
-# don't count, so that no branch grows from one of them to the next.
+# The pin of the tap's net nearest to a point, as {x y distance pin} in microns. Other SRAMs' gates on the net don't
+# count, so that no branch grows from one of them to the next.
 proc nearest_point {tap x y} {
     set best ""
-    foreach iterm [[$tap getNet] getITerms] {
-        if {[string match sram_clock_tap* [[$iterm getInst] getName]]} continue
-        set box [[$iterm getInst] getBBox]
+    foreach pin [get_pins -of_objects [get_nets [[$tap getNet] getName]]] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[$inst getName] in $::sram_clock_gate_names} continue
+        set box [$inst getBBox]
         set distance [microns [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]]
         if {$best eq "" || $distance < [lindex $best 2]} {
-            set best [list [microns [$box xCenter]] [microns [$box yCenter]] $distance]
+            set best [list [microns [$box xCenter]] [microns [$box yCenter]] $distance $pin]
         }
     }
     return $best
 }
 
-proc tap_pin {tap} { return [get_pins "[[$tap getInst] getName]/[[$tap getMTerm] getName]"] }
-
-# The tap whose arrival, with the buffer's delay and half a picosecond for each micron of wire from the tap to
-# the SRAM, comes nearest the target.
-proc choose_tap {taps target delay x y} {
+# The tap whose arrival at its pin nearest the SRAM, with the delay of the cells and half a picosecond for each
+# micron of wire from there to the SRAM, comes nearest the target, as {tap miss}. Only taps within reach um of the
+# SRAM are taken, and none if none is.
+proc choose_tap {taps target delay x y reach} {
     set ranked {}
     foreach tap $taps {
-        set distance [lindex [nearest_point $tap $x $y] 2]
-        lappend ranked [list [expr {abs([late_arrival [tap_pin $tap]] + $delay + 0.5 * $distance - $target)}] $tap]
+        lassign [nearest_point $tap $x $y] - - distance pin
+        if {$distance > $reach} continue
+        lappend ranked [list [expr {abs([clock_time $pin] + $delay + 0.5 * $distance - $target)}] $tap]
     }
-    return [lindex [lsort -real -index 0 $ranked] 0 1]
+    if {![llength $ranked]} { return [list "" inf] }
+    return [lreverse [lindex [lsort -real -index 0 $ranked] 0]]
 }
 
-# Moves the buffer's input to the tap, and the buffer beside the tap's pin nearest to the SRAM, so that the tree's
-# net gains no more than a short branch.
-proc hang_buffer {buffer tap x y} {
-    set input [get_pins -of_objects $buffer -filter "direction == input"]
-    set net [get_nets -quiet -of_objects $input]
-    if {[llength $net]} { disconnect_pin [get_full_name $net] $input }
+# Moves the gate's clock input to the tap, with the gate beside the SRAM's clock pin.
+proc hang_gate {gate tap x y} {
+    set input [gate_clock_pin $gate]
+    set net [[sta::sta_to_db_pin $input] getNet]
+    if {$net ne "NULL"} { disconnect_pin [$net getName] $input }
     connect_pin [[$tap getNet] getName] $input
-    place_inst -name [get_full_name $buffer] -location [lrange [nearest_point $tap $x $y] 0 1]
+    place_inst -name [get_full_name $gate] -location [list [microns $x] [microns $y]]
+}
+
+proc gate_clock_pin {gate} { return [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] }
+
+# The clock gate in front of each SRAM, by the SRAM's name. The SRAM's clock pin must be the only load of a gate
+# whose own clock pin is on the clock net, so that nothing else rides on the SRAM's clock when the gate moves.
+proc sram_clock_gates {srams clock_net} {
+    set found [dict create]
+    foreach sram $srams {
+        set name [get_full_name $sram]
+        set pin [get_pins -of_objects $sram -filter "lib_pin_name == clk"]
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} { error "$name has its clock pin unconnected" }
+        if {[llength [get_ports -quiet -of_objects $net]]} { error "$name has its clock pin on a port" }
+        set others {}
+        foreach other [get_pins -of_objects $net] {
+            if {[get_full_name $other] ne [get_full_name $pin]} { lappend others $other }
+        }
+        if {[llength $others] != 1} {
+            error "$name has its clock pin on [get_full_name $net] with\
+                   [join [lmap other $others { get_full_name $other }] {, }], not on a clock gate alone"
+        }
+        set driver [lindex $others 0]
+        set gate [get_cells -of_objects $driver]
+        set master [get_property $gate ref_name]
+        if {![string match ICG* $master] || [get_property $driver lib_pin_name] ne "GCLK"} {
+            error "$name has its clock pin on [get_full_name $driver] of $master, not on a clock gate's output"
+        }
+        set gate_net [get_nets -quiet -of_objects [gate_clock_pin $gate]]
+        if {![llength $gate_net] || [get_full_name $gate_net] ne $clock_net} {
+            error "[get_full_name $gate], the clock gate of $name, does not take its clock from $clock_net"
+        }
+        dict set found $name $gate
+    }
+    set ::sram_clock_gate_names [lmap gate [dict values $found] { [sta::sta_to_db_inst $gate] getName }]
+    return $found
+}
+
+proc late_slew {pin} {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew eq "INF"} { error "no slew at [get_full_name $pin]" }
+    return $slew
+}
+
+# Sizes the cell that drives an SRAM's clock pin among the given cells, and tells whether one held the slew.
+proc trim_sram_clock {driver cells pin target} {
+    set best ""
+    foreach cell $cells {
+        replace_cell $driver $cell
+        estimate_parasitics -placement
+        if {[late_slew $pin] > $::env(SRAM_CLOCK_SLEW)} continue
+        set error [expr {abs([clock_time $pin] - $target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $cell
+            set best_error $error
+        }
+        if {$error <= $::env(SRAM_CLOCK_TRIM)} break
+    }
+    if {$best eq ""} { return 0 }
+    replace_cell $driver $best
+    return 1
 }

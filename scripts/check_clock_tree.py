@@ -4,7 +4,7 @@ import statistics
 import sys
 from collections import defaultdict
 
-KINDS = {"register", "port_register", "gate", "sram", "launch"}
+KINDS = {"register", "port_register", "gate", "sram_gate", "sram", "launch"}
 
 
 def read_arrivals(path):
@@ -37,16 +37,28 @@ def judge(scene, rows, args):
         raise ValueError(f"{scene}: no port registers")
     launch = defaultdict(list)
     sram = {}
+    gate = {}
     for pin, kind, owner, early, late in rows:
         if kind == "launch":
             launch[owner].append((early + late) / 2)
         elif kind == "sram":
             sram[owner] = (early + late) / 2
+        elif kind == "sram_gate":
+            if owner in gate:
+                raise ValueError(f"{scene}: {owner} has more than one clock gate")
+            gate[owner] = (pin, (early + late) / 2)
     if set(launch) != set(sram) or not sram:
         raise ValueError(f"{scene}: SRAMs and their launching registers do not match")
+    if set(gate) != set(sram):
+        raise ValueError(f"{scene}: SRAMs without a clock gate: {', '.join(sorted(set(sram) - set(gate))) or 'none'}, "
+                         f"gates of unknown SRAMs: {', '.join(sorted(set(gate) - set(sram))) or 'none'}")
     leads = {name: statistics.mean(launch[name]) - sram[name] for name in sram}
+    for name in sorted(sram):
+        pin, arrival = gate[name]
+        print(f"LEAD {scene} {name} {leads[name]:.1f} ps through {pin}, which adds {sram[name] - arrival:.1f} ps")
 
     figures = {
+        "mean_ps": mean,
         "insertion_ps": max(late for _, kind, _, _, late in rows if kind in ("register", "port_register")),
         "skew_ps": max(middle.values()) - min(middle.values()),
         "port_spread_ps": max(ports),
@@ -68,7 +80,7 @@ def judge(scene, rows, args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock skew, insertion and SRAM clock lead after the tree.")
+    parser = argparse.ArgumentParser(description="Clock skew, insertion and SRAM clock lead through the gates after the tree.")
     parser.add_argument("arrivals", help="clock arrivals written by the clock tree stage")
     parser.add_argument("--max-skew", type=float, required=True, help="ps, over all registers")
     parser.add_argument("--port-window", type=float, required=True, help="ps, port registers from the mean")
