@@ -37,6 +37,13 @@ dict for {name gate} $sram_gates {
 clock_tree_synthesis {*}$::env(CTS_TOOL_OPTIONS) -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER)
 estimate_parasitics -placement
 
+# CONSTRAINTS AFTER THE TREE
+# Read before the SRAM clocks are tapped, so that the taps are timed as every later step and the own check time
+# them.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_modes
+
 # SRAM CLOCK TAPS
 # Each SRAM's gate takes its clock from the branch of the register tree that clocks the registers launching into
 # the SRAM, at the level that brings the SRAM's clock SRAM_CLOCK_LEAD ahead of theirs. That eases hold at the SRAM's
@@ -85,6 +92,10 @@ for {set round 0} {$round < 3} {incr round} {
     if {!$moved} break
 }
 
+# The gates are placed legally before they are trimmed, since a gate at the SRAM's pin lies in the macro's halo
+# and moved by up to 12 ps when the repair's placement put it on a site.
+detailed_placement
+
 # The gate's size and threshold voltage then trim what the tap leaves. The first cell of the list that comes within
 # SRAM_CLOCK_TRIM of the target is kept, else the nearest, so that light RVT gates win where they serve, and never
 # one whose edge at the SRAM is slower than SRAM_CLOCK_SLEW. The edge at the gate's own clock pin, at the end of
@@ -108,8 +119,7 @@ dict for {name entry} $hung {
               [[$tap getNet] getName]]
 }
 
-# CONSTRAINTS AFTER THE TREE
-set ::clock_tree_built 1
+# Again with the SRAM clocks in, since output budgets take their reference pins' arrivals as they are read.
 estimate_parasitics -placement
 read_modes
 report_scene_slacks "CTS"

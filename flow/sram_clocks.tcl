@@ -44,13 +44,10 @@ proc tree_ancestors {clock_pins} {
     return $found
 }
 
-# Clock arrival at a pin, the middle of early and late in the current scene, as the own clock tree check takes it.
+# Clock arrival at a pin, the middle of early and late in the functional mode at SS, as the own clock tree check
+# takes it. The pin's own arrival properties mix the corners.
 proc clock_time {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    foreach time [list $early $late] {
-        if {$time eq "" || $time eq "INF" || $time eq "-INF"} { error "no clock arrives at [get_full_name $pin]" }
-    }
+    lassign [clock_arrival $pin func_slow] early late
     return [expr {($early + $late) / 2.0}]
 }
 
