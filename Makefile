@@ -424,6 +424,15 @@ timing-classes: $(FINAL)/$(DESIGN).gds
 	    > $(FINAL)/classes_signoff.md || status=1; \
 	exit $$status
 
+# POWER BY UNIT
+# Sign-off's per-instance power report of the last whole run, by unit and by kind, with each SRAM's clock pin apart
+# and its ce_in and we_in duty. POWER_SIGNOFF names another run's output folder, such as release 1.1's.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_LIMITS  ?= signoff/$(DESIGN)_$(GRADE).limits.toml
+.PHONY: power-by-unit
+power-by-unit:
+	python3 scripts/power_by_unit.py $(POWER_SIGNOFF) --limits $(POWER_LIMITS)
+
 # IR MAP
 # The static drop of each supply net, drawn from the node voltages of the last sign-off run. It builds nothing,
 # and stops when the final DEF changed after that run.
