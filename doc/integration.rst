@@ -5,8 +5,9 @@ Bodrog-TMO is placed once, at the end of the main video path and ahead of
 panel compensation. It is one flat hard macro of 230.256 x 153.360 um with
 nine SRAMs inside, clocked by one clock and fed over its M9 straps. These
 notes give what the chip top, the fabric and the firmware need for release
-1.1 of the block, at 1.125 GHz, and for its 1.25 GHz grade (section The
-1.25 GHz grade). Ports and packets are in :doc:`interface`.
+1.1 of the block, at 1.125 GHz, for its 1.25 GHz grade (section The 1.25 GHz
+grade), and for the low-power revision of the 1.125 GHz block (section The
+low-power revision). Ports and packets are in :doc:`interface`.
 
 Unless another run or the grade is named, every figure comes from the whole
 sign-off of the release 1.1 layout (record ``runs/signoff_6.rst``, Sixth whole
@@ -119,6 +120,65 @@ Power on the bench's ``workload`` test at 800 ps, TT: 80.7 mW, of which
 internal power, estimated), 5.0 mW the clock network and 1.23 mW leakage.
 The static drop of the worst rail is 2.25% (15.7 mV) of the 3%, fed at the
 same 11 M9 pins of each net, so 0.75% (5.3 mV) is left for the chip's grid.
+
+The low-power revision
+----------------------
+
+The revision is the 1.125 GHz block with a clock gate in front of each SRAM
+and LUT reads of only the four banks of each pixel's tetrahedron, a layout
+of its own built from synthesis up at 889 ps (record
+``runs/signoff_10.rst``, Sign-off 10). It drops into the place of release
+1.1:
+
+- The pins, their order and shapes, and the die and core are those of
+  release 1.1; the revision's sign-off compares them with release 1.1's
+  final layout. The abstract is byte-identical to release 1.1's.
+- The function, the latency of 18 cycles and every port's behaviour in
+  every cycle are unchanged, and so are the port budgets, the packets, the
+  firmware sequence, scan in 8 chains and the SRAM enables held off in
+  shift.
+
+The chip top takes the revision's own views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - low-power revision
+   * - ``views/bodrog_tmo_lp.lef``
+     - equal to ``views/bodrog_tmo.lef``
+   * - ``views/bodrog_tmo_lp_slow.lib``, ``views/bodrog_tmo_lp_fast.lib``
+     - take: every arc is new (new layout); the cell is still named
+       ``bodrog_tmo``
+   * - GDS, netlists, SPEF, SDC, scan description
+     - take from ``make views`` (``build/lp/views/``)
+
+Clock insertion and power, from the revision's sign-off against release
+1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - revision
+   * - mean clock arrival at the registers, SS / TT / FF
+     - 215.8 / 170.0 / 145.8 ps
+     - 222.6 / 175.5 / 150.7 ps
+   * - skew at the registers, SS
+     - 17.2 ps
+     - 17.9 ps
+   * - registers on port paths from the mean arrival, SS
+     - 7.3 ps
+     - 7.7 ps
+   * - power on the bench's ``workload`` test, TT
+     - 72.4 mW
+     - 54.7 mW (SRAMs 38.4 mW)
+
+The mean arrival is within 10 ps of release 1.1's at every corner, so a top
+balanced to release 1.1 keeps its balance within that. The SRAMs' power
+rests on their typical-only view, and the specification's 3 mW per macro is
+added whatever the macro's activity, so it is an estimate.
 
 Hand-off views
 --------------

@@ -756,7 +756,27 @@ clocked ahead of the registers. The decision is therefore made before S11.
 Clock tree
 ~~~~~~~~~~
 
-The SRAM clock gates sit at the SRAMs' clock taps, where release 1.1 had a
-buffer, and keep the 50 ps lead over the registers that launch into each
-SRAM. Each gate is sized for the macro's clock pin and its wire within the
-clock slew limit.
+The 1.25 GHz grade's tree was wider than release 1.1's (skew 27.5 against
+17.2 ps) because the tree builder spends skew on paths that miss setup,
+which at 800 ps they did at the tree stage. Its port spread of 18.0 ps was
+the reset synchronizer's first stage, which the own check had not counted
+as a port register. At 889 ps the builder's skew is back near release
+1.1's, and the own check now counts every port's registers.
+
+Each SRAM's gate is the SRAM's tap. It is hung on the branch of the
+launching registers at the level that gives the 50 ps lead, stands at the
+SRAM's clock pin, and is sized among the light ICG cells (2 fF clock pin)
+for the lead and for the edge at the macro's 25 fF pin. The tree's buffer
+drives the wire to the gate, because on an estimated wire of 80 um no gate
+or buffer drives the macro's pin within the slew limit, and a second cell
+after the gate costs the lead. Banks 6 and 7 and the grid buffer, more than
+90 um from the root's branch point, hang on the root's net, as release
+1.1's three far SRAMs did. Their wires load the root's net, so they slow
+every register alike and set the mean insertion near release 1.1's, where
+the same load on a lower net would slow only its part of the tree
+(:doc:`../runs/clock_tree_lp`).
+
+On the revision's routed layout sign-off reads a mean arrival of 222.6 ps
+at SS and 150.7 ps at FF (release 1.1: 215.8 and 145.8 ps) and a skew of
+17.9 ps (17.2 ps), with the port registers within 7.7 ps of the mean
+(7.3 ps) (:doc:`../runs/signoff_10`).
