@@ -14,9 +14,15 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# Every port that switches meets a buffer ahead of any logic. Constant ports and the clock are left out.
+# Every port that switches meets a buffer ahead of any logic. Constant ports and the clock are left out. The buffers
+# of the data ports stay where they are placed, at the pins: setup repair once replaced the one of pix_in_cfg with a
+# buffer 54 um inside, and the timing models, which see a port's wire as one pin capacitance, then read that port
+# 2.1 to 2.8 ps off the block.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
+foreach port [get_ports {pix_* grid_*}] {
+    set_dont_touch [get_cells -of_objects [get_nets -of_objects $port]]
+}
 
 # SRAM CLOCK GATES OFF THE NET
 # Each SRAM is clocked through a gate of its own. The tree builder would copy these gates into the leaf clusters and
