@@ -43,16 +43,16 @@ bodrog_tmo_lp,bench_pixels_per_cycle,1
 bodrog_tmo_lp,bench_scan_chains,0
 bodrog_tmo_lp,bench_scan_shift_edges,5694
 bodrog_tmo_lp,bench_scan_shift_words,1926
-bodrog_tmo_lp,cell_area_um2,5938.45
+bodrog_tmo_lp,cell_area_um2,5997.85
 bodrog_tmo_lp,core_area_um2,33673.5
 bodrog_tmo_lp,die_area_um2,35312.1
 bodrog_tmo_lp,excepted_endpoints,12
 bodrog_tmo_lp,exceptions,8
-bodrog_tmo_lp,hold_slack_ns,0.009902
+bodrog_tmo_lp,hold_slack_ns,0.009267
 bodrog_tmo_lp,max_delays_ns,0.889
 bodrog_tmo_lp,period_ns,0.889
-bodrog_tmo_lp,power_mw,54.694
-bodrog_tmo_lp,setup_slack_ns,0.051109
+bodrog_tmo_lp,power_mw,54.7405
+bodrog_tmo_lp,setup_slack_ns,0.037003
 bodrog_tmo_lp,synth_cells,29186
 bodrog_tmo_lp,timed_endpoints,35051
-bodrog_tmo_lp,wire_length_um,265243
+bodrog_tmo_lp,wire_length_um,265788
