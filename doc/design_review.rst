@@ -6,7 +6,10 @@ and were given only the requirements and the plan. A second reading of the
 plan and the requirements later raised four more cases (C1 to C4), and the
 weaknesses listed at release 1.0 led to one change in release 1.1 (E1). The plan
 of the 1.25 GHz grade was reviewed against its budgets and mode changes
-(G1 to G5), and its study at 800 ps added S1. Each row
+(G1 to G5), and its study at 800 ps added S1. The plan of the low-power
+revision was reviewed for ordinary operation, mode changes and its budgets
+against release 1.1's per-instance power report (L1, L2), and its power
+study added P1 and P2. Each row
 below gives the failing case as found, its severity, the fix now in
 :doc:`plan`, and the bench run or flow run that covers it. Bench runs are
 named by their `+test=` value.
@@ -226,3 +229,56 @@ named by their `+test=` value.
        repair pass may spend it, down to 8 ps, on the `pix_out_ready`
        ends.
      - The grade's sign-off, hold at FF in both modes.
+   * - L1
+     - An assertion worded on clocking ("a bank is clocked only when one of
+       its vertices is used") fires on the first LUT load of the workload:
+       the load word reaches S11 with a write request and the bank's gate
+       opens with no pixel in S11. In scan shift the gates' test enable
+       opens all nine.
+     - serious
+     - The assertions speak of reads only: a read (`ce_in` high, `we_in`
+       and `scan_en` low) implies that the bank holds one of V0 to V3 of the
+       word in S11, found apart from the read decision. Separately, a gate
+       opens only with its `ce_in` or `scan_en` high.
+     - `workload`, `config` and `scan` with the assertions in, on the RTL
+       and in four states; all 11 runs pass (commit 8c995a8). A copy with
+       a wrong V1 step fired the read assertion, and one with a gate enable
+       of `ce_in | address[0]` fired the gate assertion.
+   * - L2
+     - The clock tree's targets (skew 17.2 ps, port registers within 7.3 ps
+       of the mean) are release 1.0's tree, which release 1.1 kept by ECO
+       and this flow does not rebuild: built from synthesis up, the grade
+       gave 27.5 and 18.0 ps. The new gates lengthen the SRAM branches, and
+       the plan did not hold the mean insertion, to which the chip top
+       balances.
+     - serious
+     - The mean insertion stays within 10 ps of release 1.1's (215.8 ps at
+       SS, 145.8 ps at FF). Skew and port spread are planned from the cause
+       traced on the grade's layout.
+     - The own clock tree check and sign-off's clock figures on the
+       revision, and the boundary check of its models
+       (:doc:`../runs/signoff_10`): mean arrival 223.6 ps at SS and
+       151.2 ps at FF, skew 21.4 ps, port registers within 10.9 ps. The
+       grade's causes are in :doc:`../runs/clock_tree_lp`.
+   * - P1
+     - In the kit's SRAM view a macro draws its clock-pin energy on every
+       edge, `ce_in` high or not, and 1.345 pJ an edge is 27.2 mW for the
+       nine macros. Reading four banks instead of eight therefore saves
+       nothing unless the macro's clock is gated too, and gates alone leave
+       the block at about 65 mW.
+     - serious
+     - Both changes: a gate per SRAM on its `ce_in` term, and reads of the
+       four vertex banks.
+     - :doc:`../runs/power_study` (estimate 55.3 mW) and the revision's
+       sign-off power on the workload, 54.74 mW (:doc:`../runs/signoff_10`).
+   * - P2
+     - Deciding the tetrahedron in S11 puts three 8-bit compares and the
+       bank decode (about 13 levels) on `ce_in` and on the new gate, whose
+       clock leads the registers by about 50 ps.
+     - moderate
+     - The decision is made as the word enters S11, where the access
+       registers had +218 ps at SS in release 1.1, and carried to the
+       select.
+     - :doc:`../runs/power_study` (paths on release 1.1's sign-off
+       database) and the revision's sign-off slack: `access_s11` +173.3 ps
+       at SS, the address registers +127.3 ps.

@@ -164,13 +164,13 @@ Clock insertion and power, from the revision's sign-off against release
      - revision
    * - mean clock arrival at the registers, SS / TT / FF
      - 215.8 / 170.0 / 145.8 ps
-     - 222.6 / 175.5 / 150.7 ps
+     - 223.6 / 176.2 / 151.2 ps
    * - skew at the registers, SS
      - 17.2 ps
-     - 17.9 ps
+     - 21.4 ps
    * - registers on port paths from the mean arrival, SS
      - 7.3 ps
-     - 7.7 ps
+     - 10.9 ps
    * - power on the bench's ``workload`` test, TT
      - 72.4 mW
      - 54.7 mW (SRAMs 38.4 mW)

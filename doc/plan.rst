@@ -737,7 +737,8 @@ The SRAM figures rest on the kit's typical-only view, which has one flat
 clock energy and no split between read, write and idle cycles, and on the
 specification's flat 3 mW per macro, so they are estimates. The view's
 power on the address and write data buses is not counted by sign-off. The
-budget leaves 2.7 mW under the goal.
+budget leaves 2.7 mW under the goal. The revision's sign-off reads
+54.74 mW (:doc:`../runs/signoff_10`).
 
 Tetrahedron decision
 ~~~~~~~~~~~~~~~~~~~~
@@ -776,7 +777,7 @@ every register alike and set the mean insertion near release 1.1's, where
 the same load on a lower net would slow only its part of the tree
 (:doc:`../runs/clock_tree_lp`).
 
-On the revision's routed layout sign-off reads a mean arrival of 222.6 ps
-at SS and 150.7 ps at FF (release 1.1: 215.8 and 145.8 ps) and a skew of
-17.9 ps (17.2 ps), with the port registers within 7.7 ps of the mean
+On the revision's routed layout sign-off reads a mean arrival of 223.6 ps
+at SS and 151.2 ps at FF (release 1.1: 215.8 and 145.8 ps) and a skew of
+21.4 ps (17.2 ps), with the port registers within 10.9 ps of the mean
 (7.3 ps) (:doc:`../runs/signoff_10`).

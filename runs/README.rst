@@ -309,6 +309,33 @@ the commit named, with the change the record describes.
      - n/a
      - n/a
      - 5,876
+   * - :doc:`clock_tree_lp` (SRAM gate structures, tree stage)
+     - working tree, edda49e
+     - clock tree: own check passes
+     - +34.8 (flow)
+     - 0
+     - +24.4 (SS), +9.8 (FF)
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`signoff_10` (low-power revision, first layout)
+     - edda49e
+     - whole sign-off: pass; boundary check fails on `pix_in_cfg`
+     - +51.1
+     - 0
+     - +9.9 (FF)
+     - n/a
+     - 0
+     - 5,938
+   * - :doc:`signoff_10` (low-power revision)
+     - bcaddba
+     - whole sign-off with --record: pass, 54.74 mW
+     - +37.0
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - 0
+     - 5,998
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
@@ -320,6 +347,8 @@ and spare cell pictures (:file:`layout.png`, :file:`clock_tree.png`,
 :doc:`release_1_1`; the pictures with ``_1g25`` are those of the grade's
 layout from the run of :doc:`release_1_2`, whose layout equals that of
 :doc:`signoff_8`. The grade's rows of :file:`signoff.csv` were written by
-the run of :doc:`signoff_8`.
+the run of :doc:`signoff_8`, the revision's by that of :doc:`signoff_10`.
+The pictures with ``_lp`` are those of the revision's layout of
+:doc:`signoff_10`, drawn by its final stage and ``make ir-map``.
 Slacks from the sign-off runs are the tool's own, with extracted
 parasitics; the others are the flow's.
