@@ -130,6 +130,90 @@ The tetrahedron decision sits on the S10-to-S11 paths into the LUT row:
 registers +127.3 ps (+122.7 ps), so the decision costs about 45 ps there and
 leaves the address paths the tightest, as the power study expected.
 
+Worst paths by class
+--------------------
+
+Each endpoint's worst path in func mode, setup at SS and hold at FF, tabled
+by ``scripts/path_classes.py`` from the flow's final timing
+(``build/lp/final/classes.md``) and from sign-off's timing alone on the same
+layout (``make timing-classes``). The flow now reads the output ports as
+sign-off does (commit ed28397): within 0.7 ps at SS and 0.5 ps at FF,
+where the grade's flow was 21.7 ps off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup, flow
+     - setup, sign-off
+     - hold, flow
+     - hold, sign-off
+     - levels (setup / hold, flow)
+   * - ``pix_out_ready``
+     - +37.6
+     - +37.0
+     - +22.3
+     - +22.8
+     - 7 / 4, hold buffers on the ready paths
+   * - other inputs
+     - +124.3
+     - +123.8
+     - +17.3
+     - +17.7
+     - 11 / 3
+   * - outputs
+     - +114.4
+     - +115.1
+     - +48.9
+     - +48.4
+     - 2 / 2
+   * - enable
+     - +168.6
+     - +168.7
+     - +49.4
+     - +49.5
+     - 8 / 1
+   * - SRAM inputs
+     - +139.5
+     - +140.1
+     - +17.4
+     - +17.4
+     - 13 / 1
+   * - SRAM reads
+     - +433.8
+     - no endpoint's worst
+     - +144.0
+     - no endpoint's worst
+     - 3 / 1
+   * - clock gates (the SRAM gates among them)
+     - +141.7
+     - +141.6
+     - +60.8
+     - +60.8
+     - 7 / 2
+   * - within a unit
+     - +39.3
+     - +39.3
+     - +15.8
+     - +15.9
+     - 18 / 1
+   * - across units
+     - +44.6
+     - +44.7
+     - +18.7
+     - +18.7
+     - 18 / 2
+   * - scan
+     - +618.4
+     - +618.4
+     - +9.2
+     - +9.3
+     - 1 / 0
+
+The worst setup path of the clock gates is the grid buffer's own gate,
+enabled from the prefetcher (``reserve_q[2]``), at +141.6 ps; from the
+enable copies the SRAM gates have 299.9 ps or more.
+
 Power by unit and kind
 ----------------------
 
