@@ -282,6 +282,15 @@ the commit named, with the change the record describes.
      - 8
      - 0
      - 5,964
+   * - :doc:`release_1_3` (all three)
+     - 6b6ad93, from a clean clone
+     - whole sign-off with the release bars: pass on all three
+     - +32.8, +24.5, +37.0
+     - 0
+     - +9.3, +5.9, +9.3 (FF)
+     - n/a
+     - 0
+     - 5,876, 5,964, 5,998
    * - :doc:`signoff_7` (release 1.1 from its own sources)
      - f77185a, from a clean clone
      - whole sign-off: pass, figures equal to :doc:`signoff_6`

@@ -32,7 +32,13 @@ of the chip floorplan:
   Its views stand beside the others as `views/bodrog_tmo_lp*`; the LEF is
   byte-identical to release 1.1's.
 
-{{RELEASE_RUN}}
+The release commit is 6b6ad93. From a clean clone of it with an empty build
+folder and HOME, `make signoff SIGNOFF_FLAGS=--release` rebuilt releases
+1.0 and 1.1, the grade and the revision and gave SIGNOFF PASS on all three,
+31 checks each with the record, and all 27 own steps passed, in 92 minutes
+([record](runs/release_1_3.rst)). Every recorded figure came out equal to
+the records named below, and each layout byte for byte. Later commits add
+only records and documents. What stays open is listed under Open items.
 
 ![Routed layout of the low-power revision, cells coloured by unit](runs/layout_lp.png)
 
@@ -84,8 +90,8 @@ planted fault, the bench with coverage and mutants, the four-state runs of
 the bench, synthesis, floorplan and placement, equivalence of the placed
 netlist with the RTL, the early sign-off of the constraints, the floorplan
 check and the scan shift simulation, each with its failing inputs. It passed
-all 15 steps in 10 minutes from a clean clone of commit af5d512 with an
-empty HOME.
+all 15 steps in 10 minutes 34 seconds from a clean clone of commit 091a45e
+with an empty HOME.
 
 `make signoff` signs off all three. Releases 1.1 and 1.2 are built from
 their release commits' sources in `build/release_1_1/src` and
