@@ -137,23 +137,29 @@ $(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha
 
 route: $(ROUTE)/$(DESIGN).odb
 
-# RELEASES 1.1 AND 1.2
+# RELEASES 1.1, 1.2 AND 1.3
 # Each release is built and signed off from the sources of its release commit, as release 1.0 is built from its
 # own: git gives them into build/release_N_M/src, where their own Makefile builds them alone, with this make's
 # exported settings cleared. Release 1.1 is release 1.0 (its make base) with an ECO. Release 1.2 adds the 1.25 GHz
-# grade, whose Makefile builds it into build/1g25. Each sign-off configuration names a design file whose sources are
+# grade, whose Makefile builds it into build/1g25. Release 1.3, the low-power revision, is built into build/lp of its
+# sources and is the start of release 1.4's metal-only ECO. Each sign-off configuration names a design file whose sources are
 # those of the release commit, and writes its output into the folder where that Makefile's own checks look for it.
 # So no change of this checkout's RTL, constraints, synthesis script or flow settings reaches either release.
 R11_COMMIT = d1a6d90734a4dd1cc6f16c87a80e3352d7cbc320
 R12_COMMIT = fa55cf52880fa456792ae19a53bffcaad6c6abee
+R13_COMMIT = 6b6ad93c5167f002ca130eb3644e7405969dfa8d
 R11        = build/release_1_1
 R12        = build/release_1_2
+R13        = build/release_1_3
 R11_SRC    = $(R11)/src
 R12_SRC    = $(R12)/src
+R13_SRC    = $(R13)/src
 R11_NAME   = release 1.1, commit $(shell echo $(R11_COMMIT) | cut -c1-7)
 R12_NAME   = release 1.2, commit $(shell echo $(R12_COMMIT) | cut -c1-7)
+R13_NAME   = release 1.3, commit $(shell echo $(R13_COMMIT) | cut -c1-7)
 R11_FLOW   = $(R11_SRC)/build/flow
 R12_FLOW   = $(R12_SRC)/build/1g25
+R13_FLOW   = $(R13_SRC)/build/lp
 R11_CONFIG = signoff/$(DESIGN).toml
 R12_CONFIG = signoff/$(DESIGN)_1g25.toml
 R11_SIGNOFF_OUT = $(R11_SRC)/build/signoff/$(DESIGN)
@@ -171,8 +177,8 @@ release_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTE
 
 .PHONY: release-1.1-src release-1.1 signoff-run-1.1 bench-1.1 early-1.1 check-boundary-timing-1.1 \
         test-boundary-timing-1.1 release-1.2-src release-1.2 signoff-run-1.2 bench-1.2 check-boundary-timing-1.2 \
-        test-boundary-timing-1.2
-$(R11_SRC)/Makefile $(R12_SRC)/Makefile: build/release_%/src/Makefile: FORCE
+        test-boundary-timing-1.2 release-1.3-src release-1.3
+$(R11_SRC)/Makefile $(R12_SRC)/Makefile $(R13_SRC)/Makefile: build/release_%/src/Makefile: FORCE
 	@if [ "$$(cat build/release_$*/commit 2>/dev/null)" != "$(R$(subst _,,$*)_COMMIT)" ] || [ ! -f $@ ]; then \
 	    echo "$(@D): the sources of commit $(R$(subst _,,$*)_COMMIT)"; \
 	    rm -rf $(@D) build/release_$*/commit && mkdir -p $(@D) && \
@@ -182,12 +188,14 @@ $(R11_SRC)/Makefile $(R12_SRC)/Makefile: build/release_%/src/Makefile: FORCE
 
 release-1.1-src: $(R11_SRC)/Makefile
 release-1.2-src: $(R12_SRC)/Makefile
+release-1.3-src: $(R13_SRC)/Makefile
 
-# make release-1.1 and make release-1.2 build the synthesized netlist, the final layout and the views of each;
-# make release-1.1-TARGET runs any target of its Makefile there.
+# make release-1.1, release-1.2 and release-1.3 build the synthesized netlist, the final layout and the views of
+# each; make release-1.1-TARGET runs any target of its Makefile there.
 release-1.1: $(R11_SRC)/Makefile
 release-1.2: $(R12_SRC)/Makefile
-release-1.1 release-1.2: release-%:
+release-1.3: $(R13_SRC)/Makefile
+release-1.1 release-1.2 release-1.3: release-%:
 	@echo "make synth final views in $(R$(subst .,,$*)_SRC), $(R$(subst .,,$*)_NAME)"
 	@$(call release_make,$(subst .,,$*)) synth final views
 
@@ -198,6 +206,10 @@ release-1.1-%: $(R11_SRC)/Makefile
 release-1.2-%: $(R12_SRC)/Makefile
 	@echo "make $* in $(R12_SRC), $(R12_NAME)"
 	@$(call release_make,12) $*
+
+release-1.3-%: $(R13_SRC)/Makefile
+	@echo "make $* in $(R13_SRC), $(R13_NAME)"
+	@$(call release_make,13) $*
 
 # The grade's frozen check starts from release 1.1's final DEF.
 signoff-run-1.1: release-1.1
