@@ -328,10 +328,12 @@ Where requests meet
      - Discarded until the next `grid_sof`.
    * - reset
      - `rst_n` low in the middle of a transfer on any port
-     - The transfer in the cycle where the synchronized reset asserts is not
-       made; `pix_in_ready`, `grid_ready` and `pix_out_valid` are low from
-       then until reset ends. Words inside the pipeline and the output queue
-       are lost. Histogram counts, modes, the shadow complete flag, the grid
+     - `pix_in_ready` and `grid_ready` are gated by the synchronized reset,
+       so no input or link transfer is made from the cycle where it asserts.
+       `pix_out_valid` is a register and clears on the edge that ends that
+       cycle, so an output transfer in that cycle is made, and is the last
+       before reset. All three stay low until reset ends. Words inside the
+       pipeline and the output queue are lost. Histogram counts, modes, the shadow complete flag, the grid
        ring and every tag return to their reset values; tables keep their
        contents.
    * - row check
@@ -339,6 +341,12 @@ Where requests meet
      - The row check holds pixels only. A configuration word waiting at the
        pins is taken in the next cycle without a credit, so a packet that
        disables the local unit after its last frame is not held for a grid.
+       The edge that takes a configuration word is not exempt, so while no
+       credit is held a packet moves one word every two cycles.
+   * - row check
+     - a data word outside a packet at a line start without a credit
+     - Taken and ignored. `pix_in_ready` falls behind it, and the next pixel
+       waits for its credit as if the word had not come.
    * - reset
      - an access in the first cycle after `rst_n` rises
      - `pix_in_ready` and `grid_ready` stay low until the synchronized

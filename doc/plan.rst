@@ -286,7 +286,10 @@ The head's accept register holds `pix_in_ready` low:
   that line (the row check, see `Local unit`_). A configuration word that is
   waiting at the pins is exempt, because the accept register's next value
   also takes `pix_in_valid` and `pix_in_cfg` from the pins, and the source
-  must hold an offered word until it is taken.
+  must hold an offered word until it is taken. The edge that takes a
+  configuration word is not exempt, because the word behind it may be a
+  pixel. While no credit is held, a packet therefore moves one word every
+  two cycles, and a stray data word leaves the next pixel to the row check.
 
 `pix_in_ready` is also gated by the synchronized reset, so no word is taken
 in the first cycle of a reset.
@@ -419,10 +422,12 @@ design synchronously, so reset needs running clocks, and it asserts and
 releases two to three cycles after the pin. Control state resets, and so do
 the valid and flag bits of every pipeline slot and of the output queue.
 Other datapath registers, the curve tables, the LUT and the grid buffer have
-no reset. A configuration word acts as it enters its unit's stage (S2 for
-the curve, S11 for the LUT). A word still ahead of that stage when the
-synchronized reset asserts is lost and writes nothing, and the tables keep
-every earlier write. During reset `pix_in_ready`, `grid_ready` and `pix_out_valid` are
+no reset. A curve word writes its knot on the edge that moves it into S2,
+and a `sof` pixel swaps the curve tables on that edge. A LUT word writes its
+bank on the enabled edge that moves it on from S11. A word that has not
+made its write when the synchronized reset asserts is lost and writes
+nothing, a LUT word held in S11 by a stall included, and a `sof` pixel
+still in S1 swaps nothing. The tables keep every earlier write. During reset `pix_in_ready`, `grid_ready` and `pix_out_valid` are
 low. After reset every unit is in bypass and statistics are off.
 
 Scan and clock gating
