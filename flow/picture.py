@@ -40,6 +40,7 @@ LEVEL_COLORS = ["#a50026", "#f46d43", "#d8a200", "#4daf4a", "#17a5b8", "#3a5fcd"
 FAINT_CELL_COLOR = "#e4e4e4"
 SPARE_COLOR = "#d62728"
 ECO_GATE_COLOR = "#1f77b4"
+ECO_NET_COLOR = "#ff9f1c"
 FAINT_DIE_COLOR = "#c4c4c4"
 
 # Scan, clock and very wide nets say nothing about which unit a cell belongs to.
@@ -104,7 +105,7 @@ class Lef:
 
 
 class Def:
-    def __init__(self, path, lef):
+    def __init__(self, path, lef, wired=()):
         self.lef = lef
         self.units = 1000
         self.die = None
@@ -113,6 +114,8 @@ class Def:
         self.pins = []        # name, use, layer, box
         self.nets = {}        # net name to (instance, pin) pairs
         self.pin_nets = {}    # port name to net name
+        self.wired = set(wired)
+        self.wires = collections.defaultdict(list)  # net name to paths of points in dbu, for the nets in wired
         self.read(path)
         if self.die is None or not self.components:
             sys.exit(f"{path}: no die area or no placed components")
@@ -121,6 +124,7 @@ class Def:
         section = None
         words = []
         net = None
+        routed = None
         with open(path) as file:
             for line in file:
                 tokens = line.split()
@@ -143,10 +147,17 @@ class Def:
                 if section == "NETS":
                     if tokens[0] == "-":
                         net = tokens[1]
+                        routed = None
                         self.nets[net] = []
                         tokens = tokens[2:]
                     if net is not None:
+                        if plain(net) in self.wired:
+                            routed = net
                         net = self.add_connections(net, tokens)
+                    if routed is not None:
+                        self.add_wires(routed, tokens)
+                        if tokens and tokens[-1] == ";":
+                            routed = None
                     continue
                 words += tokens
                 if words[-1] == ";":
@@ -171,6 +182,27 @@ class Def:
             elif token == "(":
                 self.nets[net].append((tokens[index + 1], tokens[index + 2]))
         return net
+
+    # Each wire segment is a run of points after a layer name; '*' repeats the last coordinate.
+    def add_wires(self, net, tokens):
+        paths = self.wires[net]
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("ROUTED", "NEW", "FIXED", "COVER"):
+                paths.append([])
+                index += 2
+                continue
+            if token == "RECT":
+                index = tokens.index(")", index) + 1
+                continue
+            if token == "(" and paths:
+                x, y = tokens[index + 1], tokens[index + 2]
+                last = paths[-1][-1] if paths[-1] else (0, 0)
+                paths[-1].append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+                index = tokens.index(")", index) + 1
+                continue
+            index += 1
 
     def add_component(self, words):
         for key in ("PLACED", "FIXED", "COVER"):
@@ -343,8 +375,9 @@ def draw_units(design, lef, layout, top, logic):
 # SPARE PICTURE
 # Spare cells are named GROUP_NN and the ECO's own gates by ECO_PATTERN. Each group is framed and numbered, since
 # its cells are a few um wide.
-def draw_spares(design, lef, layout, top, logic, spare_pattern, eco_pattern):
+def draw_spares(design, lef, layout, top, logic, spare_pattern, eco_pattern, eco_cells=(), eco_nets=()):
     spare, eco = re.compile(spare_pattern), re.compile(eco_pattern)
+    eco_cells = set(eco_cells)
     layers = {"other": 100, "spare": 101, "eco": 102}
     groups = collections.defaultdict(db.Box)
     counts = collections.Counter()
@@ -355,13 +388,31 @@ def draw_spares(design, lef, layout, top, logic, spare_pattern, eco_pattern):
         box = placed_box(lef, design, master, x, y, orientation) * db.Box(
             0, 0, to_dbu(width, design.units), to_dbu(height, design.units))
         found = spare.match(plain(name))
-        kind = "spare" if found else "eco" if eco.match(plain(name)) else "other"
+        kind = "eco" if plain(name) in eco_cells or eco.match(plain(name)) else "spare" if found else "other"
         if found:
             groups[found.group(1)] += box
         counts[kind] += 1
         top.shapes(layout.layer(layers[kind], 0)).insert(box)
+        if kind == "eco" and eco_cells:
+            # A used spare is a few um wide: a ring around it shows where it is.
+            ring = box.enlarged(3 * design.units, 3 * design.units)
+            top.shapes(layout.layer(105, 0)).insert(db.Region(ring) - db.Region(ring.enlarged(-design.units // 2,
+                                                                                               -design.units // 2)))
     if not groups:
         sys.exit(f"no cell matches {spare_pattern}")
+    missing = sorted(eco_cells - {plain(name) for name, *_ in design.components})
+    if missing:
+        sys.exit(f"ECO cells not in the layout: {' '.join(missing)}")
+    wire_count = 0
+    for net in eco_nets:
+        paths = next((paths for name, paths in design.wires.items() if plain(name) == net), None)
+        if not paths:
+            sys.exit(f"ECO net {net} has no routed wire in the layout")
+        for path in paths:
+            points = [db.Point(x, y) for x, y in path]
+            if len(points) > 1:
+                top.shapes(layout.layer(106, 0)).insert(db.Path(points, design.units * 6 // 10))
+                wire_count += 1
     um = 1.0 / design.units
     frame_layer, label_layer = layout.layer(103, 0), layout.layer(104, 0)
     margin = design.units
@@ -372,11 +423,15 @@ def draw_spares(design, lef, layout, top, logic, spare_pattern, eco_pattern):
              valign=db.VAlign.VAlignCenter)
     print(f"PICTURE spare cells {counts['spare']} in {len(groups)} groups, ECO gates {counts['eco']}")
     under = [(2, "#f3f3f3", "#b0b0b0", 1), (100, FAINT_CELL_COLOR, None, 1)]
-    over = [(101, SPARE_COLOR, None, 1), (102, ECO_GATE_COLOR, None, 1), (103, TEXT_COLOR, None, 1),
-            (104, "#ffffff", None, 1)]
-    entries = [(101, f"spare cells ({counts['spare']:,} in {len(groups)} groups, framed and numbered)")]
-    if counts["eco"]:
+    over = [(101, SPARE_COLOR, None, 1), (106, ECO_NET_COLOR, None, 1), (102, ECO_GATE_COLOR, None, 1),
+            (105, ECO_GATE_COLOR, None, 1), (103, TEXT_COLOR, None, 1), (104, "#ffffff", None, 1)]
+    entries = [(101, f"spare cells ({counts['spare']:,} unused in {len(groups)} groups, framed and numbered)")]
+    if eco_cells:
+        entries.append((102, f"spare cells that the ECO connects ({counts['eco']}, ringed)"))
+    elif counts["eco"]:
         entries.append((102, f"SRAM enable gates of the ECO ({counts['eco']} cells)"))
+    if eco_nets:
+        entries.append((106, f"routed wires of the {len(eco_nets)} nets that the ECO connects ({wire_count} segments)"))
     entries.append((100, f"other cells ({counts['other']:,})"))
     notes = ["Macros are outlined with their pin edge in red. Power grid, routing, fillers, decaps and taps "
              "are not drawn."]
@@ -574,11 +629,27 @@ def main():
     parser.add_argument("--spares", metavar="PATTERN",
                         help="draw the spare cells, whose names match PATTERN with the group as its first group")
     parser.add_argument("--eco-cells", default=r"scan_hold_", help="names of the ECO's own gates, with --spares")
+    parser.add_argument("--eco-list", metavar="FILE",
+                        help="with --spares, a table whose lines 'cell NAME' and 'net NAME' mark the spare cells that "
+                             "a metal-only ECO connects and the nets whose wires it routes")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
+    eco_cells, eco_nets = [], []
+    if args.eco_list:
+        with open(args.eco_list) as file:
+            for number, line in enumerate(file, 1):
+                fields = line.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                if len(fields) < 2 or fields[0] not in ("cell", "net"):
+                    sys.exit(f"{args.eco_list}:{number}: expected 'cell NAME' or 'net NAME'")
+                (eco_cells if fields[0] == "cell" else eco_nets).append(fields[1])
+        if not eco_cells:
+            sys.exit(f"{args.eco_list}: no ECO cell")
+
     lef = Lef(args.lef)
-    design = Def(args.def_file, lef)
+    design = Def(args.def_file, lef, eco_nets)
     missing = sorted({master for _, master, *_ in design.components if master not in lef.sizes})
     if missing:
         sys.exit(f"masters without a LEF size: {' '.join(missing[:20])}")
@@ -595,7 +666,7 @@ def main():
         under, over, entries, columns, notes = draw_clock_tree(design, lef, layout, top, logic, args.clock_port)
     elif args.spares:
         under, over, entries, columns, notes = draw_spares(design, lef, layout, top, logic, args.spares,
-                                                           args.eco_cells)
+                                                           args.eco_cells, eco_cells, eco_nets)
     else:
         under, over, entries, columns, notes = draw_units(design, lef, layout, top, logic)
 
@@ -678,6 +749,10 @@ def main():
     # LEGEND
     legend_layer = layout.layer(30, 0)
     left, bottom, right = die.left * um, die.bottom * um, die.right * um
+    # Labels are about 0.85 of the text size wide a character: take fewer columns where the longest would run into
+    # the next one.
+    longest = max((len(label) for _, label in entries), default=0)
+    columns = max(1, min(columns, int((right - left) // (4.5 + 0.85 * 2.4 * longest + 3))))
     entry_width = (right - left) / columns
     for index, (number, label) in enumerate(entries):
         x = left + entry_width * (index % columns)
