@@ -410,9 +410,51 @@ own-floorplan: $(FINAL)/$(DESIGN).gds
 	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def --config flow/config.mk \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
-own-clock-tree: $(FINAL)/$(DESIGN).gds
-	python3 scripts/check_clock_tree.py $(CTS)/clock_arrivals.tsv --max-skew $(CLOCK_SKEW_LIMIT) \
-	    --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE)
+# The tree stage's arrivals, or with OWN_CLOCK_ROUTED=FOLDER the routed tables that make routed-clock wrote there,
+# as for a layout whose tree was not rebuilt.
+OWN_CLOCK_ROUTED ?=
+own-clock-tree: $(if $(OWN_CLOCK_ROUTED),,$(FINAL)/$(DESIGN).gds)
+	python3 scripts/check_clock_tree.py \
+	    $(if $(OWN_CLOCK_ROUTED),$(call routed_clock_tables,$(OWN_CLOCK_ROUTED)),$(CTS)/clock_arrivals.tsv) \
+	    --max-skew $(CLOCK_SKEW_LIMIT) --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) \
+	    --lead-tolerance $(SRAM_CLOCK_TOLERANCE)
+
+# ROUTED CLOCK
+# The clock of a final layout on its extracted wires, in one session a corner, judged by the own clock tree check with
+# the mean register arrival and the SRAM clock edges as well. A metal-only ECO rebuilds no tree, so its clock is
+# judged here: make routed-clock ROUTED_CLOCK_FINAL=FOLDER, where FOLDER holds the final database and its SPEF. It
+# fails when a limit is missed. It has no make prerequisite, so that a stage that writes FOLDER can call it.
+ROUTED_CLOCK_FINAL ?= $(FINAL)
+ROUTED_CLOCK_OUT   ?= $(ROUTED_CLOCK_FINAL)/clock
+routed_clock_tables = $(1)/clock_arrivals.tsv --slews $(1)/clock_slews.tsv --sram-slew $(SRAM_CLOCK_SLEW) \
+                      --mean-reference slow=$(CLOCK_MEAN_SLOW) --mean-reference fast=$(CLOCK_MEAN_FAST) \
+                      --mean-tolerance $(CLOCK_MEAN_TOLERANCE)
+
+.PHONY: routed-clock test-routed-clock
+routed-clock:
+	test -f $(ROUTED_CLOCK_FINAL)/$(DESIGN).odb && test -f $(ROUTED_CLOCK_FINAL)/$(DESIGN).spef
+	rm -rf $(ROUTED_CLOCK_OUT)
+	mkdir -p $(ROUTED_CLOCK_OUT)
+	for corner in slow fast; do \
+	    FINAL_DB=$(ROUTED_CLOCK_FINAL)/$(DESIGN).odb SPEF=$(ROUTED_CLOCK_FINAL)/$(DESIGN).spef ROUTED_CLOCK_CORNER=$$corner \
+	    OUT_DIR=$(ROUTED_CLOCK_OUT) \
+	        $(LAYOUT) flow/routed_clock.tcl > $(ROUTED_CLOCK_OUT)/clock_$$corner.log 2>&1 || { tail -n 30 $(ROUTED_CLOCK_OUT)/clock_$$corner.log; exit 1; }; \
+	done
+	for table in clock_arrivals clock_slews; do \
+	    awk 'FNR == 1 && NR > 1 { if ($$0 != header) exit 1; next } NR == 1 { header = $$0 } 1' \
+	        $(ROUTED_CLOCK_OUT)/$${table}_slow.tsv $(ROUTED_CLOCK_OUT)/$${table}_fast.tsv > $(ROUTED_CLOCK_OUT)/$$table.tsv \
+	        || { echo "$(ROUTED_CLOCK_OUT): the two corners' $$table tables have different columns"; exit 1; }; \
+	done
+	python3 scripts/check_clock_tree.py $(call routed_clock_tables,$(ROUTED_CLOCK_OUT)) --max-skew $(CLOCK_SKEW_LIMIT) \
+	    --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE) \
+	    | tee $(ROUTED_CLOCK_OUT)/check.txt
+
+# Copies of the routed tables with one fault each must fail the check.
+test-routed-clock:
+	python3 scripts/test_check_clock_tree.py --tables $(ROUTED_CLOCK_OUT) --work $(ROUTED_CLOCK_OUT)/faults \
+	    --sram-slew $(SRAM_CLOCK_SLEW) --mean-reference slow=$(CLOCK_MEAN_SLOW) --mean-reference fast=$(CLOCK_MEAN_FAST) \
+	    --mean-tolerance $(CLOCK_MEAN_TOLERANCE) -- --max-skew $(CLOCK_SKEW_LIMIT) --port-window $(PORT_SKEW_WINDOW) \
+	    --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE)
 
 # The enable's worst setup slack by endpoint group on the final layout, the record of the specification's
 # requirement 8.

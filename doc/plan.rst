@@ -786,3 +786,12 @@ On the revision's routed layout sign-off reads a mean arrival of 223.6 ps
 at SS and 151.2 ps at FF (release 1.1: 215.8 and 145.8 ps) and a skew of
 21.4 ps (17.2 ps), with the port registers within 10.9 ps of the mean
 (7.3 ps) (:doc:`../runs/signoff_10`).
+
+The tree stage reads the mean arrival 23.5 ps too late at SS, because its
+estimate puts 38% more capacitance on the root's net than extraction finds
+on its wide, widely spaced wires, so the mean bound is judged on the routed
+layout. ``make routed-clock`` times the final database on its SPEF, one
+corner a session, and the own clock tree check then also holds the mean
+register arrival within 10 ps of release 1.1's and every SRAM's clock edge
+to 80 ps at SS. The ECO of a later release, which rebuilds no tree, is
+judged the same way (:doc:`../runs/routed_clock`).

@@ -20,7 +20,7 @@ proc port_registers {} {
     set outputs [get_ports -filter "direction == output" *]
     set found {}
     foreach mode $::env(MODES) {
-        set_mode ${mode}_slow
+        set_mode ${mode}_[lindex $::timing_corners 0]
         foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
             set end [get_property $path endpoint]
             if {[get_property $end is_port]} continue
@@ -40,8 +40,8 @@ proc port_registers {} {
     return [dict values $found]
 }
 
-# One line for each register, clock gate and SRAM clock pin at both corners of the first mode: its kind, the SRAM
-# it launches into or clocks if any, and the early and late arrival in ps.
+# One line for each register, clock gate and SRAM clock pin at each corner of the session in the first mode: its
+# kind, the SRAM it launches into or clocks if any, and the early and late arrival in ps.
 proc write_clock_arrivals {file launch_registers sram_gates} {
     set port_pins [port_registers]
     set kinds [dict create]
@@ -66,7 +66,7 @@ proc write_clock_arrivals {file launch_registers sram_gates} {
 
     set out [open $file w]
     puts $out "pin\tkind\tsram\tscene\tearly\tlate"
-    foreach corner {slow fast} {
+    foreach corner $::timing_corners {
         set scene [lindex $::env(MODES) 0]_$corner
         dict for {name entry} $kinds {
             lassign $entry pin kind sram
@@ -79,4 +79,56 @@ proc write_clock_arrivals {file launch_registers sram_gates} {
         }
     }
     close $out
+}
+
+# Rising and falling edge at the clock pins of each SRAM and of its gate, with the net that feeds each, and the
+# slowest register and clock gate of the design. A pin's slew property is the worst of the session's scenes, so the
+# session must hold exactly one corner.
+proc write_clock_slews {file sram_gates} {
+    if {[llength $::timing_corners] != 1} { error "clock slews need a session of one corner, not $::timing_corners" }
+    set scene [lindex $::env(MODES) 0]_[lindex $::timing_corners 0]
+    set out [open $file w]
+    puts $out "pin\tkind\tsram\tscene\trise\tfall\tnet"
+    dict for {sram gate} $sram_gates {
+        set sram_pin [get_pins -of_objects [get_cells $sram] -filter "lib_pin_name == clk"]
+        foreach {pin kind} [list [gate_clock_pin $gate] sram_gate $sram_pin sram] {
+            puts $out [join [list [get_full_name $pin] $kind $sram $scene {*}[edge_slews $pin]] \t]
+        }
+    }
+
+    set gate_names [lmap gate [dict values $sram_gates] { get_full_name $gate }]
+    set worst [dict create]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match $::env(SPARE_NAMES) [get_full_name $cell]]} continue
+        if {[get_property $cell ref_name] eq $::env(SRAM_MASTER)} continue
+        set worst [keep_slowest $worst register_worst $pin]
+    }
+    foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+        if {[get_full_name $cell] ni $gate_names} { set worst [keep_slowest $worst gate_worst [gate_clock_pin $cell]] }
+    }
+    foreach kind {register_worst gate_worst} {
+        if {![dict exists $worst $kind]} { error "no clock pin of kind $kind" }
+        set pin [lindex [dict get $worst $kind] 0]
+        puts $out [join [list [get_full_name $pin] $kind - $scene {*}[edge_slews $pin]] \t]
+    }
+    close $out
+}
+
+# The pin with the slowest edge so far under each kind, as {pin slew}.
+proc keep_slowest {worst kind pin} {
+    set slew [tcl::mathfunc::max {*}[lrange [edge_slews $pin] 0 1]]
+    if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 1]} { dict set worst $kind [list $pin $slew] }
+    return $worst
+}
+
+# Rising and falling slew at a pin in ps, and the net that feeds it.
+proc edge_slews {pin} {
+    set slews {}
+    foreach edge {rise fall} {
+        set slew [get_property $pin slew_max_$edge]
+        if {$slew eq "" || $slew eq "INF"} { error "no $edge slew at [get_full_name $pin]" }
+        lappend slews [format %.2f $slew]
+    }
+    return [list {*}$slews [get_full_name [get_nets -of_objects $pin]]]
 }

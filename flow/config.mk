@@ -104,6 +104,12 @@ export SRAM_CLOCK_SLEW      = 80
 # Registers on port paths stay within 5% of the period of the mean clock arrival, which the budgets count from.
 export PORT_SKEW_WINDOW = $(shell echo $$(($(CLOCK_PERIOD) * 5 / 100)))
 export CLOCK_SKEW_LIMIT = 60
+# The chip top balances to release 1.1's mean register clock arrival, which its sign-off read as 215.8 ps at SS and
+# 145.8 ps at FF (runs/signoff_7.rst, tabled in runs/signoff_10.rst). The routed layout must stay within
+# CLOCK_MEAN_TOLERANCE ps of it.
+CLOCK_MEAN_SLOW      = 215.8
+CLOCK_MEAN_FAST      = 145.8
+CLOCK_MEAN_TOLERANCE = 10
 # Hold is repaired on estimated wires. On the layout of commit b8ec571 the fast corner's hold slack fell by 5.8 ps
 # from the repair on global routes to sign-off, so the margin over the SDC's hold uncertainty covers that and 4 ps.
 export HOLD_MARGIN      = 10

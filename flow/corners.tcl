@@ -1,10 +1,14 @@
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
+# A session times SS and FF, unless its script sets ::timing_corners to one of them before sourcing this file.
+if {![info exists ::timing_corners]} { set ::timing_corners {slow fast} }
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 read_lef $::env(SRAM_LEF)
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] { read_liberty $lib }
+foreach corner $::timing_corners {
+    foreach lib $::env([string toupper $corner]_LIBS) { read_liberty $lib }
+}
 read_liberty $::env(SRAM_LIB)
 set_dont_use $::env(LAYOUT_DONT_USE)
 
@@ -16,7 +20,7 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 # view is typical only, so one file serves both corners, and the SDC puts its own derate on it.
 proc scene_names {} {
     set names {}
-    foreach mode $::env(MODES) { foreach corner {slow fast} { lappend names ${mode}_$corner } }
+    foreach mode $::env(MODES) { foreach corner $::timing_corners { lappend names ${mode}_$corner } }
     return $names
 }
 
@@ -39,7 +43,8 @@ proc read_scene_sdc {scene mode} {
 proc read_modes {} {
     set existing [lmap scene [sta::scenes] { $scene name }]
     foreach mode $::env(MODES) {
-        foreach {corner libs} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] {
+        foreach corner $::timing_corners {
+            set libs $::env([string toupper $corner]_LIBS)
             set scene ${mode}_$corner
             read_scene_sdc $scene $mode
             if {$scene ni $existing} {

@@ -102,7 +102,8 @@ proc gate_clock_pin {gate} { return [get_pins -of_objects $gate -filter "lib_pin
 
 # The clock gate in front of each SRAM, by the SRAM's name. The SRAM's clock pin must be the only load of a gate
 # whose own clock pin is on the clock net, so that nothing else rides on the SRAM's clock when the gate moves.
-proc sram_clock_gates {srams clock_net} {
+# Without a clock net, as on a built tree, the gate's clock may come from any net.
+proc sram_clock_gates {srams {clock_net ""}} {
     set found [dict create]
     foreach sram $srams {
         set name [get_full_name $sram]
@@ -125,7 +126,8 @@ proc sram_clock_gates {srams clock_net} {
             error "$name has its clock pin on [get_full_name $driver] of $master, not on a clock gate's output"
         }
         set gate_net [get_nets -quiet -of_objects [gate_clock_pin $gate]]
-        if {![llength $gate_net] || [get_full_name $gate_net] ne $clock_net} {
+        if {$clock_net eq "" && ![llength $gate_net]} { error "[get_full_name $gate], the clock gate of $name, has no clock" }
+        if {$clock_net ne "" && (![llength $gate_net] || [get_full_name $gate_net] ne $clock_net)} {
             error "[get_full_name $gate], the clock gate of $name, does not take its clock from $clock_net"
         }
         dict set found $name $gate

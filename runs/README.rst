@@ -345,6 +345,15 @@ the commit named, with the change the record describes.
      - n/a
      - 0
      - 5,998
+   * - :doc:`routed_clock` (release 1.3's layout, read)
+     - working tree on 6fcbec0
+     - clock of the routed layout: own check passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map

@@ -1,32 +1,58 @@
 import argparse
 import csv
+import math
 import statistics
 import sys
 from collections import defaultdict
 
 KINDS = {"register", "port_register", "gate", "sram_gate", "sram", "launch"}
+SLEW_KINDS = {"sram_gate", "sram", "register_worst", "gate_worst"}
 
 
-def read_arrivals(path):
+def read_table(path, columns, kinds, numbers):
     rows = defaultdict(list)
+    seen = set()
     with open(path, newline="") as file:
         reader = csv.DictReader(file, delimiter="\t")
-        if reader.fieldnames != ["pin", "kind", "sram", "scene", "early", "late"]:
+        if reader.fieldnames != columns:
             raise ValueError(f"{path}: unexpected columns {reader.fieldnames}")
         for line, row in enumerate(reader, start=2):
-            if row["kind"] not in KINDS:
+            if None in row or None in row.values():
+                raise ValueError(f"{path}:{line}: not {len(columns)} fields")
+            if row["kind"] not in kinds:
                 raise ValueError(f"{path}:{line}: unknown kind {row['kind']!r}")
+            key = (row["scene"], row["pin"], row["kind"], row["sram"])
+            if key in seen:
+                raise ValueError(f"{path}:{line}: {row['pin']} is listed twice as {row['kind']} in {row['scene']}")
+            seen.add(key)
             try:
-                early, late = float(row["early"]), float(row["late"])
-            except (TypeError, ValueError):
-                raise ValueError(f"{path}:{line}: arrival is not a number")
-            rows[row["scene"]].append((row["pin"], row["kind"], row["sram"], early, late))
+                values = [float(row[name]) for name in numbers]
+            except ValueError:
+                values = []
+            if len(values) != len(numbers) or not all(math.isfinite(value) for value in values):
+                raise ValueError(f"{path}:{line}: {' or '.join(numbers)} is not a finite number")
+            rows[row["scene"]].append((row["pin"], row["kind"], row["sram"], *values, *(row[name] for name in columns[len(numbers) + 4:])))
     if not rows:
-        raise ValueError(f"{path}: no arrivals")
+        raise ValueError(f"{path}: no rows")
     return rows
 
 
-def judge(scene, rows, args):
+def read_arrivals(path):
+    return read_table(path, ["pin", "kind", "sram", "scene", "early", "late"], KINDS, ["early", "late"])
+
+
+def read_slews(path):
+    return read_table(path, ["pin", "kind", "sram", "scene", "rise", "fall", "net"], SLEW_KINDS, ["rise", "fall"])
+
+
+def scene_of(scenes, suffix):
+    found = [scene for scene in scenes if scene.endswith(suffix)]
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} scenes end in {suffix!r} among {', '.join(sorted(scenes))}, not one")
+    return found[0]
+
+
+def judge(scene, rows, args, mean_reference):
     # The mean and spread go by the middle of early and late, as the port budgets do.
     middle = {pin: (early + late) / 2 for pin, kind, _, early, late in rows if kind in ("register", "port_register")}
     if not middle:
@@ -76,22 +102,77 @@ def judge(scene, rows, args):
         for name, lead in sorted(leads.items()):
             if abs(lead - args.lead) > args.lead_tolerance:
                 faults.append(f"{name} leads its launching registers by {lead:.1f} ps, not {args.lead} +- {args.lead_tolerance}")
+    if mean_reference is not None and abs(mean - mean_reference) > args.mean_tolerance:
+        faults.append(f"mean register arrival {mean:.1f} ps, {mean - mean_reference:+.1f} ps from {mean_reference} ps, "
+                      f"outside +- {args.mean_tolerance} ps")
+    return sorted(sram), [f"{scene}: {fault}" for fault in faults]
+
+
+def judge_slews(scene, rows, srams, args):
+    if not rows:
+        raise ValueError(f"{scene}: no slews")
+    found = defaultdict(dict)
+    for pin, kind, sram, rise, fall, net in rows:
+        found[kind][sram] = (pin, max(rise, fall), net)
+    for kind in ("sram_gate", "sram"):
+        if set(found[kind]) != set(srams):
+            raise ValueError(f"{scene}: no {kind} slew for {', '.join(sorted(set(srams) - set(found[kind]))) or 'none'}, "
+                             f"{kind} slews of unknown SRAMs: {', '.join(sorted(set(found[kind]) - set(srams))) or 'none'}")
+    for kind in ("register_worst", "gate_worst"):
+        if set(found[kind]) != {"-"}:
+            raise ValueError(f"{scene}: no {kind} slew")
+
+    faults = []
+    for name in srams:
+        gate_pin, gate_slew, gate_net = found["sram_gate"][name]
+        _, sram_slew, _ = found["sram"][name]
+        print(f"SLEW {scene} {name} {sram_slew:.1f} ps at the SRAM, {gate_slew:.1f} ps at {gate_pin} on {gate_net}")
+        if sram_slew > args.sram_slew:
+            faults.append(f"{name} has a clock edge of {sram_slew:.1f} ps, over {args.sram_slew} ps")
+    for kind in ("register_worst", "gate_worst"):
+        pin, slew, net = found[kind]["-"]
+        print(f"SLEW {scene} {kind} {slew:.1f} ps at {pin} on {net}")
     return [f"{scene}: {fault}" for fault in faults]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock skew, insertion and SRAM clock lead through the gates after the tree.")
-    parser.add_argument("arrivals", help="clock arrivals written by the clock tree stage")
+    parser = argparse.ArgumentParser(description="Clock skew, insertion, mean arrival, SRAM clock lead through the gates "
+                                                 "and SRAM clock slews, after the tree or on the routed layout.")
+    parser.add_argument("arrivals", help="clock arrivals written by the clock tree stage or from the routed layout")
     parser.add_argument("--max-skew", type=float, required=True, help="ps, over all registers")
     parser.add_argument("--port-window", type=float, required=True, help="ps, port registers from the mean")
     parser.add_argument("--lead", type=float, required=True, help="ps, SRAM clock ahead of its launching registers")
     parser.add_argument("--lead-tolerance", type=float, required=True, help="ps")
     parser.add_argument("--lead-scene", default="slow", help="scene suffix at which the lead is judged")
+    parser.add_argument("--mean-reference", action="append", default=[], metavar="SUFFIX=PS",
+                        help="mean register arrival that the scene ending in SUFFIX must keep")
+    parser.add_argument("--mean-tolerance", type=float, help="ps, mean register arrival from its reference")
+    parser.add_argument("--slews", help="clock slews at the SRAMs and their gates, one set per scene of the arrivals")
+    parser.add_argument("--sram-slew", type=float, help="ps, slowest edge at an SRAM's clock pin")
     args = parser.parse_args()
+    if args.mean_reference and args.mean_tolerance is None:
+        parser.error("--mean-reference needs --mean-tolerance")
+    if (args.slews is None) != (args.sram_slew is None):
+        parser.error("--slews and --sram-slew go together")
 
     try:
         scenes = read_arrivals(args.arrivals)
-        faults = [fault for scene in sorted(scenes) for fault in judge(scene, scenes[scene], args)]
+        references = {}
+        for item in args.mean_reference:
+            suffix, _, value = item.partition("=")
+            try:
+                references[scene_of(scenes, suffix)] = float(value)
+            except ValueError as error:
+                raise ValueError(f"--mean-reference {item}: {error}")
+        slews = read_slews(args.slews) if args.slews else None
+        if slews is not None and set(slews) != set(scenes):
+            raise ValueError(f"slews for {', '.join(sorted(slews))}, arrivals for {', '.join(sorted(scenes))}")
+        faults = []
+        for scene in sorted(scenes):
+            srams, scene_faults = judge(scene, scenes[scene], args, references.get(scene))
+            faults += scene_faults
+            if slews is not None:
+                faults += judge_slews(scene, slews[scene], srams, args)
     except (OSError, ValueError) as error:
         print(f"CLOCK TREE CHECK FAILED: {error}")
         return 1

@@ -1,0 +1,195 @@
+import argparse
+import csv
+import io
+import os
+import statistics
+import subprocess
+import sys
+
+ARRIVALS = "clock_arrivals.tsv"
+SLEWS = "clock_slews.tsv"
+
+
+def read(path):
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file, delimiter="\t")
+        return reader.fieldnames, list(reader)
+
+
+def write(path, columns, rows):
+    text = io.StringIO()
+    writer = csv.DictWriter(text, fieldnames=columns, delimiter="\t", lineterminator="\n")
+    writer.writeheader()
+    writer.writerows(rows)
+    with open(path, "w") as file:
+        file.write(text.getvalue())
+
+
+def scene_of(rows, suffix):
+    scenes = sorted({row["scene"] for row in rows if row["scene"].endswith(suffix)})
+    if len(scenes) != 1:
+        raise SystemExit(f"test_check_clock_tree: {len(scenes)} scenes end in {suffix!r}")
+    return scenes[0]
+
+
+def mean(rows, scene):
+    return statistics.mean((float(row["early"]) + float(row["late"])) / 2 for row in rows
+                           if row["scene"] == scene and row["kind"] in ("register", "port_register"))
+
+
+def shifted(rows, scene, delay):
+    """Every clock pin of the scene later by delay, as a slower root would make it: skew, port spread and leads stay."""
+    return [dict(row, early=f"{float(row['early']) + delay:.3f}", late=f"{float(row['late']) + delay:.3f}")
+            if row["scene"] == scene else row for row in rows]
+
+
+# FAULTS
+# Each returns the changed arrival and slew rows, and the text that the check must print on failing.
+def mean_late(arrivals, slews, options):
+    rows = arrivals
+    for scene in sorted({row["scene"] for row in arrivals}):
+        rows = shifted(rows, scene, 11.0)
+    return rows, slews, "mean register arrival"
+
+
+def mean_over(arrivals, slews, options):
+    suffix, reference = options.references[0]
+    scene = scene_of(arrivals, suffix)
+    target = reference + options.mean_tolerance + 0.5
+    return shifted(arrivals, scene, target - mean(arrivals, scene)), slews, f"{scene}: mean register arrival"
+
+
+def mean_under(arrivals, slews, options):
+    suffix, reference = options.references[-1]
+    scene = scene_of(arrivals, suffix)
+    target = reference - options.mean_tolerance - 0.5
+    return shifted(arrivals, scene, target - mean(arrivals, scene)), slews, f"{scene}: mean register arrival"
+
+
+def late_sram(arrivals, slews, options):
+    scene = scene_of(arrivals, "slow")
+    name = sorted({row["sram"] for row in arrivals if row["kind"] == "sram"})[0]
+    rows = [dict(row, early=f"{float(row['early']) + 30:.3f}", late=f"{float(row['late']) + 30:.3f}")
+            if row["scene"] == scene and row["kind"] == "sram" and row["sram"] == name else row for row in arrivals]
+    return rows, slews, f"{name} leads its launching registers"
+
+
+def slow_sram_edge(arrivals, slews, options):
+    scene = scene_of(slews, "slow")
+    name = sorted({row["sram"] for row in slews if row["kind"] == "sram"})[-1]
+    rows = [dict(row, rise=f"{options.sram_slew + 1:.2f}")
+            if row["scene"] == scene and row["kind"] == "sram" and row["sram"] == name else row for row in slews]
+    return arrivals, rows, f"{name} has a clock edge"
+
+
+def no_fast_arrivals(arrivals, slews, options):
+    scene = scene_of(arrivals, "fast")
+    return [row for row in arrivals if row["scene"] != scene], slews, "CHECK FAILED"
+
+
+def no_fast_slews(arrivals, slews, options):
+    scene = scene_of(slews, "fast")
+    return arrivals, [row for row in slews if row["scene"] != scene], "CHECK FAILED: slews for"
+
+
+def no_gate_slew(arrivals, slews, options):
+    first = next(row for row in slews if row["kind"] == "sram_gate")
+    return arrivals, [row for row in slews if row is not first], "CHECK FAILED"
+
+
+def twice_listed(arrivals, slews, options):
+    first = next(row for row in arrivals if row["kind"] == "register")
+    return arrivals + [dict(first)], slews, "listed twice"
+
+
+def unknown_arrival(arrivals, slews, options):
+    first = next(row for row in arrivals if row["kind"] == "port_register")
+    return [dict(row, late="nan") if row is first else row for row in arrivals], slews, "not a finite number"
+
+
+CASES = [
+    ("mean_late_11", mean_late),
+    ("mean_over", mean_over),
+    ("mean_under", mean_under),
+    ("late_sram", late_sram),
+    ("slow_sram_edge", slow_sram_edge),
+    ("no_fast_arrivals", no_fast_arrivals),
+    ("no_fast_slews", no_fast_slews),
+    ("no_gate_slew", no_gate_slew),
+    ("twice_listed", twice_listed),
+    ("unknown_arrival", unknown_arrival),
+]
+
+
+def run(folder, options):
+    command = [sys.executable, os.path.join(os.path.dirname(__file__), "check_clock_tree.py"),
+               os.path.join(folder, ARRIVALS), "--slews", os.path.join(folder, SLEWS), "--sram-slew", str(options.sram_slew),
+               "--mean-tolerance", str(options.mean_tolerance), *options.check]
+    for suffix, reference in options.references:
+        command += ["--mean-reference", f"{suffix}={reference}"]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="The clock tree check passes on routed tables and fails on broken copies.")
+    parser.add_argument("--tables", required=True, help="folder with the routed clock_arrivals.tsv and clock_slews.tsv")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--sram-slew", type=float, required=True)
+    parser.add_argument("--mean-reference", action="append", required=True, metavar="SUFFIX=PS")
+    parser.add_argument("--mean-tolerance", type=float, required=True)
+    parser.add_argument("check", nargs=argparse.REMAINDER, help="-- and the check's other limits")
+    options = parser.parse_args()
+    options.check = [item for item in options.check if item != "--"]
+    options.references = [(item.partition("=")[0], float(item.partition("=")[2])) for item in options.mean_reference]
+    os.makedirs(options.work, exist_ok=True)
+    arrival_columns, arrivals = read(os.path.join(options.tables, ARRIVALS))
+    slew_columns, slews = read(os.path.join(options.tables, SLEWS))
+
+    failures = 0
+    result = run(options.tables, options)
+    if result.returncode != 0:
+        print(f"FAIL the tables themselves do not pass:\n{result.stdout}{result.stderr}")
+        failures += 1
+    else:
+        print("PASS the tables pass")
+
+    # Just inside the mean bound at both corners must still pass.
+    inside = arrivals
+    for index, (suffix, reference) in enumerate(options.references):
+        scene = scene_of(arrivals, suffix)
+        target = reference + (options.mean_tolerance - 0.5) * (1 if index == 0 else -1)
+        inside = shifted(inside, scene, target - mean(arrivals, scene))
+    folder = os.path.join(options.work, "mean_inside")
+    os.makedirs(folder, exist_ok=True)
+    write(os.path.join(folder, ARRIVALS), arrival_columns, inside)
+    write(os.path.join(folder, SLEWS), slew_columns, slews)
+    result = run(folder, options)
+    if result.returncode == 0:
+        print("PASS mean_inside passes, 0.5 ps inside the bound at each corner")
+    else:
+        print(f"FAIL mean_inside does not pass (exit {result.returncode}):\n{result.stdout}{result.stderr}")
+        failures += 1
+
+    for name, fault in CASES:
+        broken_arrivals, broken_slews, expected = fault(arrivals, slews, options)
+        if broken_arrivals == arrivals and broken_slews == slews:
+            print(f"FAIL {name}: the fault changed nothing")
+            failures += 1
+            continue
+        folder = os.path.join(options.work, name)
+        os.makedirs(folder, exist_ok=True)
+        write(os.path.join(folder, ARRIVALS), arrival_columns, broken_arrivals)
+        write(os.path.join(folder, SLEWS), slew_columns, broken_slews)
+        result = run(folder, options)
+        lines = [line for line in result.stdout.splitlines() if line.startswith("CLOCK TREE") and expected in line]
+        if result.returncode == 1 and lines:
+            print(f"PASS {name} is caught: {lines[0]}")
+        else:
+            print(f"FAIL {name} is not caught with '{expected}' (exit {result.returncode}):\n{result.stdout}{result.stderr}")
+            failures += 1
+    print(f"{failures} failures")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -105,8 +105,11 @@ which also compares the committed views with the rebuilt ones and the pins
 and outline with release 1.1's final layout, and then the own checks: the
 boundary timing and its check on bad models, floorplan, clock tree, the
 enable slack record, the four-state bench and the scan shift on the routed
-netlist. `make release-views` copies the revision's LEF and Liberty files to
-`views/` under names with `_lp`. `make timing-classes` runs sign-off's
+netlist. For a layout whose tree was not rebuilt, `make routed-clock
+ROUTED_CLOCK_FINAL=FOLDER` times the clock of the final database on its
+SPEF and checks it, with the mean arrival held to release 1.1's
+([record](runs/routed_clock.rst)). `make release-views` copies the
+revision's LEF and Liberty files to `views/` under names with `_lp`. `make timing-classes` runs sign-off's
 timing alone on the final layout and tables the worst path of each class
 beside the flow's, and `make power-by-unit` tables the last sign-off's power
 by unit and by kind.
