@@ -544,6 +544,29 @@ bench-4state:
 model-test:
 	python3 -m unittest discover -s model
 
+# PACKETS CASES
+# Each case of the packets run alone, in two and four states, on the RTL of the tree CASES_RTL with this checkout's
+# bench and cases. CASES_EXPECT_FAIL names the cases that must fail on that RTL.
+CASES_RTL ?= .
+CASES_STATES ?= both
+CASES_EXPECT_FAIL ?=
+.PHONY: cases gap-cases compare-rtl
+cases:
+	python3 scripts/run_cases.py --source $(CASES_RTL) --states $(CASES_STATES) \
+	    --work build/cases/$(notdir $(abspath $(CASES_RTL))) $(if $(CASES_EXPECT_FAIL),--expect-fail $(CASES_EXPECT_FAIL))
+
+# Malformed streams with the local unit on, and what the block does with each, on the RTL of CASES_RTL.
+gap-cases:
+	python3 scripts/gap_cases.py --source $(CASES_RTL) --work build/gaps/$(notdir $(abspath $(CASES_RTL)))
+
+# LOCKSTEP COMPARISON
+# Every bench run drives the RTL of COMPARE_CANDIDATE, with that of COMPARE_REFERENCE beside it on the same inputs,
+# and stops at the first cycle where an output differs.
+COMPARE_REFERENCE ?= .
+COMPARE_CANDIDATE ?= .
+compare-rtl:
+	python3 scripts/compare_rtl.py --reference $(COMPARE_REFERENCE) --candidate $(COMPARE_CANDIDATE) --work build/compare/run
+
 # LINT
 # Verilator reads the RTL with the kit's SRAM model and the clock gate's model. Every waiver stands in rtl/lint.vlt
 # with its reason. Verilator does not warn of a variable index that can pass the end of an array, such as a two-bit

@@ -52,7 +52,8 @@
       "+test=midframe",
       "+test=bypass",
       "+test=prefetch",
-      "+test=scan"
+      "+test=scan",
+      "+test=packets"
     ]
   },
   "spec": "doc/plan.rst",

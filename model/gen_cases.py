@@ -307,12 +307,21 @@ def require_change(name, words, variant, grid=(), lut_value=None):
 
 
 # RESET PARTS
-# A part that ends in a curve packet is cut by a reset that the bench times
-# so that the packet's data word is held in S1 by a stalled output. The word
+# A part that ends in a configuration packet is cut by a reset that the bench
+# times so that the packet's last word is held by a stalled output: a curve
+# data word in S1, or the third data word of a LUT bank word in S11. The word
 # is never written, and the three pixels of the part's last frame are lost
-# in the output queue. The next part starts with the shadow that was left.
+# in the output queue. A part in TAKEN_PARTS is cut instead on the edge that
+# takes its next-to-last word, a configuration word without eof. Its last
+# word is taken on the next edge and is in S1, with en high, when the
+# synchronized reset asserts, so it is lost as well. The next part starts
+# with the tables that were left.
 
 TRAP_PIXELS = 3
+TRAPPED = "trapped"
+TAKEN = "taken"
+TRAP_PACKETS = {TARGET_CURVE: 2, TARGET_LUT: 4}  # header and data words after the trapped frame
+TAKEN_PARTS = ("packets/curve_word_at_reset/a", "packets/sof_pixel_at_reset/a")
 
 
 def trap_tail(pixels, knot, value):
@@ -323,24 +332,34 @@ def trapped(words):
     return bool(words[-1] >> 43)
 
 
-def run_part(words, grid, shadow=None, lut=None, cut=None):
-    model = TmoModel(grid, knots=KNOTS, trace=True, shadow=shadow, lut=lut)
+def run_part(words, grid, shadow=None, lut=None, cut=None, active=None):
+    model = TmoModel(grid, knots=KNOTS, trace=True, shadow=shadow, lut=lut, active=active)
     if cut is None:
-        cut = trapped(words)
+        cut = TRAPPED if trapped(words) else None
     if not cut:
         output = model.run(words)
         model.finish()
         return output, model
-    tail = words[-2 - TRAP_PIXELS:]
-    starts = [(word >> 43, (word >> 42) & 1) for word in tail[:TRAP_PIXELS]]
     output = model.run(words[:-1])
-    if (starts != [(0, 1)] + [(0, 0)] * (TRAP_PIXELS - 1) or model.packet != TARGET_CURVE
-            or model.in_frame or model.modes & MODE_STATS or (tail[-2] >> 40) & 1):
-        raise ModelError("a cut part must end with a frame of %d pixels, statistics off, and a curve "
-                         "packet of one data word" % TRAP_PIXELS)
+    if cut == TAKEN:
+        last_but_one = words[-2]
+        if not last_but_one >> 43 or (last_but_one >> 40) & 1 or model.in_frame:
+            raise ModelError("a part cut as a word is taken must end outside a frame with a configuration "
+                             "word without eof and one more word")
+    else:
+        length = TRAP_PACKETS.get(model.packet, 2)
+        tail = words[-length - TRAP_PIXELS:]
+        starts = [(word >> 43, (word >> 42) & 1) for word in tail[:TRAP_PIXELS]]
+        packet_flags = [(word >> 43, (word >> 42) & 1, (word >> 40) & 1) for word in tail[TRAP_PIXELS:]]
+        if (model.packet not in TRAP_PACKETS or starts != [(0, 1)] + [(0, 0)] * (TRAP_PIXELS - 1)
+                or packet_flags[:-1] != [(1, 1, 0)] + [(1, 0, 0)] * (length - 2) or packet_flags[-1][:2] != (1, 0)
+                or model.in_frame or model.modes & MODE_STATS):
+            raise ModelError("a cut part must end with a frame of %d pixels, statistics off, and a curve "
+                             "packet of one data word or a LUT packet of three" % TRAP_PIXELS)
+        output = output[:-TRAP_PIXELS]
     if model.grids_used != len(model.grids):
         raise ModelError("%d grids sent, %d used" % (len(model.grids), model.grids_used))
-    return output[:-TRAP_PIXELS], model
+    return output, model
 
 
 # Reset keeps the LUT, so each part starts from the LUT that the part before
@@ -351,19 +370,30 @@ SHIFTED_PARTS = ("scan/b",)
 
 
 def run_parts(parts):
-    # parts: (name, words, grid) in order; a part after a cut one keeps its shadow
+    # parts: (name, words, grid) in order; a part after a cut one keeps both curve tables
     results = []
     shadow = None
+    active = None
     lut = None
     for name, words, grid in parts:
         shifted = name in SHIFTED_PARTS
-        cut = trapped(words) and not shifted
-        output, model = run_part(words, grid, shadow, lut, cut)
+        if name in TAKEN_PARTS:
+            cut = TAKEN
+        else:
+            cut = TRAPPED if trapped(words) and not shifted else False
+        output, model = run_part(words, grid, shadow, lut, cut, active)
         results.append((name, output, model))
         shadow = model.shadow if cut else None
+        active = model.active if cut else None
         if not shifted:
             lut = model.lut
     return results
+
+
+def case_of(name):
+    # parts of a case are named CASE/a, CASE/b and so on
+    head, _, tail = name.rpartition("/")
+    return head if head and len(tail) == 1 else name
 
 
 def replay(directory, names):
@@ -371,7 +401,7 @@ def replay(directory, names):
     cases = {}
     for name in names:
         words, grid, _ = read_case(os.path.join(directory, name))
-        cases.setdefault(name.split("/")[0], []).append((name, words, grid))
+        cases.setdefault(case_of(name), []).append((name, words, grid))
     results = {}
     for parts in cases.values():
         for name, output, _ in run_parts(parts):
@@ -654,8 +684,105 @@ def case_scan():
     return {"scan/a": (words_a, []), "scan/b": (words_b, []), "scan/c": (words_c, [])}
 
 
+# PACKETS RUN
+# Each case starts from a reset of its own. The stray cases offer a
+# configuration data word with no header and no eof at the line start of an
+# active frame that has no credit yet, once right behind an active frame and
+# once after a reset with the grid held back. The other cases catch a word in
+# the pipeline with a reset.
+
+def stray_word(value):
+    return [pack_input(1, 0, 0, 0, value)]
+
+
+def case_stray_after_frame():
+    rng = random.Random(111)
+    lut = lut_table(MATRIX_WARM, 211, 24)
+    width, height = 128, 16
+    contents = [full_pixels(rng, width, height) for _ in range(2)]
+    grid = grid_words(rng, width, height) + grid_words(rng, width, height)
+    stray = stray_word(mode_value(stats=1))
+
+    def compose(lut_words):
+        words = curve_packet(curve_concave()) + lut_words + modes(1, 1, 1, 0)
+        return words + frame(contents[0], width) + stray + frame(contents[1], width)
+
+    trace = dry_run(compose([]), grid, lut)
+    return {"packets/stray_after_frame": (compose(lut_run_packets(lut, needed_lut_words(trace))), grid)}
+
+
+def case_stray_after_reset():
+    rng = random.Random(112)
+    lut = lut_table(MATRIX_SOFT, 212, 32)
+    width, height = 128, 16
+    pixels = full_pixels(rng, width, height)
+    grid = grid_words(rng, width, height)
+
+    def compose(lut_words):
+        words = curve_packet(curve_s()) + lut_words + modes(1, 1, 1, 0)
+        return words + stray_word(mode_value(stats=1)) + frame(pixels, width)
+
+    trace = dry_run(compose([]), grid, lut)
+    return {"packets/stray_after_reset": (compose(lut_run_packets(lut, needed_lut_words(trace))), grid)}
+
+
+def case_curve_word_at_reset():
+    # Part a ends with a curve header for knot 90 and its data word, which is
+    # in S1 as the reset asserts. Part b swaps the shadow in with a
+    # header-only packet and reads knots 89 to 91.
+    rng = random.Random(113)
+    concave = curve_concave()
+    knot = 90
+    value = CODE_MAX - concave[knot]
+    words_a = curve_packet(concave) + modes(1, 0, 0, 0) + frame(full_pixels(rng, 16, 2), 16)
+    words_a += packet(TARGET_CURVE, knot, [value])
+    words_b = packet(TARGET_CURVE, 0, []) + modes(1, 0, 0, 0)
+    words_b += frame(knot_pixels(rng, 32, 8, (knot - 1, knot, knot + 1)), 32)
+    written = list(concave)
+    written[knot] = value
+    outputs = [TmoModel(knots=KNOTS, shadow=table).run(words_b) for table in (concave, written)]
+    if outputs[0] == outputs[1]:
+        raise ModelError("curve_word_at_reset: a write of knot %d would not show" % knot)
+    return {"packets/curve_word_at_reset/a": (words_a, []), "packets/curve_word_at_reset/b": (words_b, [])}
+
+
+def case_sof_pixel_at_reset():
+    # Part a leaves the concave curve active and the S curve complete in the
+    # shadow, then offers a stray word and a one-pixel frame, whose sof pixel
+    # is in S1 as the reset asserts. Part b maps pixels without a swap.
+    rng = random.Random(114)
+    concave = curve_concave()
+    s_curve = curve_s()
+    words_a = curve_packet(concave) + modes(1, 0, 0, 0) + frame(full_pixels(rng, 16, 2), 16)
+    words_a += curve_packet(s_curve) + stray_word(0) + frame([(2048, 2048, 2048)], 1)
+    differing = [knot for knot in range(KNOTS) if abs(concave[knot] - s_curve[knot]) > 200]
+    words_b = modes(1, 0, 0, 0) + frame(knot_pixels(rng, 32, 8, differing), 32)
+    outputs = [TmoModel(knots=KNOTS, active=table).run(words_b) for table in (concave, s_curve)]
+    if outputs[0] == outputs[1]:
+        raise ModelError("sof_pixel_at_reset: a swap at the reset would not show")
+    return {"packets/sof_pixel_at_reset/a": (words_a, []), "packets/sof_pixel_at_reset/b": (words_b, [])}
+
+
+def case_lut_word_at_reset():
+    # Part a loads the words that part b reads, then traps a LUT packet whose
+    # third data word would overwrite the word of part b's first pixel with
+    # inverted nodes. Part b must read the old word.
+    rng = random.Random(115)
+    lut = lut_table(MATRIX_SOFT, 215, 32)
+    words_b = modes(0, 0, 1, 0) + frame(full_pixels(rng, 16, 4), 16)
+    trace = dry_run(words_b, [], lut)
+    bank, address = trace[0]["corners"][0]
+    inverted = [tuple(CODE_MAX - c for c in node) for node in lut_bank_words(lut)[bank][address]]
+    rewrite = packet(TARGET_LUT, (bank << 8) | address, bank_word_data(inverted))
+    trap = [(4095, 0, 2048), (1000, 3000, 17), (64, 128, 4032)]
+    words_a = lut_run_packets(lut, needed_lut_words(trace)) + frame(trap, TRAP_PIXELS) + rewrite
+    require_change("lut_word_at_reset", words_b, rewrite + words_b, lut_value=lut)
+    return {"packets/lut_word_at_reset/a": (words_a, []), "packets/lut_word_at_reset/b": (words_b, [])}
+
+
 CASES = (case_workload, case_stalls, case_config, case_grid, case_reset, case_status,
-         case_midframe, case_bypass, case_prefetch, case_scan)
+         case_midframe, case_bypass, case_prefetch, case_scan, case_stray_after_frame,
+         case_stray_after_reset, case_curve_word_at_reset, case_sof_pixel_at_reset, case_lut_word_at_reset)
 
 
 # COVERAGE

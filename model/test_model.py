@@ -16,7 +16,10 @@ from tmo_model import ModelError, TmoModel, pack_grid, pack_input, pixel_data
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = ("workload", "stalls", "config", "grid", "reset/a", "reset/b", "reset/c", "reset/d",
-              "status", "midframe", "bypass", "prefetch", "scan/a", "scan/b", "scan/c")
+              "status", "midframe", "bypass", "prefetch", "scan/a", "scan/b", "scan/c",
+              "packets/stray_after_frame", "packets/stray_after_reset", "packets/curve_word_at_reset/a",
+              "packets/curve_word_at_reset/b", "packets/sof_pixel_at_reset/a", "packets/sof_pixel_at_reset/b",
+              "packets/lut_word_at_reset/a", "packets/lut_word_at_reset/b")
 
 
 # STREAM HELPERS
@@ -464,6 +467,45 @@ class ResetPartTest(unittest.TestCase):
         words = packet(2, 0, [0] * 129) + frame([(1, 1, 1)] * 4, 4) + packet(2, 25, [1])
         with self.assertRaises(ModelError):
             gen_cases.run_part(words, [])
+
+    def test_trapped_lut_word_is_lost(self):
+        def inverted(r, g, b):
+            return tuple(4095 - c for c in identity_node(r, g, b))
+
+        pixel = frame([(300, 700, 1100)], 1)
+        bank, address, _ = tm.node_location(1, 2, 4)
+        rewrite = packet(3, (bank << 8) | address,
+                         gen_cases.bank_word_data(tm.lut_bank_words(inverted)[bank][address]))
+        first = gen_cases.full_lut_packets(identity_node) + frame([(1, 1, 1)] * 3, 3) + rewrite
+        results = gen_cases.run_parts([("a", first, []), ("b", modes(gamut=1) + pixel, [])])
+        self.assertEqual(results[0][1], [])
+        self.assertEqual(pixels_of(results[1][1]), [(300, 700, 1100)])
+
+    def test_lut_trap_shape(self):
+        words = packet(3, 0, [0] * 3) + frame([(1, 1, 1)] * 3, 3) + packet(3, 0, [0] * 4)
+        with self.assertRaises(ModelError):
+            gen_cases.run_part(words, [])
+
+    def test_taken_word_is_lost(self):
+        knots = [min(32 * i, 4095) for i in range(129)]
+        first = packet(2, 0, knots) + modes(tone=1) + frame([(800, 800, 800)], 1) + packet(2, 25, [4000])
+        output, model = gen_cases.run_part(first, [], cut=gen_cases.TAKEN)
+        self.assertEqual(pixels_of(output), [(800, 800, 800)])
+        self.assertEqual(model.shadow[25], 800)
+
+    def test_taken_sof_pixel_swaps_nothing(self):
+        ramp = [min(32 * i, 4095) for i in range(129)]
+        flat = [2048] * 129
+        first = packet(2, 0, ramp) + modes(tone=1) + frame([(1, 1, 1)], 1) + packet(2, 0, flat)
+        first += gen_cases.stray_word(0) + frame([(800, 800, 800)], 1)
+        output, model = gen_cases.run_part(first, [], cut=gen_cases.TAKEN)
+        second = tm.TmoModel(knots=129, shadow=model.shadow, active=model.active)
+        self.assertEqual(pixels_of(second.run(modes(tone=1) + frame([(800, 0, 0)], 1))), [(800, 0, 0)])
+
+    def test_taken_cut_shape(self):
+        words = packet(2, 0, [0] * 129) + frame([(1, 1, 1)], 1) + frame([(2, 2, 2)], 1)
+        with self.assertRaises(ModelError):
+            gen_cases.run_part(words, [], cut=gen_cases.TAKEN)
 
     def test_lut_kept_through_reset(self):
         first = gen_cases.full_lut_packets(identity_node) + frame([(1, 1, 1)], 1)

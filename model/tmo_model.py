@@ -207,7 +207,7 @@ def split_grids(grid_words):
 
 class TmoModel:
 
-    def __init__(self, grid_words=(), knots=65, trace=False, shadow=None, lut=None):
+    def __init__(self, grid_words=(), knots=65, trace=False, shadow=None, lut=None, active=None):
         if knots not in (33, 65, 129):
             raise ModelError("KNOTS must be 33, 65 or 129")
         self.knots = knots
@@ -216,7 +216,7 @@ class TmoModel:
         self.modes = 0
         self.histogram = [0] * BINS
         self.shadow = list(shadow) if shadow is not None else [None] * knots
-        self.active = [None] * knots
+        self.active = list(active) if active is not None else [None] * knots
         self.shadow_complete = False
         if lut is not None:
             self.lut = [list(bank) for bank in lut]

@@ -22,6 +22,8 @@ module bodrog_tmo_tb;
   localparam int TRAP_PIXELS      = 3;      // pixels that fill the output queue ahead of a trapped word
   localparam int TRAP_ENTRY       = 16;     // edges from the last of them to the trapped word's acceptance
   localparam int TRAP_RESET       = 20;     // edges from the last of them to rst_n low
+  localparam int CURVE_STAGE      = 1;      // stage that holds a trapped curve word
+  localparam int LUT_STAGE        = 11;     // stage that holds a trapped LUT word
   localparam int QUEUE_WORDS      = 3;      // output queue depth
   localparam int QUEUE_ENTRY      = 17;     // enabled edges from acceptance to the output queue
   localparam int STATUS_WORDS     = 64;
@@ -33,6 +35,10 @@ module bodrog_tmo_tb;
   localparam int CHAIN_MAX        = 2048;   // longest scan chain that the scan run can find
   localparam int CHAIN_MATCH      = 64;     // shift edges that must agree before a chain length is taken
   localparam int SHIFT_RECORD     = CHAIN_MAX + CHAIN_MATCH;
+  localparam int PACKET_CASES     = 5;
+  localparam int CUT_NONE         = 0;
+  localparam int CUT_TAKEN        = 1;      // part a ends as rst_n falls on the edge that takes its next-to-last word
+  localparam int CUT_TRAPPED      = 2;      // part a ends in a LUT word trapped in S11
 
   // Case files are filled with ones before loading. Legal words have zeros in
   // bits [39:36] (pixel words) or [99:98] (grid words), so a short file shows.
@@ -131,6 +137,18 @@ module bodrog_tmo_tb;
   bit    paced;
   int    max_cycles;
 
+  // PACKET CASES
+  string packet_names [PACKET_CASES] = '{"stray_after_frame", "stray_after_reset", "curve_word_at_reset",
+                                         "sof_pixel_at_reset", "lut_word_at_reset"};
+  int    packet_cuts  [PACKET_CASES] = '{CUT_NONE, CUT_NONE, CUT_TAKEN, CUT_TAKEN, CUT_TRAPPED};
+  bit    packet_holds [PACKET_CASES] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0};
+  string case_name = "";
+  bit    packets_run;
+  int    part_case   [2 * PACKET_CASES];
+  int    part_letter [2 * PACKET_CASES];
+  bit    cut_taken;
+  int    cut_cycle = -1;          // edge that took the next-to-last word of a part cut as it is taken, and rst_n fell
+
   // CASE DATA
   logic [43:0] input_words  [MAX_INPUT_WORDS];
   logic [99:0] grid_words   [MAX_GRID_WORDS];
@@ -148,7 +166,9 @@ module bodrog_tmo_tb;
   bit          row_inside   [MAX_GRID_WORDS];   // grid word that is not the first node of a row
   int          local_start  [MAX_FRAMES];       // input index of the first pixel of each frame with the local unit on
   int          local_frames;
-  bit          trap_end;                        // the stream ends in a curve word that the reset must catch in S1
+  bit          trap_end;                        // the stream ends in a curve or LUT word that the reset must catch
+  int          trap_words;                      // words after the trapped frame
+  int          trap_entry;                      // edges from the last trapped pixel to the last word's acceptance
   string       case_dir;
 
   // BENCH STATE
@@ -256,7 +276,7 @@ module bodrog_tmo_tb;
   endfunction
 
   // CASE LOADING
-  task automatic load_case(input string dir, input bit cut);
+  task automatic load_case(input string dir, input int trap_stage);
     int local_en;
     int stats_en;
     logic [3:0] target;
@@ -358,18 +378,29 @@ module bodrog_tmo_tb;
     end
 
     // A cut stream ends with a frame of TRAP_PIXELS pixels, statistics off,
-    // then a curve header and one data word. Those pixels are lost in the
-    // reset and are not in the expected output.
-    trap_end = cut && input_count > TRAP_PIXELS + 2 && input_words[input_count - 1][43];
+    // then a curve header and one data word, or a LUT header and three data
+    // words. Those pixels are lost in the reset and are not in the expected
+    // output.
+    trap_words = trap_stage == LUT_STAGE ? 4 : 2;
+    trap_entry = TRAP_ENTRY + 1 - trap_stage;
+    trap_end = trap_stage > 0 && input_count > TRAP_PIXELS + trap_words && input_words[input_count - 1][43];
     if (trap_end) begin
-      word = input_words[input_count - 2];
-      if (!(word[43] && word[42] && !word[40] && word[35:32] == 4'd2) || input_words[input_count - 1][42] ||
-          !input_words[input_count - 1][40] || stats_en != 0)
-        fail($sformatf("%s does not end with a curve packet of one data word after a frame with statistics off", dir));
-      for (int i = input_count - 2 - TRAP_PIXELS; i < input_count - 2; i++)
-        if (input_words[i][43] || input_words[i][42] != (i == input_count - 2 - TRAP_PIXELS) ||
-            input_words[i][40] != (i == input_count - 3))
-          fail($sformatf("%s: the last frame before the final curve packet must have %0d pixels", dir, TRAP_PIXELS));
+      word = input_words[input_count - trap_words];
+      if (trap_stage == CURVE_STAGE) begin
+        if (!(word[43] && word[42] && !word[40] && word[35:32] == 4'd2) || input_words[input_count - 1][42] ||
+            !input_words[input_count - 1][40] || stats_en != 0)
+          fail($sformatf("%s does not end with a curve packet of one data word after a frame with statistics off", dir));
+      end else begin
+        if (!(word[43] && word[42] && !word[40] && word[35:32] == 4'd3) || stats_en != 0)
+          fail($sformatf("%s does not end with a LUT packet of three data words after a frame with statistics off", dir));
+        for (int i = input_count - 3; i < input_count; i++)
+          if (!input_words[i][43] || input_words[i][42] || input_words[i][40] != (i == input_count - 1))
+            fail($sformatf("%s does not end with a LUT packet of three data words after a frame with statistics off", dir));
+      end
+      for (int i = input_count - trap_words - TRAP_PIXELS; i < input_count - trap_words; i++)
+        if (input_words[i][43] || input_words[i][42] != (i == input_count - trap_words - TRAP_PIXELS) ||
+            input_words[i][40] != (i == input_count - trap_words - 1))
+          fail($sformatf("%s: the last frame before the final packet must have %0d pixels", dir, TRAP_PIXELS));
     end
     trap_stall = 1'b0;
     trap_last_pixel = -1;
@@ -393,16 +424,37 @@ module bodrog_tmo_tb;
 
     $display("CASE %s: %0d input words (%0d pixels), %0d grid words, %0d output words, %0d frames with the local unit on",
              dir, input_count, pixel_count, grid_count, output_count, local_frames);
-    if (trap_end)
+    if (trap_end && trap_stage == CURVE_STAGE)
       $display("CASE %s ends with a curve word that the reset catches in S1", dir);
+    if (trap_end && trap_stage == LUT_STAGE)
+      $display("CASE %s ends with a LUT word that the reset catches in S11", dir);
   endtask
 
   task automatic start_part();
-    if (part_count == 1)
-      load_case({case_root, "/", test_name}, 1'b0);
+    int  index;
+    bit  cut;
+    string dir;
+
+    cut_taken = 1'b0;
+    cut_cycle = -1;
+    if (packets_run) begin
+      index = part_case[part];
+      cut = packet_cuts[index] != CUT_NONE && part_letter[part] == 0;
+      dir = {case_root, "/packets/", packet_names[index]};
+      if (packet_cuts[index] != CUT_NONE)
+        dir = $sformatf("%s/%c", dir, 8'h61 + part_letter[part]);
+      grid_hold = packet_holds[index];
+      load_case(dir, cut && packet_cuts[index] == CUT_TRAPPED ? LUT_STAGE : 0);
+      if (cut && packet_cuts[index] == CUT_TRAPPED && !trap_end)
+        fail($sformatf("%s does not end in a LUT word for the reset to trap in S11", dir));
+      cut_taken = cut && packet_cuts[index] == CUT_TAKEN;
+      if (cut_taken && (input_count < 2 || !input_words[input_count - 2][43] || input_words[input_count - 2][40]))
+        fail($sformatf("%s does not end in a configuration word without eof and one more word", dir));
+    end else if (part_count == 1)
+      load_case({case_root, "/", test_name}, 0);
     else
       load_case($sformatf("%s/%s/%c", case_root, test_name, 8'h61 + part),
-                reset_run && part > 0 && part < part_count - 1);
+                reset_run && part > 0 && part < part_count - 1 ? CURVE_STAGE : 0);
   endtask
 
   // SETTINGS
@@ -414,7 +466,7 @@ module bodrog_tmo_tb;
     void'($value$plusargs("seed=%d", seed));
 
     case (test_name)
-      "workload", "bypass": begin
+      "workload", "bypass", "packets": begin
         input_gap_pct = 0;  grid_gap_pct = 0;  stall_pct = 0;  burst_pct = 0;  grid_hold = 1'b0;
       end
       "stalls", "reset": begin
@@ -445,10 +497,26 @@ module bodrog_tmo_tb;
     paced = test_name == "prefetch";
     ready_held = stall_pct == 0 && burst_pct == 0 && !paced;
     measure_rate = test_name == "workload";
-    check_gaps = ready_held && input_gap_pct == 0 && grid_gap_pct == 0 && !grid_hold;
+    packets_run = test_name == "packets";
+    check_gaps = ready_held && input_gap_pct == 0 && grid_gap_pct == 0 && !grid_hold && !packets_run;
     reset_run = test_name == "reset";
     scan_run = test_name == "scan";
     part_count = reset_run ? RESET_PARTS : scan_run ? SCAN_PARTS : 1;
+
+    // A packets run takes every case in turn, or the one that +case names.
+    if (packets_run) begin
+      void'($value$plusargs("case=%s", case_name));
+      part_count = 0;
+      for (int i = 0; i < PACKET_CASES; i++)
+        if (case_name == "" || case_name == packet_names[i])
+          for (int letter = 0; letter < (packet_cuts[i] == CUT_NONE ? 1 : 2); letter++) begin
+            part_case[part_count] = i;
+            part_letter[part_count] = letter;
+            part_count++;
+          end
+      if (part_count == 0)
+        fail($sformatf("no packets case is named %s", case_name));
+    end
     start_part();
 
     max_cycles = part_count * (100000 + 8 * (input_count + grid_count + output_count));
@@ -586,11 +654,13 @@ module bodrog_tmo_tb;
       accept_cycle[pixels_in] = cycle;
       pixels_in++;
     end
-    if (trap_end && input_index == input_count - 3)
+    if (trap_end && input_index == input_count - trap_words - 1)
       trap_last_pixel = cycle;
-    if (trap_end && input_index >= input_count - 2 && cycle != trap_last_pixel + TRAP_ENTRY + input_index - input_count + 1)
+    if (trap_end && input_index >= input_count - trap_words && cycle != trap_last_pixel + trap_entry + input_index - input_count + 1)
       fail($sformatf("input word %0d taken at cycle %0d, %0d cycles after the last pixel ahead of it, but offered to enter after %0d",
-                     input_index, cycle, cycle - trap_last_pixel, TRAP_ENTRY + input_index - input_count + 1));
+                     input_index, cycle, cycle - trap_last_pixel, trap_entry + input_index - input_count + 1));
+    if (cut_taken && input_index == input_count - 2)
+      cut_cycle = cycle;
     if (hold_after[input_index] > 0)
       input_closed_until = cycle + hold_after[input_index];
     if (paced && !word[43])
@@ -738,24 +808,37 @@ module bodrog_tmo_tb;
     return 1'b1;
   endfunction
 
-  // TRAPPED CURVE WORD
+  // TRAPPED WORD
   // The stream's last frame enters an empty pipeline with pix_out_ready
   // low. Its last pixel fills the three-word queue TRAP_ENTRY + 1 edges after
   // its acceptance and the pipeline stops there, so a word accepted
-  // TRAP_ENTRY edges after it stays in S1 until the reset.
+  // TRAP_ENTRY edges after it stays in S1 until the reset, and one accepted
+  // ten edges earlier stays in S11.
   function automatic bit trap_allows();
     int left;
 
     left = input_count - input_index;
-    if (!trap_end || left > TRAP_PIXELS + 2)
+    if (!trap_end || left > TRAP_PIXELS + trap_words)
       return 1'b1;
-    if (left > 2) begin
+    if (left > trap_words) begin
       if (output_index < output_count)
         return 1'b0;
       trap_stall = 1'b1;
       return 1'b1;
     end
-    return trap_last_pixel >= 0 && cycle >= trap_last_pixel + TRAP_ENTRY - left;
+    return trap_last_pixel >= 0 && cycle >= trap_last_pixel + trap_entry - left;
+  endfunction
+
+  // WORD TAKEN AS THE RESET STARTS
+  // The next-to-last word of a part cut as it is taken waits for the last
+  // expected output, so no pixel is lost in the reset. rst_n falls on the
+  // edge that takes it, and the last word, offered right behind it, is taken
+  // on the next edge. It is in S1 with en high as the synchronized reset
+  // asserts.
+  function automatic bit cut_allows();
+    if (!cut_taken || input_index != input_count - 2)
+      return 1'b1;
+    return output_index >= output_count && grid_index >= grid_count;
   endfunction
 
   // SCAN CHAINS
@@ -811,9 +894,9 @@ module bodrog_tmo_tb;
     logic [63:0] noise;
 
     noise = {$urandom, $urandom};
-    if (phase != START && phase != DRAIN && input_index < input_count && trap_allows() &&
+    if (phase != START && phase != DRAIN && input_index < input_count && trap_allows() && cut_allows() &&
         (offer_first_input || (pix_in_valid === 1'b1 && !input_taken) ||
-         (trap_end && input_index >= input_count - TRAP_PIXELS - 2) || !chance(input_gap_pct))) begin
+         (trap_end && input_index >= input_count - TRAP_PIXELS - trap_words) || !chance(input_gap_pct))) begin
       // An offered word stays at the pins until it is taken.
       word = input_words[input_index];
       pix_in_valid <= 1'b1;
@@ -1016,6 +1099,22 @@ module bodrog_tmo_tb;
             phase_edges = 0;
             reset_length = RESET_ACTED + $urandom_range(6);
           end
+        end else if (cut_taken && cut_cycle == cycle) begin
+          $display("RESET asserted at cycle %0d as input word %0d of %0d is taken, output word %0d of %0d",
+                   cycle, input_index - 1, input_count, output_index, output_count);
+          rst_n <= 1'b0;
+          phase = MID_RESET;
+          phase_edges = 0;
+          reset_length = RESET_ACTED + $urandom_range(6);
+        end else if (packets_run && trap_end) begin
+          if (input_index == input_count && cycle >= trap_last_pixel + TRAP_RESET) begin
+            $display("RESET asserted at cycle %0d: input word %0d of %0d, grid word %0d of %0d, output word %0d of %0d",
+                     cycle, input_index, input_count, grid_index, grid_count, output_index, output_count);
+            rst_n <= 1'b0;
+            phase = MID_RESET;
+            phase_edges = 0;
+            reset_length = RESET_ACTED + $urandom_range(6);
+          end
         end else if (input_index == input_count && grid_index == grid_count && output_index == output_count) begin
           if (scan_run && part == 0) begin
             $display("SCAN shift starts at cycle %0d", cycle);
@@ -1049,7 +1148,13 @@ module bodrog_tmo_tb;
           reset_length = RESET_ACTED + $urandom_range(6);
         end
       MID_RESET:
-        if (phase_edges == reset_length) begin
+        if (cut_taken && phase_edges == 1 && input_index != input_count)
+          fail($sformatf("input word %0d of %s was not taken on the edge after rst_n fell, at cycle %0d, so it was not in S1 as the reset asserted",
+                         input_count - 1, case_dir, cycle));
+        else if (phase_edges == reset_length) begin
+          if (packets_run && (input_index != input_count || grid_index != grid_count || output_index != output_count))
+            fail($sformatf("%s: input word %0d of %0d, grid word %0d of %0d and output word %0d of %0d transferred by the end of its reset",
+                           case_dir, input_index, input_count, grid_index, grid_count, output_index, output_count));
           rst_n <= 1'b1;
           part++;
           start_part();
@@ -1063,8 +1168,16 @@ module bodrog_tmo_tb;
           last_progress = cycle;
         end
       DRAIN:
-        if (phase_edges == DRAIN_CYCLES)
-          finish_run();
+        if (phase_edges == DRAIN_CYCLES) begin
+          if (packets_run && part < part_count - 1) begin
+            $display("RESET asserted at cycle %0d after %s", cycle, case_dir);
+            rst_n <= 1'b0;
+            phase = MID_RESET;
+            phase_edges = 0;
+            reset_length = RESET_ACTED + $urandom_range(6);
+          end else
+            finish_run();
+        end
       default: ;
     endcase
 

@@ -46,7 +46,7 @@ while read -r run; do
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/verilator/bodrog_tmo_tb" $run +cases="$cases" +period_ns=0.889 > "$log" 2>&1 || true
+  "$build/verilator/bodrog_tmo_tb" $run ${BENCH_ARGS:-} +cases="$cases" +period_ns=0.889 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # The simulator's own report follows the bench's last line, each line led by "- ".
   if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
@@ -67,6 +67,7 @@ done <<RUNS
 +test=bypass
 +test=prefetch
 +test=scan
++test=packets
 RUNS
 printf 'total %.2f s\n' "$(echo "$(date +%s.%N) - $start_all" | bc)"
 exit $failed

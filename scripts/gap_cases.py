@@ -1,0 +1,387 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import gen_cases as gc  # noqa: E402
+from run_cases import CannotRun, rtl_files, write_sram_model, two_state_assertions  # noqa: E402
+from tmo_model import TmoModel, write_hex  # noqa: E402
+
+WIDTH = 128
+HEIGHT = 8
+STUCK_LIMIT = 3000
+RUN_TIMEOUT = 120
+
+# The observer holds pix_out_ready high, offers every word as soon as the one
+# before it is taken, and streams the grid freely. It prints each transfer.
+# Where no input word is taken for STUCK_LIMIT cycles it reports the stall,
+# resets the block and goes on with the recovery stream, if there is one.
+OBSERVER = r"""`timescale 1ns/1ps
+
+module gap_observer;
+
+  localparam int STUCK_LIMIT = %(stuck)d;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [7:0] scan_out;
+  logic pix_in_valid = 1'b0;
+  logic pix_in_ready;
+  logic [43:0] word = '0;
+  logic pix_out_valid;
+  logic [35:0] pix_out_data;
+  logic pix_out_sof;
+  logic pix_out_eol;
+  logic pix_out_eof;
+  logic pix_out_status;
+  logic grid_valid = 1'b0;
+  logic grid_ready;
+  logic [99:0] node = '0;
+
+  bodrog_tmo dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out),
+    .pix_in_valid   (pix_in_valid),
+    .pix_in_ready   (pix_in_ready),
+    .pix_in_data    (word[35:0]),
+    .pix_in_sof     (word[42]),
+    .pix_in_eol     (word[41]),
+    .pix_in_eof     (word[40]),
+    .pix_in_cfg     (word[43]),
+    .pix_out_valid  (pix_out_valid),
+    .pix_out_ready  (1'b1),
+    .pix_out_data   (pix_out_data),
+    .pix_out_sof    (pix_out_sof),
+    .pix_out_eol    (pix_out_eol),
+    .pix_out_eof    (pix_out_eof),
+    .pix_out_status (pix_out_status),
+    .grid_valid     (grid_valid),
+    .grid_ready     (grid_ready),
+    .grid_data      ({32'd0, node[95:0]}),
+    .grid_sof       (node[96]),
+    .grid_eol       (node[97])
+  );
+
+  always begin
+    #0.445 clk = 1'b1;
+    #0.444 clk = 1'b0;
+  end
+
+  logic [43:0] inputs [%(inputs)d];
+  logic [99:0] grids [%(grids)d];
+  int input_index = 0;
+  int grid_index = 0;
+  int input_end = %(input_end)d;
+  int grid_end = %(grid_end)d;
+  int reset_at = %(reset_at)d;      // input word after which the block is reset, once the output has drained
+  int cycle = 0;
+  int last_taken = 0;
+  int reset_edges = -1;
+  bit reset_done = 1'b0;
+  bit recovered = 1'b0;
+
+  initial begin
+    $readmemh("%(input_file)s", inputs);
+    $readmemh("%(grid_file)s", grids);
+  end
+
+  task automatic start_reset(input int next_input, input int next_grid, input int last_input, input int last_grid);
+    $display("RESET %%0d", cycle);
+    rst_n <= 1'b0;
+    reset_edges = 1;
+    input_index = next_input;
+    grid_index = next_grid;
+    input_end = last_input;
+    grid_end = last_grid;
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+    if (pix_out_valid)
+      $display("OUT %%0d %%b%%b%%b%%b %%h", cycle, pix_out_status, pix_out_sof, pix_out_eol, pix_out_eof, pix_out_data);
+    if (pix_in_valid && pix_in_ready) begin
+      $display("IN %%0d %%0d", input_index, cycle);
+      input_index++;
+      last_taken = cycle;
+    end
+    if (grid_valid && grid_ready)
+      grid_index++;
+    if (cycle == 10)
+      rst_n <= 1'b1;
+    if (reset_edges > 0)
+      reset_edges++;
+    if (reset_edges == 8) begin
+      rst_n <= 1'b1;
+      reset_edges = -1;
+      last_taken = cycle;
+    end else if (reset_edges < 0 && rst_n) begin
+      if (reset_at >= 0 && !reset_done && input_index > reset_at && cycle - last_taken > 40) begin
+        reset_done = 1'b1;
+        start_reset(%(resume_input)d, %(resume_grid)d, %(main_input_end)d, %(main_grid_end)d);
+      end else if (input_index < input_end && cycle - last_taken > STUCK_LIMIT) begin
+        $display("STUCK %%0d %%0d", cycle, input_index);
+        if (recovered) begin
+          $display("END %%0d", cycle);
+          $finish;
+        end
+        recovered = 1'b1;
+        start_reset(%(recover_input)d, %(recover_grid)d, %(words)d, %(grids)d);
+      end else if (input_index >= input_end && grid_index >= grid_end && cycle - last_taken > 400) begin
+        $display("END %%0d", cycle);
+        $finish;
+      end
+    end
+    pix_in_valid <= rst_n && reset_edges < 0 && input_index < input_end;
+    word <= input_index < input_end ? inputs[input_index] : '0;
+    grid_valid <= rst_n && reset_edges < 0 && grid_index < grid_end;
+    node <= grid_index < grid_end ? grids[grid_index] : '0;
+  end
+
+endmodule
+"""
+
+
+# STREAMS
+
+def set_flags(word, eol=None, eof=None, sof=None):
+    for bit, value in ((41, eol), (40, eof), (42, sof)):
+        if value is not None:
+            word = word | (1 << bit) if value else word & ~(1 << bit)
+    return word
+
+
+class Scenario:
+    # words and grid as sent; the expected data of each pixel sent (None where
+    # no reference applies) and the pixel ranges of frames A, B and C; an
+    # optional reset once a given word is taken; the recovery stream after a
+    # stall
+
+    def __init__(self, name, text):
+        self.name = name
+        self.text = text
+        self.words = []
+        self.grid = []
+        self.expected = []
+        self.frames = []
+        self.reset_at = -1
+        self.resume = (0, 0)
+        self.main_end = None
+        self.recovery = None
+
+
+def build_scenarios():
+    rng = random.Random(120)
+    curve = gc.curve_s()
+    pixels = [gc.full_pixels(rng, WIDTH, HEIGHT) for _ in range(3)]
+    grids = [gc.grid_words(rng, WIDTH, HEIGHT) for _ in range(3)]
+    words = [gc.frame(frame, WIDTH) for frame in pixels]
+    modes = gc.modes(1, 1, 0, 0)
+    setup = gc.curve_packet(curve) + modes
+    frame_pixels = WIDTH * HEIGHT
+    reference = [word & 0xFFFFFFFFF for word in TmoModel(sum(grids, []), knots=gc.KNOTS).run(setup + sum(words, []))]
+    scenarios = []
+
+    def ranges(first):
+        return [(name, first + index * frame_pixels, first + (index + 1) * frame_pixels)
+                for index, name in enumerate("BC")]
+
+    def plain(name, text, change=None, grid_a=None):
+        scenario = Scenario(name, text)
+        sent = list(words[0])
+        if change:
+            change(sent)
+        scenario.words = setup + sent + words[1] + words[2]
+        scenario.grid = (grid_a if grid_a is not None else grids[0]) + grids[1] + grids[2]
+        scenario.expected = list(reference)
+        scenario.frames = [("A", 0, frame_pixels)] + ranges(frame_pixels)
+        scenarios.append(scenario)
+
+    line = WIDTH
+    plain("well_formed", "the same three frames, well formed")
+    plain("missing_eol", "no eol on the last pixel of line 3 of frame A",
+          lambda sent: sent.__setitem__(4 * line - 1, set_flags(sent[4 * line - 1], eol=0)))
+    plain("extra_eol", "an eol on pixel 63 of line 2 of frame A",
+          lambda sent: sent.__setitem__(2 * line + 63, set_flags(sent[2 * line + 63], eol=1)))
+    plain("missing_eof", "no eof on the last pixel of frame A",
+          lambda sent: sent.__setitem__(len(sent) - 1, set_flags(sent[-1], eof=0)))
+    plain("extra_eof", "an eof on the last pixel of line 3 of frame A, lines 4 to 7 follow without sof",
+          lambda sent: sent.__setitem__(4 * line - 1, set_flags(sent[4 * line - 1], eof=1)))
+    plain("sof_mid_frame", "a sof on the first pixel of line 4 of frame A",
+          lambda sent: sent.__setitem__(4 * line, set_flags(sent[4 * line], sof=1)))
+
+    columns = WIDTH // 64 + 1
+    first = grids[0]
+    short_row = first[:columns - 2] + [first[columns - 2] | (1 << 97)] + first[columns:]
+    long_row = first[:columns - 1] + [first[columns - 1] & ~(1 << 97), first[columns - 1] | (1 << 97)] + \
+        first[columns:]
+    plain("short_grid_row", "row 0 of frame A's grid has %d nodes instead of %d" % (columns - 1, columns),
+          grid_a=short_row)
+    plain("long_grid_row", "row 0 of frame A's grid has %d nodes instead of %d" % (columns + 1, columns),
+          grid_a=long_row)
+
+    # A reset once the first pixel of line 4 of frame A is taken and out. The
+    # source then sends the modes again and either restarts frame A at its sof
+    # or goes on with line 4, and frames B and C follow. The grids start again
+    # after the reset. The active curve is kept through the reset.
+    taken = 4 * line + 1
+    restart = TmoModel(sum(grids, []), knots=gc.KNOTS, active=curve, shadow=curve)
+    restart_reference = [word & 0xFFFFFFFFF for word in restart.run(modes + sum(words, []))]
+    for name, text, after, expected in (
+            ("reset_restart", "a reset after the first pixel of line 4 of frame A, then the modes, frame A from "
+             "its sof, and frames B and C", words[0], restart_reference),
+            ("reset_continue", "a reset after the first pixel of line 4 of frame A, then the modes, the rest of "
+             "frame A, and frames B and C", words[0][taken:],
+             [None] * (frame_pixels - taken) + restart_reference[frame_pixels:])):
+        scenario = Scenario(name, text)
+        scenario.words = setup + words[0][:taken] + modes + after + words[1] + words[2]
+        scenario.grid = grids[0] + sum(grids, [])
+        scenario.reset_at = len(setup) + taken - 1
+        scenario.resume = (len(setup) + taken, len(grids[0]))
+        scenario.expected = reference[:taken] + expected
+        scenario.frames = [("A", 0, taken + len(after))] + ranges(taken + len(after))
+        scenarios.append(scenario)
+
+    # After a stall the block is reset and given the modes and frame B alone.
+    for scenario in scenarios:
+        scenario.main_end = (len(scenario.words), len(scenario.grid))
+        scenario.recovery = (len(scenario.words), len(scenario.grid))
+        scenario.words = scenario.words + modes + words[1]
+        scenario.grid = scenario.grid + grids[1]
+    return scenarios, restart_reference[frame_pixels:2 * frame_pixels]
+
+
+# RUNS
+
+def observer_source(scenario, folder):
+    input_file = os.path.join(folder, "inputs.hex")
+    grid_file = os.path.join(folder, "grid.hex")
+    write_hex(input_file, 11, scenario.words)
+    write_hex(grid_file, 25, scenario.grid)
+    if scenario.reset_at >= 0:
+        input_end, grid_end = scenario.reset_at + 1, scenario.resume[1]
+    else:
+        input_end, grid_end = scenario.main_end
+    return OBSERVER % {
+        "stuck": STUCK_LIMIT, "inputs": len(scenario.words), "grids": len(scenario.grid), "input_file": input_file,
+        "grid_file": grid_file, "input_end": input_end, "grid_end": grid_end, "reset_at": scenario.reset_at,
+        "resume_input": scenario.resume[0], "resume_grid": scenario.resume[1], "main_input_end": scenario.main_end[0],
+        "main_grid_end": scenario.main_end[1], "recover_input": scenario.recovery[0],
+        "recover_grid": scenario.recovery[1], "words": len(scenario.words),
+    }
+
+
+def run(scenario, rtl_list, sram, work):
+    folder = os.path.join(work, scenario.name)
+    os.makedirs(folder, exist_ok=True)
+    source = os.path.join(folder, "gap_observer.sv")
+    with open(source, "w") as handle:
+        handle.write(observer_source(scenario, folder))
+    binary = os.path.join(folder, "obj", "gap_observer")
+    log = os.path.join(folder, "build.log")
+    with open(log, "w") as handle:
+        status = subprocess.run(["verilator", "--binary", "--timing", "--assert", "--no-stop-fail", "-Wno-fatal",
+                                 "-j", "4", "--x-initial", "unique", "--x-assign", "unique", "--top-module",
+                                 "gap_observer", "--Mdir", os.path.join(folder, "obj"), "-o", "gap_observer",
+                                 "-f", rtl_list, sram, os.path.join(ROOT, "tb", "cells", "ICGx2_ASAP7_75t_L.sv"),
+                                 source], cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        raise CannotRun("%s: the build failed, see %s" % (scenario.name, log))
+    try:
+        result = subprocess.run([binary], cwd=ROOT, capture_output=True, text=True, timeout=RUN_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        raise CannotRun("%s: time-out after %d s" % (scenario.name, RUN_TIMEOUT))
+    with open(os.path.join(folder, "run.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    return result.stdout + result.stderr
+
+
+def judge(scenario, text, recovery_reference):
+    outputs = []
+    resets = []
+    stuck = None
+    ended = False
+    for line in text.splitlines():
+        fields = line.split()
+        if line.startswith("OUT "):
+            outputs.append(int(fields[3], 16))
+        elif line.startswith("RESET "):
+            resets.append(len(outputs))
+        elif line.startswith("STUCK "):
+            stuck = (int(fields[1]), int(fields[2]))
+        elif line.startswith("END "):
+            ended = True
+    if not ended:
+        raise CannotRun("%s: the observer never ended; last line %r" % (scenario.name, text.splitlines()[-1:]))
+
+    notes = []
+    data = outputs
+    if scenario.reset_at >= 0:
+        notes.append("%d pixels of frame A out before the reset" % (resets[0] if resets else len(outputs)))
+    if stuck:
+        notes.append("input stalled from cycle %d with input word %d waiting, until the reset"
+                     % (stuck[0] - STUCK_LIMIT, stuck[1]))
+        data, recovery = outputs[:resets[-1]], outputs[resets[-1]:]
+        notes.append("after the reset, the modes and frame B alone came out %s"
+                     % ("right" if recovery == recovery_reference else "WRONG (%d words, %d expected)"
+                        % (len(recovery), len(recovery_reference))))
+    else:
+        notes.append("every word taken")
+    for name, start, end in scenario.frames:
+        out = max(0, min(end, len(data)) - start)
+        wrong = [index - start for index in range(start, start + out)
+                 if scenario.expected[index] is not None and data[index] != scenario.expected[index]]
+        unknown = sum(1 for index in range(start, end) if scenario.expected[index] is None)
+        notes.append("frame %s: %d of %d pixels out, %s%s" % (
+            name, out, end - start, "%d differ from the well-formed reference (first at pixel %d)"
+            % (len(wrong), wrong[0]) if wrong else "none differs from the well-formed reference",
+            ", %d pixels without a reference" % unknown if unknown else ""))
+    if len(data) > scenario.frames[-1][2]:
+        notes.append("%d output words more than pixels sent" % (len(data) - scenario.frames[-1][2]))
+    asserted = {}
+    for what, edges in two_state_assertions(text):
+        asserted.setdefault(what, edges[0])
+    if asserted:
+        notes.append("%s" % "; ".join("%s, first at cycle %d" % item for item in asserted.items()))
+    return notes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Drive malformed streams with the local unit on and report what "
+                                                 "the block does.")
+    parser.add_argument("--source", default=ROOT, help="tree whose rtl/files.f gives the RTL")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "gaps"))
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    try:
+        rtl_list = os.path.join(work, "files.f")
+        with open(rtl_list, "w") as handle:
+            handle.write("\n".join(rtl_files(os.path.abspath(args.source))) + "\n")
+        sram = write_sram_model(work)
+        scenarios, recovery_reference = build_scenarios()
+        for scenario in scenarios:
+            if args.names and scenario.name not in args.names:
+                continue
+            notes = judge(scenario, run(scenario, rtl_list, sram, work), recovery_reference)
+            print("%s: %s" % (scenario.name, scenario.text))
+            for note in notes:
+                print("    %s" % note)
+    except CannotRun as error:
+        print("CANNOT RUN %s" % error)
+        return 2
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

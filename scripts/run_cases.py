@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "tools"))
+
+import four_state  # noqa: E402
+
+PERIOD_PS = 889
+FIRST_EDGE_PS = PERIOD_PS - PERIOD_PS // 2  # the bench's first rising edge, its cycle 1
+RUN_TIMEOUT = 300
+SRAM_MODEL = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog",
+                          "fakeram_256x128.v")
+VERILATOR_OPTIONS = ["--binary", "--timing", "--assert", "-Wno-fatal", "-j", "4", "--x-initial", "unique",
+                     "--x-assign", "unique", "--top-module", "bodrog_tmo_tb"]
+
+VERILATOR_ASSERTION = re.compile(r"^\[(\d+)\] %Error: (\S+): Assertion failed in ([^\s:]+)")
+AT_CYCLE = re.compile(r"at cycle (\d+)")
+
+
+class CannotRun(Exception):
+    pass
+
+
+# The kit's model ORs a write into the old word, so every simulation takes a copy that writes the word alone.
+def write_sram_model(work):
+    if not os.path.isfile(SRAM_MODEL):
+        raise CannotRun("no SRAM model at %s" % SRAM_MODEL)
+    with open(SRAM_MODEL) as handle:
+        model = handle.read()
+    corrected = model.replace("<= (wd_in) | (mem[addr_in])", "<= wd_in")
+    if corrected == model:
+        raise CannotRun("the SRAM model correction did not apply to %s" % SRAM_MODEL)
+    sram = os.path.join(work, "fakeram_256x128.v")
+    with open(sram, "w") as handle:
+        handle.write(corrected)
+    return sram
+
+
+# SOURCES
+
+def rtl_files(source):
+    listing = os.path.join(source, "rtl", "files.f")
+    if not os.path.isfile(listing):
+        raise CannotRun("%s has no rtl/files.f" % source)
+    files = []
+    with open(listing) as handle:
+        for line in handle:
+            text = line.split("//", 1)[0].split("#", 1)[0].strip()
+            if not text or text.startswith("+"):
+                continue
+            path = os.path.join(source, text)
+            if not os.path.isfile(path):
+                raise CannotRun("%s names %s, which does not exist" % (listing, text))
+            files.append(os.path.abspath(path))
+    if not files:
+        raise CannotRun("%s lists no file" % listing)
+    return files
+
+
+def prepare(source, work):
+    # The RTL comes from the source tree. The bench, its cases, the clock
+    # gate cell and the corrected SRAM model are this checkout's own.
+    os.makedirs(work, exist_ok=True)
+    rtl_list = os.path.join(work, "files.f")
+    with open(rtl_list, "w") as handle:
+        handle.write("\n".join(rtl_files(source)) + "\n")
+    sram = write_sram_model(work)
+    bench_list = os.path.join(work, "bench.f")
+    with open(bench_list, "w") as handle:
+        handle.write("-f %s\n%s\n%s\n%s\n" % (rtl_list, sram, os.path.join(ROOT, "tb", "cells", "ICGx2_ASAP7_75t_L.sv"),
+                                             os.path.join(ROOT, "tb", "bodrog_tmo_tb.sv")))
+    return rtl_list, bench_list
+
+
+def build_two_state(bench_list, work):
+    binary = os.path.join(work, "verilator", "bodrog_tmo_tb")
+    log = os.path.join(work, "build.log")
+    with open(log, "w") as handle:
+        status = subprocess.run(["verilator"] + VERILATOR_OPTIONS + ["--Mdir", os.path.join(work, "verilator"),
+                                "-o", "bodrog_tmo_tb", "-f", bench_list], cwd=ROOT, stdout=handle,
+                                stderr=subprocess.STDOUT).returncode
+    if status != 0 or not os.path.isfile(binary):
+        raise CannotRun("the two-state build failed, see %s" % log)
+    return binary
+
+
+# RUNS
+
+def run_two_state(binary, cases, name, assertions_on):
+    command = [binary, "+test=packets", "+case=" + name, "+cases=" + cases, "+period_ns=%.3f" % (PERIOD_PS / 1000)]
+    if not assertions_on:
+        command.insert(1, "+verilator+noassert")
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=RUN_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        return None, ""
+    return result.returncode, result.stdout + result.stderr
+
+
+def two_state_assertions(text):
+    # The two-state simulator prints the time in ns, rounded, so the nearest
+    # edge is taken and an edge within 500 ps on the other side is named too.
+    found = []
+    for line in text.splitlines():
+        match = VERILATOR_ASSERTION.match(line)
+        if match:
+            time = int(match.group(1))
+            edges = [cycle for cycle in range(math.floor((time - 500 - FIRST_EDGE_PS) / PERIOD_PS) + 1,
+                                              math.ceil((time + 500 - FIRST_EDGE_PS) / PERIOD_PS) + 2)
+                     if abs(FIRST_EDGE_PS + (cycle - 1) * PERIOD_PS - time) <= 500]
+            found.append(("assertion %s in %s" % (os.path.basename(match.group(2)), match.group(3)), edges))
+    return found
+
+
+def four_state_assertions(text):
+    return [("assertion %s in %s" % (os.path.basename(where), scope), [(time - FIRST_EDGE_PS) // PERIOD_PS + 1])
+            for where, scope, time in four_state.assertions(text)]
+
+
+def bench_failure(line):
+    reason = line[len("BENCH FAIL "):]
+    if "differs from" in reason or "extra output word" in reason or "after all" in reason:
+        kind = "output against the model"
+    elif reason.startswith("no transfer since"):
+        kind = "watchdog"
+    elif reason.startswith("cycle limit"):
+        kind = "cycle limit"
+    else:
+        kind = "bench check"
+    cycles = AT_CYCLE.findall(reason)
+    return "%s: %s" % (kind, reason), [int(cycles[0])] if cycles else []
+
+
+def judge(name, cases, status, text, assertions):
+    # (passed, what fired and where); CannotRun where the log tells nothing
+    if status is None:
+        return False, "time-out after %d s" % RUN_TIMEOUT
+    lines = [line for line in text.splitlines() if not line.startswith("- ")]
+    if not any(line.startswith("CASE %s/packets/%s" % (cases, name)) for line in lines):
+        raise CannotRun("%s: the run never loaded the case (exit %s, last line %r)"
+                        % (name, status, lines[-1] if lines else ""))
+    events = assertions(text)
+    events += [bench_failure(line) for line in lines if line.startswith("BENCH FAIL ")][:1]
+    if status == 0 and lines[-1] == "BENCH PASS" and not events:
+        cycles = [line.split()[-1] for line in lines if line.startswith("FIGURE cycles ")]
+        return True, "%s cycles" % (cycles[-1] if cycles else "?")
+    if not events:
+        raise CannotRun("%s: the run failed (exit %s) and printed no failure that can be read; last line %r"
+                        % (name, status, lines[-1] if lines else ""))
+    what, edges = min(events, key=lambda event: event[1][0] if event[1] else math.inf)
+    if not what.startswith("assertion"):
+        return False, what
+    return False, "%s, at cycle %s" % (what, " or ".join(str(edge) for edge in edges))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run each packets case alone on the RTL of a source tree.")
+    parser.add_argument("--source", default=ROOT, help="tree whose rtl/files.f gives the RTL")
+    parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "cases"))
+    parser.add_argument("--states", choices=("two", "four", "both"), default="both")
+    parser.add_argument("--no-assertions", action="store_true", help="two-state runs with assertions off")
+    parser.add_argument("--expect-fail", nargs="*", default=[], metavar="CASE")
+    parser.add_argument("names", nargs="*", metavar="CASE")
+    args = parser.parse_args()
+
+    cases = os.path.abspath(args.cases)
+    packets = os.path.join(cases, "packets")
+    names = args.names
+    if not names and os.path.isdir(packets):
+        names = sorted(entry for entry in os.listdir(packets) if os.path.isdir(os.path.join(packets, entry)))
+    work = os.path.abspath(args.work)
+    states = ("two", "four") if args.states == "both" else (args.states,)
+    print("RTL of %s, cases of %s" % (os.path.abspath(args.source), cases))
+
+    unexpected = 0
+    try:
+        if not names:
+            raise CannotRun("no case under %s" % packets)
+        rtl_list, bench_list = prepare(os.path.abspath(args.source), work)
+        binary = build_two_state(bench_list, work) if "two" in states else None
+        for name in names:
+            for state in states:
+                if state == "two":
+                    status, text = run_two_state(binary, cases, name, not args.no_assertions)
+                    passed, detail = judge(name, cases, status, text, two_state_assertions)
+                else:
+                    status, text = four_state.run(ROOT, rtl_list, cases, os.path.join(work, "four_state"),
+                                                  "+case=" + name, RUN_TIMEOUT)
+                    passed, detail = judge(name, cases, status, text, four_state_assertions)
+                expected = name not in args.expect_fail
+                if passed != expected:
+                    unexpected += 1
+                print("%-22s %s-state %s  %s%s" % (name, state, "pass" if passed else "FAIL", detail,
+                                                   "" if passed == expected else "  (unexpected)"), flush=True)
+    except CannotRun as error:
+        print("CANNOT RUN %s" % error)
+        return 2
+    print("%d runs, %d not as expected" % (len(names) * len(states), unexpected))
+    return 1 if unexpected else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
