@@ -341,8 +341,9 @@ Where requests meet
      - The row check holds pixels only. A configuration word waiting at the
        pins is taken in the next cycle without a credit, so a packet that
        disables the local unit after its last frame is not held for a grid.
-       The edge that takes a configuration word is not exempt, so while no
-       credit is held a packet moves one word every two cycles.
+       The edge that takes a data word is not exempt, so while no credit is
+       held a packet's data words move one every two cycles. A header keeps
+       the exemption.
    * - row check
      - a data word outside a packet at a line start without a credit
      - Taken and ignored. `pix_in_ready` falls behind it, and the next pixel

@@ -286,10 +286,11 @@ The head's accept register holds `pix_in_ready` low:
   that line (the row check, see `Local unit`_). A configuration word that is
   waiting at the pins is exempt, because the accept register's next value
   also takes `pix_in_valid` and `pix_in_cfg` from the pins, and the source
-  must hold an offered word until it is taken. The edge that takes a
-  configuration word is not exempt, because the word behind it may be a
-  pixel. While no credit is held, a packet therefore moves one word every
-  two cycles, and a stray data word leaves the next pixel to the row check.
+  must hold an offered word until it is taken. The edge that takes a data
+  word is not exempt, because a data word outside a packet may be followed
+  by a pixel, which then waits for its credit. A header is always followed
+  by a word of its packet and keeps the exemption. While no credit is held,
+  the data words of a packet therefore move one every two cycles.
 
 `pix_in_ready` is also gated by the synchronized reset, so no word is taken
 in the first cycle of a reset.

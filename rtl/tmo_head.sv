@@ -313,10 +313,13 @@ module tmo_head
 
   // A configuration word waiting at the pins needs no credit. The source
   // must hold it until it is taken, so a packet that follows an active frame
-  // (one that disables the local unit, say) never waits for a grid.
+  // (one that disables the local unit, say) never waits for a grid. The edge
+  // that takes a data word is not exempt, because a data word outside a
+  // packet may be followed by a pixel. A header is always followed by a word
+  // of its packet and keeps the exemption.
   logic config_waiting;
 
-  assign config_waiting    = pix_in_valid & pix_in_cfg;
+  assign config_waiting    = pix_in_valid & pix_in_cfg & ~(accepted & ~pix_in_sof);
   assign s0_frame_counted  = s0_pixel & s0_eof & stats_en;
   assign hold_status_moved = s0_frame_counted | frame_counted | (s1_status & (s1_bin < 6'd61));
 

@@ -46,8 +46,9 @@ module tmo_tone
   assign header      = in_word.valid & in_word.cfg & in_word.sof;
   assign data_word   = in_word.valid & in_word.cfg & ~in_word.sof;
   assign pixel       = in_word.valid & ~in_word.cfg & ~in_word.status;
-  assign curve_write = data_word & curve_open & in_range;
-  assign swap        = pixel & in_word.sof & shadow_complete;
+  // A word in S1 as the synchronized reset asserts writes nothing
+  assign curve_write = data_word & curve_open & in_range & ~rst;
+  assign swap        = pixel & in_word.sof & shadow_complete & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -57,6 +57,10 @@ reason = "the grid link carries one node in bits [95:0]; bits [127:96] are speci
 patch = "tests/faults/r1_ce_in_enable_only.patch"
 fails = "bench:run/test=prefetch"
 
+[[fault]]
+patch = "tests/faults/e1_exempt_taken_word.patch"
+fails = "bench:run/test=packets"
+
 # RELEASE VIEWS
 [[rebuilt]]
 committed = "views/bodrog_tmo_lp.lef"
