@@ -3,6 +3,7 @@ set -euo pipefail
 netlist=$1
 stages=$2
 out=$3
+reference=${4:-}
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with its
 # inputs one folder below.
@@ -17,6 +18,16 @@ gatesyn ref --top "$DESIGN" "${libraries[@]}" -G KNOTS="$KNOTS" --remove-port sc
     || { tail -n 20 "$out/ref.log"; exit 1; }
 python3 tools/remove_ports.py "$netlist" "$out/in/net.v" "$DESIGN" scan_out
 cp -r "$stages" "$out/in/stages"
+
+# A fourth argument names a reference netlist, such as the patched synthesis of an ECO, which then stands in for
+# the RTL as the golden design. The RTL is still read and its unknowns checked.
+golden="['in/ref.v', 'in/ref.v.boxes']"
+coarse=true
+if [ -n "$reference" ]; then
+    python3 tools/remove_ports.py "$reference" "$out/in/golden.v" "$DESIGN" scan_out
+    golden="['in/golden.v']"
+    coarse=false
+fi
 
 # RTL UNKNOWNS
 # The proof runs with golden_x free, so the netlist must match whatever value an x of the reference takes. Any x,
@@ -122,7 +133,7 @@ tail -n 1 "$out/unknowns.txt"
 
 {
     echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - $golden"
     echo "  - ['in/net.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: '$DESIGN'"
     echo "verilog_design2_top: '$DESIGN'"
@@ -136,7 +147,7 @@ tail -n 1 "$out/unknowns.txt"
     echo "]"
     echo "mode: replace"
     echo "golden_x: free"
-    echo "coarse_cells: true"
+    echo "coarse_cells: $coarse"
     echo "clock: ['clk']"
     echo "constants: {scan_en: 0}"
     echo "hints: ['in/stages']"

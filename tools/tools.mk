@@ -21,10 +21,11 @@ export TIMER_SETTINGS = tools/timer.tcl
 export CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW) -clone_clock_gates
 
 # EQUIVALENCE
-# eqcheck compares the placed netlist with the RTL, with scan_en held at 0 and the scan outputs taken off both.
+# eqcheck compares the placed netlist with the RTL, with scan_en held at 0 and the scan outputs taken off both. A
+# fourth argument names a reference netlist in place of the RTL.
 EQUIVALENCE_TOOL_FILES = tools/equivalence.sh tools/remove_ports.py tools/tools.mk
 define run_equivalence
-	tools/equivalence.sh $(1) $(2) $(3)
+	tools/equivalence.sh $(1) $(2) $(3) $(4)
 endef
 export EQUIVALENCE_BUDGET = 1200
 
