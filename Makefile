@@ -6,10 +6,13 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 
-# This checkout builds the low-power revision of the 1.125 GHz block, from synthesis up. Releases 1.1 and 1.2 are
-# built from their own sources (make release-1.1, make release-1.2).
+# This checkout builds release 1.4: release 1.3's layout of the low-power revision, built from its own sources
+# (make release-1.3), with a metal-only ECO of this checkout's RTL (build/eco). The stages below from synthesis to
+# detailed routing lay the fixed RTL out afresh, which CI runs through placement. Releases 1.1 and 1.2 are built from
+# their own sources (make release-1.1, make release-1.2).
 GRADE      = lp
 BUILD     ?= build/$(GRADE)
+ECO        = build/eco
 SYNTH     = $(BUILD)/synth
 FLOORPLAN = $(BUILD)/floorplan
 PLACE     = $(BUILD)/place
@@ -17,7 +20,7 @@ CTS       = $(BUILD)/cts
 GROUTE    = $(BUILD)/groute
 ROUTE     = $(BUILD)/route
 FINAL     = $(BUILD)/final
-VIEWS     = $(BUILD)/views
+VIEWS     = $(ECO)/views
 EQUIV     = $(BUILD)/equivalence
 CHECK     = $(BUILD)/check
 SIGNOFF   = build/signoff
@@ -269,16 +272,45 @@ define finish_layout
 	grep -E '^(SCAN|CHECK)' $(FINAL)/final.log
 endef
 
+# The steps after the final database, on the folder given as the first argument. The GDS is the second, the third
+# holds more options of the spare cell picture, and the fourth names the sources in the pictures' titles.
+define extract_layout
+	FINAL_DEF=$(1)/$(DESIGN).def SPEF=$(1)/$(DESIGN).spef \
+	    $(EXTRACT) flow/extract.tcl > $(1)/extract.log 2>&1 || { tail -n 30 $(1)/extract.log; false; }
+endef
+
+define time_layout
+	FINAL_DB=$(1)/$(DESIGN).odb SPEF=$(1)/$(DESIGN).spef OUT_DIR=$(1) \
+	    $(LAYOUT) flow/final_timing.tcl > $(1)/timing.log 2>&1 || { tail -n 30 $(1)/timing.log; false; }
+	grep -E '^(TIMING|tns|ENABLE|Design area)' $(1)/timing.log
+	python3 scripts/path_classes.py --setup $(1)/classes_setup.tsv --hold $(1)/classes_hold.tsv \
+	    --title 'extracted wires, func mode, setup at SS and hold at FF' > $(1)/classes.md
+endef
+
 define spare_picture
-	python3 flow/picture.py --spares 'spare_(\d+)_' --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
-	    --title '$(DESIGN) spare cells, $(strip $(RUN_NAME))' -o $(FINAL)/spare_cells.png \
-	    >> $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; false; }
+	python3 flow/picture.py --spares 'spare_(\d+)_' --def $(1)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	    --title '$(DESIGN) spare cells, $(strip $(if $(3),$(3),$(RUN_NAME)))' -o $(1)/spare_cells.png $(2) \
+	    >> $(1)/picture.log 2>&1 || { tail -n 30 $(1)/picture.log; false; }
+endef
+
+define draw_layout
+	python3 scripts/def2gds.py --def $(1)/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) --allow-empty '$(SRAM_MASTER)' \
+	    --top $(DESIGN) -o $(2)
+	python3 flow/picture.py --def $(1)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	    --title '$(DESIGN) final layout, $(strip $(if $(4),$(4),$(RUN_NAME)))' -o $(1)/layout.png \
+	    > $(1)/picture.log 2>&1 || { tail -n 30 $(1)/picture.log; false; }
+	python3 flow/picture.py --clock-tree --def $(1)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	    --title '$(DESIGN) clock tree, $(strip $(if $(4),$(4),$(RUN_NAME)))' -o $(1)/clock_tree.png \
+	    >> $(1)/picture.log 2>&1 || { tail -n 30 $(1)/picture.log; false; }
+	$(call spare_picture,$(1),$(3),$(4))
+	grep '^PICTURE' $(1)/picture.log
 endef
 
 # The spare cell picture alone, for a final layout drawn before the final stage drew it.
 .PHONY: spare-picture
 spare-picture: $(FINAL)/$(DESIGN).gds
-	$(spare_picture)
+	$(call spare_picture,$(FINAL))
 	grep '^PICTURE.*spare' $(FINAL)/picture.log
 
 $(FINAL)/inputs.sha: FORCE | $(ROUTE)/$(DESIGN).odb
@@ -286,24 +318,9 @@ $(FINAL)/inputs.sha: FORCE | $(ROUTE)/$(DESIGN).odb
 
 $(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
 	$(finish_layout)
-	FINAL_DEF=$(FINAL)/$(DESIGN).def SPEF=$(FINAL)/$(DESIGN).spef \
-	    $(EXTRACT) flow/extract.tcl > $(FINAL)/extract.log 2>&1 || { tail -n 30 $(FINAL)/extract.log; false; }
-	FINAL_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/$(DESIGN).spef OUT_DIR=$(FINAL) \
-	    $(LAYOUT) flow/final_timing.tcl > $(FINAL)/timing.log 2>&1 || { tail -n 30 $(FINAL)/timing.log; false; }
-	grep -E '^(TIMING|tns|ENABLE|Design area)' $(FINAL)/timing.log
-	python3 scripts/path_classes.py --setup $(FINAL)/classes_setup.tsv --hold $(FINAL)/classes_hold.tsv \
-	    --title 'extracted wires, func mode, setup at SS and hold at FF' > $(FINAL)/classes.md
-	python3 scripts/def2gds.py --def $(FINAL)/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) --allow-empty '$(SRAM_MASTER)' \
-	    --top $(DESIGN) -o $@
-	python3 flow/picture.py --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
-	    --title '$(DESIGN) final layout, $(strip $(RUN_NAME))' -o $(FINAL)/layout.png \
-	    > $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; false; }
-	python3 flow/picture.py --clock-tree --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
-	    --title '$(DESIGN) clock tree, $(strip $(RUN_NAME))' -o $(FINAL)/clock_tree.png \
-	    >> $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; false; }
-	$(spare_picture)
-	grep '^PICTURE' $(FINAL)/picture.log
+	$(call extract_layout,$(FINAL))
+	$(call time_layout,$(FINAL))
+	$(call draw_layout,$(FINAL),$@)
 
 final: $(FINAL)/$(DESIGN).gds
 
@@ -311,37 +328,137 @@ final: $(FINAL)/$(DESIGN).gds
 VIEW_SCRIPTS = flow/views.tcl flow/timing_view.tcl flow/corners.tcl flow/abstract_obstructions.py flow/liberty_figures.py \
                flow/scan_description.py scripts/scan_shift.py $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
 VIEW_HEADER = Generated by make views from the final layout; make release-views copies it to views/. Do not edit.
+# The views are those of the released layout, the ECO's, with the scan stitch report of release 1.3's placement.
+VIEW_FINAL     = $(ECO)/final
+VIEW_PLACE_LOG = $(R13_FLOW)/place/place.log
 
-$(VIEWS)/inputs.sha: FORCE | $(FINAL)/$(DESIGN).gds
-	$(call stamp,$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef $(FINAL)/$(DESIGN).gds $(PLACE)/place.log \
+$(VIEWS)/inputs.sha: FORCE | $(VIEW_FINAL)/$(DESIGN).gds
+	$(call stamp,$(VIEW_FINAL)/$(DESIGN).odb $(VIEW_FINAL)/$(DESIGN).spef $(VIEW_FINAL)/$(DESIGN).gds $(VIEW_PLACE_LOG) \
 	    $(LAYOUT_COMMON) $(VIEW_SCRIPTS) $(TIMER_SETTINGS))
 
 # The timing models come from the final stage's SPEF, which sign-off's extraction matches, with one corner a session
 # and an SDC without set_driving_cell. All other views are written once.
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 	find $(VIEWS) -mindepth 1 ! -name inputs.sha -delete
-	FINAL_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/$(DESIGN).spef OUT_DIR=$(VIEWS) \
+	FINAL_DB=$(VIEW_FINAL)/$(DESIGN).odb SPEF=$(VIEW_FINAL)/$(DESIGN).spef OUT_DIR=$(VIEWS) \
 	    $(LAYOUT) flow/views.tcl > $(VIEWS)/views.log 2>&1 || { tail -n 30 $(VIEWS)/views.log; false; }
 	python3 flow/abstract_obstructions.py $(VIEWS)/$(DESIGN)_abstract.lef --tech-lef $(TECH_LEF) \
 	    --horizontal-layer $(PIN_LAYER_HORIZONTAL) --vertical-layer $(PIN_LAYER_VERTICAL) --header '$(VIEW_HEADER)' -o $@
 	sed '/set_driving_cell/d' $(CONSTRAINTS_DIR)/func.sdc > $(VIEWS)/func_model.sdc
 	for corner in slow fast; do \
-	    FINAL_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/$(DESIGN).spef VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/func_model.sdc \
+	    FINAL_DB=$(VIEW_FINAL)/$(DESIGN).odb SPEF=$(VIEW_FINAL)/$(DESIGN).spef VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/func_model.sdc \
 	    OUT_DIR=$(VIEWS) \
 	        $(LAYOUT) flow/timing_view.tcl > $(VIEWS)/timing_$$corner.log 2>&1 || { tail -n 30 $(VIEWS)/timing_$$corner.log; exit 1; }; \
 	    python3 flow/liberty_figures.py $(VIEWS)/$(DESIGN)_$${corner}_raw.lib --power $(VIEWS)/$(DESIGN)_$$corner.power.json \
 	        --lef $@ --header '$(VIEW_HEADER)' -o $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 	python3 flow/scan_description.py --netlist $(VIEWS)/$(DESIGN).v --top $(DESIGN) --liberty $(SLOW_LIBS) \
-	    --sram-model $(PLATFORM_DIR)/verilog/$(SRAM_MASTER).v --chains $(SCAN_CHAINS) --stitch-report $(PLACE)/place.log \
+	    --sram-model $(PLATFORM_DIR)/verilog/$(SRAM_MASTER).v --chains $(SCAN_CHAINS) --stitch-report $(VIEW_PLACE_LOG) \
 	    --shift-sdc $(CONSTRAINTS_DIR)/shift.sdc --func-sdc $(CONSTRAINTS_DIR)/func.sdc --spares '$(SPARE_NAMES)' \
 	    --header 'Generated by make views from the final netlist. Do not edit.' -o $(VIEWS)/$(DESIGN)_scan.json
 	mkdir -p $(VIEWS)/constraints
 	cp $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc $(VIEWS)/constraints/
-	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).spef $(VIEWS)/
+	cp $(VIEW_FINAL)/$(DESIGN).gds $(VIEW_FINAL)/$(DESIGN).spef $(VIEWS)/
 	ls $(VIEWS)
 
 views: $(VIEWS)/$(DESIGN).lef
+
+# METAL-ONLY ECO
+# Release 1.4 is release 1.3's final layout with the fixed RTL patched into its spare cells, by wires alone. The
+# patch is derived by hand in $(ECO_PATCH). Its stages: the patched synthesis of release 1.3 (the netlist that
+# sign-off's equiv takes, since a fresh synthesis of the fixed RTL restructures far outside the fix), the patch on
+# the final database, the equivalence proofs before any routing, the incremental routing with its checks, and the
+# final steps of the normal flow. make eco-views writes the hand-off views of build/eco, which sign-off reads with
+# -D build=build/eco.
+ECO_START    = $(R13_FLOW)/final/$(DESIGN)
+ECO_SYNTH    = $(R13_FLOW)/synth/$(DESIGN).v
+ECO_SCRIPTS  = flow/eco.tcl flow/eco_patch.tcl flow/eco_checks.tcl flow/corners.tcl flow/checks.tcl $(ECO_PATCH)
+ECO_SETTINGS = ECO_START_DEF_SHA256=$(ECO_START_DEF_SHA256) ECO_START_NETLIST_SHA256=$(ECO_START_NETLIST_SHA256)
+
+define check_eco_start
+	echo '$(ECO_START_DEF_SHA256)  $(ECO_START).def' | sha256sum --check --quiet \
+	    || { echo "$(ECO_START).def is not release 1.3's final DEF"; false; }
+	echo '$(ECO_START_NETLIST_SHA256)  $(ECO_SYNTH)' | sha256sum --check --quiet \
+	    || { echo "$(ECO_SYNTH) is not release 1.3's synthesized netlist"; false; }
+endef
+
+.PHONY: eco eco-views
+$(ECO)/synth/inputs.sha: FORCE | release-1.3 $(SYNTH)/$(DESIGN).v
+	$(call stamp,$(ECO_SYNTH) $(ECO_START).def $(SYNTH)/$(DESIGN).v $(LAYOUT_COMMON) flow/eco_netlist.tcl \
+	    flow/eco_patch.tcl scripts/compare_cones.py $(ECO_PATCH),$(ECO_SETTINGS))
+
+# The fan-in cone of every endpoint of release 1.3's synthesis is compared with the fresh synthesis of the fixed
+# RTL and with the patched synthesis. cones.txt counts the endpoints whose cones differ, and fresh_cones.txt and
+# patch_cones.txt list them.
+$(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
+	$(check_eco_start)
+	NETLIST=$(ECO_SYNTH) OUT_NETLIST=$@ \
+	    $(LAYOUT) flow/eco_netlist.tcl > $(ECO)/synth/patch.log 2>&1 || { tail -n 30 $(ECO)/synth/patch.log; false; }
+	grep -E '^PATCH eco_' $(ECO)/synth/patch.log
+	{ python3 scripts/compare_cones.py $(ECO_SYNTH) $(SYNTH)/$(DESIGN).v --liberty $(SLOW_LIBS) $(SRAM_LIB) \
+	      --listing $(ECO)/synth/fresh_cones.txt && \
+	  python3 scripts/compare_cones.py $(ECO_SYNTH) $@ --liberty $(SLOW_LIBS) $(SRAM_LIB) \
+	      --listing $(ECO)/synth/patch_cones.txt; } > $(ECO)/synth/cones.txt || { cat $(ECO)/synth/cones.txt; false; }
+	grep -v '^CONES   ' $(ECO)/synth/cones.txt
+
+$(ECO)/patch/inputs.sha: FORCE | release-1.3
+	$(call stamp,$(ECO_START).odb $(ECO_START).def $(ECO_SYNTH) $(LAYOUT_COMMON) $(ECO_SCRIPTS),$(ECO_SETTINGS))
+
+$(ECO)/patch/$(DESIGN).v: $(ECO)/patch/inputs.sha
+	$(check_eco_start)
+	START_DB=$(ECO_START).odb ECO_STEP=patch OUT_DIR=$(ECO)/patch \
+	    $(LAYOUT) flow/eco.tcl > $(ECO)/patch/patch.log 2>&1 || { tail -n 30 $(ECO)/patch/patch.log; false; }
+	grep -E '^ECO' $(ECO)/patch/patch.log
+
+# Before any routing, the patched synthesis is proved against the RTL, and the netlist of the patched database
+# against the patched synthesis. Both take the hints of the fixed RTL's own synthesis. With release 1.3's the
+# first had no answer after 300 s, against 23 s.
+$(ECO)/equivalence/inputs.sha: FORCE | $(ECO)/patch/$(DESIGN).v $(ECO)/synth/$(DESIGN).v $(SYNTH)/$(DESIGN).v
+	$(call stamp,$(ECO)/patch/$(DESIGN).v $(ECO)/synth/$(DESIGN).v $(SYNTH)/$(DESIGN).v $(RTL_FILELIST) $(RTL_FILES) \
+	    $(EQUIVALENCE_TOOL_FILES),$(SETTINGS))
+
+$(ECO)/equivalence/passed: $(ECO)/equivalence/inputs.sha
+	$(call run_equivalence,$(ECO)/synth/$(DESIGN).v,$(SYNTH)/stages,$(ECO)/equivalence/synth)
+	$(call run_equivalence,$(ECO)/patch/$(DESIGN).v,$(SYNTH)/stages,$(ECO)/equivalence/patch,$(ECO)/synth/$(DESIGN).v)
+	touch $@
+
+$(ECO)/route/inputs.sha: FORCE | $(ECO)/equivalence/passed
+	$(call stamp,$(ECO_START).odb $(ECO)/patch/$(DESIGN).v $(LAYOUT_COMMON) $(ECO_SCRIPTS),$(ECO_SETTINGS))
+
+$(ECO)/route/$(DESIGN).odb: $(ECO)/route/inputs.sha
+	rm -f $(ECO)/route/drc.rpt
+	START_DB=$(ECO_START).odb ECO_STEP=route PATCHED_NETLIST=$(ECO)/patch/$(DESIGN).v OUT_DIR=$(ECO)/route \
+	    $(LAYOUT) flow/eco.tcl > $(ECO)/route/route.log 2>&1 || { tail -n 30 $(ECO)/route/route.log; false; }
+	grep -E '^ECO (CELLS|NETS|CLOCK|VIOLATIONS)|^CHECK|DRT-0199' $(ECO)/route/route.log | tail -n 12
+
+# The pictures name the ECO's sources and the start's.
+ECO_RUN_NAME = $(strip $(RUN_NAME)), ECO on the layout of $(R13_NAME)
+ROUTED_CLOCK_SCRIPTS = flow/routed_clock.tcl flow/clock_report.tcl flow/sram_clocks.tcl scripts/check_clock_tree.py
+
+$(ECO)/final/inputs.sha: FORCE | $(ECO)/route/$(DESIGN).odb
+	$(call stamp,$(ECO)/route/$(DESIGN).odb $(LAYOUT_COMMON) $(FINAL_SCRIPTS) flow/finish.tcl $(ROUTED_CLOCK_SCRIPTS))
+
+$(ECO)/final/$(DESIGN).gds: $(ECO)/final/inputs.sha
+	ROUTED_DB=$(ECO)/route/$(DESIGN).odb OUT_DIR=$(ECO)/final \
+	    $(LAYOUT) flow/finish.tcl > $(ECO)/final/final.log 2>&1 || { tail -n 30 $(ECO)/final/final.log; false; }
+	grep -E '^(SCAN|CHECK)' $(ECO)/final/final.log
+	$(call extract_layout,$(ECO)/final)
+	$(MAKE) --no-print-directory routed-clock ROUTED_CLOCK_FINAL=$(ECO)/final ROUTED_CLOCK_OUT=$(ECO)/final/clock
+	$(call time_layout,$(ECO)/final)
+	$(call draw_layout,$(ECO)/final,$@,--eco-list $(ECO)/route/eco_marks.txt,$(ECO_RUN_NAME))
+
+eco: $(ECO)/final/$(DESIGN).gds $(ECO)/synth/$(DESIGN).v
+
+# A moved fill cell, a rerouted clock net and a new strap on M8, each put into release 1.3's layout, must each stop
+# the ECO, and a rerouted signal net must only be counted.
+.PHONY: test-eco-checks
+test-eco-checks: release-1.3
+	mkdir -p $(ECO)
+	START_DB=$(ECO_START).odb $(LAYOUT) flow/test_eco_checks.tcl > $(ECO)/test_checks.log 2>&1 \
+	    || { tail -n 30 $(ECO)/test_checks.log; false; }
+	grep '^TEST' $(ECO)/test_checks.log
+
+eco-views: views
 
 # RELEASE VIEWS
 # The abstract and the two timing models that chip integration takes. They are committed under views/ with the
@@ -370,7 +487,7 @@ BOUNDARY_SIGNOFF = $(SIGNOFF_OUT)
 BOUNDARY_TOLERANCE = 2
 BOUNDARY_ARGS = --lef $(VIEWS)/$(DESIGN).lef --design $(DESIGN) --sdc $(CONSTRAINTS_DIR)/func.sdc \
                 --reference-db $(BOUNDARY_SIGNOFF)/layout/final.odb --signoff-report $(BOUNDARY_SIGNOFF)/report.json \
-                --def $(FINAL)/$(DESIGN).def --libs SS='$(SLOW_LIBS) $(SRAM_LIB)' --libs FF='$(FAST_LIBS) $(SRAM_LIB)' \
+                --def $(VIEW_FINAL)/$(DESIGN).def --libs SS='$(SLOW_LIBS) $(SRAM_LIB)' --libs FF='$(FAST_LIBS) $(SRAM_LIB)' \
                 --spef SS=$(BOUNDARY_SIGNOFF)/parasitics/SS.spef --spef FF=$(BOUNDARY_SIGNOFF)/parasitics/FF.spef \
                 --signoff-timing SS=$(BOUNDARY_SIGNOFF)/timing/func/SS --signoff-timing FF=$(BOUNDARY_SIGNOFF)/timing/func/FF \
                 --tolerance $(BOUNDARY_TOLERANCE) --threads $(THREADS) --cache $(BOUNDARY)/reference
@@ -383,6 +500,31 @@ check-boundary-timing: $(VIEWS)/$(DESIGN).lef
 test-boundary-timing: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/test_check_boundary_timing.py --model $(VIEWS)/$(DESIGN)_slow.lib --corner SS \
 	    --work $(BOUNDARY)/faults -- $(BOUNDARY_ARGS)
+
+# VIEWS AGAINST RELEASE 1.3
+# The abstract must equal release 1.3's, and every Liberty table must stay within 1 ps of release 1.3's but those
+# listed with their cause in views/changes_from_1_3.tsv.
+COMPARE = build/compare
+R13_VIEWS = $(COMPARE)/release_1_3_views
+.PHONY: compare-views test-compare-views
+compare-views: $(VIEWS)/$(DESIGN).lef
+	rm -rf $(R13_VIEWS) && mkdir -p $(R13_VIEWS)
+	for file in $(RELEASE_FILES); do \
+	    git show $(R13_COMMIT):$(RELEASE)/$$(echo $$file | sed 's/^$(DESIGN)/$(DESIGN)_$(GRADE)/') > $(R13_VIEWS)/$$file || exit 1; \
+	done
+	cmp $(R13_VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
+	echo "$(VIEWS)/$(DESIGN).lef equals the abstract of $(R13_NAME)"
+	for corner in slow fast; do \
+	    python3 scripts/compare_liberty.py $(R13_VIEWS)/$(DESIGN)_$$corner.lib $(VIEWS)/$(DESIGN)_$$corner.lib \
+	        --tolerance 1 --explained $(RELEASE)/changes_from_1_3.tsv --corner $$corner || exit 1; \
+	done
+
+# A copy of release 1.3's slow model with one arc 1.5 ps slower, and one without that arc, must each fail.
+test-compare-views:
+	rm -rf $(COMPARE)/faults && mkdir -p $(COMPARE)
+	git show $(R13_COMMIT):$(RELEASE)/$(DESIGN)_$(GRADE)_slow.lib > $(COMPARE)/release_1_3_slow.lib
+	python3 scripts/test_compare_liberty.py --reference $(COMPARE)/release_1_3_slow.lib --pin pix_out_valid \
+	    --work $(COMPARE)/faults -- --tolerance 1
 
 # ABSTRACT AGAINST RELEASE 1.1
 # The revision keeps the pins and outline of release 1.1. Whether its abstract equals 1.1's is reported, not required,
@@ -400,20 +542,21 @@ compare-lef: $(VIEWS)/$(DESIGN).lef
 # checks run by their own Makefiles.
 SIGNOFF_STEPS = signoff-run-1.1 check-boundary-timing-1.1 test-boundary-timing-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS)) \
                 signoff-run-1.2 check-boundary-timing-1.2 test-boundary-timing-1.2 $(addprefix release-1.2-,$(R12_OWN_STEPS)) \
-                signoff-run check-boundary-timing test-boundary-timing own-floorplan own-clock-tree own-enable-slack \
-                bench-4state own-scan-shift
+                release-1.3 signoff-run check-boundary-timing test-boundary-timing compare-views test-compare-views \
+                own-floorplan own-clock-tree test-routed-clock own-enable-slack bench-4state own-scan-shift test-eco-checks \
+                cases errata-1.1 errata-1.2 errata-1.3 compare-1.3
 
-signoff-run: $(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef release-1.1
-	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+signoff-run: $(ECO)/synth/$(DESIGN).v $(ECO)/final/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef release-1.3
+	signoff run $(CONFIG) -D build=$(ECO) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-own-floorplan: $(FINAL)/$(DESIGN).gds
-	python3 scripts/check_floorplan.py --def $(FINAL)/$(DESIGN).def --config flow/config.mk \
+own-floorplan: $(VIEW_FINAL)/$(DESIGN).gds
+	python3 scripts/check_floorplan.py --def $(VIEW_FINAL)/$(DESIGN).def --config flow/config.mk \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
 # The tree stage's arrivals, or with OWN_CLOCK_ROUTED=FOLDER the routed tables that make routed-clock wrote there,
 # as for a layout whose tree was not rebuilt.
-OWN_CLOCK_ROUTED ?=
-own-clock-tree: $(if $(OWN_CLOCK_ROUTED),,$(FINAL)/$(DESIGN).gds)
+OWN_CLOCK_ROUTED ?= $(ECO)/final/clock
+own-clock-tree: $(if $(OWN_CLOCK_ROUTED),$(VIEW_FINAL),$(FINAL))/$(DESIGN).gds
 	python3 scripts/check_clock_tree.py \
 	    $(if $(OWN_CLOCK_ROUTED),$(call routed_clock_tables,$(OWN_CLOCK_ROUTED)),$(CTS)/clock_arrivals.tsv) \
 	    --max-skew $(CLOCK_SKEW_LIMIT) --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) \
@@ -424,7 +567,7 @@ own-clock-tree: $(if $(OWN_CLOCK_ROUTED),,$(FINAL)/$(DESIGN).gds)
 # the mean register arrival and the SRAM clock edges as well. A metal-only ECO rebuilds no tree, so its clock is
 # judged here: make routed-clock ROUTED_CLOCK_FINAL=FOLDER, where FOLDER holds the final database and its SPEF. It
 # fails when a limit is missed. It has no make prerequisite, so that a stage that writes FOLDER can call it.
-ROUTED_CLOCK_FINAL ?= $(FINAL)
+ROUTED_CLOCK_FINAL ?= $(VIEW_FINAL)
 ROUTED_CLOCK_OUT   ?= $(ROUTED_CLOCK_FINAL)/clock
 routed_clock_tables = $(1)/clock_arrivals.tsv --slews $(1)/clock_slews.tsv --sram-slew $(SRAM_CLOCK_SLEW) \
                       --mean-reference slow=$(CLOCK_MEAN_SLOW) --mean-reference fast=$(CLOCK_MEAN_FAST) \
@@ -458,24 +601,24 @@ test-routed-clock:
 
 # The enable's worst setup slack by endpoint group on the final layout, the record of the specification's
 # requirement 8.
-own-enable-slack: $(FINAL)/$(DESIGN).gds
-	grep -E '^ENABLE' $(FINAL)/timing.log | tee $(FINAL)/enable_slack.txt
-	test $$(grep -c 'worst slack' $(FINAL)/enable_slack.txt) -eq 4
+own-enable-slack: $(VIEW_FINAL)/$(DESIGN).gds
+	grep -E '^ENABLE' $(VIEW_FINAL)/timing.log | tee $(VIEW_FINAL)/enable_slack.txt
+	test $$(grep -c 'worst slack' $(VIEW_FINAL)/enable_slack.txt) -eq 4
 
-own-scan-shift: $(FINAL)/$(DESIGN).gds
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v SCAN_STITCH_REPORT=$(PLACE)/place.log
+own-scan-shift: $(VIEW_FINAL)/$(DESIGN).gds
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(VIEW_FINAL)/$(DESIGN).v SCAN_STITCH_REPORT=$(VIEW_PLACE_LOG)
 
 # TIMING BY PATH CLASS
 # Sign-off's timing alone on the final layout, in a folder of its own, with its slacks by path class beside the
-# flow's ($(FINAL)/classes.md). The table is written whatever the verdict, and the verdict is the exit status.
+# flow's ($(VIEW_FINAL)/classes.md). The table is written whatever the verdict, and the verdict is the exit status.
 CLASSES_OUT = $(SIGNOFF)/classes_$(GRADE)
 .PHONY: timing-classes
-timing-classes: $(FINAL)/$(DESIGN).gds
-	status=0; signoff run $(CONFIG) -D build=$(BUILD) --only timing --out $(CLASSES_OUT) > $(FINAL)/classes_signoff.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +fail' $(FINAL)/classes_signoff.log; \
+timing-classes: $(VIEW_FINAL)/$(DESIGN).gds
+	status=0; signoff run $(CONFIG) -D build=$(ECO) --only timing --out $(CLASSES_OUT) > $(VIEW_FINAL)/classes_signoff.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|^ +fail' $(VIEW_FINAL)/classes_signoff.log; \
 	python3 scripts/path_classes.py --signoff --setup $(CLASSES_OUT)/timing/func/SS/sta.tsv \
 	    --hold $(CLASSES_OUT)/timing/func/FF/sta.tsv --title 'sign-off, func mode, setup at SS and hold at FF' \
-	    > $(FINAL)/classes_signoff.md || status=1; \
+	    > $(VIEW_FINAL)/classes_signoff.md || status=1; \
 	exit $$status
 
 # POWER BY UNIT
@@ -495,7 +638,7 @@ IR_MAP ?= $(SIGNOFF)/ir_map.png
 ir-map:
 	@mkdir -p $(dir $(IR_MAP))
 	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --report $(SIGNOFF_OUT)/report.json \
-	    --def $(FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
+	    --def $(VIEW_FINAL)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) \
 	    --title '$(DESIGN) static IR drop of the last sign-off run' -o $(IR_MAP)
 
 signoff:
@@ -521,7 +664,7 @@ equivalence: $(EQUIV)/passed
 
 # CHECKS
 early: $(PLACE)/$(DESIGN).odb
-	signoff run $(CONFIG) --early $(PLACE)/$(DESIGN).def --out $(SIGNOFF)/early_$(GRADE)
+	signoff run $(CONFIG) -D build=$(BUILD) --early $(PLACE)/$(DESIGN).def --out $(SIGNOFF)/early_$(GRADE)
 
 check-floorplan: $(PLACE)/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --def $(PLACE)/$(DESIGN).def --config flow/config.mk \
@@ -559,6 +702,25 @@ cases:
 gap-cases:
 	python3 scripts/gap_cases.py --source $(CASES_RTL) --work build/gaps/$(notdir $(abspath $(CASES_RTL)))
 
+# ERRATA
+# Each packets case alone on the RTL of releases 1.1, 1.2 and 1.3, from their sources. The cases of faults E1 and E2
+# must fail there, and the stalled LUT word, which the specification now states, must pass.
+ERRATA_CASES = stray_after_frame stray_after_reset curve_word_at_reset sof_pixel_at_reset
+.PHONY: errata-1.1 errata-1.2 errata-1.3 compare-1.3
+errata-1.1: $(R11_SRC)/Makefile
+errata-1.2: $(R12_SRC)/Makefile
+errata-1.3: $(R13_SRC)/Makefile
+errata-1.1 errata-1.2 errata-1.3: errata-%:
+	$(MAKE) --no-print-directory cases CASES_RTL=$(R$(subst .,,$*)_SRC) CASES_EXPECT_FAIL='$(ERRATA_CASES)'
+
+# The eleven runs of release 1.3's bench drive this checkout's RTL with release 1.3's beside it, and no output may
+# differ in any cycle.
+RELEASE_1_3_RUNS = '+test=workload' '+test=stalls +seed=1' '+test=stalls +seed=2' '+test=config' '+test=grid' \
+                   '+test=reset' '+test=status' '+test=midframe' '+test=bypass' '+test=prefetch' '+test=scan'
+compare-1.3: $(R13_SRC)/Makefile
+	python3 scripts/compare_rtl.py --reference $(R13_SRC) --candidate . --work build/compare/release_1_3 \
+	    $(RELEASE_1_3_RUNS)
+
 # LOCKSTEP COMPARISON
 # Every bench run drives the RTL of COMPARE_CANDIDATE, with that of COMPARE_REFERENCE beside it on the same inputs,
 # and stops at the first cycle where an output differs.
@@ -594,8 +756,8 @@ test-lint:
 # Each step runs even when an earlier one failed, and the last line counts them.
 # The benches of releases 1.1 and 1.2 from their own sources, then this checkout's revision through placement and
 # the early sign-off.
-CI_STEPS = lock bench-1.1 bench-1.2 model-test lint test-lint bench bench-4state place equivalence early check-floorplan \
-           test-check-floorplan scan-shift test-scan-shift
+CI_STEPS = lock bench-1.1 bench-1.2 model-test lint test-lint bench bench-4state errata-1.3 place equivalence early \
+           check-floorplan test-check-floorplan scan-shift test-scan-shift
 
 ci:
 	@passed=0; failed=0; \

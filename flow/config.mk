@@ -127,3 +127,10 @@ export ROUTE_ADJUSTMENTS = M2 0.3 M3 0.2 M4-M7 0.1
 # Each Vt has its own implant, so each needs its own fillers.
 fillers             = FILLER FILLERxp5 DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1
 export FILL_CELLS   = $(foreach vt,$(VTS),$(foreach cell,$(fillers),$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
+
+# METAL-ONLY ECO
+# Release 1.4 patches the fixed RTL into spare cells and wires of release 1.3's final layout. The stage stops
+# unless its start is release 1.3's, by the sha256 of the final DEF and of the synthesized netlist.
+export ECO_PATCH            = eco/patch_1_4.tsv
+ECO_START_DEF_SHA256        = 4d5264a5583b617ab57d97629c63b0855e24c8e227e5277a5e9ddd19b40ad98b
+ECO_START_NETLIST_SHA256    = 11150f671b62565912dc4313e47b1e05b5af12bf52d7f709769eb27fb566ec0f

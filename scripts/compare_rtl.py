@@ -154,6 +154,11 @@ def compare_run(binary, plusargs, cases, period_ns, work):
     with open(os.path.join(work, "%s.log" % name), "w") as handle:
         handle.write(text)
     lines = [line for line in text.splitlines() if not line.startswith("- ")]
+    # A run argument that the bench does not take would run its default test.
+    asked = [word.split("=", 1)[1] for word in plusargs.split() if word.startswith("+test=")]
+    ran = [line.split()[1] for line in lines if line.startswith("TEST ")]
+    if len(asked) != 1 or ran[:1] != asked:
+        raise CannotRun("%s: asked for test %s, the bench ran %s" % (name, asked or "none", ran[:1] or "none"))
     differences = [DIFFERENCE.match(line) for line in lines]
     differences = [match for match in differences if match]
     compared = [COMPARED.match(line) for line in lines]

@@ -1,5 +1,6 @@
 include = "signoff/bodrog_tmo_lp.limits.toml"
-# The low-power revision of the 1.125 GHz block, built from this checkout's sources from synthesis up.
+# Release 1.4 of the low-power revision of the 1.125 GHz block: release 1.3's layout with a metal-only ECO of this
+# checkout's RTL.
 design = "designs/bodrog_tmo_lp.json"
 
 # MODES
@@ -11,11 +12,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The revision's build folder; an experiment in another folder is judged with -D build=FOLDER. release is the build
-# of release 1.1 that make release-1.1 makes from its release commit's sources.
+# The ECO's build folder, whose synth folder holds release 1.3's synthesized netlist with the ECO's patch, the netlist
+# that the layout is proved against. start is release 1.3's build, which make release-1.3 makes from its release
+# commit's sources. An experiment in another folder is judged with -D build=FOLDER.
 [vars]
-build = "build/lp"
-release = "build/release_1_1/src/build/flow"
+build = "build/eco"
+start = "build/release_1_3/src/build/lp"
 
 # VIEWS
 [files]
@@ -26,11 +28,13 @@ gds = "$build/final/bodrog_tmo.gds"
 [[macro]]
 name = "fakeram_256x128"
 
-# DROP-IN FOR RELEASE 1.1
+# METAL-ONLY ECO OF RELEASE 1.3
+# Release 1.3's pins and outline are release 1.1's, which its own sign-off compared.
 [frozen]
-start = "$release/final/bodrog_tmo.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the revision drops into the place of release 1.1 in the chip floorplan, so its pins and outline stay"
+start = "$start/final/bodrog_tmo.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "release 1.4 is a metal-only fix of release 1.3: every cell, fill and taps included, keeps its master and place, the supply straps on M8 and M9 stay, and the pins and outline stay for the chip floorplan"
 
 # RESET
 [[crossing]]
