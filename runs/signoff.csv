@@ -52,7 +52,7 @@ bodrog_tmo_lp,hold_slack_ns,0.009267
 bodrog_tmo_lp,max_delays_ns,0.889
 bodrog_tmo_lp,period_ns,0.889
 bodrog_tmo_lp,power_mw,54.7405
-bodrog_tmo_lp,setup_slack_ns,0.037003
-bodrog_tmo_lp,synth_cells,29186
+bodrog_tmo_lp,setup_slack_ns,0.036043
+bodrog_tmo_lp,synth_cells,29190
 bodrog_tmo_lp,timed_endpoints,35051
-bodrog_tmo_lp,wire_length_um,265788
+bodrog_tmo_lp,wire_length_um,265882
