@@ -4,12 +4,15 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. A second reading of the
 plan and the requirements later raised four more cases (C1 to C4), and the
-weaknesses listed at release 1.0 led to one change in release 1.1 (E1). The plan
+weaknesses listed at release 1.0 led to one change in release 1.1 (W1). The plan
 of the 1.25 GHz grade was reviewed against its budgets and mode changes
 (G1 to G5), and its study at 800 ps added S1. The plan of the low-power
 revision was reviewed for ordinary operation, mode changes and its budgets
 against release 1.1's per-instance power report (L1, L2), and its power
-study added P1 and P2. Each row
+study added P1 and P2. Release 1.3's RTL was then read at its limits, errors
+and mode changes against the specification, the interface and the model
+(E1 to E3), and the plan of the metal-only fix that became release 1.4 was
+reviewed against its budgets (M1 to M5). Each row
 below gives the failing case as found, its severity, the fix now in
 :doc:`plan`, and the bench run or flow run that covers it. Bench runs are
 named by their `+test=` value.
@@ -144,7 +147,7 @@ named by their `+test=` value.
        row's length, and the prefetcher takes a line's last column from it.
      - `config` (frames of 100 x 70 and 64 x 1 pixels, rows of 3 and 2
        nodes), `stalls` (rows of 3 nodes).
-   * - E1
+   * - W1
      - Release 1.0 left the SRAM enables free in scan shift. Every shift
        cycle could read or write all nine macros at the addresses that the
        chains held, so shift ran the block's largest power consumers at the
@@ -282,3 +285,98 @@ named by their `+test=` value.
      - :doc:`../runs/power_study` (paths on release 1.1's sign-off
        database) and the revision's sign-off slack: `access_s11` +173.3 ps
        at SS, the address registers +127.3 ps.
+   * - E1
+     - With the local unit on, the last pixel of a frame is taken and
+       `pix_in_ready` falls for want of a credit. A data word with no header
+       and no eof is then taken, and the accept register stays high, because
+       the edge that takes a configuration word used the credit exemption of
+       a word waiting at the pins. The next pixel is taken without a credit,
+       `credit_count` wraps to 15 and the first cell reads stale window
+       entries. With the grid late, as after reset, the column queue counts
+       go below zero and the frame can hang.
+     - serious
+     - The edge that takes a data word is not exempt. A header keeps the
+       exemption, because a word of its packet always follows it. With no
+       exemption on any taken word, the two-word modes packet that ends the
+       `grid` run's active frames moved one cycle later. The data words of a
+       packet waiting at a line start without a credit move one every two
+       cycles. Release 1.4 makes the change in metal.
+     - `packets` (cases `stray_after_frame` and `stray_after_reset`), which
+       fail on the RTL of releases 1.1 to 1.3, the planted fault that
+       reverts the fix, and the lockstep comparison of the eleven earlier
+       runs with release 1.3's RTL (:doc:`../runs/bench_1_4`).
+   * - E2
+     - A curve word in S1 with `en` high wrote its knot on the edge where
+       the synchronized reset asserts, and a `sof` pixel in S1 swapped the
+       tables, where the specification's Reset section says that such a
+       word writes nothing. A LUT word held in S11 by a stall was lost at a
+       reset although it had entered its stage.
+     - moderate
+     - The curve's write and the swap are gated by the synchronized reset.
+       The specification now states that a LUT word writes on the enabled
+       edge that moves it on from S11, so a word held there is lost, and
+       the model follows it. No logic is added at the SRAMs (M3).
+     - `packets` (cases `curve_word_at_reset` and `sof_pixel_at_reset`,
+       which fail on the RTL of releases 1.1 to 1.3, and
+       `lut_word_at_reset`) (:doc:`../runs/bench_1_4`).
+   * - E3
+     - The interface said that no transfer is made in the cycle where the
+       synchronized reset asserts, and also that every output but the two
+       readies leaves a register. `pix_out_valid` clears on the edge after,
+       so that output transfer is made.
+     - documents
+     - The interface states what the register does. Logic after the output
+       register would take from the east port's 578 ps budget.
+     - `reset`, which compares outputs from the fourth edge after `rst_n`
+       falls.
+   * - M1
+     - A fresh synthesis of the fixed RTL maps unchanged cones differently
+       from release 1.3's netlist, and an undecided point fails
+       equivalence.
+     - serious
+     - The fresh synthesis is compared with release 1.3's netlist outside
+       the fix's cones. Where anything else moved, sign-off's equivalence
+       takes release 1.3's netlist with the same patch, and its RTL check
+       proves the layout against the fixed RTL. Both run before routing.
+     - The ECO stage's equivalence runs and sign-off's equiv and rtl on
+       release 1.4 (:doc:`../runs/eco_1_4`). A fresh synthesis differed
+       from release 1.3's in 5,882 of 19,695 endpoint cones, so equiv takes
+       the patched netlist.
+   * - M2
+     - Incremental routing moves neighbouring nets, three SRAM gates hang on
+       the root's net, and the mean insertion has 2.2 ps left of its 10 ps
+       at SS. The own clock check read the tree stage's estimate, which an
+       ECO does not remake.
+     - serious
+     - No clock net is rerouted. The ECO stage stops when the routed
+       layout's mean arrival, skew, port spread, SRAM leads or clock slews
+       leave their limits, read from its extracted timing.
+     - The stage's routed clock check and sign-off's clock figures
+       (:doc:`../runs/eco_1_4`): no clock net rerouted, mean arrival 223.6
+       ps at SS and 151.2 ps at FF as on release 1.3.
+   * - M3
+     - A write of the stalled LUT word on the reset edge would put `rst` on
+       the SRAM clock gates' enables. `rst` and the S11 registers toggle in
+       shift, so the LUT would be written in shift, which equivalence with
+       `scan_en` held at 0 cannot see.
+     - serious
+     - The specification states that the stalled word is lost (E2), and no
+       logic is added at the SRAMs.
+     - The shift simulation of the routed netlist with the SRAM enables
+       sampled, and `scan`.
+   * - M4
+     - The bench ends a run at its first failure, so one combined run shows
+       only the first failing case on the old RTL.
+     - serious
+     - A plusarg selects one case, and the design file's run takes them
+       all. A script runs each case alone on the RTL of releases 1.1 to
+       1.3.
+     - ``make cases``, ``make errata-1.1`` to ``errata-1.3``, sign-off's
+       faults check (:doc:`../runs/bench_1_4`).
+   * - M5
+     - The frozen check compares release 1.4 with release 1.3 as rebuilt,
+       and a rebuild that differed from the released layout would pass it.
+     - serious
+     - The ECO stage stops unless the rebuilt final DEF and synthesized
+       netlist equal release 1.3's by hash.
+     - The ECO stage's log (:doc:`../runs/eco_1_4`).

@@ -6,8 +6,9 @@ panel compensation. It is one flat hard macro of 230.256 x 153.360 um with
 nine SRAMs inside, clocked by one clock and fed over its M9 straps. These
 notes give what the chip top, the fabric and the firmware need for release
 1.1 of the block, at 1.125 GHz, for its 1.25 GHz grade (section The 1.25 GHz
-grade), and for the low-power revision of the 1.125 GHz block (section The
-low-power revision). Ports and packets are in :doc:`interface`.
+grade), for the low-power revision of the 1.125 GHz block (section The
+low-power revision) and for its metal-only fix, release 1.4 (section
+Release 1.4). Ports and packets are in :doc:`interface`.
 
 Unless another run or the grade is named, every figure comes from the whole
 sign-off of the release 1.1 layout (record ``runs/signoff_6.rst``, Sixth whole
@@ -179,6 +180,82 @@ The mean arrival is within 10 ps of release 1.1's at every corner, so a top
 balanced to release 1.1 keeps its balance within that. The SRAMs' power
 rests on their typical-only view, and the specification's 3 mW per macro is
 added whatever the macro's activity, so it is an estimate.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3, the low-power revision, with two faults of its
+RTL fixed by a metal-only ECO (record ``runs/eco_1_4.rst``). Every cell of
+release 1.3 keeps its master and place, four spare cells are connected, and
+15 nets are routed again. No clock net changed. It drops into the place of
+release 1.3 and of release 1.1.
+
+- A data word outside a packet (no header, no eof) taken at a line start
+  without a credit let the next pixel in without a credit (design review
+  E1). The first cell of a frame then read stale window entries, and with
+  the grid late, as after reset, the frame could hang. The data words of a
+  packet that waits at a line start without a credit now move one every two
+  cycles. Every other stream keeps its timing in every cycle.
+- A curve word in S1 wrote its knot, and a `sof` pixel in S1 swapped the
+  curve tables, on the edge where the synchronized reset asserts (E2). Both
+  now write nothing. A LUT word held in S11 by a stall at a reset is lost,
+  as before, which the specification now states.
+- The interface now states that `pix_out_valid` is a register, so an output
+  transfer in the cycle where the synchronized reset asserts is made (E3),
+  and what the block does with malformed streams (section Malformed
+  streams of :doc:`interface`). Recovery from each is a reset of the block
+  and a restart of the source at a `pix_in_sof`, after the configuration
+  packets.
+
+The chip top takes the views again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.4
+   * - ``views/bodrog_tmo_lp.lef``
+     - unchanged from release 1.3
+   * - ``views/bodrog_tmo_lp_slow.lib``, ``views/bodrog_tmo_lp_fast.lib``
+     - take: the setup requirements of `pix_in_sof` (up to 150.4 ps at SS),
+       `pix_in_cfg` and `pix_in_valid` rose and the hold requirement of
+       `pix_in_valid` fell, since the fix adds gates on their paths. All
+       other tables are within 1 ps of release 1.3's
+       (``views/changes_from_1_3.tsv`` lists each with its cause).
+   * - GDS, netlists, SPEF, SDC, scan description
+     - take from ``make views`` (``build/eco/views/``)
+
+The clock is release 1.3's, read from the routed layout's extracted
+timing: mean arrival at the registers 223.6 ps at SS and 151.2 ps at FF,
+skew 21.5 ps, port registers within 10.9 ps of the mean.
+
+Errata of releases 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.1 and 1.2 (and 1.3) have both faults. Each case of the bench's
+``packets`` run, run alone on their own RTL (``make errata-1.1``, ``make
+errata-1.2``), fails as on release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - releases 1.1, 1.2 and 1.3
+   * - a stray data word after an active frame
+     - the row check's assertion fires; without assertions, a wrong output
+       (E1)
+   * - a stray data word after reset, local unit on, grid late
+     - the same (E1)
+   * - a curve word in S1 at the reset
+     - the first pixel after the reset is mapped by the written knot (E2)
+   * - a `sof` pixel in S1 at the reset
+     - the first pixel after the reset is mapped by the swapped table (E2)
+   * - a LUT word held in S11 at the reset
+     - lost, as the specification now states
+
+Firmware that uses releases 1.1 or 1.2 must send no data word outside a
+packet while the local unit is on, and must reload the curve after a reset
+that can meet a curve packet or a frame start.
 
 Hand-off views
 --------------

@@ -352,3 +352,40 @@ Where requests meet
      - an access in the first cycle after `rst_n` rises
      - `pix_in_ready` and `grid_ready` stay low until the synchronized
        reset has released (two to three cycles); the word is taken then.
+
+Malformed streams
+-----------------
+
+The block does not check the framing of its input. With the local unit on,
+a frame that breaks the rules of `Pixel stream`_ or a grid that does not fit
+its frame has the outcomes below, which ``make gap-cases`` shows on the
+RTL. "Until reset" means that no word is taken until `rst_n` is asserted.
+After a reset every case recovers with the next well-formed frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a line without `pix_in_eol`
+     - It is joined to the next line. Every word is taken, the rest of the
+       frame has wrong offsets, and the next frame is mapped correctly.
+   * - an extra `pix_in_eol` inside a line
+     - The line is split. Every word is taken, the pixels after it have
+       wrong offsets, and the next frame is mapped correctly.
+   * - a frame without `pix_in_eof`
+     - It runs into the next frame. Every word is taken, but the next two
+       frames have wrong offsets, because they pair with the wrong grids.
+   * - an early `pix_in_eof`
+     - The pixels that follow it without a `pix_in_sof` stall the input:
+       `pix_in_ready` stays low until reset.
+   * - a `pix_in_sof` inside a frame
+     - Ignored. The frame and the next are mapped correctly.
+   * - a grid row shorter than the frame needs
+     - That frame has wrong offsets, and the next is mapped correctly.
+   * - a grid row longer than the frame needs
+     - The input stalls until reset.
+   * - a reset inside a frame
+     - The source must restart at a `pix_in_sof`, after the configuration
+       packets. The rest of the interrupted frame sent without a
+       `pix_in_sof` stalls the input until the next reset.

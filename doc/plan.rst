@@ -796,3 +796,31 @@ corner a session, and the own clock tree check then also holds the mean
 register arrival within 10 ps of release 1.1's and every SRAM's clock edge
 to 80 ps at SS. The ECO of a later release, which rebuilds no tree, is
 judged the same way (:doc:`../runs/routed_clock`).
+
+Release 1.4, a metal-only fix
+-----------------------------
+
+Release 1.4 fixes two faults of release 1.3's RTL (design review E1 and
+E2) on release 1.3's routed layout by wires alone. Every cell keeps its
+master and place, fill, taps and tie cells included, and only the
+connections of spare cells and the metal change. The limits, the pins, the
+outline, the clock tree and the power goal are those of the low-power
+revision.
+
+The RTL changes are the credit hold on the edge that takes a data word
+(section Head) and the synchronized reset on the curve's write and swap
+(section Reset). On well-formed streams the fixed RTL matches release 1.3's
+at every port in every cycle of the bench's eleven earlier runs. A stream
+that sends the data words of a packet at a line start without a credit
+sees one word every two cycles instead of one a cycle.
+
+The fixed RTL is not synthesized into the layout. Its change is written
+once, by hand, as a short patch of gates and connections on release 1.3's
+synthesized netlist, and the same patch is applied to the final database,
+where each gate takes the nearest unused spare cell of its kind. The
+patched synthesis is proved equal to the fixed RTL, and the patched
+database to the patched synthesis, before any routing. Only the nets that
+the patch touches lose their wires, and the router routes them again. The
+stage stops when its start differs from release 1.3's by hash, when any
+cell, clock net or wire on M8 and M9 changes, or when the routed clock
+leaves its limits (:doc:`../runs/eco_1_4`).

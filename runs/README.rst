@@ -354,6 +354,33 @@ the commit named, with the change the record describes.
      - n/a
      - n/a
      - n/a
+   * - :doc:`eco_1_4` (first form of E1, three spare cells)
+     - working tree on 6fcbec0, from the layout of 6b6ad93
+     - metal-only ECO routed, sign-off subset (equiv, rtl, structure, frozen, timing): pass
+     - +36.4
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - 0
+     - 5,998
+   * - :doc:`bench_1_4`
+     - db6ecc0 to b52eab1
+     - bench: ``packets`` fails on release 1.3's RTL, passes on the fix; lockstep equal in 11 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`eco_1_4` (release 1.4)
+     - b52eab1, from the layout of 6b6ad93
+     - whole sign-off with --record: pass, 54.74 mW; 4 spare cells, 15 nets rerouted
+     - +36.0
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - 0
+     - 5,998
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
@@ -367,6 +394,9 @@ layout from the run of :doc:`release_1_2`, whose layout equals that of
 :doc:`signoff_8`. The grade's rows of :file:`signoff.csv` were written by
 the run of :doc:`signoff_8`, the revision's by that of :doc:`signoff_10`.
 The pictures with ``_lp`` are those of the revision's layout of
-:doc:`signoff_10`, drawn by its final stage and ``make ir-map``.
+:doc:`signoff_10`, drawn by its final stage and ``make ir-map``. The
+pictures with ``_1_4`` are those of release 1.4's layout from the run of
+:doc:`release_1_4`, drawn by the ECO's final stage, and the revision's rows
+of :file:`signoff.csv` are now those of :doc:`eco_1_4`.
 Slacks from the sign-off runs are the tool's own, with extracted
 parasitics; the others are the flow's.
