@@ -381,6 +381,15 @@ the commit named, with the change the record describes.
      - n/a
      - 0
      - 5,998
+   * - :doc:`release_1_4`
+     - ca8e266
+     - release run from a clean clone: all three SIGNOFF PASS with the release bars, 37 of 37 steps
+     - +36.0
+     - 0
+     - +9.3 (FF)
+     - n/a
+     - 0
+     - 5,998
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
