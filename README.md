@@ -87,6 +87,7 @@ b52eab1's sources), unless another run is named.
 | scan | full scan, 8 chains at 100 MHz | 8 chains, shift simulated on the routed netlist | the same | the same |
 | bench, mutants, coverage | pass | 11 runs; 30/30 and 20/20 mutants; 99.8% lines, 99.6% branches | the same on the grade's RTL | 12 runs (`packets` added); 99.8% lines, 99.7% branches, 30/30 and 20/20 mutants |
 | spare cells | 1 to 2% of cell area | 816 in 48 groups, by ECO | 884 in 52 groups | 884 in 52 groups, 4 connected by the ECO |
+| metal-only fix | release 1.4: no cell added, removed, moved or resized; clock nets, M8 and M9 unchanged | n/a | n/a | 0 cells changed of 111,640, 4 spare cells connected, 15 nets rerouted, 0 clock nets |
 | hand-off views | LEF, Liberty at SS and FF | models within 0.42 ps of the block | within 0.73 ps; LEF equal to 1.1's | within 0.72 ps; LEF equal to 1.1's; 8 tables a corner moved from 1.3, each explained |
 
 Paths and power through the SRAMs are estimates, because their view is
