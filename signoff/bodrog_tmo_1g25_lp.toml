@@ -1,0 +1,75 @@
+include = "signoff/bodrog_tmo_1g25_lp.limits.toml"
+# Release 1.6, the low-power revision at the 1.25 GHz grade's period: this checkout's RTL laid out afresh at 800 ps.
+design = "designs/bodrog_tmo_1g25_lp.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/1g25_lp/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1g25_lp/shift.sdc"]
+
+# The level's build folder; an experiment in another folder is judged with -D build=FOLDER. grade is the build of
+# release 1.2, which make release-1.2 makes from its release commit's sources.
+[vars]
+build = "build/1g25_lp"
+grade = "build/release_1_2/src/build/1g25"
+
+# VIEWS
+[files]
+synth = "$build/synth/bodrog_tmo.v"
+def = "$build/final/bodrog_tmo.def"
+gds = "$build/final/bodrog_tmo.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# DROP-IN FOR THE GRADE
+[frozen]
+start = "$grade/final/bodrog_tmo.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.6 drops into the place of releases 1.2 and 1.5 in the chip floorplan, so its pins and outline stay"
+
+# RESET
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer tmo_reset_sync"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into eight chains after placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["grid_data[96]", "grid_data[97]", "grid_data[98]", "grid_data[99]", "grid_data[100]", "grid_data[101]", "grid_data[102]", "grid_data[103]", "grid_data[104]", "grid_data[105]", "grid_data[106]", "grid_data[107]", "grid_data[108]", "grid_data[109]", "grid_data[110]", "grid_data[111]", "grid_data[112]", "grid_data[113]", "grid_data[114]", "grid_data[115]", "grid_data[116]", "grid_data[117]", "grid_data[118]", "grid_data[119]", "grid_data[120]", "grid_data[121]", "grid_data[122]", "grid_data[123]", "grid_data[124]", "grid_data[125]", "grid_data[126]", "grid_data[127]"]
+reason = "the grid link carries one node in bits [95:0]; bits [127:96] are specified as ignored"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/r1_ce_in_enable_only.patch"
+fails = "bench:run/test=prefetch"
+
+[[fault]]
+patch = "tests/faults/e1_exempt_taken_word.patch"
+fails = "bench:run/test=packets"
+
+# RELEASE VIEWS
+[[rebuilt]]
+committed = "views/bodrog_tmo_1g25_lp.lef"
+built = "$build/views/bodrog_tmo.lef"
+
+[[rebuilt]]
+committed = "views/bodrog_tmo_1g25_lp_slow.lib"
+built = "$build/views/bodrog_tmo_slow.lib"
+
+[[rebuilt]]
+committed = "views/bodrog_tmo_1g25_lp_fast.lib"
+built = "$build/views/bodrog_tmo_fast.lib"
