@@ -747,11 +747,23 @@ timing-classes: $(VIEW_FINAL)/$(DESIGN).gds
 # POWER BY UNIT
 # Sign-off's per-instance power report of the last whole run, by unit and by kind, with each SRAM's clock pin apart
 # and its ce_in and we_in duty. POWER_SIGNOFF names another run's output folder, such as release 1.1's.
-POWER_SIGNOFF ?= $(SIGNOFF_OUT)
-POWER_LIMITS  ?= signoff/$(DESIGN)_$(GRADE).limits.toml
-.PHONY: power-by-unit
+# POWER_COMPARE puts a second run's tables beside these, with that run's limits in POWER_COMPARE_LIMITS, and
+# POWER_BUDGET adds a budget by unit; release 1.6 takes its own by default.
+POWER_SIGNOFF        ?= $(SIGNOFF_OUT)
+POWER_LIMITS         ?= signoff/$(DESIGN)_$(GRADE).limits.toml
+POWER_COMPARE        ?=
+POWER_COMPARE_LIMITS ?= $(POWER_LIMITS)
+POWER_BUDGET_1g25_lp  = runs/power_budget_1g25_lp.tsv
+POWER_BUDGET         ?= $(POWER_BUDGET_$(GRADE))
+.PHONY: power-by-unit test-power-by-unit
 power-by-unit:
-	python3 scripts/power_by_unit.py $(POWER_SIGNOFF) --limits $(POWER_LIMITS)
+	python3 scripts/power_by_unit.py $(POWER_SIGNOFF) --limits $(POWER_LIMITS) \
+	    $(if $(POWER_COMPARE),--compare $(POWER_COMPARE) --compare-limits $(POWER_COMPARE_LIMITS)) \
+	    $(if $(POWER_BUDGET),--budget $(POWER_BUDGET))
+
+test-power-by-unit:
+	python3 scripts/test_power_by_unit.py --signoff $(POWER_SIGNOFF) --limits $(POWER_LIMITS) \
+	    --budget $(or $(POWER_BUDGET),$(POWER_BUDGET_1g25_lp)) --work $(BUILD)/power_faults
 
 # IR MAP
 # The static drop of each supply net, drawn from the node voltages of the last sign-off run. It builds nothing,

@@ -417,6 +417,15 @@ the commit named, with the change the record describes.
      - n/a
      - 0
      - 5,964
+   * - :doc:`power_study_1g25` (release 1.6's power budget)
+     - working tree on 8ead7d4
+     - reading of the power reports of releases 1.4 and 1.5: budget 61.06 mW against 64.5 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,964
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
@@ -436,6 +445,8 @@ pictures with ``_1_4`` are those of release 1.4's layout from the run of
 of :file:`signoff.csv` are now those of :doc:`eco_1_4`. The pictures with
 ``_1_5`` are those of release 1.5's layout from the run of
 :doc:`release_1_5`, drawn by the ECO's final stage, and the grade's rows of
-:file:`signoff.csv` are now those of :doc:`eco_1_5`.
+:file:`signoff.csv` are now those of :doc:`eco_1_5`. The budget by unit of
+release 1.6 (:file:`power_budget_1g25_lp.tsv`) is derived in
+:doc:`power_study_1g25`.
 Slacks from the sign-off runs are the tool's own, with extracted
 parasitics; the others are the flow's.

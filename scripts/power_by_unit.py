@@ -9,6 +9,8 @@ from pathlib import Path
 SRAM_MASTER = "fakeram_256x128"
 GRID_BUFFER = "u_local.u_grid_buffer.u_ram"
 TOLERANCE_MW = 0.01
+BUDGET_HEADER = ["unit", "srams_mw", "cells_mw", "total_mw"]
+BUDGET_ROUNDING_MW = 0.0015
 
 UNITS = [("u_head", "input/head"), ("u_stats", "statistics"), ("u_tone", "tone"),
          ("u_local.u_grid_buffer", "grid buffer"), ("u_local", "local"), ("u_gamut", "gamut"),
@@ -107,6 +109,40 @@ def read_netlist(file):
     if not cells:
         fail(f"{file}: no cell instances")
     return cells
+
+
+# A budget gives every unit once, then the total: unit, SRAMs, cells and total in mW, with a header line.
+def read_budget(file):
+    budget, total = {}, None
+    lines = [(number, line) for number, line in enumerate(read_text(file).splitlines(), 1) if line.strip()]
+    if not lines or lines[0][1].split("\t") != BUDGET_HEADER:
+        fail(f"{file}: no header {' '.join(BUDGET_HEADER)}")
+    for number, line in lines[1:]:
+        words = line.split("\t")
+        try:
+            if len(words) != 4:
+                raise ValueError
+            srams, cells, row_total = (float(word) for word in words[1:])
+        except ValueError:
+            fail(f"{file}:{number}: cannot parse '{line}'")
+        if abs(srams + cells - row_total) > BUDGET_ROUNDING_MW:
+            fail(f"{file}:{number}: {words[0]} gives {srams:.3f} + {cells:.3f} mW, not {row_total:.3f} mW")
+        if words[0] == "total":
+            if total is not None:
+                fail(f"{file}:{number}: a second total")
+            total = row_total
+        elif words[0] not in UNIT_ORDER:
+            fail(f"{file}:{number}: unknown unit '{words[0]}'")
+        elif words[0] in budget or total is not None:
+            fail(f"{file}:{number}: {words[0]} again or after the total")
+        else:
+            budget[words[0]] = row_total
+    missing = [unit for unit in UNIT_ORDER if unit not in budget]
+    if missing or total is None:
+        fail(f"{file}: no row for {', '.join(missing or ['total'])}")
+    if abs(sum(budget.values()) - total) > BUDGET_ROUNDING_MW * len(budget):
+        fail(f"{file}: the units add up to {sum(budget.values()):.3f} mW, the total is {total:.3f} mW")
+    return budget, total
 
 
 def sram_adder(file):
@@ -208,22 +244,23 @@ def mw(watts, digits=3):
     return f"{watts * 1e3:.{digits}f}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Sign-off power by unit and by kind, in reStructuredText.")
-    parser.add_argument("signoff", help="sign-off output folder, such as build/signoff/bodrog_tmo")
-    parser.add_argument("--limits", default="signoff/bodrog_tmo.limits.toml", help="limits file with power.macro_mw")
-    args = parser.parse_args()
-    folder = Path(args.signoff)
+def signed(value):
+    return f"{round(value, 3) + 0.0:+.3f}"
 
+
+# ONE RUN
+def analyse(folder, limits):
+    folder = Path(folder)
     instances = read_instances(folder / "power/instances.tsv")
     activity = read_activity(folder / "activity/activity.tcl")
     energy, bus_groups = read_pin_energy(folder / "power/macro0.lib")
     cells = read_netlist(folder / "layout/final.v")
-    adder = sram_adder(args.limits) * 1e-3
+    adder = sram_adder(limits) * 1e-3
     try:
-        power_mw = json.loads(read_text(folder / "report.json"))["figures"]["power_mw"]
+        report = json.loads(read_text(folder / "report.json"))
+        level, power_mw = report["name"], report["figures"]["power_mw"]
     except (json.JSONDecodeError, KeyError):
-        fail(f"{folder / 'report.json'}: no power_mw figure")
+        fail(f"{folder / 'report.json'}: no name or power_mw figure")
     missing = [name for name, figures in instances.items() if name not in cells and figures["internal"] +
                figures["switching"] + figures["leakage"] > 0]
     if missing:
@@ -242,23 +279,20 @@ def main():
     by_unit = defaultdict(float)
     sram_by_unit = defaultdict(float)
     by_kind = defaultdict(float)
-    sram_rows, duty_rows = [], []
-    srams = sorted(name for name, figures in instances.items() if figures["cell"] == SRAM_MASTER)
-    for name in srams:
+    srams = {}
+    for name in sorted(name for name, figures in instances.items() if figures["cell"] == SRAM_MASTER):
         figures = instances[name]
         try:
             clock = energy["clk"] * activity[f"{name}.clk"][0]
             others = sum(energy[pin] * activity[f"{name}.{pin}"][0] for pin in energy if pin != "clk")
             ce_duty, we_duty = activity[f"{name}.ce_in"][1], activity[f"{name}.we_in"][1]
         except KeyError as error:
-            fail(f"no activity for {error}")
+            fail(f"{folder}: no activity for {error}")
         if abs(clock + others - figures["internal"]) > 1e-8:
             fail(f"{name}: clock pin and other pins give {mw(clock + others)} mW, the report {mw(figures['internal'])}")
         total = figures["internal"] + figures["switching"] + figures["leakage"] + adder
-        sram_rows.append([name] + [mw(value, 4) for value in (clock, others, figures["switching"], figures["leakage"],
-                                                               adder, total)] +
-                         [mw(figures["internal"] + figures["switching"] + figures["leakage"], 4)])
-        duty_rows.append([name, f"{ce_duty * 100:.1f}", f"{we_duty * 100:.2f}"])
+        srams[name] = {"clock": clock, "others": others, "switching": figures["switching"],
+                       "leakage": figures["leakage"], "adder": adder, "total": total, "ce": ce_duty, "we": we_duty}
         unit = "grid buffer" if name == GRID_BUFFER else units.get(name, "others")
         by_unit[unit] += total
         sram_by_unit[unit] += total
@@ -290,21 +324,82 @@ def main():
 
     for title, sums in (("units", by_unit), ("kinds", by_kind)):
         if abs(sum(sums.values()) * 1e3 - power_mw) > TOLERANCE_MW:
-            fail(f"the {title} add up to {mw(sum(sums.values()))} mW, sign-off's power_mw is {power_mw:.3f} mW")
+            fail(f"{folder}: the {title} add up to {mw(sum(sums.values()))} mW, sign-off's power_mw is "
+                 f"{power_mw:.3f} mW")
+    return {"name": level, "power_mw": power_mw, "by_unit": by_unit, "sram_by_unit": sram_by_unit,
+            "by_kind": by_kind, "srams": srams, "bus_groups": bus_groups}
 
-    table("Power by unit", ["unit", "SRAMs (mW)", "cells (mW)", "total (mW)", "share (%)"],
-          [[unit, mw(sram_by_unit[unit]), mw(by_unit[unit] - sram_by_unit[unit]), mw(by_unit[unit]),
-            f"{by_unit[unit] * 1e5 / power_mw:.1f}"] for unit in UNIT_ORDER] +
-          [["total", mw(sum(sram_by_unit.values())), mw(sum(by_unit.values()) - sum(sram_by_unit.values())),
-            mw(sum(by_unit.values())), "100.0"]])
-    table("Power by kind", ["kind", "mW", "share (%)"],
-          [[kind, mw(by_kind[kind]), f"{by_kind[kind] * 1e5 / power_mw:.1f}"] for kind in KIND_ORDER] +
-          [["total", mw(sum(by_kind.values())), "100.0"]])
+
+def main():
+    parser = argparse.ArgumentParser(description="Sign-off power by unit and by kind, in reStructuredText.")
+    parser.add_argument("signoff", help="sign-off output folder, such as build/signoff/bodrog_tmo")
+    parser.add_argument("--limits", default="signoff/bodrog_tmo.limits.toml", help="limits file with power.macro_mw")
+    parser.add_argument("--compare", help="another sign-off output folder, whose figures are put beside these")
+    parser.add_argument("--compare-limits", help="limits file of the other run, by default --limits")
+    parser.add_argument("--budget", help="budget by unit, a TSV with the columns " + " ".join(BUDGET_HEADER))
+    args = parser.parse_args()
+
+    budget, budget_total = read_budget(args.budget) if args.budget else (None, None)
+    run = analyse(args.signoff, args.limits)
+    other = analyse(args.compare, args.compare_limits or args.limits) if args.compare else None
+    if other and sorted(other["srams"]) != sorted(run["srams"]):
+        fail(f"the SRAMs of {args.compare} are not those of {args.signoff}")
+    power_mw = run["power_mw"]
+    by_unit, sram_by_unit, by_kind = run["by_unit"], run["sram_by_unit"], run["by_kind"]
+
+    # BY UNIT AND KIND
+    header = ["unit", "SRAMs (mW)", "cells (mW)", "total (mW)", "share (%)"]
+    rows = [[unit, mw(sram_by_unit[unit]), mw(by_unit[unit] - sram_by_unit[unit]), mw(by_unit[unit]),
+             f"{by_unit[unit] * 1e5 / power_mw:.1f}"] for unit in UNIT_ORDER]
+    rows.append(["total", mw(sum(sram_by_unit.values())), mw(sum(by_unit.values()) - sum(sram_by_unit.values())),
+                 mw(sum(by_unit.values())), "100.0"])
+    if other:
+        header += [f"{other['name']} (mW)", "difference (mW)"]
+        for row, unit in zip(rows, UNIT_ORDER + ["total"]):
+            theirs = sum(other["by_unit"].values()) if unit == "total" else other["by_unit"][unit]
+            ours = sum(by_unit.values()) if unit == "total" else by_unit[unit]
+            row += [mw(theirs), signed((ours - theirs) * 1e3)]
+    if budget:
+        header += ["budget (mW)", "against budget (mW)"]
+        for row, unit in zip(rows, UNIT_ORDER + ["total"]):
+            ours = sum(by_unit.values()) * 1e3 if unit == "total" else by_unit[unit] * 1e3
+            planned = budget_total if unit == "total" else budget[unit]
+            row += [f"{planned:.3f}", signed(ours - planned)]
+    table("Power by unit", header, rows)
+
+    header = ["kind", "mW", "share (%)"]
+    rows = [[kind, mw(by_kind[kind]), f"{by_kind[kind] * 1e5 / power_mw:.1f}"] for kind in KIND_ORDER]
+    rows.append(["total", mw(sum(by_kind.values())), "100.0"])
+    if other:
+        header += [f"{other['name']} (mW)", "difference (mW)"]
+        for row, kind in zip(rows, KIND_ORDER + ["total"]):
+            theirs = sum(other["by_kind"].values()) if kind == "total" else other["by_kind"][kind]
+            ours = sum(by_kind.values()) if kind == "total" else by_kind[kind]
+            row += [mw(theirs), signed((ours - theirs) * 1e3)]
+    table("Power by kind", header, rows)
+
+    # SRAMS
+    srams = run["srams"]
     table("SRAMs (mW)", ["instance", "clock pin", "other pins", "switching", "leakage", "adder", "total",
-                         "report without adder"], sram_rows)
-    table("SRAM enable duty (%)", ["instance", "ce_in", "we_in"], duty_rows)
-    print(f"Internal power on the buses {', '.join(bus_groups)} is not counted by the timer, and not here.")
-    print(f"Sign-off's power_mw is {power_mw:.3f} mW.")
+                         "report without adder"],
+          [[name] + [mw(figures[key], 4) for key in ("clock", "others", "switching", "leakage", "adder", "total")] +
+           [mw(figures["total"] - figures["adder"], 4)] for name, figures in srams.items()])
+    table("SRAM enable duty (%)", ["instance", "ce_in", "we_in"],
+          [[name, f"{figures['ce'] * 100:.1f}", f"{figures['we'] * 100:.2f}"] for name, figures in srams.items()])
+    if other:
+        theirs = other["srams"]
+        table(f"SRAMs beside {other['name']}",
+              ["instance", "clock pin (mW)", f"{other['name']} clock pin (mW)", "total (mW)",
+               f"{other['name']} total (mW)", "ce_in (%)", f"{other['name']} ce_in (%)"],
+              [[name, mw(srams[name]["clock"], 4), mw(theirs[name]["clock"], 4), mw(srams[name]["total"], 4),
+                mw(theirs[name]["total"], 4), f"{srams[name]['ce'] * 100:.1f}", f"{theirs[name]['ce'] * 100:.1f}"]
+               for name in srams])
+    print(f"Internal power on the buses {', '.join(run['bus_groups'])} is not counted by the timer, and not here.")
+    print(f"Sign-off's power_mw is {power_mw:.3f} mW ({run['name']}).")
+    if other:
+        print(f"Sign-off's power_mw of {args.compare} is {other['power_mw']:.3f} mW ({other['name']}).")
+    if budget:
+        print(f"The budget {args.budget} gives {budget_total:.3f} mW, {signed(power_mw - budget_total)} mW against it.")
 
 
 if __name__ == "__main__":

@@ -186,7 +186,10 @@ release-views` and `make grade-release-views` copy their LEF and Liberty
 files to `views/` under names with `_lp` and `_1g25`. `make timing-classes`
 runs sign-off's timing alone on the final layout and tables the worst path
 of each class beside the flow's, and `make power-by-unit` tables the last
-sign-off's power by unit and by kind. The stages from `make synth` to `make
+sign-off's power by unit and by kind, with another run's tables beside it
+(`POWER_COMPARE`) and release 1.6's budget by unit
+(`runs/power_budget_1g25_lp.tsv`); `make test-power-by-unit` feeds it a
+faulty budget and faulty runs. The stages from `make synth` to `make
 route` lay this checkout's fixed RTL out afresh in `build/lp`; no release
 uses that layout.
 
