@@ -99,14 +99,15 @@ CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/sram_clocks.tcl flow/clock_repo
               $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
 
 $(CTS)/inputs.sha: FORCE | $(PLACE)/$(DESIGN).odb
-	$(call stamp,$(PLACE)/$(DESIGN).odb $(LAYOUT_COMMON) $(CTS_SCRIPTS))
+	$(call stamp,$(PLACE)/$(DESIGN).odb $(LAYOUT_COMMON) $(CTS_SCRIPTS),$(if $(CLOCK_QUEUE_PORT),CLOCK_QUEUE_PORT=$(CLOCK_QUEUE_PORT)))
 
 $(CTS)/$(DESIGN).odb: $(CTS)/inputs.sha
 	PLACED_DB=$(PLACE)/$(DESIGN).odb OUT_DIR=$(CTS) \
 	    $(LAYOUT) flow/cts.tcl > $(CTS)/cts.log 2>&1 || { tail -n 30 $(CTS)/cts.log; false; }
 	grep -E '^(CLOCK|TIMING|tns|ENABLE|SCAN|CHECK)' $(CTS)/cts.log
 	python3 scripts/check_clock_tree.py $(CTS)/clock_arrivals.tsv --max-skew $(CLOCK_SKEW_LIMIT) \
-	    --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE)
+	    --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE) \
+	    $(clock_queue_bounds)
 
 cts: $(CTS)/$(DESIGN).odb
 
@@ -489,7 +490,8 @@ $(ECO)/route/$(DESIGN).odb: $(ECO)/route/inputs.sha
 ECO_RUN_NAME = $(strip $(RUN_NAME)), ECO on the layout of $(ECO_START_NAME)
 ROUTED_CLOCK_SCRIPTS = flow/routed_clock.tcl flow/clock_report.tcl flow/sram_clocks.tcl scripts/check_clock_tree.py
 ROUTED_CLOCK_LIMITS  = $(CLOCK_MEAN_SLOW) $(CLOCK_MEAN_FAST) $(CLOCK_MEAN_TOLERANCE) $(CLOCK_SKEW_LIMIT) $(PORT_SKEW_WINDOW) \
-                       $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(SRAM_CLOCK_SLEW) $(SRAM_CLOCK_TAP)
+                       $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(SRAM_CLOCK_SLEW) $(SRAM_CLOCK_TAP) \
+                       $(clock_mean_bounds) $(CLOCK_QUEUE_PORT) $(clock_queue_bounds)
 
 $(ECO)/final/inputs.sha: FORCE | $(ECO)/route/$(DESIGN).odb
 	$(call stamp,$(ECO)/route/$(DESIGN).odb $(LAYOUT_COMMON) $(FINAL_SCRIPTS) flow/finish.tcl $(ROUTED_CLOCK_SCRIPTS) \
@@ -593,13 +595,53 @@ test-compare-views:
 	python3 scripts/test_compare_liberty.py --reference $(COMPARE)/start_slow.lib --pin pix_out_valid \
 	    --work $(COMPARE)/faults -- --tolerance 1
 
-# ABSTRACT AGAINST RELEASE 1.1
-# The revision keeps the pins and outline of release 1.1. Whether its abstract equals 1.1's is reported, not required,
-# since the obstructions follow the routing.
+# PORTS AGAINST RELEASE 1.5
+# A new layout's timing models against those of the release that chips take today, port by port at the SDC's
+# driver and load. Every port figure that moves by more than 1 ps must be listed with its cause in PORT_CHANGES,
+# which is written once the new views exist, so the comparison fails until then. The hold requirement of
+# pix_out_ready at FF must not rise, because the chip top has only 5.6 ps of hold there (design review H2).
+PORT_REFERENCE ?= $(RELEASE)/$(DESIGN)_1g25
+PORT_CHANGES   ?= $(RELEASE)/changes_from_1_5.tsv
+PORT_BOUNDS    ?= fast:pix_out_ready:hold
+PORT_DRIVER     = $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) .*/\1/p' $(CONSTRAINTS_DIR)/func.sdc)
+PORT_LOAD       = $(shell sed -n 's/^set_load \([0-9.]*\) .*/\1/p' $(CONSTRAINTS_DIR)/func.sdc)
+PORT_ARGS = --driver-lib slow=$(filter %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SLOW_LIBS)) \
+            --driver-lib fast=$(filter %_INVBUF_RVT_FF_nldm_220122.lib.gz,$(FAST_LIBS)) \
+            --driver-cell '$(PORT_DRIVER)' --load '$(PORT_LOAD)'
+
+.PHONY: compare-ports test-compare-ports
+compare-ports: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/compare_ports.py $(PORT_ARGS) --explained $(PORT_CHANGES) $(addprefix --no-higher ,$(PORT_BOUNDS)) \
+	    $(foreach corner,slow fast,--reference $(corner)=$(PORT_REFERENCE)_$(corner).lib \
+	                               --model $(corner)=$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+# Copies of the reference's FF model with the bounded hold 1 ps higher, with an unexplained port 3 ps later, with a
+# port taken out and with a garbled value must each fail, as must an explanation that matches no move and a corner
+# without its model.
+test-compare-ports:
+	rm -rf $(COMPARE)/port_faults
+	python3 scripts/test_compare_ports.py --reference $(PORT_REFERENCE)_fast.lib --corner fast \
+	    --driver-lib $(filter %_INVBUF_RVT_FF_nldm_220122.lib.gz,$(FAST_LIBS)) --work $(COMPARE)/port_faults \
+	    -- --driver-cell '$(PORT_DRIVER)' --load '$(PORT_LOAD)'
+
+# ABSTRACT AGAINST AN EARLIER RELEASE
+# A revision that keeps the pins and outline of an earlier release (LEF_RELEASE, 1.1 or 1.2) reports whether its
+# abstract equals that release's, as committed at its release commit. This is not required, since the obstructions
+# follow the routing.
+LEF_RELEASE ?= 1.1
+R11_LEF      = $(RELEASE)/$(DESIGN).lef
+R12_LEF      = $(RELEASE)/$(DESIGN)_1g25.lef
+LEF_REFERENCE = $(R$(subst .,,$(LEF_RELEASE))_COMMIT):$(R$(subst .,,$(LEF_RELEASE))_LEF)
+
 .PHONY: compare-lef
 compare-lef: $(VIEWS)/$(DESIGN).lef
-	if cmp -s $(RELEASE)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef; then echo "LEF equal to release 1.1's"; \
-	else echo "LEF differs from release 1.1's in $$(diff $(RELEASE)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef | grep -c '^[<>]') lines"; fi
+	test -n '$(R$(subst .,,$(LEF_RELEASE))_LEF)' || { echo "LEF_RELEASE=$(LEF_RELEASE): no abstract is named for it"; false; }
+	mkdir -p $(COMPARE)
+	git show $(LEF_REFERENCE) > $(COMPARE)/release_$(subst .,_,$(LEF_RELEASE)).lef
+	if cmp -s $(COMPARE)/release_$(subst .,_,$(LEF_RELEASE)).lef $(VIEWS)/$(DESIGN).lef; then \
+	    echo "LEF equal to release $(LEF_RELEASE)'s"; \
+	else echo "LEF differs from release $(LEF_RELEASE)'s in $$(diff $(COMPARE)/release_$(subst .,_,$(LEF_RELEASE)).lef \
+	    $(VIEWS)/$(DESIGN).lef | grep -c '^[<>]') lines"; fi
 
 # RELEASE 1.5
 # The grade's metal-only ECO runs this checkout's ECO rules and own checks with the grade's fixed RTL, constraints,
@@ -631,7 +673,18 @@ lp_grade_sdc = { echo "\# Generated by make grade-lp-constraints from $(1) with 
                      -e 's/of the 1\.125 GHz block/of the 1.25 GHz grade/' $(1); }
 GRADE_LP_SETTINGS = GRADE=1g25_lp SIGNED=build/1g25_lp SIGNOFF_SOURCES=release-1.2 \
                     CONSTRAINTS_DIR=$(LP_GRADE_CONSTRAINTS) SDC=$(LP_GRADE_CONSTRAINTS)/func.sdc \
-                    BOUNDARY=build/boundary_1g25_lp SCAN=build/scan_1g25_lp COMPARE=build/compare_1g25_lp
+                    BOUNDARY=build/boundary_1g25_lp SCAN=build/scan_1g25_lp COMPARE=build/compare_1g25_lp \
+                    CLOCK_MEAN_SLOW=$(LP_GRADE_CLOCK_MEAN_SLOW) CLOCK_MEAN_FAST=$(LP_GRADE_CLOCK_MEAN_FAST) \
+                    CLOCK_MEAN_EARLY_SLOW=$(LP_GRADE_CLOCK_MEAN_EARLY_SLOW) CLOCK_MEAN_LATE_SLOW=$(LP_GRADE_CLOCK_MEAN_LATE_SLOW) \
+                    CLOCK_MEAN_EARLY_FAST=$(LP_GRADE_CLOCK_MEAN_EARLY_FAST) CLOCK_MEAN_LATE_FAST=$(LP_GRADE_CLOCK_MEAN_LATE_FAST) \
+                    CLOCK_SKEW_LIMIT=$(LP_GRADE_CLOCK_SKEW_LIMIT) PORT_SKEW_WINDOW=$(LP_GRADE_PORT_SKEW_WINDOW) \
+                    SRAM_CLOCK_LEAD=$(LP_GRADE_SRAM_CLOCK_LEAD) SRAM_CLOCK_TOLERANCE=$(LP_GRADE_SRAM_CLOCK_TOLERANCE) \
+                    SRAM_CLOCK_SLEW=$(LP_GRADE_SRAM_CLOCK_SLEW) SRAM_CLOCK_TAP=$(LP_GRADE_SRAM_CLOCK_TAP) \
+                    CLOCK_QUEUE_PORT=$(LP_GRADE_CLOCK_QUEUE_PORT) \
+                    CLOCK_QUEUE_EARLIEST_SLOW=$(LP_GRADE_CLOCK_QUEUE_EARLIEST_SLOW) \
+                    CLOCK_QUEUE_LATEST_SLOW=$(LP_GRADE_CLOCK_QUEUE_LATEST_SLOW) \
+                    CLOCK_QUEUE_EARLIEST_FAST=$(LP_GRADE_CLOCK_QUEUE_EARLIEST_FAST) \
+                    CLOCK_QUEUE_LATEST_FAST=$(LP_GRADE_CLOCK_QUEUE_LATEST_FAST)
 
 .PHONY: grade-lp-constraints check-grade-lp-constraints
 grade-lp-constraints:
@@ -681,7 +734,7 @@ own-clock-tree: $(if $(OWN_CLOCK_ROUTED),$(VIEW_FINAL),$(FINAL))/$(DESIGN).gds
 	python3 scripts/check_clock_tree.py \
 	    $(if $(OWN_CLOCK_ROUTED),$(call routed_clock_tables,$(OWN_CLOCK_ROUTED)),$(CTS)/clock_arrivals.tsv) \
 	    --max-skew $(CLOCK_SKEW_LIMIT) --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) \
-	    --lead-tolerance $(SRAM_CLOCK_TOLERANCE)
+	    --lead-tolerance $(SRAM_CLOCK_TOLERANCE) $(clock_queue_bounds)
 
 # ROUTED CLOCK
 # The clock of a final layout on its extracted wires, in one session a corner, judged by the own clock tree check with
@@ -693,7 +746,27 @@ ROUTED_CLOCK_OUT   ?= $(ROUTED_CLOCK_FINAL)/clock
 routed_clock_tables = $(1)/clock_arrivals.tsv --slews $(1)/clock_slews.tsv --sram-tap $(SRAM_CLOCK_TAP) \
                       --sram-slew $(SRAM_CLOCK_SLEW) \
                       --mean-reference slow=$(CLOCK_MEAN_SLOW) --mean-reference fast=$(CLOCK_MEAN_FAST) \
-                      --mean-tolerance $(CLOCK_MEAN_TOLERANCE)
+                      --mean-tolerance $(CLOCK_MEAN_TOLERANCE) $(clock_mean_bounds)
+
+# A grade may give the mean a bound of its own on each side at each corner, in place of CLOCK_MEAN_TOLERANCE. With
+# CLOCK_QUEUE_PORT set, the tables list the registers that capture that port, and each must arrive within its
+# corner's window of the register nearest the mean, both at the tree stage and routed. Left empty, as for releases
+# 1.4 and 1.5, neither is judged and the tables are as before.
+CLOCK_MEAN_EARLY_SLOW =
+CLOCK_MEAN_LATE_SLOW  =
+CLOCK_MEAN_EARLY_FAST =
+CLOCK_MEAN_LATE_FAST  =
+clock_mean_bounds = $(if $(CLOCK_MEAN_EARLY_SLOW),--mean-early slow=$(CLOCK_MEAN_EARLY_SLOW)) \
+                    $(if $(CLOCK_MEAN_LATE_SLOW),--mean-late slow=$(CLOCK_MEAN_LATE_SLOW)) \
+                    $(if $(CLOCK_MEAN_EARLY_FAST),--mean-early fast=$(CLOCK_MEAN_EARLY_FAST)) \
+                    $(if $(CLOCK_MEAN_LATE_FAST),--mean-late fast=$(CLOCK_MEAN_LATE_FAST))
+export CLOCK_QUEUE_PORT =
+CLOCK_QUEUE_EARLIEST_SLOW =
+CLOCK_QUEUE_LATEST_SLOW   =
+CLOCK_QUEUE_EARLIEST_FAST =
+CLOCK_QUEUE_LATEST_FAST   =
+clock_queue_bounds = $(if $(CLOCK_QUEUE_PORT),--queue-window slow=$(CLOCK_QUEUE_EARLIEST_SLOW):$(CLOCK_QUEUE_LATEST_SLOW) \
+                     --queue-window fast=$(CLOCK_QUEUE_EARLIEST_FAST):$(CLOCK_QUEUE_LATEST_FAST))
 
 .PHONY: routed-clock test-routed-clock
 routed-clock:
@@ -712,7 +785,7 @@ routed-clock:
 	done
 	python3 scripts/check_clock_tree.py $(call routed_clock_tables,$(ROUTED_CLOCK_OUT)) --max-skew $(CLOCK_SKEW_LIMIT) \
 	    --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE) \
-	    | tee $(ROUTED_CLOCK_OUT)/check.txt
+	    $(clock_queue_bounds) | tee $(ROUTED_CLOCK_OUT)/check.txt
 
 # Copies of the routed tables with one fault each must fail the check.
 test-routed-clock:
@@ -720,7 +793,7 @@ test-routed-clock:
 	    --sram-tap $(SRAM_CLOCK_TAP) --sram-slew $(SRAM_CLOCK_SLEW) \
 	    --mean-reference slow=$(CLOCK_MEAN_SLOW) --mean-reference fast=$(CLOCK_MEAN_FAST) \
 	    --mean-tolerance $(CLOCK_MEAN_TOLERANCE) -- --max-skew $(CLOCK_SKEW_LIMIT) --port-window $(PORT_SKEW_WINDOW) \
-	    --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE)
+	    --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE) $(clock_mean_bounds) $(clock_queue_bounds)
 
 # The enable's worst setup slack by endpoint group on the final layout, the record of the specification's
 # requirement 8.
@@ -905,9 +978,10 @@ test-lint:
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 # The bench of release 1.1 from its own sources and the benches of both fixed RTLs, the errata of releases 1.1, 1.2
-# and 1.3, then this checkout's revision through placement and the early sign-off.
+# and 1.3, then this checkout's revision through placement and the early sign-off, and the port comparison's fault
+# test.
 CI_STEPS = lock bench-1.1 grade-bench model-test lint test-lint bench bench-4state errata-1.1 errata-1.2 errata-1.3 \
-           place equivalence early check-floorplan test-check-floorplan scan-shift test-scan-shift
+           place equivalence early check-floorplan test-check-floorplan scan-shift test-scan-shift test-compare-ports
 
 ci:
 	@passed=0; failed=0; \

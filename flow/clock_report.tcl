@@ -40,11 +40,39 @@ proc port_registers {} {
     return [dict values $found]
 }
 
+# Registers that capture a path from the port in the first mode, as clock pins. Only flops count: a clock gate or
+# an SRAM behind the port stops the session, since the queue's window was derived for flops alone.
+proc queue_registers {port} {
+    if {[llength [get_ports -quiet $port]] != 1} { error "no port $port" }
+    set_mode [lindex $::env(MODES) 0]_[lindex $::timing_corners 0]
+    set found {}
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port]} continue
+        set cell [get_cells -of_objects $end]
+        set master [get_property $cell ref_name]
+        if {$master eq $::env(SRAM_MASTER) || [string match ICG* $master]} {
+            error "$port reaches [get_full_name $end] of $master, which is no flop"
+        }
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            dict set found [get_full_name $pin] $pin
+        }
+    }
+    set_mode [lindex [scene_names] 0]
+    if {![dict size $found]} { error "no register captures a path from $port" }
+    return [dict values $found]
+}
+
 # One line for each register, clock gate and SRAM clock pin at each corner of the session in the first mode: its
 # kind, the SRAM it launches into or clocks if any, and the early and late arrival in ps. The cell in front of each
-# SRAM is a clock gate or, with tap_kind buffer, a buffer (kind sram_gate or sram_buffer).
+# SRAM is a clock gate or, with tap_kind buffer, a buffer (kind sram_gate or sram_buffer). With CLOCK_QUEUE_PORT set,
+# the registers that capture that port are listed again as queue_register.
 proc write_clock_arrivals {file launch_registers sram_taps {tap_kind gate}} {
     set port_pins [port_registers]
+    set queue_pins {}
+    if {[info exists ::env(CLOCK_QUEUE_PORT)] && $::env(CLOCK_QUEUE_PORT) ne ""} {
+        set queue_pins [queue_registers $::env(CLOCK_QUEUE_PORT)]
+    }
     set kinds [dict create]
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set cell [get_cells -of_objects $pin]
@@ -77,6 +105,9 @@ proc write_clock_arrivals {file launch_registers sram_taps {tap_kind gate}} {
             foreach name $pins {
                 puts $out [join [list $name launch $sram $scene {*}[clock_arrival [get_pins $name] $scene]] \t]
             }
+        }
+        foreach pin $queue_pins {
+            puts $out [join [list [get_full_name $pin] queue_register - $scene {*}[clock_arrival $pin $scene]] \t]
         }
     }
     close $out

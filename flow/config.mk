@@ -162,3 +162,26 @@ GRADE_SRAM_CLOCK_TOLERANCE     = 24
 GRADE_SRAM_CLOCK_SLEW          = 107
 # The grade's tree stage hung each SRAM on the register tree through a buffer of its own.
 GRADE_SRAM_CLOCK_TAP           = buffer
+
+# RELEASE 1.6 CLOCK LIMITS
+# The grade's chip top balances to release 1.2's mean register clock arrival (218.3 ps at SS, 147.7 ps at FF).
+# pix_out_ready has 5.6 ps of hold at FF at the top, so the FF mean may come at most 2 ps later than release 1.2's.
+LP_GRADE_CLOCK_MEAN_SLOW       = 218.3
+LP_GRADE_CLOCK_MEAN_FAST       = 147.7
+LP_GRADE_CLOCK_MEAN_EARLY_SLOW = 10
+LP_GRADE_CLOCK_MEAN_LATE_SLOW  = 10
+LP_GRADE_CLOCK_MEAN_EARLY_FAST = 10
+LP_GRADE_CLOCK_MEAN_LATE_FAST  = 2
+LP_GRADE_CLOCK_SKEW_LIMIT      = 20
+LP_GRADE_PORT_SKEW_WINDOW      = 10
+LP_GRADE_SRAM_CLOCK_LEAD       = 50
+LP_GRADE_SRAM_CLOCK_TOLERANCE  = 15
+LP_GRADE_SRAM_CLOCK_SLEW       = 80
+LP_GRADE_SRAM_CLOCK_TAP        = gate
+# The output queue's registers that capture pix_out_ready, against the register nearest the mean, in ps. The
+# values are provisional: the final window comes from the study's derivation of the pix_out_ready window.
+LP_GRADE_CLOCK_QUEUE_PORT          = pix_out_ready
+LP_GRADE_CLOCK_QUEUE_EARLIEST_SLOW = -5
+LP_GRADE_CLOCK_QUEUE_LATEST_SLOW   = 5
+LP_GRADE_CLOCK_QUEUE_EARLIEST_FAST = -5
+LP_GRADE_CLOCK_QUEUE_LATEST_FAST   = 5

@@ -5,7 +5,7 @@ import statistics
 import sys
 from collections import defaultdict
 
-KINDS = {"register", "port_register", "gate", "sram_gate", "sram_buffer", "sram", "launch"}
+KINDS = {"register", "port_register", "gate", "sram_gate", "sram_buffer", "sram", "launch", "queue_register"}
 SLEW_KINDS = {"sram_gate", "sram_buffer", "sram", "register_worst", "gate_worst"}
 # The cell in front of each SRAM's clock pin, as the flow's settings give it
 TAPS = {"gate": "clock gate", "buffer": "clock buffer"}
@@ -63,7 +63,66 @@ def sram_tap_kind(scene, rows, args):
     return f"sram_{args.sram_tap}"
 
 
-def judge(scene, rows, args, mean_reference):
+def limit_pairs(items, option, scenes, count):
+    """SUFFIX=A or SUFFIX=A:B options as numbers by scene."""
+    found = {}
+    for item in items:
+        suffix, _, text = item.partition("=")
+        try:
+            values = [float(value) for value in text.split(":")]
+            if len(values) != count or not all(math.isfinite(value) for value in values):
+                raise ValueError(f"{text!r} is not {count} number{'s' if count > 1 else ''}")
+            scene = scene_of(scenes, suffix)
+        except ValueError as error:
+            raise ValueError(f"{option} {item}: {error}")
+        if scene in found:
+            raise ValueError(f"{option} names {scene} twice")
+        found[scene] = values if count > 1 else values[0]
+    return found
+
+
+def middles(rows, kinds):
+    return {pin: (early + late) / 2 for pin, kind, _, early, late in rows if kind in kinds}
+
+
+def reference_register(scene, rows):
+    """The register clock pin nearest the scene's mean, ties to the first name. The SDC's at_mean_arrival takes the pin
+    nearest the mean at every corner of the session, and sign-off times each corner in a session of its own."""
+    middle = middles(rows, ("register", "port_register"))
+    if not middle:
+        raise ValueError(f"{scene}: no register clock pins")
+    mean = statistics.mean(middle.values())
+    pin = min(middle, key=lambda pin: (abs(middle[pin] - mean), pin))
+    print(f"REFERENCE {scene} {pin} at {middle[pin]:.3f} ps, {middle[pin] - mean:+.3f} ps from the mean")
+    return pin
+
+
+def judge_queue(scene, rows, window):
+    """Each queue register's arrival less the reference register's, middle of early and late."""
+    queue = middles(rows, ("queue_register",))
+    if not queue:
+        raise ValueError(f"{scene}: no queue registers")
+    reference = reference_register(scene, rows)
+    registers = middles(rows, ("register", "port_register"))
+    outside = sorted(pin for pin in queue if pin not in registers)
+    if outside:
+        raise ValueError(f"{scene}: queue registers not listed as registers: {', '.join(outside)}")
+    offsets = {pin: time - registers[reference] for pin, time in queue.items()}
+    earliest = min(offsets, key=lambda pin: (offsets[pin], pin))
+    latest = max(offsets, key=lambda pin: (offsets[pin], pin))
+    print(f"FIGURE queue {scene} reference_ps {registers[reference]:.1f} queue_registers {len(queue)} "
+          f"offset_min_ps {offsets[earliest]:.1f} offset_max_ps {offsets[latest]:.1f}")
+    print(f"QUEUE {scene} earliest {earliest} {offsets[earliest]:+.1f} ps, latest {latest} {offsets[latest]:+.1f} ps")
+    low, high = window
+    faults = []
+    for pin in sorted(offsets):
+        if not low <= offsets[pin] <= high:
+            faults.append(f"{scene}: queue register {pin} at {offsets[pin]:+.1f} ps from the reference register, "
+                          f"outside {low:+g} to {high:+g} ps")
+    return faults
+
+
+def judge(scene, rows, args, mean_reference, mean_bounds):
     # The mean and spread go by the middle of early and late, as the port budgets do.
     middle = {pin: (early + late) / 2 for pin, kind, _, early, late in rows if kind in ("register", "port_register")}
     if not middle:
@@ -115,9 +174,13 @@ def judge(scene, rows, args, mean_reference):
         for name, lead in sorted(leads.items()):
             if abs(lead - args.lead) > args.lead_tolerance:
                 faults.append(f"{name} leads its launching registers by {lead:.1f} ps, not {args.lead} +- {args.lead_tolerance}")
-    if mean_reference is not None and abs(mean - mean_reference) > args.mean_tolerance:
+    earlier, later = mean_bounds
+    if mean_reference is not None and earlier == later and abs(mean - mean_reference) > earlier:
         faults.append(f"mean register arrival {mean:.1f} ps, {mean - mean_reference:+.1f} ps from {mean_reference} ps, "
-                      f"outside +- {args.mean_tolerance} ps")
+                      f"outside +- {earlier} ps")
+    elif mean_reference is not None and not -earlier <= mean - mean_reference <= later:
+        faults.append(f"mean register arrival {mean:.1f} ps, {mean - mean_reference:+.1f} ps from {mean_reference} ps, "
+                      f"outside {-earlier:+} to {later:+} ps")
     return sorted(sram), [f"{scene}: {fault}" for fault in faults]
 
 
@@ -161,6 +224,12 @@ def main():
     parser.add_argument("--mean-reference", action="append", default=[], metavar="SUFFIX=PS",
                         help="mean register arrival that the scene ending in SUFFIX must keep")
     parser.add_argument("--mean-tolerance", type=float, help="ps, mean register arrival from its reference")
+    parser.add_argument("--mean-early", action="append", default=[], metavar="SUFFIX=PS",
+                        help="ps that the mean may come before its reference in that scene, in place of the tolerance")
+    parser.add_argument("--mean-late", action="append", default=[], metavar="SUFFIX=PS",
+                        help="ps that the mean may come after its reference in that scene, in place of the tolerance")
+    parser.add_argument("--queue-window", action="append", default=[], metavar="SUFFIX=LOW:HIGH",
+                        help="ps, each queue register's arrival less the reference register's in that scene")
     parser.add_argument("--slews", help="clock slews at the SRAMs and their taps, one set per scene of the arrivals")
     parser.add_argument("--sram-slew", type=float, help="ps, slowest edge at an SRAM's clock pin")
     parser.add_argument("--sram-tap", choices=sorted(TAPS), default="gate",
@@ -168,6 +237,8 @@ def main():
     args = parser.parse_args()
     if args.mean_reference and args.mean_tolerance is None:
         parser.error("--mean-reference needs --mean-tolerance")
+    if (args.mean_early or args.mean_late) and not args.mean_reference:
+        parser.error("--mean-early and --mean-late need --mean-reference")
     if (args.slews is None) != (args.sram_slew is None):
         parser.error("--slews and --sram-slew go together")
 
@@ -180,13 +251,24 @@ def main():
                 references[scene_of(scenes, suffix)] = float(value)
             except ValueError as error:
                 raise ValueError(f"--mean-reference {item}: {error}")
+        early = limit_pairs(args.mean_early, "--mean-early", scenes, 1)
+        late = limit_pairs(args.mean_late, "--mean-late", scenes, 1)
+        unreferenced = sorted((set(early) | set(late)) - set(references))
+        if unreferenced:
+            raise ValueError(f"early or late mean bound without a --mean-reference for {', '.join(unreferenced)}")
+        windows = limit_pairs(args.queue_window, "--queue-window", scenes, 2)
+        if windows and set(windows) != set(scenes):
+            raise ValueError(f"queue windows for {', '.join(sorted(windows))}, arrivals for {', '.join(sorted(scenes))}")
         slews = read_slews(args.slews) if args.slews else None
         if slews is not None and set(slews) != set(scenes):
             raise ValueError(f"slews for {', '.join(sorted(slews))}, arrivals for {', '.join(sorted(scenes))}")
         faults = []
         for scene in sorted(scenes):
-            srams, scene_faults = judge(scene, scenes[scene], args, references.get(scene))
+            bounds = (early.get(scene, args.mean_tolerance), late.get(scene, args.mean_tolerance))
+            srams, scene_faults = judge(scene, scenes[scene], args, references.get(scene), bounds)
             faults += scene_faults
+            if scene in windows:
+                faults += judge_queue(scene, scenes[scene], windows[scene])
             if slews is not None:
                 faults += judge_slews(scene, slews[scene], srams, args)
     except (OSError, ValueError) as error:

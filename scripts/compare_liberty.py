@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import re
 import sys
 from pathlib import Path
@@ -14,10 +15,12 @@ class LibertyError(Exception):
 
 # PARSER
 # A Liberty file is groups (name (arguments) { ... }), simple attributes (name : value ;) and complex attributes
-# (name (arguments) ;). Comments and line continuations are dropped first.
+# (name (arguments) ;). Comments and line continuations are dropped first. ASAP7's cell libraries leave the
+# semicolon off some simple attributes (area), so one is added at the end of such a line.
 def parse(path):
-    text = Path(path).read_text()
+    text = gzip.open(path, "rt").read() if str(path).endswith(".gz") else Path(path).read_text()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    text = re.sub(r"^(\s*\w+\s*:[^;{}\n]*?)\s*$", r"\1 ;", text, flags=re.M)
     tokens = TOKEN.findall(text)
     position = 0
 

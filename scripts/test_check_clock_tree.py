@@ -52,18 +52,39 @@ def mean_late(arrivals, slews, options):
     return rows, slews, "mean register arrival"
 
 
-def mean_over(arrivals, slews, options):
-    suffix, reference = options.references[0]
+def bound(options, side, suffix):
+    """ps that the mean may move to that side of its reference at the corner, as the check takes it."""
+    return getattr(options.limits, f"mean_{side}").get(suffix, options.mean_tolerance)
+
+
+def mean_moved(arrivals, options, suffix, offset):
+    reference = dict(options.references)[suffix]
     scene = scene_of(arrivals, suffix)
-    target = reference + options.mean_tolerance + 0.5
-    return shifted(arrivals, scene, target - mean(arrivals, scene)), slews, f"{scene}: mean register arrival"
+    return shifted(arrivals, scene, reference + offset - mean(arrivals, scene)), f"{scene}: mean register arrival"
+
+
+def mean_over(arrivals, slews, options):
+    suffix = options.references[0][0]
+    rows, expected = mean_moved(arrivals, options, suffix, bound(options, "late", suffix) + 0.5)
+    return rows, slews, expected
 
 
 def mean_under(arrivals, slews, options):
-    suffix, reference = options.references[-1]
-    scene = scene_of(arrivals, suffix)
-    target = reference - options.mean_tolerance - 0.5
-    return shifted(arrivals, scene, target - mean(arrivals, scene)), slews, f"{scene}: mean register arrival"
+    suffix = options.references[-1][0]
+    rows, expected = mean_moved(arrivals, options, suffix, -bound(options, "early", suffix) - 0.5)
+    return rows, slews, expected
+
+
+def fast_mean_late(arrivals, slews, options):
+    """The fast corner's mean 1 ps past its later bound, 3 ps late where that bound is 2 ps."""
+    rows, expected = mean_moved(arrivals, options, "fast", bound(options, "late", "fast") + 1)
+    return rows, slews, expected
+
+
+def fast_mean_early(arrivals, slews, options):
+    """The fast corner's mean 1 ps past its earlier bound, 11 ps early where that bound is 10 ps."""
+    rows, expected = mean_moved(arrivals, options, "fast", -bound(options, "early", "fast") - 1)
+    return rows, slews, expected
 
 
 def late_sram(arrivals, slews, options):
@@ -110,6 +131,54 @@ def port_outside(arrivals, slews, options):
     side = 1 if middle(farthest) >= centre else -1
     delay = centre + side * (options.limits.port_window + 0.5) - middle(farthest)
     return moved(arrivals, farthest, delay), slews, f"{scene}: a port register"
+
+
+def reference_register(arrivals, scene):
+    """The register pin nearest the scene's mean, as the check picks it."""
+    centre = mean(arrivals, scene)
+    clocked = [row for row in arrivals if row["scene"] == scene and row["kind"] in ("register", "port_register")]
+    return min(clocked, key=lambda row: (abs(middle(row) - centre), row["pin"]))["pin"]
+
+
+def queue_moved(arrivals, suffix, side, options):
+    """The first queue register that is not the reference moved 0.5 ps past one end of the corner's window, with every
+    row of its pin in that scene."""
+    scene = scene_of(arrivals, suffix)
+    reference = reference_register(arrivals, scene)
+    at = {row["pin"]: middle(row) for row in arrivals if row["scene"] == scene and row["kind"] == "register"}
+    at.update({row["pin"]: middle(row) for row in arrivals if row["scene"] == scene and row["kind"] == "port_register"})
+    pin = min(row["pin"] for row in arrivals
+              if row["scene"] == scene and row["kind"] == "queue_register" and row["pin"] != reference)
+    low, high = options.windows[suffix]
+    target = at[reference] + (low - 0.5 if side == "early" else high + 0.5)
+    delay = target - at[pin]
+    rows = [dict(row, early=f"{float(row['early']) + delay:.3f}", late=f"{float(row['late']) + delay:.3f}")
+            if row["scene"] == scene and row["pin"] == pin else row for row in arrivals]
+    return rows, f"{scene}: queue register {pin}"
+
+
+def queue_early_slow(arrivals, slews, options):
+    rows, expected = queue_moved(arrivals, "slow", "early", options)
+    return rows, slews, expected
+
+
+def queue_late_slow(arrivals, slews, options):
+    rows, expected = queue_moved(arrivals, "slow", "late", options)
+    return rows, slews, expected
+
+
+def queue_early_fast(arrivals, slews, options):
+    rows, expected = queue_moved(arrivals, "fast", "early", options)
+    return rows, slews, expected
+
+
+def queue_late_fast(arrivals, slews, options):
+    rows, expected = queue_moved(arrivals, "fast", "late", options)
+    return rows, slews, expected
+
+
+def no_queue_registers(arrivals, slews, options):
+    return [row for row in arrivals if row["kind"] != "queue_register"], slews, "no queue registers"
 
 
 def slow_sram_edge(arrivals, slews, options):
@@ -173,6 +242,8 @@ CASES = [
     ("mean_late_11", mean_late),
     ("mean_over", mean_over),
     ("mean_under", mean_under),
+    ("fast_mean_late", fast_mean_late),
+    ("fast_mean_early", fast_mean_early),
     ("late_sram", late_sram),
     ("early_sram", early_sram),
     ("wide_skew", wide_skew),
@@ -186,6 +257,15 @@ CASES = [
     ("other_tap", other_tap),
     ("twice_listed", twice_listed),
     ("unknown_arrival", unknown_arrival),
+]
+
+# Only with --queue-window among the check's limits.
+QUEUE_CASES = [
+    ("queue_early_slow", queue_early_slow),
+    ("queue_late_slow", queue_late_slow),
+    ("queue_early_fast", queue_early_fast),
+    ("queue_late_fast", queue_late_fast),
+    ("no_queue_registers", no_queue_registers),
 ]
 
 
@@ -215,7 +295,15 @@ def main():
     limits = argparse.ArgumentParser(add_help=False)
     limits.add_argument("--max-skew", type=float, required=True)
     limits.add_argument("--port-window", type=float, required=True)
+    limits.add_argument("--mean-early", action="append", default=[])
+    limits.add_argument("--mean-late", action="append", default=[])
+    limits.add_argument("--queue-window", action="append", default=[])
     options.limits = limits.parse_known_args(options.check)[0]
+    for side in ("early", "late"):
+        items = getattr(options.limits, f"mean_{side}")
+        setattr(options.limits, f"mean_{side}", {item.partition("=")[0]: float(item.partition("=")[2]) for item in items})
+    options.windows = {item.partition("=")[0]: tuple(float(value) for value in item.partition("=")[2].split(":"))
+                       for item in options.limits.queue_window}
     os.makedirs(options.work, exist_ok=True)
     arrival_columns, arrivals = read(os.path.join(options.tables, ARRIVALS))
     slew_columns, slews = read(os.path.join(options.tables, SLEWS))
@@ -228,24 +316,33 @@ def main():
     else:
         print("PASS the tables pass")
 
-    # Just inside the mean bound at both corners must still pass.
-    inside = arrivals
-    for index, (suffix, reference) in enumerate(options.references):
-        scene = scene_of(arrivals, suffix)
-        target = reference + (options.mean_tolerance - 0.5) * (1 if index == 0 else -1)
-        inside = shifted(inside, scene, target - mean(arrivals, scene))
-    folder = os.path.join(options.work, "mean_inside")
-    os.makedirs(folder, exist_ok=True)
-    write(os.path.join(folder, ARRIVALS), arrival_columns, inside)
-    write(os.path.join(folder, SLEWS), slew_columns, slews)
-    result = run(folder, options)
-    if result.returncode == 0:
-        print("PASS mean_inside passes, 0.5 ps inside the bound at each corner")
-    else:
-        print(f"FAIL mean_inside does not pass (exit {result.returncode}):\n{result.stdout}{result.stderr}")
-        failures += 1
+    # Just inside the mean bound at both corners must still pass, the first corner late and the last early, and the
+    # other way round.
+    for name, first, last in (("mean_inside", "late", "early"), ("mean_inside_reversed", "early", "late")):
+        inside = arrivals
+        for index, (suffix, reference) in enumerate(options.references):
+            side = first if index == 0 else last
+            scene = scene_of(arrivals, suffix)
+            target = reference + (bound(options, side, suffix) - 0.5) * (1 if side == "late" else -1)
+            inside = shifted(inside, scene, target - mean(arrivals, scene))
+        folder = os.path.join(options.work, name)
+        os.makedirs(folder, exist_ok=True)
+        write(os.path.join(folder, ARRIVALS), arrival_columns, inside)
+        write(os.path.join(folder, SLEWS), slew_columns, slews)
+        result = run(folder, options)
+        if result.returncode == 0:
+            print(f"PASS {name} passes, 0.5 ps inside the bound at each corner")
+        else:
+            print(f"FAIL {name} does not pass (exit {result.returncode}):\n{result.stdout}{result.stderr}")
+            failures += 1
 
-    for name, fault in CASES:
+    cases = CASES
+    if options.windows:
+        cases = CASES + QUEUE_CASES
+    else:
+        for name, _ in QUEUE_CASES:
+            print(f"SKIP {name}: the check is given no --queue-window")
+    for name, fault in cases:
         name = name.format(tap=options.sram_tap)
         broken_arrivals, broken_slews, expected = fault(arrivals, slews, options)
         if broken_arrivals == arrivals and broken_slews == slews:
