@@ -426,6 +426,15 @@ the commit named, with the change the record describes.
      - n/a
      - n/a
      - 5,964
+   * - :doc:`bench_1_6`
+     - working tree on 8ead7d4
+     - gap cases check their outcomes (14 of 14 on both fixed RTLs, the planted fault missed); cases at 889 and 800 ps pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
