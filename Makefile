@@ -655,7 +655,8 @@ GRADE_ECO_SETTINGS = GRADE=1g25 ECO=build/eco_1g25 ECO_START_RELEASE=1.2 ECO_PAT
                      CLOCK_MEAN_TOLERANCE=$(GRADE_CLOCK_MEAN_TOLERANCE) CLOCK_SKEW_LIMIT=$(GRADE_CLOCK_SKEW_LIMIT) \
                      SRAM_CLOCK_LEAD=$(GRADE_SRAM_CLOCK_LEAD) SRAM_CLOCK_TOLERANCE=$(GRADE_SRAM_CLOCK_TOLERANCE) \
                      SRAM_CLOCK_SLEW=$(GRADE_SRAM_CLOCK_SLEW) SRAM_CLOCK_TAP=$(GRADE_SRAM_CLOCK_TAP) \
-                     BOUNDARY=build/boundary_1g25 SCAN=build/scan_1g25 COMPARE=build/compare_1g25
+                     BOUNDARY=build/boundary_1g25 SCAN=build/scan_1g25 COMPARE=build/compare_1g25 \
+                     CASES_RTL=$(R15_SRC)
 
 grade-%: release-1.5-src
 	@echo "make $* for release 1.5"
@@ -897,20 +898,43 @@ model-test:
 
 # PACKETS CASES
 # Each case of the packets run alone, in two and four states, on the RTL of the tree CASES_RTL with this checkout's
-# bench and cases. CASES_EXPECT_FAIL names the cases that must fail on that RTL.
+# bench and cases, at the period of the constraints in use. CASES_EXPECT_FAIL names the cases that must fail on that
+# RTL.
 CASES_RTL ?= .
 CASES_STATES ?= both
 CASES_EXPECT_FAIL ?=
-# A release's tree (build/release_N_M/src) runs in a folder named after the release, this checkout's in one of its own.
-CASES_FOLDER = $(if $(filter .,$(CASES_RTL)),checkout,$(notdir $(patsubst %/src,%,$(CASES_RTL))))
-.PHONY: cases gap-cases compare-rtl
+# A release's tree (build/release_N_M/src) runs in a folder named after the release, this checkout's in one of its own,
+# each with the period in its name.
+CASES_FOLDER = $(if $(filter .,$(CASES_RTL)),checkout,$(notdir $(patsubst %/src,%,$(CASES_RTL))))_$(CLOCK_PERIOD)ps
+.PHONY: cases gap-cases test-gap-cases compare-rtl
 cases:
-	python3 scripts/run_cases.py --source $(CASES_RTL) --states $(CASES_STATES) \
+	python3 scripts/run_cases.py --source $(CASES_RTL) --states $(CASES_STATES) --period-ps $(CLOCK_PERIOD) \
 	    --work build/cases/$(CASES_FOLDER) $(if $(CASES_EXPECT_FAIL),--expect-fail $(CASES_EXPECT_FAIL))
 
-# Malformed streams with the local unit on, and what the block does with each, on the RTL of CASES_RTL.
+# Malformed streams with the local unit on, on the RTL of CASES_RTL. Each must have the outcome that
+# scripts/gap_outcomes.txt gives it.
 gap-cases:
-	python3 scripts/gap_cases.py --source $(CASES_RTL) --work build/gaps/$(CASES_FOLDER)
+	python3 scripts/gap_cases.py --source $(CASES_RTL) --period-ps $(CLOCK_PERIOD) --work build/gaps/$(CASES_FOLDER)
+
+# A copy of the RTL whose header loses the row check's exemption on the edge that takes it has to miss the outcomes
+# of both header streams.
+GAPS_FAULT = build/gaps/fault
+GAPS_FAULT_STREAMS = header_then_pixel header_then_pixel_grid_late
+test-gap-cases:
+	rm -rf $(GAPS_FAULT)
+	mkdir -p $(GAPS_FAULT)
+	cp -r rtl $(GAPS_FAULT)/
+	sed 's/config_waiting    = pix_in_valid & pix_in_cfg & ~(accepted & ~pix_in_sof);/config_waiting    = pix_in_valid \& pix_in_cfg \& ~accepted;/' \
+	    rtl/tmo_head.sv > $(GAPS_FAULT)/rtl/tmo_head.sv
+	grep -q 'pix_in_cfg & ~accepted;' $(GAPS_FAULT)/rtl/tmo_head.sv || { echo "test-gap-cases: the fault was not planted"; false; }
+	status=0; python3 scripts/gap_cases.py --source $(GAPS_FAULT) --period-ps $(CLOCK_PERIOD) --work $(GAPS_FAULT)/work \
+	    $(GAPS_FAULT_STREAMS) > $(GAPS_FAULT)/gaps.log || status=$$?; \
+	grep -E '^(MISS|CANNOT RUN|[0-9]+ streams)' $(GAPS_FAULT)/gaps.log || true; \
+	test $$status -eq 1 || { echo "test-gap-cases: exit $$status on the planted fault, where a miss exits 1"; false; }
+	for stream in $(GAPS_FAULT_STREAMS); do \
+	    grep -q "^MISS $$stream: pixel expected next" $(GAPS_FAULT)/gaps.log \
+	        || { echo "test-gap-cases: $$stream did not miss on the planted fault"; exit 1; }; \
+	done
 
 # ERRATA
 # Each packets case alone on the RTL of releases 1.1, 1.2 and 1.3, from their sources. The cases of faults E1 and E2
@@ -923,10 +947,10 @@ errata-1.3: $(R13_SRC)/Makefile
 errata-1.1 errata-1.2 errata-1.3: errata-%:
 	$(MAKE) --no-print-directory cases CASES_RTL=$(R$(subst .,,$*)_SRC) CASES_EXPECT_FAIL='$(ERRATA_CASES)'
 
-# The packets cases on the grade's fixed RTL, which must all pass.
+# The packets cases on the grade's fixed RTL at the grade's period, which must all pass.
 .PHONY: cases-1.5
 cases-1.5: $(R15_SRC)/Makefile
-	$(MAKE) --no-print-directory cases CASES_RTL=$(R15_SRC)
+	$(MAKE) --no-print-directory cases CASES_RTL=$(R15_SRC) CONSTRAINTS_DIR=$(R15_SRC)/constraints
 
 # The eleven runs of release 1.3's bench drive this checkout's RTL with release 1.3's beside it, and no output may
 # differ in any cycle.

@@ -345,11 +345,14 @@ named by their `+test=` value.
        Without the header's exemption, the data word of a well-formed
        modes packet at such a line start is taken a cycle later, as with
        the first form of E1's fix in `grid` (:doc:`../runs/bench_1_4`).
-     - ``make gap-cases`` on this checkout's RTL and, with
-       ``CASES_RTL=build/release_1_5/src``, on the grade's: streams
+     - ``make gap-cases`` on this checkout's RTL and ``make
+       grade-gap-cases`` on the grade's, which fail where a stream's
+       outcome differs from ``scripts/gap_outcomes.txt``: streams
        ``header_then_pixel`` and ``header_then_pixel_grid_late``, beside
        ``data_word_then_pixel`` and ``data_word_then_pixel_grid_late``,
-       whose pixel waits for its credit. No bench run covers it.
+       whose pixel waits for its credit. ``make test-gap-cases`` sees both
+       header streams miss on a copy whose header loses the exemption
+       (:doc:`../runs/bench_1_6`). No bench run covers it.
    * - M1
      - A fresh synthesis of the fixed RTL maps unchanged cones differently
        from release 1.3's netlist, and an undecided point fails

@@ -187,7 +187,7 @@ def compare_run(binary, plusargs, cases, period_ns, work):
     compared = [COMPARED.match(line) for line in lines]
     compared = [match for match in compared if match]
     verdict = [line for line in lines if line == "BENCH PASS" or line.startswith("BENCH FAIL")]
-    stopped = two_state_assertions(text)
+    stopped = two_state_assertions(text, round(float(period_ns) * 1000))
     if stopped and not compared:
         what, edges = stopped[0]
         return name, None, None, differences, ["%s stopped the run at cycle %s" % (what, " or ".join(map(str, edges)))]

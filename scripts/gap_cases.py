@@ -18,6 +18,10 @@ HEIGHT = 8
 STUCK_LIMIT = 3000
 GRID_DELAY = 100
 RUN_TIMEOUT = 120
+OUTCOMES = os.path.join(ROOT, "scripts", "gap_outcomes.txt")
+OUTCOME_COLUMNS = ("stream", "input", "pixel", "A", "B", "C", "assertions")
+OUTCOME_VALUES = {"input": ("taken", "stalled"), "pixel": ("next", "waits", "-"), "A": ("right", "wrong", "-"),
+                  "B": ("right", "wrong", "-"), "C": ("right", "wrong", "-"), "assertions": ("none", "fire")}
 
 # The observer holds pix_out_ready high, offers every word as soon as the one
 # before it is taken, and streams the grid freely. It prints each transfer.
@@ -75,8 +79,8 @@ module gap_observer;
   );
 
   always begin
-    #0.445 clk = 1'b1;
-    #0.444 clk = 1'b0;
+    #%(low_ns).3f clk = 1'b1;
+    #%(high_ns).3f clk = 1'b0;
   end
 
   logic [43:0] inputs [%(inputs)d];
@@ -294,7 +298,7 @@ def build_scenarios():
 
 # RUNS
 
-def observer_source(scenario, folder):
+def observer_source(scenario, folder, period_ps):
     input_file = os.path.join(folder, "inputs.hex")
     grid_file = os.path.join(folder, "grid.hex")
     write_hex(input_file, 11, scenario.words)
@@ -304,7 +308,7 @@ def observer_source(scenario, folder):
     else:
         input_end, grid_end = scenario.main_end
     return OBSERVER % {
-        "stuck": STUCK_LIMIT, "grid_delay": GRID_DELAY, "grid_after": scenario.grid_after,
+        "low_ns": (period_ps - period_ps // 2) / 1000, "high_ns": (period_ps // 2) / 1000, "stuck": STUCK_LIMIT, "grid_delay": GRID_DELAY, "grid_after": scenario.grid_after,
         "inputs": len(scenario.words), "grids": len(scenario.grid), "input_file": input_file, "grid_file": grid_file,
         "input_end": input_end, "grid_end": grid_end, "reset_at": scenario.reset_at,
         "resume_input": scenario.resume[0], "resume_grid": scenario.resume[1], "main_input_end": scenario.main_end[0],
@@ -313,12 +317,12 @@ def observer_source(scenario, folder):
     }
 
 
-def run(scenario, rtl_list, sram, work):
+def run(scenario, rtl_list, sram, work, period_ps):
     folder = os.path.join(work, scenario.name)
     os.makedirs(folder, exist_ok=True)
     source = os.path.join(folder, "gap_observer.sv")
     with open(source, "w") as handle:
-        handle.write(observer_source(scenario, folder))
+        handle.write(observer_source(scenario, folder, period_ps))
     binary = os.path.join(folder, "obj", "gap_observer")
     log = os.path.join(folder, "build.log")
     with open(log, "w") as handle:
@@ -338,7 +342,8 @@ def run(scenario, rtl_list, sram, work):
     return result.stdout + result.stderr
 
 
-def judge(scenario, text, recovery_reference):
+def judge(scenario, text, recovery_reference, period_ps):
+    # notes on what the block did, and the outcome in the terms of the table
     outputs = []
     resets = []
     taken = {}
@@ -360,6 +365,7 @@ def judge(scenario, text, recovery_reference):
         raise CannotRun("%s: the observer never ended; last line %r" % (scenario.name, text.splitlines()[-1:]))
 
     notes = []
+    observed = {}
     data = outputs
     if scenario.reset_at >= 0:
         notes.append("%d pixels of frame A out before the reset" % (resets[0] if resets else len(outputs)))
@@ -367,19 +373,26 @@ def judge(scenario, text, recovery_reference):
         notes.append("input stalled from cycle %d with input word %d waiting, until the reset"
                      % (stuck[0] - STUCK_LIMIT, stuck[1]))
         data, recovery = outputs[:resets[-1]], outputs[resets[-1]:]
+        recovered = recovery == recovery_reference
         notes.append("after the reset, the modes and frame B alone came out %s"
-                     % ("right" if recovery == recovery_reference else "WRONG (%d words, %d expected)"
+                     % ("right" if recovered else "WRONG (%d words, %d expected)"
                         % (len(recovery), len(recovery_reference))))
+        observed["input"] = "stalled" if recovered else "stalled without recovery"
     else:
         notes.append("every word taken")
+        observed["input"] = "taken"
     if scenario.watch:
         index, label = scenario.watch
         if index in taken and index - 1 in taken:
             gap = taken[index] - taken[index - 1]
             notes.append("%s taken at cycle %d, %d cycle%s after the word before it"
                          % (label, taken[index], gap, "" if gap == 1 else "s"))
+            observed["pixel"] = "next" if gap == 1 else "waits"
         else:
             notes.append("%s or the word before it not taken before any reset" % label)
+            observed["pixel"] = "not taken"
+    else:
+        observed["pixel"] = "-"
     for name, start, end in scenario.frames:
         out = max(0, min(end, len(data)) - start)
         wrong = [index - start for index in range(start, start + out)
@@ -389,14 +402,51 @@ def judge(scenario, text, recovery_reference):
             name, out, end - start, "%d differ from the well-formed reference (first at pixel %d)"
             % (len(wrong), wrong[0]) if wrong else "none differs from the well-formed reference",
             ", %d pixels without a reference" % unknown if unknown else ""))
+        observed[name] = ("wrong" if wrong else "right") if out == end - start else "%d of %d out" % (out, end - start)
     if len(data) > scenario.frames[-1][2]:
         notes.append("%d output words more than pixels sent" % (len(data) - scenario.frames[-1][2]))
+        observed["input"] += " with %d extra output words" % (len(data) - scenario.frames[-1][2])
     asserted = {}
-    for what, edges in two_state_assertions(text):
+    for what, edges in two_state_assertions(text, period_ps):
         asserted.setdefault(what, edges[0])
     if asserted:
         notes.append("%s" % "; ".join("%s, first at cycle %d" % item for item in asserted.items()))
-    return notes
+    observed["assertions"] = "fire" if asserted else "none"
+    return notes, observed
+
+
+# OUTCOMES
+
+def read_outcomes(path, scenarios):
+    try:
+        with open(path) as handle:
+            rows = [line.split() for line in handle if line.strip()]
+    except OSError as error:
+        raise CannotRun("no outcome table: %s" % error)
+    if not rows or tuple(rows[0]) != OUTCOME_COLUMNS:
+        raise CannotRun("%s does not begin with the columns %s" % (path, " ".join(OUTCOME_COLUMNS)))
+    outcomes = {}
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(OUTCOME_COLUMNS):
+            raise CannotRun("%s line %d: %d fields, %d expected" % (path, number, len(row), len(OUTCOME_COLUMNS)))
+        expected = dict(zip(OUTCOME_COLUMNS[1:], row[1:]))
+        for column, value in expected.items():
+            if value not in OUTCOME_VALUES[column]:
+                raise CannotRun("%s line %d: %s is not an outcome of column %s" % (path, number, value, column))
+        if row[0] in outcomes:
+            raise CannotRun("%s line %d: stream %s is listed twice" % (path, number, row[0]))
+        outcomes[row[0]] = expected
+    names = set(scenario.name for scenario in scenarios)
+    if names != set(outcomes):
+        raise CannotRun("%s: streams without an outcome: %s; outcomes of no stream: %s"
+                        % (path, " ".join(sorted(names - set(outcomes))) or "none",
+                           " ".join(sorted(set(outcomes) - names)) or "none"))
+    return outcomes
+
+
+def misses(expected, observed):
+    return ["%s expected %s, observed %s" % (column, value, observed.get(column, "nothing"))
+            for column, value in expected.items() if value != "-" and observed.get(column) != value]
 
 
 def main():
@@ -404,28 +454,47 @@ def main():
                                                  "the block does.")
     parser.add_argument("--source", default=ROOT, help="tree whose rtl/files.f gives the RTL")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "gaps"))
+    parser.add_argument("--period-ps", type=int, required=True, help="clock period of the constraints in use")
+    parser.add_argument("--outcomes", default=OUTCOMES, help="table of each stream's expected outcome")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
+    streams = 0
+    missed = 0
     try:
+        if args.period_ps <= 0:
+            raise CannotRun("a period of %d ps" % args.period_ps)
+        scenarios, recovery_reference = build_scenarios()
+        outcomes = read_outcomes(args.outcomes, scenarios)
+        unknown = sorted(set(args.names) - set(outcomes))
+        if unknown:
+            raise CannotRun("no stream is named %s" % " ".join(unknown))
+        print("RTL of %s at %d ps, outcomes of %s" % (os.path.abspath(args.source), args.period_ps, args.outcomes))
         rtl_list = os.path.join(work, "files.f")
         with open(rtl_list, "w") as handle:
             handle.write("\n".join(rtl_files(os.path.abspath(args.source))) + "\n")
         sram = write_sram_model(work)
-        scenarios, recovery_reference = build_scenarios()
         for scenario in scenarios:
             if args.names and scenario.name not in args.names:
                 continue
-            notes = judge(scenario, run(scenario, rtl_list, sram, work), recovery_reference)
+            notes, observed = judge(scenario, run(scenario, rtl_list, sram, work, args.period_ps),
+                                    recovery_reference, args.period_ps)
             print("%s: %s" % (scenario.name, scenario.text))
             for note in notes:
                 print("    %s" % note)
+            found = misses(outcomes[scenario.name], observed)
+            for miss in found:
+                print("MISS %s: %s" % (scenario.name, miss))
+            streams += 1
+            missed += 1 if found else 0
+            sys.stdout.flush()
     except CannotRun as error:
         print("CANNOT RUN %s" % error)
         return 2
-    return 0
+    print("%d streams, %d not as %s expects" % (streams, missed, os.path.basename(args.outcomes)))
+    return 1 if missed else 0
 
 
 if __name__ == "__main__":

@@ -11,8 +11,6 @@ sys.path.insert(0, os.path.join(ROOT, "tools"))
 
 import four_state  # noqa: E402
 
-PERIOD_PS = 889
-FIRST_EDGE_PS = PERIOD_PS - PERIOD_PS // 2  # the bench's first rising edge, its cycle 1
 RUN_TIMEOUT = 300
 SRAM_MODEL = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog",
                           "fakeram_256x128.v")
@@ -40,6 +38,11 @@ def write_sram_model(work):
     with open(sram, "w") as handle:
         handle.write(corrected)
     return sram
+
+
+def first_edge(period_ps):
+    # the bench's first rising edge, its cycle 1
+    return period_ps - period_ps // 2
 
 
 # SOURCES
@@ -92,8 +95,8 @@ def build_two_state(bench_list, work):
 
 # RUNS
 
-def run_two_state(binary, cases, name, assertions_on):
-    command = [binary, "+test=packets", "+case=" + name, "+cases=" + cases, "+period_ns=%.3f" % (PERIOD_PS / 1000)]
+def run_two_state(binary, cases, name, assertions_on, period_ps):
+    command = [binary, "+test=packets", "+case=" + name, "+cases=" + cases, "+period_ns=%.3f" % (period_ps / 1000)]
     if not assertions_on:
         command.insert(1, "+verilator+noassert")
     try:
@@ -103,23 +106,25 @@ def run_two_state(binary, cases, name, assertions_on):
     return result.returncode, result.stdout + result.stderr
 
 
-def two_state_assertions(text):
+def two_state_assertions(text, period_ps):
     # The two-state simulator prints the time in ns, rounded, so the nearest
     # edge is taken and an edge within 500 ps on the other side is named too.
+    first = first_edge(period_ps)
     found = []
     for line in text.splitlines():
         match = VERILATOR_ASSERTION.match(line)
         if match:
             time = int(match.group(1))
-            edges = [cycle for cycle in range(math.floor((time - 500 - FIRST_EDGE_PS) / PERIOD_PS) + 1,
-                                              math.ceil((time + 500 - FIRST_EDGE_PS) / PERIOD_PS) + 2)
-                     if abs(FIRST_EDGE_PS + (cycle - 1) * PERIOD_PS - time) <= 500]
+            edges = [cycle for cycle in range(math.floor((time - 500 - first) / period_ps) + 1,
+                                              math.ceil((time + 500 - first) / period_ps) + 2)
+                     if abs(first + (cycle - 1) * period_ps - time) <= 500]
             found.append(("assertion %s in %s" % (os.path.basename(match.group(2)), match.group(3)), edges))
     return found
 
 
-def four_state_assertions(text):
-    return [("assertion %s in %s" % (os.path.basename(where), scope), [(time - FIRST_EDGE_PS) // PERIOD_PS + 1])
+def four_state_assertions(text, period_ps):
+    return [("assertion %s in %s" % (os.path.basename(where), scope),
+             [(time - first_edge(period_ps)) // period_ps + 1])
             for where, scope, time in four_state.assertions(text)]
 
 
@@ -137,7 +142,7 @@ def bench_failure(line):
     return "%s: %s" % (kind, reason), [int(cycles[0])] if cycles else []
 
 
-def judge(name, cases, status, text, assertions):
+def judge(name, cases, status, text, assertions, period_ps):
     # (passed, what fired and where); CannotRun where the log tells nothing
     if status is None:
         return False, "time-out after %d s" % RUN_TIMEOUT
@@ -145,7 +150,7 @@ def judge(name, cases, status, text, assertions):
     if not any(line.startswith("CASE %s/packets/%s" % (cases, name)) for line in lines):
         raise CannotRun("%s: the run never loaded the case (exit %s, last line %r)"
                         % (name, status, lines[-1] if lines else ""))
-    events = assertions(text)
+    events = assertions(text, period_ps)
     events += [bench_failure(line) for line in lines if line.startswith("BENCH FAIL ")][:1]
     if status == 0 and lines[-1] == "BENCH PASS" and not events:
         cycles = [line.split()[-1] for line in lines if line.startswith("FIGURE cycles ")]
@@ -165,6 +170,7 @@ def main():
     parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "cases"))
     parser.add_argument("--states", choices=("two", "four", "both"), default="both")
+    parser.add_argument("--period-ps", type=int, required=True, help="clock period of the constraints in use")
     parser.add_argument("--no-assertions", action="store_true", help="two-state runs with assertions off")
     parser.add_argument("--expect-fail", nargs="*", default=[], metavar="CASE")
     parser.add_argument("names", nargs="*", metavar="CASE")
@@ -177,10 +183,12 @@ def main():
         names = sorted(entry for entry in os.listdir(packets) if os.path.isdir(os.path.join(packets, entry)))
     work = os.path.abspath(args.work)
     states = ("two", "four") if args.states == "both" else (args.states,)
-    print("RTL of %s, cases of %s" % (os.path.abspath(args.source), cases))
+    print("RTL of %s, cases of %s, at %d ps" % (os.path.abspath(args.source), cases, args.period_ps))
 
     unexpected = 0
     try:
+        if args.period_ps <= 0:
+            raise CannotRun("a period of %d ps" % args.period_ps)
         if not names:
             raise CannotRun("no case under %s" % packets)
         rtl_list, bench_list = prepare(os.path.abspath(args.source), work)
@@ -188,12 +196,12 @@ def main():
         for name in names:
             for state in states:
                 if state == "two":
-                    status, text = run_two_state(binary, cases, name, not args.no_assertions)
-                    passed, detail = judge(name, cases, status, text, two_state_assertions)
+                    status, text = run_two_state(binary, cases, name, not args.no_assertions, args.period_ps)
+                    passed, detail = judge(name, cases, status, text, two_state_assertions, args.period_ps)
                 else:
                     status, text = four_state.run(ROOT, rtl_list, cases, os.path.join(work, "four_state"),
-                                                  "+case=" + name, RUN_TIMEOUT)
-                    passed, detail = judge(name, cases, status, text, four_state_assertions)
+                                                  "+case=" + name, args.period_ps, RUN_TIMEOUT)
+                    passed, detail = judge(name, cases, status, text, four_state_assertions, args.period_ps)
                 expected = name not in args.expect_fail
                 if passed != expected:
                     unexpected += 1

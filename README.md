@@ -240,9 +240,9 @@ Release 1.5:
   1.2, above the 50 +- 15 ps and 80 ps that the low-power revision keeps. A
   metal-only fix cannot move their tap buffers, so the grade's limits take
   release 1.2's figures with 2 ps more.
-- The packets and gap cases of the grade's fixed RTL run at 889 ps in their
-  scripts (the bench in sign-off runs at 800 ps). E4 is covered by the gap
-  script only, which reports outcomes and does not fail.
+- E4 is covered by the gap cases only, not by a bench run. They and the
+  packets cases now run the grade's fixed RTL at 800 ps and fail on an
+  outcome other than the interface's ([bench record](runs/bench_1_6.rst)).
 - The placement estimates of the patched paths were compared with the
   extracted and sign-off slack, not calibrated.
 
