@@ -685,7 +685,8 @@ GRADE_LP_SETTINGS = GRADE=1g25_lp SIGNED=build/1g25_lp SIGNOFF_SOURCES=release-1
                     CLOCK_QUEUE_EARLIEST_SLOW=$(LP_GRADE_CLOCK_QUEUE_EARLIEST_SLOW) \
                     CLOCK_QUEUE_LATEST_SLOW=$(LP_GRADE_CLOCK_QUEUE_LATEST_SLOW) \
                     CLOCK_QUEUE_EARLIEST_FAST=$(LP_GRADE_CLOCK_QUEUE_EARLIEST_FAST) \
-                    CLOCK_QUEUE_LATEST_FAST=$(LP_GRADE_CLOCK_QUEUE_LATEST_FAST)
+                    CLOCK_QUEUE_LATEST_FAST=$(LP_GRADE_CLOCK_QUEUE_LATEST_FAST) \
+                    LEF_RELEASE=1.2 IR_TARGET=$(LP_GRADE_IR_TARGET)
 
 .PHONY: grade-lp-constraints check-grade-lp-constraints
 grade-lp-constraints:
@@ -706,6 +707,25 @@ grade-lp-%:
 	@echo "make $* for release 1.6"
 	@$(MAKE) --no-print-directory $* $(GRADE_LP_SETTINGS)
 
+# STATIC IR SHARE
+# The specification's 3% of drop is shared with the chip's grid, so a level may hold its worst rail to an own
+# IR_TARGET (%), read from its last whole sign-off. A copy of that report just over the target must fail.
+IR_TARGET ?=
+.PHONY: own-ir test-own-ir
+own-ir:
+	test -n '$(IR_TARGET)' || { echo "no IR_TARGET for $(GRADE)"; false; }
+	python3 scripts/check_figure.py $(SIGNOFF_OUT)/report.json --figure ir_drop_pct --max $(IR_TARGET) \
+	    --why "the chip's grid keeps the rest of the specification's 3%"
+
+test-own-ir:
+	test -n '$(IR_TARGET)' || { echo "no IR_TARGET for $(GRADE)"; false; }
+	mkdir -p $(SIGNOFF)/ir_faults
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["ir_drop_pct"] = float(sys.argv[2]) + 0.01; json.dump(report, open(sys.argv[3], "w"))' \
+	    $(SIGNOFF_OUT)/report.json $(IR_TARGET) $(SIGNOFF)/ir_faults/$(GRADE).json
+	if python3 scripts/check_figure.py $(SIGNOFF)/ir_faults/$(GRADE).json --figure ir_drop_pct --max $(IR_TARGET); then \
+	    echo "test-own-ir: a drop over the target passed"; false; fi
+	echo "test-own-ir: a drop 0.01% over the target failed, as it must"
+
 # SIGN-OFF
 # The sign-off tool runs whole on the final layout, then the project's own checks of the targets that it does not
 # measure. Each step runs even when an earlier one failed, and the last line counts them.
@@ -715,9 +735,15 @@ grade-lp-%:
 # release 1.2 (the grade- steps), each with the own checks of an ECO's layout.
 ECO_OWN_STEPS = signoff-run check-boundary-timing test-boundary-timing compare-views test-compare-views own-floorplan \
                 own-clock-tree test-routed-clock own-enable-slack bench-4state own-scan-shift test-eco-checks
+# Release 1.6 is this checkout's layout at the grade's period (the grade-lp- steps), with the own checks of a new
+# layout: its IR share, its models against release 1.5's port by port, and its abstract against release 1.2's.
+LP_GRADE_OWN_STEPS = signoff-run own-ir test-own-ir check-boundary-timing test-boundary-timing compare-ports \
+                     test-compare-ports compare-lef own-floorplan own-clock-tree test-routed-clock own-enable-slack \
+                     bench-4state own-scan-shift test-scan-shift cases gap-cases test-gap-cases
 SIGNOFF_STEPS = signoff-run-1.1 check-boundary-timing-1.1 test-boundary-timing-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS)) \
                 release-1.3 $(ECO_OWN_STEPS) cases errata-1.1 errata-1.2 errata-1.3 compare-1.3 \
-                release-1.2 $(addprefix grade-,$(ECO_OWN_STEPS)) cases-1.5 compare-1.2
+                release-1.2 $(addprefix grade-,$(ECO_OWN_STEPS)) cases-1.5 compare-1.2 \
+                $(addprefix grade-lp-,$(LP_GRADE_OWN_STEPS))
 
 # The releases whose builds the configuration reads beside the layout: an ECO's start, or a frozen table's.
 SIGNOFF_SOURCES ?= release-$(ECO_START_RELEASE) $(ECO_SOURCES)
@@ -1002,10 +1028,12 @@ test-lint:
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 # The bench of release 1.1 from its own sources and the benches of both fixed RTLs, the errata of releases 1.1, 1.2
-# and 1.3, then this checkout's revision through placement and the early sign-off, and the port comparison's fault
-# test.
+# and 1.3, then release 1.6 (this checkout's RTL at the grade's period) with its constraints held current, through
+# placement and the early sign-off, and the port comparison's fault test.
 CI_STEPS = lock bench-1.1 grade-bench model-test lint test-lint bench bench-4state errata-1.1 errata-1.2 errata-1.3 \
-           place equivalence early check-floorplan test-check-floorplan scan-shift test-scan-shift test-compare-ports
+           check-grade-lp-constraints grade-lp-bench grade-lp-place grade-lp-equivalence grade-lp-early \
+           grade-lp-check-floorplan grade-lp-test-check-floorplan grade-lp-scan-shift grade-lp-test-scan-shift \
+           test-compare-ports
 
 ci:
 	@passed=0; failed=0; \

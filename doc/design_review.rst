@@ -15,7 +15,9 @@ and mode changes against the specification, the interface and the model
 reviewed against its budgets (M1 to M5). The exemption that the fix keeps
 for headers was then read against malformed packets (E4), and the plan of
 release 1.5, the same fix put into the 1.25 GHz grade by a metal-only ECO,
-against mode changes and the budgets at 800 ps (F1 to F5). Each row
+against mode changes and the budgets at 800 ps (F1 to F5). The plan of
+release 1.6, a new layout of the low-power revision at 800 ps, was reviewed
+against the budgets at 800 ps and at the chip boundary (H1 to H5). Each row
 below gives the failing case as found, its severity, the fix now in
 :doc:`plan`, and the bench run or flow run that covers it. Bench runs are
 named by their `+test=` value.
@@ -466,3 +468,59 @@ named by their `+test=` value.
        and that the start's rebuilt views equal those committed at release
        1.2's commit.
      - The ECO stage's log (:doc:`../runs/eco_1_5`).
+   * - H1
+     - The `pix_out_ready` window was taken from the grade's tree. At 800
+       ps a path must take at most 135.9 ps at SS and at least 50.8 ps at
+       FF, about 4 ps at SS for a buffered path, and both ends follow where
+       the output queue's registers are clocked against the reference. The
+       grade's tree put them 22 ps late at FF, and a tree that meets every
+       bound on skew and spread can do the same.
+     - serious
+     - The revision's tree was taken through routing at 800 ps as a study,
+       and the window derived again from its figures. The own clock check
+       bounds the queue registers against the reference register at SS
+       (-9 to +10 ps) and at FF (-10 to +6 ps), at the tree stage and on
+       the routed wires.
+     - The study (:doc:`../runs/study_1g25_lp`), the routed clock check
+       with its fault test (:doc:`../runs/clock_checks_1_6`), and the
+       `pix_out_ready` class of sign-off (:doc:`../runs/signoff_11`).
+   * - H2
+     - A 10 ps tolerance on the mean clock arrival exceeds the chip top's
+       hold margin on `pix_out_ready` (5.6 ps at FF with release 1.5).
+     - serious
+     - The FF mean may come at most 2 ps later and 10 ps earlier than
+       release 1.2's 147.7 ps, the SS mean within 10 ps of 218.3 ps. Each
+       port's setup and hold requirement in the new models is compared with
+       release 1.5's; `pix_out_ready`'s hold requirement at FF may not
+       rise, and every other port that moved is listed with its cause.
+     - The routed clock check (:doc:`../runs/signoff_11`) and ``make
+       grade-lp-compare-ports`` with its fault test
+       (:doc:`../runs/ports_1_6`).
+   * - H3
+     - The SRAM clock-pin power was priced at half its value: the view
+       charges 1.345 pJ on both edges, 3.36 mW per ungated macro at 1.25
+       GHz.
+     - moderate
+     - The power study prices every SRAM change from 3.36 mW per ungated
+       macro.
+     - The SRAM clock-pin column of the power by unit and kind
+       (:doc:`../runs/power_study_1g25`, :doc:`../runs/signoff_11`).
+   * - H4
+     - A 3% IR limit alone breaks the chip grid's share: the grade was given
+       2.25% of the 3%, so a new layout at 2.6% would leave the chip's grid
+       3.35% in a top built with release 1.5.
+     - moderate
+     - An own target of at most 2.25% on the worst rail, with the chip's
+       share stated in the integration notes.
+     - Sign-off's IR figure against 2.25% and the IR map
+       (:doc:`../runs/signoff_11`).
+   * - H5
+     - The E1 fix's paths from the pins were not estimated at 800 ps.
+       Release 1.4's structure would leave `pix_in_sof` to `accept_q` about
+       -22 ps there.
+     - moderate
+     - The study estimates the other inputs class with the fix from a fresh
+       synthesis at 800 ps: +42.4 ps, `pix_in_sof` +73.9 ps. The RTL keeps
+       its form.
+     - The other inputs row of the study and of sign-off
+       (:doc:`../runs/study_1g25_lp`, :doc:`../runs/signoff_11`).

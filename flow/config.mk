@@ -98,7 +98,19 @@ export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 # time at SS in the kit's tables, so the SRAM clocks are held to 80 ps at SS.
 export SRAM_CLOCK_LEAD      = 50
 export SRAM_CLOCK_TOLERANCE = 15
-export SRAM_CLOCK_GATES     = $(foreach cell,x5_ASAP7_75t_SL x3_ASAP7_75t_SL x5_ASAP7_75t_L x5_ASAP7_75t_R x3_ASAP7_75t_R,ICG$(cell))
+# The gates at the end of the root's long wire see a slow edge, where going from ICGx5 L to R moved the lead by 30 ps
+# on the layout at 800 ps. The R gates of the DC family fall between, but their clock pins take 5.6 fF against 2.1
+# and slowed the root by 5 ps at SS, which the chip top's mean arrival does not allow. Such a gate takes a buffer
+# from SRAM_CLOCK_TRIM_BUFFERS behind it instead.
+export SRAM_CLOCK_GATES     = $(foreach cell,x5_ASAP7_75t_SL x3_ASAP7_75t_SL x5_ASAP7_75t_L x4_ASAP7_75t_L x3_ASAP7_75t_L \
+                                x5_ASAP7_75t_R x3_ASAP7_75t_R,ICG$(cell))
+# The tree stage's estimate reads the root's long wires slow, so each kind of tap aims SRAM_CLOCK_LEAD_BIAS ps off
+# the lead. A gate on the root stands SRAM_CLOCK_GATE_SETBACK um back from its SRAM, which sets the mean arrival:
+# 30 um put it within 0.7 ps of release 1.2's at SS and FF (runs/study_1g25_lp.rst).
+export SRAM_CLOCK_LEAD_BIAS = 4
+export SRAM_CLOCK_GATE_SETBACK = 30
+export SRAM_CLOCK_TRIM_BUFFERS = $(foreach cell,x4f_ASAP7_75t_SL x3_ASAP7_75t_SL x2_ASAP7_75t_SL x4f_ASAP7_75t_L x3_ASAP7_75t_L \
+                                   x2_ASAP7_75t_L x4f_ASAP7_75t_R x3_ASAP7_75t_R x2_ASAP7_75t_R,BUF$(cell))
 export SRAM_CLOCK_TAP_DELAY = 30
 export SRAM_CLOCK_ROOT_REACH = 90
 export SRAM_CLOCK_TRIM      = 5
@@ -178,10 +190,18 @@ LP_GRADE_SRAM_CLOCK_LEAD       = 50
 LP_GRADE_SRAM_CLOCK_TOLERANCE  = 15
 LP_GRADE_SRAM_CLOCK_SLEW       = 80
 LP_GRADE_SRAM_CLOCK_TAP        = gate
-# The output queue's registers that capture pix_out_ready, against the register nearest the mean, in ps. The
-# values are provisional: the final window comes from the study's derivation of the pix_out_ready window.
+# The output queue's registers that capture pix_out_ready, against the register nearest the mean, in ps, from the
+# pix_out_ready window of the study at 800 ps (runs/study_1g25_lp.rst). Each ps earlier at SS costs about a ps of
+# the paths' setup slack, which was 4.3 ps with the worst register 5.2 ps early, and each ps later at FF costs as
+# much hold slack, which was 13.8 ps with the registers 1.4 to 4.6 ps early. The hold requirement that the chip top
+# sees is held to release 1.5's by the comparison of the models.
 LP_GRADE_CLOCK_QUEUE_PORT          = pix_out_ready
-LP_GRADE_CLOCK_QUEUE_EARLIEST_SLOW = -5
-LP_GRADE_CLOCK_QUEUE_LATEST_SLOW   = 5
-LP_GRADE_CLOCK_QUEUE_EARLIEST_FAST = -5
-LP_GRADE_CLOCK_QUEUE_LATEST_FAST   = 5
+LP_GRADE_CLOCK_QUEUE_EARLIEST_SLOW = -9
+LP_GRADE_CLOCK_QUEUE_LATEST_SLOW   = 10
+LP_GRADE_CLOCK_QUEUE_EARLIEST_FAST = -10
+LP_GRADE_CLOCK_QUEUE_LATEST_FAST   = 6
+
+# RELEASE 1.6 IR SHARE
+# The integration notes give the grade 2.25% of the specification's 3% of static drop and the chip's grid the
+# rest, so release 1.6 keeps to the grade's share.
+LP_GRADE_IR_TARGET = 2.25

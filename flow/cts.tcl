@@ -58,25 +58,45 @@ read_modes
 # estimated wire and the 25 fF pin at its end far too slowly, and a buffer after the gate costs the lead. An SRAM
 # more than SRAM_CLOCK_ROOT_REACH um from the root's branch point is hung on the root's net, since no later branch
 # comes early enough over that distance, as the three far SRAMs of release 1.1 were. Those long wires also set the
-# root's load, and so the mean insertion, near release 1.1's. A tap that misses by more than 10 ps is chosen again
-# with the delay that it showed.
+# root's load, and so the mean insertion, near release 1.1's. A tap that misses by more than SRAM_CLOCK_TRIM is
+# chosen again with the delay that it showed.
 set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 set root_tap [[[lindex [$port_net getITerms] 0] getInst] getFirstOutput]
+# The estimate reads the root's long wires slow, so a gate hung on them came out 2 to 5 ps further ahead once
+# routed and a gate on the register tree 2.5 to 5 ps less far (runs/study_1g25_lp.rst). Each kind aims
+# SRAM_CLOCK_LEAD_BIAS off the lead to meet it on the routed wires.
+#
+# Those long wires also set the root's load and with it the mean arrival that the chip top balances to. A gate on
+# the root stands SRAM_CLOCK_GATE_SETBACK um from its SRAM toward the root's nearest pin, which shortens the root's
+# wire by as much, and a trim buffer at the SRAM's pin drives the pin. At 800 ps 10 um of setback moved the mean
+# by 2 ps at SS and the leads by less than 1 ps.
 set hung [dict create]
+set aims [dict create]
+set root_hung [dict create]
 dict for {name gate} $sram_gates {
     set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == clk"]
     set pin_box [[[sta::sta_to_db_inst [get_cells $name]] findITerm clk] getBBox]
     set x [$pin_box xCenter]
     set y [$pin_box yCenter]
-    set target [expr {[mean_clock_time [dict get $launch_registers $name]] - $::env(SRAM_CLOCK_LEAD)}]
-    if {[lindex [nearest_point $root_tap $x $y] 2] > $::env(SRAM_CLOCK_ROOT_REACH)} {
+    lassign [nearest_point $root_tap $x $y] root_x root_y root_distance
+    if {$root_distance > $::env(SRAM_CLOCK_ROOT_REACH)} {
         set taps [list $root_tap]
+        dict set aims $name [expr {$::env(SRAM_CLOCK_LEAD) - $::env(SRAM_CLOCK_LEAD_BIAS)}]
+        set pin_x [microns $x]
+        set pin_y [microns $y]
+        set setback [expr {min(1.0, $::env(SRAM_CLOCK_GATE_SETBACK) / hypot($root_x - $pin_x, $root_y - $pin_y))}]
+        dict set root_hung $name [list [expr {$pin_x + $setback * ($root_x - $pin_x)}] [expr {$pin_y + $setback * ($root_y - $pin_y)}]]
     } else {
         set taps [dict keys [tree_ancestors [dict get $launch_registers $name]]]
+        dict set aims $name [expr {$::env(SRAM_CLOCK_LEAD) + $::env(SRAM_CLOCK_LEAD_BIAS)}]
     }
+    set target [expr {[mean_clock_time [dict get $launch_registers $name]] - [dict get $aims $name]}]
     set tap [lindex [choose_tap $taps $target $::env(SRAM_CLOCK_TAP_DELAY) $x $y 1e9] 0]
     replace_cell $gate [lindex $::env(SRAM_CLOCK_GATES) 0]
     hang_gate $gate $tap $x $y
+    if {[dict exists $root_hung $name]} {
+        place_inst -name [get_full_name $gate] -location [dict get $root_hung $name]
+    }
     dict set hung $name [list $gate $tap $taps $pin $x $y]
 }
 for {set round 0} {$round < 3} {incr round} {
@@ -84,9 +104,9 @@ for {set round 0} {$round < 3} {incr round} {
     set moved 0
     dict for {name entry} $hung {
         lassign $entry gate tap taps pin x y
-        set target [expr {[mean_clock_time [dict get $launch_registers $name]] - $::env(SRAM_CLOCK_LEAD)}]
+        set target [expr {[mean_clock_time [dict get $launch_registers $name]] - [dict get $aims $name]}]
         set arrival [clock_time $pin]
-        if {abs($arrival - $target) <= 10.0} continue
+        if {abs($arrival - $target) <= $::env(SRAM_CLOCK_TRIM)} continue
         lassign [nearest_point $tap $x $y] - - distance tap_pin
         set delay [expr {$arrival - [clock_time $tap_pin] - 0.5 * $distance}]
         set new_tap [lindex [choose_tap $taps $target $delay $x $y 1e9] 0]
@@ -106,23 +126,55 @@ detailed_placement
 # SRAM_CLOCK_TRIM of the target is kept, else the nearest, so that light RVT gates win where they serve, and never
 # one whose edge at the SRAM is slower than SRAM_CLOCK_SLEW. The edge at the gate's own clock pin, at the end of
 # the tree's wire, is reported: on the root's long wires the estimate reads it well above the routed wire.
+# A gate on the root's wires sees so slow an edge that one step of the gate moved the lead by 30 ps, between 35 and
+# 65 ps. Where the gate alone leaves its SRAM more than SRAM_CLOCK_TRIM early, a buffer from SRAM_CLOCK_TRIM_BUFFERS
+# behind it takes the rest of the lead, and the root keeps the gate's light clock pin, which sets the mean arrival.
+# The gates on the root stand back from their SRAMs and always take a buffer, which goes in before the gate is sized.
 estimate_parasitics -placement
+set trims [dict create]
+set index 0
 dict for {name entry} $hung {
     lassign $entry gate tap taps pin
-    set target [expr {[mean_clock_time [dict get $launch_registers $name]] - $::env(SRAM_CLOCK_LEAD)}]
-    if {![trim_sram_clock $gate $::env(SRAM_CLOCK_GATES) $pin $target]} {
+    set target [expr {[mean_clock_time [dict get $launch_registers $name]] - [dict get $aims $name]}]
+    set buffer ""
+    if {[dict exists $root_hung $name]} {
+        set buffer [add_sram_clock_buffer $pin [lindex $::env(SRAM_CLOCK_TRIM_BUFFERS) 0] [incr index]]
+    }
+    if {![trim_sram_clock $gate $::env(SRAM_CLOCK_GATES) $pin $target 1]} {
         error "no gate drives the clock of $name within $::env(SRAM_CLOCK_SLEW) ps of slew"
     }
+    estimate_parasitics -placement
+    set early [expr {$target - [clock_time $pin]}]
+    if {$buffer eq "" && $early > $::env(SRAM_CLOCK_TRIM)} {
+        set buffer [add_sram_clock_buffer $pin [lindex $::env(SRAM_CLOCK_TRIM_BUFFERS) 0] [incr index]]
+        set error [size_sram_clock_buffer $buffer $::env(SRAM_CLOCK_TRIM_BUFFERS) $pin $target]
+        if {$error eq "" || $error >= $early} {
+            remove_sram_clock_buffer $pin $buffer
+            estimate_parasitics -placement
+            set buffer ""
+        }
+    } elseif {$buffer ne ""} {
+        if {[size_sram_clock_buffer $buffer $::env(SRAM_CLOCK_TRIM_BUFFERS) $pin $target] eq ""} {
+            error "no trim buffer drives the clock of $name within $::env(SRAM_CLOCK_SLEW) ps of slew"
+        }
+    }
+    if {$buffer ne ""} { dict set trims $name [$buffer getName] }
 }
 estimate_parasitics -placement
 dict for {name entry} $hung {
     lassign $entry gate tap taps pin
     set_dont_touch $gate
+    set trim "no buffer"
+    if {[dict exists $trims $name]} {
+        set buffer [get_cells [dict get $trims $name]]
+        set_dont_touch $buffer
+        set trim "[get_property $buffer ref_name] behind it"
+    }
     set arrival [clock_time $pin]
     set lead [expr {[mean_clock_time [dict get $launch_registers $name]] - $arrival}]
-    puts [format "CLOCK %-45s at %6.1f ps, %5.1f ps ahead of its launching registers, slew %4.1f ps at the SRAM and %4.1f ps at the gate, %s from %s" \
+    puts [format "CLOCK %-45s at %6.1f ps, %5.1f ps ahead of its launching registers, slew %4.1f ps at the SRAM and %4.1f ps at the gate, %s from %s, %s" \
               $name $arrival $lead [late_slew $pin] [late_slew [gate_clock_pin $gate]] [get_property $gate ref_name] \
-              [[$tap getNet] getName]]
+              [[$tap getNet] getName] $trim]
 }
 
 # Again with the SRAM clocks in, since output budgets take their reference pins' arrivals as they are read.

@@ -24,11 +24,11 @@ TEXT_COLOR = "#202020"
 
 PHYSICAL_CELL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 SYNTHESIZED = re.compile(r"_\d+_")
-CLOCK_BUFFER = re.compile(r"(clkbuf|clkload|sram_clock_buffer|sram_clock_tap)")
+CLOCK_BUFFER = re.compile(r"(clkbuf|clkload|sram_clock_buffer|sram_clock_tap|sram_clock_trim)")
 HOLD_BUFFER = re.compile(r"hold")
 
 # Clock tree cells as the tree builder names them, and the clock gates of the RTL with the builder's copies
-TREE_BUFFER = re.compile(r"(clkbuf|sram_clock_buffer|sram_clock_tap)")
+TREE_BUFFER = re.compile(r"(clkbuf|sram_clock_buffer|sram_clock_tap|sram_clock_trim)")
 CLOCK_GATE = re.compile(r"ICG")
 DUMMY_LOAD = re.compile(r"clkload")
 REGISTER_CLOCK_PINS = {"CLK", "clk"}

@@ -109,6 +109,11 @@ proc sram_clock_gates {srams {clock_net ""}} {
         set name [get_full_name $sram]
         set driver [sram_clock_driver $sram "a clock gate"]
         set gate [get_cells -of_objects $driver]
+        # A trim buffer may stand between the gate and the SRAM, as the tree stage puts it there.
+        if {[get_property [get_lib_cells -of_objects $gate] is_buffer]} {
+            set driver [sole_driver [get_pins -of_objects $gate -filter "direction == input"] "$name's trim buffer"]
+            set gate [get_cells -of_objects $driver]
+        }
         set master [get_property $gate ref_name]
         if {![string match ICG* $master] || [get_property $driver lib_pin_name] ne "GCLK"} {
             error "$name has its clock pin on [get_full_name $driver] of $master, not on a clock gate's output"
@@ -128,15 +133,20 @@ proc sram_clock_gates {srams {clock_net ""}} {
 proc sram_clock_driver {sram what} {
     set name [get_full_name $sram]
     set pin [get_pins -of_objects $sram -filter "lib_pin_name == clk"]
+    if {![llength [get_nets -quiet -of_objects $pin]]} { error "$name has its clock pin unconnected" }
+    return [sole_driver $pin "$name has its clock pin" $what]
+}
+
+proc sole_driver {pin owner {what "one driver"}} {
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} { error "$name has its clock pin unconnected" }
-    if {[llength [get_ports -quiet -of_objects $net]]} { error "$name has its clock pin on a port" }
+    if {![llength $net]} { error "$owner: [get_full_name $pin] is unconnected" }
+    if {[llength [get_ports -quiet -of_objects $net]]} { error "$owner on a port" }
     set others {}
     foreach other [get_pins -of_objects $net] {
         if {[get_full_name $other] ne [get_full_name $pin]} { lappend others $other }
     }
     if {[llength $others] != 1} {
-        error "$name has its clock pin on [get_full_name $net] with\
+        error "$owner on [get_full_name $net] with\
                [join [lmap other $others { get_full_name $other }] {, }], not on $what alone"
     }
     return [lindex $others 0]
@@ -183,11 +193,42 @@ proc late_slew {pin} {
     return $slew
 }
 
-# Sizes the cell that drives an SRAM's clock pin among the given cells, and tells whether one held the slew.
-proc trim_sram_clock {driver cells pin target} {
+# A trim buffer between an SRAM's clock gate and the SRAM's clock pin, at the pin.
+proc add_sram_clock_buffer {pin cell index} {
+    set block [ord::get_db_block]
+    set sram_pin [sta::sta_to_db_pin $pin]
+    set gate_net [$sram_pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] sram_clock_trim_$index]
+    set net [odb::dbNet_create $block sram_clock_trim_${index}_net]
+    $net setSigType CLOCK
+    $sram_pin disconnect
+    $sram_pin connect $net
+    foreach iterm [$buffer getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        $iterm connect [expr {[$iterm isInputSignal] ? $gate_net : $net}]
+    }
+    set box [$sram_pin getBBox]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc remove_sram_clock_buffer {pin buffer} {
+    set sram_pin [sta::sta_to_db_pin $pin]
+    set net [$sram_pin getNet]
+    set gate_net [[$buffer findITerm A] getNet]
+    $sram_pin disconnect
+    $sram_pin connect $gate_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# Sizes a trim buffer among the given cells as trim_sram_clock sizes a gate, and gives the error left, or nothing
+# where no cell held the slew.
+proc size_sram_clock_buffer {buffer cells pin target} {
     set best ""
     foreach cell $cells {
-        replace_cell $driver $cell
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
         if {[late_slew $pin] > $::env(SRAM_CLOCK_SLEW)} continue
         set error [expr {abs([clock_time $pin] - $target)}]
@@ -197,7 +238,38 @@ proc trim_sram_clock {driver cells pin target} {
         }
         if {$error <= $::env(SRAM_CLOCK_TRIM)} break
     }
+    if {$best eq ""} { return "" }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    return $best_error
+}
+
+# Sizes the cell that drives an SRAM's clock pin among the given cells, and tells whether one held the slew. The
+# first cell within SRAM_CLOCK_TRIM of the target is kept. Else, with early set, the nearest that leaves the pin
+# early is taken, since a buffer behind it can still delay the pin, and failing that the nearest of all.
+proc trim_sram_clock {driver cells pin target {early 0}} {
+    set best ""
+    set best_early ""
+    foreach cell $cells {
+        replace_cell $driver $cell
+        estimate_parasitics -placement
+        if {[late_slew $pin] > $::env(SRAM_CLOCK_SLEW)} continue
+        set offset [expr {[clock_time $pin] - $target}]
+        set error [expr {abs($offset)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $cell
+            set best_error $error
+        }
+        if {$offset < 0 && ($best_early eq "" || $error < $best_early_error)} {
+            set best_early $cell
+            set best_early_error $error
+        }
+        if {$error <= $::env(SRAM_CLOCK_TRIM)} {
+            set best_early ""
+            break
+        }
+    }
     if {$best eq ""} { return 0 }
-    replace_cell $driver $best
+    replace_cell $driver [expr {$early && $best_early ne "" ? $best_early : $best}]
     return 1
 }
