@@ -339,12 +339,35 @@ spare-picture: $(FINAL)/$(DESIGN).gds
 	grep '^PICTURE.*spare' $(FINAL)/picture.log
 
 $(FINAL)/inputs.sha: FORCE | $(ROUTE)/$(DESIGN).odb
-	$(call stamp,$(ROUTE)/$(DESIGN).odb $(LAYOUT_COMMON) $(FINAL_SCRIPTS) flow/finish.tcl $(ROUTED_CLOCK_SCRIPTS),$(ROUTED_CLOCK_LIMITS))
+	$(call stamp,$(ROUTE)/$(DESIGN).odb $(LAYOUT_COMMON) $(FINAL_SCRIPTS) flow/finish.tcl $(ROUTED_CLOCK_SCRIPTS) \
+	    $(if $(HOLD_TRIM_PORT),flow/hold_trim.tcl),$(ROUTED_CLOCK_LIMITS) $(HOLD_TRIM_PORT) $(HOLD_TRIM_SETTINGS))
+
+# With HOLD_TRIM_PORT set, the endpoints of that port whose hold slack at FF lies under HOLD_TRIM_TARGET get faster
+# clock gates and slower data cells of the same footprint after the first timing on extracted wires, where the
+# margins allow (flow/hold_trim.tcl); the layout is then extracted and timed again. The chip top reads the port's
+# hold requirement at FF from the fastest of those paths: release 1.5's is 111.33 ps on the falling edge. On three
+# layouts at 800 ps the model's requirement was 121.4 to 122.8 ps less the fastest slack (112.35 ps at 9.7 ps, 110.41
+# at 12.4, 110.14 at 11.3), so a target of 11.5 ps puts it up to 0.7 ps under release 1.5's. The setup margin of 4
+# ps lies above the 1 ps by which sign-off's setup has differed from the flow's on these paths.
+HOLD_TRIM_PORT ?=
+export HOLD_TRIM_TARGET = 11.5
+export HOLD_TRIM_ROUNDS = 3
+export HOLD_TRIM_SETUP_MARGIN = 4
+export HOLD_TRIM_HOLD_MARGIN = 5
+HOLD_TRIM_SETTINGS = $(HOLD_TRIM_TARGET) $(HOLD_TRIM_ROUNDS) $(HOLD_TRIM_SETUP_MARGIN) $(HOLD_TRIM_HOLD_MARGIN)
+define trim_hold
+	FINAL_DB=$(1)/$(DESIGN).odb SPEF=$(1)/$(DESIGN).spef HOLD_TRIM_PORT=$(HOLD_TRIM_PORT) OUT_DIR=$(1) \
+	    $(LAYOUT) flow/hold_trim.tcl > $(1)/hold_trim.log 2>&1 || { tail -n 30 $(1)/hold_trim.log; false; }
+	grep '^TRIM' $(1)/hold_trim.log
+	$(call extract_layout,$(1))
+	$(call time_layout,$(1))
+endef
 
 $(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
 	$(finish_layout)
 	$(call extract_layout,$(FINAL))
 	$(call time_layout,$(FINAL))
+	$(if $(HOLD_TRIM_PORT),$(call trim_hold,$(FINAL)))
 	$(call draw_layout,$(FINAL),$@)
 	$(MAKE) --no-print-directory routed-clock ROUTED_CLOCK_FINAL=$(FINAL) ROUTED_CLOCK_OUT=$(FINAL)/clock
 
@@ -686,7 +709,7 @@ GRADE_LP_SETTINGS = GRADE=1g25_lp SIGNED=build/1g25_lp SIGNOFF_SOURCES=release-1
                     CLOCK_QUEUE_LATEST_SLOW=$(LP_GRADE_CLOCK_QUEUE_LATEST_SLOW) \
                     CLOCK_QUEUE_EARLIEST_FAST=$(LP_GRADE_CLOCK_QUEUE_EARLIEST_FAST) \
                     CLOCK_QUEUE_LATEST_FAST=$(LP_GRADE_CLOCK_QUEUE_LATEST_FAST) \
-                    LEF_RELEASE=1.2 IR_TARGET=$(LP_GRADE_IR_TARGET)
+                    LEF_RELEASE=1.2 IR_TARGET=$(LP_GRADE_IR_TARGET) HOLD_TRIM_PORT=pix_out_ready
 
 .PHONY: grade-lp-constraints check-grade-lp-constraints
 grade-lp-constraints:

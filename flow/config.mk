@@ -135,6 +135,9 @@ export SETUP_MARGIN     = 25
 # Ends that still miss hold after that are padded again, down to this setup slack. Only the pix_out_ready paths
 # are left then, whose window between setup at SS and hold at FF is a few ps wide.
 export HOLD_SETUP_MARGIN = 8
+# The buffer that takes a scan input off an output stem's net (flow/cts.tcl): the smallest of the regular threshold,
+# whose own delay starts the hold padding that the scan input needs.
+export STEM_SPLIT_BUFFER = BUFx2_ASAP7_75t_R
 
 # ROUTING
 # Global routing reserves a share of each layer for detailed routing. M2 and M3 carry the pin access and fill

@@ -23,6 +23,57 @@ estimate_parasitics -placement
 foreach port [get_ports {pix_* grid_*}] {
     set_dont_touch [get_cells -of_objects [get_nets -of_objects $port]]
 }
+# Nor does an output's stem take a hold buffer: the nets from the port buffer back through single-input cells to the
+# cell that computes the output. An output register of the queue drives its port, its own hold mux and the next
+# register's scan input through one inverter, and hold repair once padded that shared stem for the others' sake,
+# which made 19 outputs 29 ps later at FF and 56 ps at SS, with 66 ps of hold to spare at the port. Repair now pads
+# the mux's branch beyond the stem. A scan input on a stem's net, which has no cell between it and the register,
+# hangs behind a buffer of its own that repair can pad; left on the stem, one such input kept 4.6 ps of hold at FF.
+proc output_stem_nets {port} {
+    set nets {}
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+    set inputs [get_pins -of_objects $buffer -filter "direction == input"]
+    while {[llength $inputs] == 1} {
+        set net [get_nets -of_objects $inputs]
+        lappend nets $net
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    }
+    return $nets
+}
+proc split_scan_inputs {net index} {
+    set block [ord::get_db_block]
+    set loads [lmap pin [get_pins -of_objects $net -filter "direction == input && lib_pin_name == SI"] {
+        sta::sta_to_db_pin $pin
+    }]
+    if {![llength $loads]} { return 0 }
+    set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction == output"]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(STEM_SPLIT_BUFFER)] stem_split_$index]
+    set branch [odb::dbNet_create $block stem_split_${index}_net]
+    foreach load $loads { $load disconnect; $load connect $branch }
+    foreach iterm [$buffer getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        $iterm connect [expr {[$iterm isInputSignal] ? [sta::sta_to_db_net $net] : $branch}]
+    }
+    set box [[$driver getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return [llength $loads]
+}
+set stems 0
+set splits 0
+set moved 0
+foreach port [get_ports -filter "direction == output" {pix_* grid_*}] {
+    foreach net [output_stem_nets $port] {
+        set count [split_scan_inputs $net $splits]
+        if {$count} { incr splits; incr moved $count }
+        set_dont_touch $net
+        incr stems
+    }
+}
+estimate_parasitics -placement
+puts "PORTS $stems nets of the output stems kept free of buffers, $moved scan inputs moved behind $splits buffers"
 
 # SRAM CLOCK GATES OFF THE NET
 # Each SRAM is clocked through a gate of its own. The tree builder would copy these gates into the leaf clusters and

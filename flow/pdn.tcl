@@ -9,13 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps that carry the current and give the block's supply pins on M9. Each
 # connection joins two crossing straps. A via stack from M5 straight to the
 # wide M8 straps left M6 and M7 pads as tall as the M8 strap, which breaks
-# the deck's M6 width and V7 enclosure rules. M6 and M7 share the M5 pitch:
-# at twice that pitch the current of the cells between the SRAMs ran along
-# thin M6 straps to a distant M7 strap, and the static drop reached 3.5%.
+# the deck's M6 width and V7 enclosure rules. M6 and M7 keep a pitch of 10.8
+# um: at twice that the current of the cells between the SRAMs ran along thin
+# M6 straps to a distant M7 strap, and the static drop reached 3.5%. M5 takes
+# half that pitch, so that no cell's current runs more than 2.7 um along the
+# thin M2 rail: at 10.8 um the layout at 800 ps dropped 2.32%, over the 2.25%
+# that the chip grid leaves the block.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0

@@ -331,6 +331,54 @@ Each um of setback moved the routed mean by about 0.2 ps at SS, as the
 estimate did. No RTL change was needed: the low-power paths and the other
 inputs keep 40 ps or more at 800 ps.
 
+After the tree
+--------------
+
+Three more faults of the first whole layouts were found on the routed
+database, and each was fixed in the flow and the layout built again from
+the stage that changed (8 threads, ``build/1g25_lp`` and a worktree of its
+own for the third):
+
+.. list-table::
+   :header-rows: 1
+
+   * - found
+     - change
+     - result
+   * - the static drop of the layout above was 2.32% on the worst rail, over
+       the 2.25% that the chip grid leaves the block (H4); the drop ran along
+       the M2 rails between M5 straps 10.8 um apart
+     - the core's M5 straps at 5.4 um (``flow/pdn.tcl``)
+     - 1.04% (VDD) and 0.96% (VSS) by sign-off's ir check alone on that
+       layout; timing within 1 ps
+   * - ``pix_out_ready``'s hold requirement at FF in the new model was
+       112.73 ps on the falling edge, 1.4 ps over release 1.5's 111.33 ps
+       (H2); the seven fastest paths end at output queue registers of one
+       clock gate
+     - a hold trim on the extracted layout (``flow/hold_trim.tcl``): first
+       the clock gate of each endpoint under a target slack at FF one
+       threshold faster, then the data cell in front of the endpoint one
+       threshold slower, each taken back where setup at SS falls under 4 ps
+       or the gate's registers' launched hold under 5 ps
+     - with slower data cells alone and a setup margin of 6 ps the fastest
+       slack rose only from 8.2 to 9.7 ps (requirement 112.35 ps), since the
+       next swap cost about 9 ps of setup for 2 ps of hold; the faster gate
+       gave 2.9 ps at FF for 5.9 ps at SS. With the gate first and a target
+       of 11.5 ps the requirement came to 110.41 ps
+   * - 19 of the 41 ``pix_out_*`` outputs carried two hold buffers on the
+       stem that their register shares with its own hold mux and the next
+       register's scan input, which made them 25 to 31 ps later at FF (50 to
+       71 ps at SS) than release 1.5's with 66 ps of hold to spare at the port
+     - the output stems' nets are dont_touch after the port buffers are
+       placed (``flow/cts.tcl``); a scan input on such a net hangs behind a
+       buffer of its own (41 of them)
+     - the outputs' clock-to-output within 11 ps under release 1.5's; with
+       the stems held but no buffer for the scan inputs, one of them kept
+       only 4.6 ps of hold at FF; with every other load moved behind a buffer,
+       hold repair on the tree took back its port buffer on
+       ``pix_out_ready`` for setup, which was left at -1.4 ps at FF after
+       repair and 7.9 ps after the trim, and that variant was given up
+
 Not checked
 -----------
 
