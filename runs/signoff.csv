@@ -37,6 +37,25 @@ bodrog_tmo_1g25,setup_slack_ns,0.024512
 bodrog_tmo_1g25,synth_cells,29560
 bodrog_tmo_1g25,timed_endpoints,35994
 bodrog_tmo_1g25,wire_length_um,268608
+bodrog_tmo_1g25_lp,bench_cycles,35329
+bodrog_tmo_1g25_lp,bench_latency_cycles,18
+bodrog_tmo_1g25_lp,bench_pixels_per_cycle,1
+bodrog_tmo_1g25_lp,bench_scan_chains,0
+bodrog_tmo_1g25_lp,bench_scan_shift_edges,5694
+bodrog_tmo_1g25_lp,bench_scan_shift_words,1926
+bodrog_tmo_1g25_lp,cell_area_um2,6015.43
+bodrog_tmo_1g25_lp,core_area_um2,33673.5
+bodrog_tmo_1g25_lp,die_area_um2,35312.1
+bodrog_tmo_1g25_lp,excepted_endpoints,12
+bodrog_tmo_1g25_lp,exceptions,8
+bodrog_tmo_1g25_lp,hold_slack_ns,0.008328
+bodrog_tmo_1g25_lp,max_delays_ns,0.8
+bodrog_tmo_1g25_lp,period_ns,0.8
+bodrog_tmo_1g25_lp,power_mw,60.732
+bodrog_tmo_1g25_lp,setup_slack_ns,0.004604
+bodrog_tmo_1g25_lp,synth_cells,29675
+bodrog_tmo_1g25_lp,timed_endpoints,35025
+bodrog_tmo_1g25_lp,wire_length_um,263430
 bodrog_tmo_lp,bench_cycles,35329
 bodrog_tmo_lp,bench_latency_cycles,18
 bodrog_tmo_lp,bench_pixels_per_cycle,1
