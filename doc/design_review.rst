@@ -492,7 +492,9 @@ named by their `+test=` value.
        release 1.2's 147.7 ps, the SS mean within 10 ps of 218.3 ps. Each
        port's setup and hold requirement in the new models is compared with
        release 1.5's; `pix_out_ready`'s hold requirement at FF may not
-       rise, and every other port that moved is listed with its cause.
+       rise, and every other port that moved is listed with its cause. The
+       final stage's hold trim holds it 1.19 ps under release 1.5's on the
+       falling edge.
      - The routed clock check (:doc:`../runs/signoff_11`) and ``make
        grade-lp-compare-ports`` with its fault test
        (:doc:`../runs/ports_1_6`).
@@ -511,7 +513,9 @@ named by their `+test=` value.
        3.35% in a top built with release 1.5.
      - moderate
      - An own target of at most 2.25% on the worst rail, with the chip's
-       share stated in the integration notes.
+       share stated in the integration notes. The first layout dropped
+       2.32%; with the core's M5 straps at half the pitch (5.4 um) release
+       1.6 drops 1.04%.
      - Sign-off's IR figure against 2.25% and the IR map
        (:doc:`../runs/signoff_11`).
    * - H5

@@ -8,13 +8,18 @@ notes give what the chip top, the fabric and the firmware need for release
 1.1 of the block, at 1.125 GHz, for its 1.25 GHz grade (section The 1.25 GHz
 grade), for the low-power revision of the 1.125 GHz block (section The
 low-power revision), for its metal-only fix, release 1.4 (section Release
-1.4), and for the same fix in the grade, release 1.5 (section Release 1.5).
-Ports and packets are in :doc:`interface`.
+1.4), for the same fix in the grade, release 1.5 (section Release 1.5), and
+for the low-power revision laid out at 800 ps, release 1.6 (section Release
+1.6). Ports and packets are in :doc:`interface`.
 
 A chip that is still to be closed at 1.125 GHz should take release 1.4 in
 the place of release 1.1. It has the same pins, outline, function and
 latency, lower power (54.7 mW against 72.4 mW on the workload) and neither
-E1 nor E2. At 1.25 GHz it should take release 1.5.
+E1 nor E2. At 1.25 GHz it should take release 1.6 in the place of release
+1.5: the same pins, outline, function and latency, 60.7 mW against 80.7 mW
+on the workload, and neither E1 nor E2. Release 1.6's sign-off is that of
+its own record; the release run of ``make signoff`` with all four levels has
+not been made yet (section Release 1.6).
 
 Unless another run or the grade is named, every figure comes from the whole
 sign-off of the release 1.1 layout (record ``runs/signoff_6.rst``, Sixth whole
@@ -315,6 +320,104 @@ The clock is release 1.2's, read from the routed layout's extracted
 timing: mean arrival at the registers 218.2 ps at SS and 147.6 ps at FF,
 skew 27.4 ps, port registers within 17.8 ps of the mean. Power on the
 workload at 800 ps stays 80.7 mW at TT.
+
+Release 1.6
+-----------
+
+Release 1.6 is the low-power revision of the 1.125 GHz block (a clock gate
+per SRAM, reads of the four vertex banks) with the E1 and E2 fix, laid out
+afresh at 800 ps from synthesis up (record ``runs/signoff_11.rst``, Sign-off
+11). It drops into the place of releases 1.5 and 1.2:
+
+- The pins, their order and shapes, and the die and core are those of
+  release 1.2; the sign-off's frozen check compares them with release 1.2's
+  final layout, and the abstract ``views/bodrog_tmo_1g25_lp.lef`` is
+  byte-identical to ``views/bodrog_tmo_1g25.lef``. The nine SRAMs stand in
+  the same places.
+- The function, the latency of 18 cycles, every port's behaviour in every
+  cycle, the packets, the firmware sequence, scan in 8 chains at 100 MHz
+  with the SRAM enables held off in shift, and the port budgets (400 ps
+  west, 356 ps north, 578 ps east, from the mean clock arrival) are release
+  1.5's. E1 and E2 are fixed as there; E4 behaves as on release 1.5.
+
+The chip top takes the release's own views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.6
+   * - ``views/bodrog_tmo_1g25_lp.lef``
+     - equal to release 1.2's and 1.5's
+   * - ``views/bodrog_tmo_1g25_lp_slow.lib``, ``views/bodrog_tmo_1g25_lp_fast.lib``
+     - take: a new layout, so every arc is new; the cell is still named
+       ``bodrog_tmo``. At the chip's operating point 81 figures a corner
+       moved by more than 1 ps from release 1.5's, each listed with its
+       cause in ``views/changes_from_1_5.tsv`` (below)
+   * - GDS, netlists, SPEF, SDC, scan description
+     - take from ``make grade-lp-views`` (``build/1g25_lp/views/``)
+
+Clock insertion, from its sign-off and the own routed clock check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean clock arrival at the registers
+     - 218.0 ps (release 1.5: 218.2)
+     - 171.6 ps (172.1)
+     - 147.2 ps (147.6)
+   * - skew at the registers
+     - 18.9 ps (27.5)
+     - not reported
+     - 17.0 ps, own check
+   * - port registers from the mean arrival
+     - 6.5 ps, own check (17.9)
+     - not reported
+     - 8.0 ps, own check
+
+The mean is release 1.2's within 0.5 ps at each corner, so a top balanced
+to release 1.5 keeps its balance. The output queue's registers that
+capture `pix_out_ready` now arrive within 4 ps of the mean at both corners
+(on release 1.5 they were later than the mean at FF).
+
+Ports that moved, for a top closed with release 1.5's models (each figure
+at the 4 fF load and the BUFx2 driver of the SDC):
+
+- `pix_out_ready`: the hold requirement at FF is 110.14 ps falling and
+  107.95 ps rising, both under release 1.5's 111.33 and 117.40 ps, so the
+  top's hold margin there does not shrink. The setup requirement rose by up
+  to 13.2 ps at FF and 17.5 ps at SS: the block uses all but 4.6 ps of its
+  578 ps budget at SS, against 24.5 ps on release 1.5. A top that delivers
+  the pin within the budget is unaffected; one that counted on release
+  1.5's slack must time it again.
+- Grid inputs and `pix_in_cfg`: hold requirements up by as much as 15.1 ps
+  at FF (40.4 ps at SS), setup requirements down by about as much; their
+  capture registers are clocked nearer the mean. A top closed with release
+  1.5's models must time these pins' hold again.
+- `pix_in_eol`, `pix_in_valid`, `pix_in_sof`, `pix_in_eof`, `pix_in_data`:
+  moved both ways by up to 36.8 ps at FF (82.0 ps at SS, `pix_in_eol`'s
+  setup requirement, lower) with this RTL's head.
+- Outputs: every `pix_out_*` output but `pix_out_valid` leaves the block 1
+  to 18 ps earlier; `pix_out_valid` 4.5 ps later at FF and 12.4 ps at SS;
+  `pix_in_ready` up to 16 ps earlier; `grid_ready` up to 27.5 ps later at FF
+  and 64.3 ps at SS (its early figure), with 116 ps of its 356 ps budget
+  left at SS; the scan outputs 36 to 40 ps earlier at FF.
+- `clk`: the model's insertion delays moved with the narrower skew (min
+  +11.4 ps, max -3.5 ps at FF).
+
+Every moved figure stays within the block's budgets; the boundary check
+found the models within 0.69 ps of the block on every timed port.
+
+Power on the workload at 800 ps, TT: 60.73 mW (release 1.5: 80.67 mW), of
+which 42.58 mW the SRAMs (each at the specification's 3.34 mW plus its
+view's clock pin, 0.14 to 1.97 mW behind its clock gate) and 1.23 mW
+leakage. The static drop of the worst rail is 1.04% (7.3 mV), fed at the
+same 11 M9 pins of each net, against the 2.25% that the chip grid's 0.75%
+leaves; the block's own target is 2.25%.
 
 Hand-off views
 --------------

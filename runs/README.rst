@@ -435,6 +435,24 @@ the commit named, with the change the record describes.
      - n/a
      - n/a
      - n/a
+   * - :doc:`study_1g25_lp` (after the tree: M5 straps, hold trim, output stems)
+     - working tree on b7ec4c4, landed as 8211768
+     - final stage of four layouts (a fifth given up)
+     - +4.2 to +8.5
+     - 0
+     - +4.6 to +9.0
+     - 0
+     - 0
+     - not kept
+   * - :doc:`signoff_11` (release 1.6)
+     - cec965d (sign-off on its working tree on 8211768)
+     - whole sign-off, SIGNOFF PASS, 60.73 mW
+     - +4.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 6,015
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
@@ -456,6 +474,9 @@ of :file:`signoff.csv` are now those of :doc:`eco_1_4`. The pictures with
 :doc:`release_1_5`, drawn by the ECO's final stage, and the grade's rows of
 :file:`signoff.csv` are now those of :doc:`eco_1_5`. The budget by unit of
 release 1.6 (:file:`power_budget_1g25_lp.tsv`) is derived in
-:doc:`power_study_1g25`.
+:doc:`power_study_1g25`. The pictures with ``_1_6`` are those of release
+1.6's layout of :doc:`signoff_11`, drawn by its final stage and ``make
+grade-lp-ir-map``, and the level's rows of :file:`signoff.csv` were written
+by that run.
 Slacks from the sign-off runs are the tool's own, with extracted
 parasitics; the others are the flow's.

@@ -9,7 +9,43 @@ interpolated trilinearly from a streamed grid, and a 17x17x17 gamut LUT with
 tetrahedral interpolation. It is one flat hard macro on ASAP7 with nine
 fakeram_256x128 SRAMs.
 
-## Release 1.5
+## Release 1.6
+
+Release 1.6 is the low-power revision of the block laid out afresh at the
+1.25 GHz grade's 800 ps from this checkout's RTL, which holds the grade's
+output queue, a clock gate per SRAM, reads of the four vertex banks and the
+fix of E1 and E2 (sign-off level `bodrog_tmo_1g25_lp`, `make grade-lp-final`,
+[record](runs/signoff_11.rst)). It drops into the place of releases 1.5 and
+1.2: the same pins, pin order, outline, SRAMs and their places, function,
+model, latency of 18 cycles, port behaviour and scan, and the same locked
+bench. Its layout and views are built from commit cec965d (the flow of
+8211768); later commits add only records and documents.
+
+- Whole sign-off with `--record`: SIGNOFF PASS, 31 checks, with 60.73 mW on
+  the workload at TT against the specification's goal of at most 64.5 mW
+  (release 1.5: 80.67 mW). Setup +4.6 ps at SS, hold +8.3 ps at FF, static
+  drop 1.04% of the 3% (own target 2.25%, so that the chip grid keeps
+  0.75%).
+- Clock: mean register arrival 218.0 / 147.2 ps at SS / FF (release 1.2:
+  218.3 / 147.7), skew 18.9 ps, port registers within 8.1 ps of the mean,
+  every SRAM clock 36.7 to 51.9 ps ahead of its registers and its edge at
+  most 69.8 ps at SS (own routed check).
+- Views: the LEF is byte-identical to release 1.2's; `pix_out_ready`'s
+  hold requirement at FF is 110.14 / 107.95 ps (falling / rising) against
+  release 1.5's 111.33 / 117.40; every other port that moved is listed with
+  its cause in `views/changes_from_1_5.tsv` and the
+  [integration notes](doc/integration.rst).
+
+A new chip at 1.125 GHz takes release 1.4; a new chip at 1.25 GHz takes
+release 1.6, and a chip closed with release 1.5 can take release 1.6 in its
+place after timing the moved ports again (integration notes, section
+Release 1.6). The release run of `make signoff SIGNOFF_FLAGS=--release`
+with all four levels has not been made yet (Open items), so no release
+record of the four levels exists.
+
+![Routed layout of release 1.6, cells coloured by unit](runs/layout_1_6.png)
+
+## Releases 1.1, 1.4 and 1.5
 
 Release 1.5 is the block in three versions with the same pins, outline,
 SRAMs, function and pixel latency, so that each drops into the same place
@@ -31,8 +67,9 @@ of the chip floorplan:
   as on release 1.2.
 
 A new chip at 1.125 GHz takes release 1.4 in the place of release 1.1
-(same pins, outline and latency, 54.7 mW against 72.4 mW on the workload),
-and one at 1.25 GHz takes release 1.5.
+(same pins, outline and latency, 54.7 mW against 72.4 mW on the workload).
+Release 1.5 stays signed off for chips closed with it; at 1.25 GHz a new
+chip takes release 1.6.
 
 The fixes, from the design review of release 1.3's RTL
 ([design review](doc/design_review.rst), rows E1 to E4):
@@ -79,32 +116,33 @@ Open items.
 
 Figures are sign-off's, from [signoff_7](runs/signoff_7.rst) for release 1.1
 (equal to its release record), [eco_1_5](runs/eco_1_5.rst) for release 1.5
-(the layout of commit b745667's sources) and [eco_1_4](runs/eco_1_4.rst) for
-release 1.4 (the layout of commit b52eab1's sources), unless another run is
-named.
+(the layout of commit b745667's sources), [eco_1_4](runs/eco_1_4.rst) for
+release 1.4 (the layout of commit b52eab1's sources) and
+[signoff_11](runs/signoff_11.rst) for release 1.6 (the layout of commit
+cec965d's files), unless another run is named.
 
-| target | specification | release 1.1, 889 ps | release 1.5, grade, 800 ps | release 1.4, 889 ps |
-|---|---|---|---|---|
-| clock | the period at SS, 0.63 V, 100 C | setup +32.8 ps (func, SS), shift +832 ps | setup +24.5 ps, shift +748 ps | setup +36.0 ps, shift +812 ps |
-| hold | met at SS and FF | +29.1 ps at SS, +9.3 ps at FF, both modes | +25.5 ps, +5.6 ps | +25.6 ps, +9.3 ps |
-| uncertainty and derates | 27 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | in the SDC of both modes; sdc check passes | the same; every time but the port budgets follows `set period` | the same |
-| port budgets | 400 ps west, 356 ps north, 578 ps east | met; port registers within 7.3 ps of the mean arrival | met; within 17.9 ps | met; within 10.9 ps |
-| clock tree | built, sharp edges; revision within 10 ps of release 1.1's mean arrival | mean arrival 215.8 / 145.8 ps at SS / FF, skew 17.2 ps, slew 26.9 ps at TT | 218.2 / 147.6 ps, 27.5 ps, 27.6 ps; routed SRAM leads 39.4 to 82.9 ps | 223.6 / 151.2 ps, 21.4 ps, 25.8 ps; routed SRAM leads 36.4 to 51.3 ps |
-| power | revision: at most 58.0 mW on the workload at TT | 72.4 mW | 80.7 mW (at 800 ps) | 54.7 mW |
-| throughput, latency | 1 pixel a cycle, at most 22 cycles | 1.0000 and 18 cycles (bench) | the same | the same |
-| SRAMs in scan shift | no read or write | `ce_in`, `we_in` low in all 2,314 shift cycles; bench `scan` | low in all 2,316 shift cycles | low in all 2,318 shift cycles |
-| enable slack by group | recorded | flops 169.5, gates 214.6, SRAM enables 279.6, `pix_in_ready` 151.8 ps | 174.9, 217.3, 320.7, 97.8 ps | 166.3, 197.0, 425.7, 173.7 ps |
-| outline | 230.256 x 153.360 um die | 55.4% utilization | the same die, 55.7% (ceiling 60%) | the same die, 55.8% (ceiling 60%) |
-| size | about 50,000 cells | 28,863 synthesized, 33,913 placed | 29,560 (1.2's with the patch), 34,751 | 29,190 (1.3's with the patch), 34,684 |
-| SLVT share | at most 25% of cells | 9.5% | 9.8% | 10.9% |
-| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | the same | the same |
-| static IR drop | at most 3% per rail | 2.30%, SRAMs at 3 mW | 2.25%, SRAMs at 3.34 mW | 1.94%, SRAMs at 3 mW |
-| DRC, LVS | clean | pass (ASAP7: metal traced to cell pins) | pass | pass |
-| scan | full scan, 8 chains at 100 MHz | 8 chains, shift simulated on the routed netlist | the same | the same |
-| bench, mutants, coverage | pass | 11 runs; 30/30 and 20/20 mutants; 99.8% lines, 99.6% branches | 12 runs on the grade's fixed RTL; 99.8% lines, 99.6% branches, 30/30 and 20/20 mutants | 12 runs (`packets` added); 99.8% lines, 99.7% branches, 30/30 and 20/20 mutants |
-| spare cells | 1 to 2% of cell area | 816 in 48 groups, by ECO | 884 in 52 groups, 6 connected by the ECO | 884 in 52 groups, 4 connected by the ECO |
-| metal-only fix | releases 1.4 and 1.5: no cell added, removed, moved or resized; clock nets, M8 and M9 unchanged | n/a | 0 cells changed of 110,599, 6 spare cells connected, 19 nets rerouted, 0 clock nets | 0 cells changed of 111,640, 4 spare cells connected, 15 nets rerouted, 0 clock nets |
-| hand-off views | LEF, Liberty at SS and FF | models within 0.42 ps of the block | within 0.73 ps; LEF equal to 1.1's; 11 tables a corner moved from 1.2, each explained | within 0.72 ps; LEF equal to 1.1's; 8 tables a corner moved from 1.3, each explained |
+| target | specification | release 1.1, 889 ps | release 1.5, grade, 800 ps | release 1.4, 889 ps | release 1.6, 800 ps |
+|---|---|---|---|---|---|
+| clock | the period at SS, 0.63 V, 100 C | setup +32.8 ps (func, SS), shift +832 ps | setup +24.5 ps, shift +748 ps | setup +36.0 ps, shift +812 ps | setup +4.6 ps, shift +741 ps |
+| hold | met at SS and FF | +29.1 ps at SS, +9.3 ps at FF, both modes | +25.5 ps, +5.6 ps | +25.6 ps, +9.3 ps | +26.4 ps, +8.3 ps (shift +19.3 ps, +8.3 ps) |
+| uncertainty and derates | 27 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | in the SDC of both modes; sdc check passes | the same; every time but the port budgets follows `set period` | the same | the same |
+| port budgets | 400 ps west, 356 ps north, 578 ps east | met; port registers within 7.3 ps of the mean arrival | met; within 17.9 ps | met; within 10.9 ps | met; within 8.1 ps |
+| clock tree | built, sharp edges; revision within 10 ps of release 1.1's mean arrival | mean arrival 215.8 / 145.8 ps at SS / FF, skew 17.2 ps, slew 26.9 ps at TT | 218.2 / 147.6 ps, 27.5 ps, 27.6 ps; routed SRAM leads 39.4 to 82.9 ps | 223.6 / 151.2 ps, 21.4 ps, 25.8 ps; routed SRAM leads 36.4 to 51.3 ps | 218.0 / 147.2 ps, 18.9 ps, 30.9 ps; routed SRAM leads 36.7 to 51.9 ps |
+| power | revision: at most 58.0 mW on the workload at TT | 72.4 mW | 80.7 mW (at 800 ps) | 54.7 mW | 60.7 mW (at 800 ps; goal at most 64.5 mW) |
+| throughput, latency | 1 pixel a cycle, at most 22 cycles | 1.0000 and 18 cycles (bench) | the same | the same | the same |
+| SRAMs in scan shift | no read or write | `ce_in`, `we_in` low in all 2,314 shift cycles; bench `scan` | low in all 2,316 shift cycles | low in all 2,318 shift cycles | low in all 2,316 shift cycles |
+| enable slack by group | recorded | flops 169.5, gates 214.6, SRAM enables 279.6, `pix_in_ready` 151.8 ps | 174.9, 217.3, 320.7, 97.8 ps | 166.3, 197.0, 425.7, 173.7 ps | 116.1, 170.0, 284.3, 116.4 ps |
+| outline | 230.256 x 153.360 um die | 55.4% utilization | the same die, 55.7% (ceiling 60%) | the same die, 55.8% (ceiling 60%) | the same die, 55.8% (ceiling 60%) |
+| size | about 50,000 cells | 28,863 synthesized, 33,913 placed | 29,560 (1.2's with the patch), 34,751 | 29,190 (1.3's with the patch), 34,684 | 29,675 (this RTL), 35,308 |
+| SLVT share | at most 25% of cells | 9.5% | 9.8% | 10.9% | 9.2% |
+| routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | the same | the same | the same |
+| static IR drop | at most 3% per rail | 2.30%, SRAMs at 3 mW | 2.25%, SRAMs at 3.34 mW | 1.94%, SRAMs at 3 mW | 1.04%, SRAMs at 3.34 mW (own target 2.25%) |
+| DRC, LVS | clean | pass (ASAP7: metal traced to cell pins) | pass | pass | pass |
+| scan | full scan, 8 chains at 100 MHz | 8 chains, shift simulated on the routed netlist | the same | the same | the same |
+| bench, mutants, coverage | pass | 11 runs; 30/30 and 20/20 mutants; 99.8% lines, 99.6% branches | 12 runs on the grade's fixed RTL; 99.8% lines, 99.6% branches, 30/30 and 20/20 mutants | 12 runs (`packets` added); 99.8% lines, 99.7% branches, 30/30 and 20/20 mutants | 12 runs at 800 ps on this RTL; 99.8% lines, 99.7% branches, every mutant killed |
+| spare cells | 1 to 2% of cell area | 816 in 48 groups, by ECO | 884 in 52 groups, 6 connected by the ECO | 884 in 52 groups, 4 connected by the ECO | 884 in 52 groups, 1.71% of cell area, placed with the design |
+| metal-only fix | releases 1.4 and 1.5: no cell added, removed, moved or resized; clock nets, M8 and M9 unchanged | n/a | 0 cells changed of 110,599, 6 spare cells connected, 19 nets rerouted, 0 clock nets | 0 cells changed of 111,640, 4 spare cells connected, 15 nets rerouted, 0 clock nets | n/a (new layout) |
+| hand-off views | LEF, Liberty at SS and FF | models within 0.42 ps of the block | within 0.73 ps; LEF equal to 1.1's; 11 tables a corner moved from 1.2, each explained | within 0.72 ps; LEF equal to 1.1's; 8 tables a corner moved from 1.3, each explained | within 0.69 ps; LEF equal to 1.2's; 81 figures a corner moved from 1.5, each explained; `pix_out_ready` hold not higher |
 
 Paths and power through the SRAMs are estimates, because their view is
 typical only. The [integration notes](doc/integration.rst) give the views,
@@ -122,20 +160,26 @@ with coverage and mutants on the grade's fixed RTL (release 1.2's sources
 with `eco/rtl_1_5.patch`), then checks this checkout's RTL: the model's unit
 tests, Verilator's lint of the RTL (waivers and their reasons in
 `rtl/lint.vlt`) and its check on a planted fault, the bench with coverage
-and mutants, the four-state runs of the bench, the `packets` cases alone on
-the RTL of releases 1.1, 1.2 and 1.3, where the four cases of E1 and E2 must
-fail (`errata-1.1` to `errata-1.3`), and the fixed RTL through synthesis,
-floorplan and placement, equivalence of the placed netlist with the RTL, the
+and mutants, the four-state runs of the bench, and the `packets` cases alone
+on the RTL of releases 1.1, 1.2 and 1.3, where the four cases of E1 and E2
+must fail (`errata-1.1` to `errata-1.3`). For release 1.6 it checks that
+`constraints/1g25_lp` is what `make grade-lp-constraints` writes, runs the
+bench at 800 ps, and takes the RTL at 800 ps through synthesis, floorplan
+and placement, with equivalence of the placed netlist with the RTL, the
 early sign-off of the constraints, the floorplan check and the scan shift
-simulation, each with its failing inputs. It passed all 18 steps in 12 minutes
-52 seconds from a clean clone of commit bf4a322 with an empty HOME.
+simulation, each with its failing inputs, and the port comparison's fault
+test. It passed all 21 steps in 12 minutes 55 seconds from a clean clone of commit
+cec965d with an empty HOME.
 
-CI leaves the layouts of releases 1.4 and 1.5 to `make signoff`: the builds
-of releases 1.2 and 1.3, the two ECOs, their views and whole sign-offs, the
-routed clock checks, the four-state runs and cases of the grade's fixed RTL
-and the lockstep comparisons with the RTL of releases 1.2 and 1.3.
+CI leaves to `make signoff` the layouts: the builds of releases 1.2 and
+1.3, the two ECOs of releases 1.4 and 1.5, release 1.6's tree, routing,
+final stage and hold trim, all views and whole sign-offs, the routed clock
+checks, the boundary checks, the port comparison of release 1.6's models
+with release 1.5's, the own IR check, the four-state runs and cases of the
+fixed RTLs and the lockstep comparisons with the RTL of releases 1.2 and
+1.3.
 
-`make signoff` signs off all three. Release 1.1 is built from its release
+`make signoff` signs off all four. Release 1.1 is built from its release
 commit's sources in `build/release_1_1/src`, with that commit's own
 Makefile, and gets the whole sign-off of `signoff/bodrog_tmo.toml`, the
 boundary timing of its Liberty models and that check on bad models, and its
@@ -193,6 +237,23 @@ faulty budget and faulty runs. The stages from `make synth` to `make
 route` lay this checkout's fixed RTL out afresh in `build/lp`; no release
 uses that layout.
 
+Release 1.6 is laid out in `build/1g25_lp` by the normal flow with the
+constraints of `constraints/1g25_lp` (`make grade-lp-TARGET` runs any target
+with the level's settings). Its final stage extracts the routed layout,
+trims the hold of `pix_out_ready`'s fastest paths by same-footprint
+threshold swaps (`flow/hold_trim.tcl`), extracts and times it again and
+runs the routed clock check with the level's bounds. `make signoff` then
+gives it the whole sign-off of `signoff/bodrog_tmo_1g25_lp.toml`, whose
+frozen check compares pins, pin order and outline with release 1.2's final
+DEF, and its own checks: the IR target of 2.25% and its fault test, the
+boundary timing and its fault test, the comparison of its models with
+release 1.5's (`make compare-ports`, with `views/changes_from_1_5.tsv` and
+the bound on `pix_out_ready`'s hold at FF) and its fault test, the LEF
+against release 1.2's, floorplan, the routed clock and its fault test, the
+enable slack record, the four-state bench, the scan shift of the routed
+netlist and its fault test, and the cases and gap cases at 800 ps with the
+gap cases' fault test.
+
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), with the ASAP7 platform of
@@ -225,6 +286,32 @@ do the rest. `build/` holds every result and is never committed.
 - [Runs](runs/README.rst)
 
 ## Open items
+
+Release 1.6 ([record](runs/signoff_11.rst)):
+
+- The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+  with an empty build folder and HOME over all four levels, has not been
+  made, so `runs/release_1_6.rst` does not exist yet. Each level's whole
+  sign-off passed on its own in this checkout: release 1.6 from commit
+  cec965d's files, release 1.5 from release 1.2's rebuilt layout and the
+  ECO (its record check passing).
+- Setup is +4.6 ps at SS, on a `pix_out_ready` path that the final stage's
+  hold trim slowed; release 1.5 had +24.5 ps. Those paths have +13.1 ps of
+  hold at FF in sign-off, and each threshold swap of the trim cost about 2
+  ps of setup at SS for 1 ps of hold at FF on the flow's timing.
+- `pix_out_ready` keeps one hold buffer at the port on all 83 paths (design
+  review S1), because without it the port's hold requirement at FF would
+  rise over release 1.5's (H2). The H2 bar is read edge by edge.
+- The hold trim aims at a slack target (11.5 ps at FF) set from three
+  layouts' model figures; the bar itself is checked on the written model.
+- Hold buffers are 1,146 cells (release 1.5: 806); the cause was not traced.
+- The grid inputs' hold requirements rose by up to 15.1 ps at FF (40.4 ps at
+  SS) and `pix_in_cfg`'s by up to 9.7 ps at FF, since their capture
+  registers are clocked nearer the mean; a top closed with release 1.5's
+  models must time them again.
+- The LUT banks' read-hold registers (288 flops) and each bank's second
+  clock gate stay, as the power study found no gain worth the change
+  ([record](runs/power_study_1g25.rst)).
 
 Release 1.5:
 
