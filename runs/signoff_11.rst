@@ -5,8 +5,8 @@ Release 1.6 is this checkout's RTL laid out afresh at 800 ps, level
 ``bodrog_tmo_1g25_lp``. The layout was built from synthesis up in
 ``build/1g25_lp`` with 8 threads by ``make grade-lp-final`` and ``make
 grade-lp-views`` on the working tree of b7ec4c4, whose changes landed
-unchanged as 8211768 (final DEF sha256 ``407f830fd65d...``; the same DEF was
-built a second time from the committed files). ``make
+unchanged as 8211768 (final DEF sha256 ``407f830fd65d...``; three builds of
+the same scripts' behaviour, one in a worktree of its own, gave that DEF). ``make
 grade-lp-release-views`` copied its views to ``views/`` (landed as cec965d),
 and ``make grade-lp-signoff-run SIGNOFF_FLAGS=--record`` then gave:
 
@@ -170,7 +170,7 @@ without the buffer (about 14 ps at FF) it would rise by about that much. The
 hold trim of the final stage swapped three data cells in front of the
 fastest endpoints to LVT (one AO32, two AO22) and took back both clock
 gate swaps it tried, whose registers would have kept only 2.2 and 3.9 ps
-of setup. Its last swap set the block's worst setup, +4.6 ps at SS on
+of setup. One of its swaps set the block's worst setup, +4.6 ps at SS on
 ``pix_out_ready`` to ``u_out_queue.g_entry[1].value[26]``.
 
 Hold buffers rose from 806 to 1,146 cells, which draw 0.16 mW; the cause
