@@ -17,9 +17,9 @@ the place of release 1.1. It has the same pins, outline, function and
 latency, lower power (54.7 mW against 72.4 mW on the workload) and neither
 E1 nor E2. At 1.25 GHz it should take release 1.6 in the place of release
 1.5: the same pins, outline, function and latency, 60.7 mW against 80.7 mW
-on the workload, and neither E1 nor E2. Release 1.6's sign-off is that of
-its own record; the release run of ``make signoff`` with all four levels has
-not been made yet (section Release 1.6).
+on the workload, and neither E1 nor E2. The release run of ``make
+signoff`` signed off all four levels from a clean clone (record
+``runs/release_1_6.rst``).
 
 Unless another run or the grade is named, every figure comes from the whole
 sign-off of the release 1.1 layout (record ``runs/signoff_6.rst``, Sixth whole

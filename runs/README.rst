@@ -453,6 +453,15 @@ the commit named, with the change the record describes.
      - 0
      - 0
      - 6,015
+   * - :doc:`release_1_6`
+     - 3078050
+     - release run of all four levels from a clean clone, SIGNOFF PASS on each, 166 minutes
+     - +4.6 (release 1.6)
+     - 0
+     - +8.3 (release 1.6)
+     - 0
+     - 0
+     - 6,015 (release 1.6)
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map

@@ -377,8 +377,8 @@ listed with its cause in ``views/changes_from_1_5.tsv``. The largest:
 Not done, or open
 -----------------
 
-- The release run of ``make signoff SIGNOFF_FLAGS=--release`` from a
-  clean clone was not made in this session.
+- The release run (:doc:`release_1_6`) rebuilt this layout from a clean
+  clone with the same final DEF; it adds no figure of its own here.
 - The hold trim aims at a slack target that was set from the slope of three
   layouts' model figures against their fastest slack; the bar itself is
   checked only on the written model, by the port comparison.

@@ -39,9 +39,14 @@ bench. Its layout and views are built from commit cec965d (the flow of
 A new chip at 1.125 GHz takes release 1.4; a new chip at 1.25 GHz takes
 release 1.6, and a chip closed with release 1.5 can take release 1.6 in its
 place after timing the moved ports again (integration notes, section
-Release 1.6). The release run of `make signoff SIGNOFF_FLAGS=--release`
-with all four levels has not been made yet (Open items), so no release
-record of the four levels exists.
+Release 1.6).
+
+From a clean clone of commit 3078050 (code and views of cec965d) with an
+empty build folder and HOME, `make signoff SIGNOFF_FLAGS=--release` rebuilt
+releases 1.0 to 1.3, made both ECOs, laid out release 1.6 and gave SIGNOFF
+PASS on all four levels, 31 checks each with the record, and all 62 steps
+passed, in 166 minutes ([record](runs/release_1_6.rst)). Release 1.6's
+final DEF there is byte-identical to that of its sign-off record.
 
 ![Routed layout of release 1.6, cells coloured by unit](runs/layout_1_6.png)
 
@@ -289,12 +294,6 @@ do the rest. `build/` holds every result and is never committed.
 
 Release 1.6 ([record](runs/signoff_11.rst)):
 
-- The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone
-  with an empty build folder and HOME over all four levels, has not been
-  made, so `runs/release_1_6.rst` does not exist yet. Each level's whole
-  sign-off passed on its own in this checkout: release 1.6 from commit
-  cec965d's files, release 1.5 from release 1.2's rebuilt layout and the
-  ECO (its record check passing).
 - Setup is +4.6 ps at SS, on a `pix_out_ready` path that the final stage's
   hold trim slowed; release 1.5 had +24.5 ps. Those paths have +13.1 ps of
   hold at FF in sign-off, and each threshold swap of the trim cost about 2
