@@ -67,15 +67,15 @@ grade-lp-TARGET``), all passed:
    SHIFT CHAINS PASS
 
 The routed clock check (own-clock-tree on the final stage's tables) and its
-fault test (test-routed-clock, 27 cases), the floorplan check (8 of 8),
-the enable slack record, the four-state bench (12 runs), the scan shift of
-the routed netlist (8 chains, every SRAM's ``ce_in`` and ``we_in`` low in
-all 2,316 shift cycles) and its fault test, the cases and gap cases at 800
-ps with the gap cases' fault test, the port comparison's fault test and the
-LEF comparison passed as well. The boundary check timed sign-off's
-database and both models and found the models within 0.69 ps of the block
-on every timed port. The LEF is byte-identical to release 1.2's (and so to
-release 1.5's).
+fault test (test-routed-clock: 23 faulty tables caught, 3 good ones passed),
+the floorplan check (8 of 8), the enable slack record, the four-state bench
+(12 runs), the scan shift of the routed netlist (8 chains, every SRAM's
+``ce_in`` and ``we_in`` low in all 2,316 shift cycles) and its fault test,
+the cases and gap cases at 800 ps with the gap cases' fault test, the port
+comparison's fault test and the LEF comparison passed as well. The boundary
+check timed sign-off's database and both models and found the models within
+0.69 ps of the block on every timed port. The LEF is byte-identical to
+release 1.2's (and so to release 1.5's).
 
 Against release 1.5
 -------------------
