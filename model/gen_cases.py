@@ -638,7 +638,26 @@ def case_bypass():
     words += curve_packet(curve_s())
     words += frame(full_pixels(rng, 4096, 1), 4096)
     words += frame(full_pixels(rng, 1, 64), 1)
-    return {"bypass": (words, [])}
+
+    # Frames whose last grid cell is 1 to 9 pixels wide, with the local unit
+    # on and each grid offered ahead of its frame. The next line's first two
+    # columns must be queued before that short cell ends, or its first pixel
+    # leaves late.
+    lut = lut_table(MATRIX_SOFT, 208, 32)
+    sizes = ((65, 8), (73, 6), (130, 6), (137, 6))
+    contents = [full_pixels(rng, width, height) for width, height in sizes]
+    grid = []
+    for width, height in sizes:
+        grid += grid_words(rng, width, height, extremes=True)
+
+    def compose(lut_words):
+        local = lut_words + modes(0, 1, 1, 0)
+        for (width, _), pixels in zip(sizes, contents):
+            local += frame(pixels, width)
+        return words + local
+
+    trace = dry_run(compose([]), grid, lut)
+    return {"bypass": (compose(lut_run_packets(lut, needed_lut_words(trace))), grid)}
 
 
 def case_prefetch():
@@ -780,9 +799,18 @@ def case_lut_word_at_reset():
     return {"packets/lut_word_at_reset/a": (words_a, []), "packets/lut_word_at_reset/b": (words_b, [])}
 
 
+def case_lut_word_leaving_s11():
+    # The stream of lut_word_at_reset. The bench releases the output for one
+    # cycle after rst_n falls, so the trapped word leaves S11 on the edge where
+    # the reset asserts, and part b must still read the old word.
+    return {name.replace("lut_word_at_reset", "lut_word_leaving_s11"): case
+            for name, case in case_lut_word_at_reset().items()}
+
+
 CASES = (case_workload, case_stalls, case_config, case_grid, case_reset, case_status,
          case_midframe, case_bypass, case_prefetch, case_scan, case_stray_after_frame,
-         case_stray_after_reset, case_curve_word_at_reset, case_sof_pixel_at_reset, case_lut_word_at_reset)
+         case_stray_after_reset, case_curve_word_at_reset, case_sof_pixel_at_reset, case_lut_word_at_reset,
+         case_lut_word_leaving_s11)
 
 
 # COVERAGE

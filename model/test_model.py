@@ -19,7 +19,8 @@ CASE_NAMES = ("workload", "stalls", "config", "grid", "reset/a", "reset/b", "res
               "status", "midframe", "bypass", "prefetch", "scan/a", "scan/b", "scan/c",
               "packets/stray_after_frame", "packets/stray_after_reset", "packets/curve_word_at_reset/a",
               "packets/curve_word_at_reset/b", "packets/sof_pixel_at_reset/a", "packets/sof_pixel_at_reset/b",
-              "packets/lut_word_at_reset/a", "packets/lut_word_at_reset/b")
+              "packets/lut_word_at_reset/a", "packets/lut_word_at_reset/b", "packets/lut_word_leaving_s11/a",
+              "packets/lut_word_leaving_s11/b")
 
 
 # STREAM HELPERS

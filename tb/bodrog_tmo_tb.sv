@@ -35,10 +35,11 @@ module bodrog_tmo_tb;
   localparam int CHAIN_MAX        = 2048;   // longest scan chain that the scan run can find
   localparam int CHAIN_MATCH      = 64;     // shift edges that must agree before a chain length is taken
   localparam int SHIFT_RECORD     = CHAIN_MAX + CHAIN_MATCH;
-  localparam int PACKET_CASES     = 5;
+  localparam int PACKET_CASES     = 6;
   localparam int CUT_NONE         = 0;
   localparam int CUT_TAKEN        = 1;      // part a ends as rst_n falls on the edge that takes its next-to-last word
   localparam int CUT_TRAPPED      = 2;      // part a ends in a LUT word trapped in S11
+  localparam int CUT_RELEASED     = 3;      // part a ends in a LUT word that leaves S11 with en high as the reset asserts
 
   // Case files are filled with ones before loading. Legal words have zeros in
   // bits [39:36] (pixel words) or [99:98] (grid words), so a short file shows.
@@ -139,9 +140,9 @@ module bodrog_tmo_tb;
 
   // PACKET CASES
   string packet_names [PACKET_CASES] = '{"stray_after_frame", "stray_after_reset", "curve_word_at_reset",
-                                         "sof_pixel_at_reset", "lut_word_at_reset"};
-  int    packet_cuts  [PACKET_CASES] = '{CUT_NONE, CUT_NONE, CUT_TAKEN, CUT_TAKEN, CUT_TRAPPED};
-  bit    packet_holds [PACKET_CASES] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0};
+                                         "sof_pixel_at_reset", "lut_word_at_reset", "lut_word_leaving_s11"};
+  int    packet_cuts  [PACKET_CASES] = '{CUT_NONE, CUT_NONE, CUT_TAKEN, CUT_TAKEN, CUT_TRAPPED, CUT_RELEASED};
+  bit    packet_holds [PACKET_CASES] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0};
   string case_name = "";
   bit    packets_run;
   int    part_case   [2 * PACKET_CASES];
@@ -219,6 +220,7 @@ module bodrog_tmo_tb;
   int          burst_left = 0;
 
   bit          trap_stall = 1'b0;
+  bit          trap_release = 1'b0;   // pix_out_ready is high in the cycle after rst_n falls
   int          trap_last_pixel = -1;  // edge that took the last pixel ahead of the trapped word
 
   int          last_pixel_out = -1;
@@ -403,6 +405,7 @@ module bodrog_tmo_tb;
           fail($sformatf("%s: the last frame before the final packet must have %0d pixels", dir, TRAP_PIXELS));
     end
     trap_stall = 1'b0;
+    trap_release = 1'b0;
     trap_last_pixel = -1;
 
     input_index = 0;
@@ -433,6 +436,7 @@ module bodrog_tmo_tb;
   task automatic start_part();
     int  index;
     bit  cut;
+    bit  lut_cut;
     string dir;
 
     cut_taken = 1'b0;
@@ -440,12 +444,13 @@ module bodrog_tmo_tb;
     if (packets_run) begin
       index = part_case[part];
       cut = packet_cuts[index] != CUT_NONE && part_letter[part] == 0;
+      lut_cut = cut && (packet_cuts[index] == CUT_TRAPPED || packet_cuts[index] == CUT_RELEASED);
       dir = {case_root, "/packets/", packet_names[index]};
       if (packet_cuts[index] != CUT_NONE)
         dir = $sformatf("%s/%c", dir, 8'h61 + part_letter[part]);
       grid_hold = packet_holds[index];
-      load_case(dir, cut && packet_cuts[index] == CUT_TRAPPED ? LUT_STAGE : 0);
-      if (cut && packet_cuts[index] == CUT_TRAPPED && !trap_end)
+      load_case(dir, lut_cut ? LUT_STAGE : 0);
+      if (lut_cut && !trap_end)
         fail($sformatf("%s does not end in a LUT word for the reset to trap in S11", dir));
       cut_taken = cut && packet_cuts[index] == CUT_TAKEN;
       if (cut_taken && (input_count < 2 || !input_words[input_count - 2][43] || input_words[input_count - 2][40]))
@@ -813,7 +818,11 @@ module bodrog_tmo_tb;
   // low. Its last pixel fills the three-word queue TRAP_ENTRY + 1 edges after
   // its acceptance and the pipeline stops there, so a word accepted
   // TRAP_ENTRY edges after it stays in S1 until the reset, and one accepted
-  // ten edges earlier stays in S11.
+  // ten edges earlier stays in S11. In the released case pix_out_ready is
+  // high in the one cycle after rst_n falls, so the queue gives up a trapped
+  // pixel, en rises in the cycle where the synchronized reset asserts, and
+  // the LUT word leaves S11 on the edge that ends that cycle. It must write
+  // nothing, as a word held there does.
   function automatic bit trap_allows();
     int left;
 
@@ -929,7 +938,9 @@ module bodrog_tmo_tb;
       grid_data  <= {32'h0, noise[31:0], $urandom, $urandom};
     end
 
-    if (trap_stall)
+    if (trap_release)
+      pix_out_ready <= 1'b1;
+    else if (trap_stall)
       pix_out_ready <= 1'b0;
     else if (phase == DRAIN || ready_held)
       pix_out_ready <= 1'b1;
@@ -1065,8 +1076,12 @@ module bodrog_tmo_tb;
     // Outputs from the start of part b until the reset are not compared. The
     // model does not follow shift, in which every gated clock runs and the LUT
     // writes are dropped, and in a netlist the chains drive the outputs.
-    if (output_fire && reset_seen && !outputs_ignored)
+    if (trap_release) begin
+      if (!output_fire)
+        fail($sformatf("the full output queue gave up no word as pix_out_ready rose at cycle %0d, after rst_n fell", cycle));
+    end else if (output_fire && reset_seen && !outputs_ignored)
       take_output(output_word);
+    trap_release = 1'b0;
 
     // WATCHDOG
     if (phase != START && cycle - last_progress > IDLE_LIMIT)
@@ -1111,6 +1126,7 @@ module bodrog_tmo_tb;
             $display("RESET asserted at cycle %0d: input word %0d of %0d, grid word %0d of %0d, output word %0d of %0d",
                      cycle, input_index, input_count, grid_index, grid_count, output_index, output_count);
             rst_n <= 1'b0;
+            trap_release = packet_cuts[part_case[part]] == CUT_RELEASED;
             phase = MID_RESET;
             phase_edges = 0;
             reset_length = RESET_ACTED + $urandom_range(6);
