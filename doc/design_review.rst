@@ -4,23 +4,24 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. A second reading of the
 plan and the requirements later raised four more cases (C1 to C4), and the
-weaknesses listed at release 1.0 led to one change in release 1.1 (W1). The plan
-of the 1.25 GHz grade was reviewed against its budgets and mode changes
+weaknesses listed at release 1.0 led to one change in release 1.1 (W1). The
+plan of the 1.25 GHz grade was reviewed against its budgets and mode changes
 (G1 to G5), and its study at 800 ps added S1. The plan of the low-power
 revision was reviewed for ordinary operation, mode changes and its budgets
 against release 1.1's per-instance power report (L1, L2), and its power
 study added P1 and P2. Release 1.3's RTL was then read at its limits, errors
-and mode changes against the specification, the interface and the model
-(E1 to E3), and the plan of the metal-only fix that became release 1.4 was
+and mode changes against the specification, the interface and the model (E1
+to E3), and the plan of the metal-only fix that became release 1.4 was
 reviewed against its budgets (M1 to M5). The exemption that the fix keeps
 for headers was then read against malformed packets (E4), and the plan of
 release 1.5, the same fix put into the 1.25 GHz grade by a metal-only ECO,
 against mode changes and the budgets at 800 ps (F1 to F5). The plan of
 release 1.6, a new layout of the low-power revision at 800 ps, was reviewed
-against the budgets at 800 ps and at the chip boundary (H1 to H5). Each row
-below gives the failing case as found, its severity, the fix now in
-:doc:`plan`, and the bench run or flow run that covers it. Bench runs are
-named by their `+test=` value.
+against the budgets at 800 ps and at the chip boundary (H1 to H5). Two later
+faults of the RTL, at the LUT banks' reset and in the window's column queue,
+are E5 and E6. Each row below gives the failing case as found, its severity,
+the fix now in :doc:`plan`, and the bench run or flow run that covers it.
+Bench runs are named by their `+test=` value.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,8 @@ named by their `+test=` value.
      - The curve's write and the swap are gated by the synchronized reset.
        The specification now states that a LUT word writes on the enabled
        edge that moves it on from S11, so a word held there is lost, and
-       the model follows it. No logic is added at the SRAMs (M3).
+       the model follows it. The LUT banks' chip enable carries the
+       synchronized reset (E5).
      - `packets` (cases `curve_word_at_reset` and `sof_pixel_at_reset`,
        which fail on the RTL of releases 1.1 to 1.3, and
        `lut_word_at_reset`) (:doc:`../runs/bench_1_4`).
@@ -355,6 +357,35 @@ named by their `+test=` value.
        whose pixel waits for its credit. ``make test-gap-cases`` sees both
        header streams miss on a copy whose header loses the exemption
        (:doc:`../runs/bench_1_6`). No bench run covers it.
+   * - E5
+     - A LUT word that left S11 on the edge where the synchronized reset
+       asserts wrote its bank, because the bank's chip enable was
+       `en & access_s11`. The specification's Reset section says that such
+       a word writes nothing, as a word held in S11 by a stall writes
+       nothing.
+     - moderate
+     - `tmo_lut_bank` drives the chip enable with `en & access_s11 & ~rst`,
+       and through `tmo_sram` the same term enables the bank's SRAM clock
+       gate. It adds nothing in shift, where `scan_en` holds both enables
+       off (M3).
+     - `packets` (case `lut_word_leaving_s11`).
+   * - E6
+     - With four entries in the column queue, the next line's column 1
+       could be read only once the first column of the line's next-to-last
+       cell was popped. Its two reads, the push and the credit took about
+       ten cycles, more than a last cell of under ten pixels lasts, so in
+       frames 64k + r pixels wide with r of 1 to 9 the next line's first
+       pixel waited for its credit, and the pixels did not leave on
+       consecutive cycles.
+     - moderate
+     - The queue holds five columns (`ENTRIES = 5`), its head, tail and
+       next-head pointers count modulo five, and a column read issues while
+       fewer than five columns are queued or being read. The next line's
+       columns 0 and 1 are then queued during the next-to-last cell
+       (:doc:`plan`, Row check).
+     - `bypass`, whose frames of 65, 73, 130 and 137 pixels end in cells
+       of 1 to 9 pixels, by the bench's check that consecutive input pixels
+       leave on consecutive cycles.
    * - M1
      - A fresh synthesis of the fixed RTL maps unchanged cones differently
        from release 1.3's netlist, and an undecided point fails
@@ -386,8 +417,10 @@ named by their `+test=` value.
        shift, so the LUT would be written in shift, which equivalence with
        `scan_en` held at 0 cannot see.
      - serious
-     - The specification states that the stalled word is lost (E2), and no
-       logic is added at the SRAMs.
+     - The specification states that the stalled word is lost (E2). The LUT
+       banks' chip enable carries the synchronized reset, so that a word
+       leaving S11 on the first reset edge is lost too (E5). In shift
+       `scan_en` holds both enables off whatever `rst` does.
      - The shift simulation of the routed netlist with the SRAM enables
        sampled, and `scan`.
    * - M4

@@ -251,14 +251,15 @@ condition, one gate after registers. Gaps in `pix_in_valid` travel down the
 pipeline as bubbles. Nothing but the output queue buffers a word.
 
 Gamut read hold
-  The LUT banks' `ce_in` follows `en`. If the pipeline stalls on the edge
-  after a read, the SRAM output becomes unknown. Each bank therefore has a
-  36-bit read-hold register after its slot select. It takes the selected
-  node on the first stalled edge after a read, and S13 takes the held copy
-  instead of the SRAM output when the pipeline moves again. With the SRAM
-  clock gates of the low-power revision a stalled macro gets no edge and
-  keeps its output, but the read hold stays, so that the behaviour does not
-  rest on the gate.
+  A LUT bank's chip enable is `en & access_s11 & ~rst`, so its `ce_in`
+  follows `en` and is low while the synchronized reset is asserted. If the
+  pipeline stalls on the edge after a read, the SRAM output becomes unknown.
+  Each bank therefore has a 36-bit read-hold register after its slot select.
+  It takes the selected node on the first stalled edge after a read, and S13
+  takes the held copy instead of the SRAM output when the pipeline moves
+  again. With the SRAM clock gates of the low-power revision a stalled macro
+  gets no edge and keeps its output, but the read hold stays, so that the
+  behaviour does not rest on the gate.
 
 Head
 ----
@@ -361,13 +362,14 @@ Enable at frame boundaries
   The head and the local unit each decode the mode word at their own stage.
 
 Window and prefetch
-  The window holds node columns in a four-entry column queue. A column is
-  the two nodes `(n, cy)` and `(n, cy + 1)`. Pixels of cell `cx` use
-  columns `cx` and `cx + 1`. The prefetcher runs ahead of the pixels: it
-  reads the columns of each line in order from the grid buffer, two reads a
-  column, as long as the queue has room and both rows that the line needs
-  are complete in the buffer with the right tag. The last column of a line
-  is given by the stored row length.
+  The window holds node columns in a five-entry column queue, whose
+  pointers count modulo five. A column is the two nodes `(n, cy)` and
+  `(n, cy + 1)`. Pixels of cell `cx` use columns `cx` and `cx + 1`. The
+  prefetcher runs ahead of the pixels: it reads the columns of each line in
+  order from the grid buffer, two reads a column, while fewer than five
+  columns are queued or being read and both rows that the line needs are
+  complete in the buffer with the right tag. The last column of a line is
+  given by the stored row length.
 
   A prefetch read issues only on a cycle with `en` high, so the grid
   buffer's `ce_in` is `(en AND prefetch read) OR link write`. A pending read
@@ -385,10 +387,19 @@ Row check
   S5) the column queue is emptied, the frame's row slots are freed, and the
   prefetcher starts on line 0 of the next frame.
 
-  In steady streaming the next line's first columns are fetched during the
-  current line's last cell. With `pix_out_ready` held high and no gaps at
-  the input, the pixels of a frame at least 64 pixels wide therefore leave
-  on consecutive cycles after its first pixel. At a frame start, after reset, and when the local unit is first
+  The queue has five entries so that, while the pixels at S5 are in a
+  line's next-to-last cell, it can hold:
+
+  - the two columns of that cell;
+  - the line's last column;
+  - the next line's columns 0 and 1, the second of which brings the credit.
+
+  The credit for the next line therefore reaches the head before a last
+  cell of 1 to 9 pixels ends. With `pix_out_ready` held high and no gaps
+  at the input, the pixels of a frame at least 64 pixels wide leave on
+  consecutive cycles after its first pixel, whatever the width.
+
+  At a frame start, after reset, and when the local unit is first
   enabled, the fill waits for the grid rows and shows as `pix_in_ready` low,
   never as a stall inside the pipeline.
 

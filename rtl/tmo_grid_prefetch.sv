@@ -22,7 +22,14 @@ module tmo_grid_prefetch (
   output logic             credit_parity
 );
 
-  localparam int ENTRIES = 4;
+  // Five columns let the next line's second column queue while the pixels
+  // are still in the line's next-to-last cell, so its credit reaches the head
+  // before a last cell of only a few pixels ends.
+  localparam int ENTRIES = 5;
+
+  function automatic logic [2:0] wrap(input logic [3:0] index);
+    return index >= 4'(ENTRIES) ? 3'(index - 4'(ENTRIES)) : index[2:0];
+  endfunction
 
   // LINE POSITION
   logic        parity_q;
@@ -58,9 +65,11 @@ module tmo_grid_prefetch (
   // COLUMN QUEUE
   logic [95:0]  upper_node_q;
   logic [191:0] entry_q [ENTRIES];
-  logic [1:0]   head_q;
-  logic [1:0]   next_head;
-  logic [1:0]   tail;
+  logic [2:0]   head_q;
+  logic [2:0]   next_head;
+  logic [2:0]   tail;
+  logic [191:0] head_entry;
+  logic [191:0] next_entry;
   logic [2:0]   count_q;
   logic [2:0]   reserve_q;      // queued columns and the one being read
   logic         lower_arrives;
@@ -164,8 +173,8 @@ module tmo_grid_prefetch (
   always_comb begin
     lower_arrives = read_pending_q & pending_second_q;
     push          = lower_arrives & ~flush;
-    tail          = head_q + count_q[1:0];
-    next_head     = head_q + 2'd1;
+    tail          = wrap({1'b0, head_q} + {1'b0, count_q});
+    next_head     = wrap({1'b0, head_q} + 4'd1);
   end
 
   always_ff @(posedge clk) begin
@@ -176,7 +185,7 @@ module tmo_grid_prefetch (
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (lower_arrives & (tail == 2'(e))) begin
+      if (lower_arrives & (tail == 3'(e))) begin
         entry_q[e] <= {read_data, upper_node_q};
       end
     end
@@ -193,7 +202,7 @@ module tmo_grid_prefetch (
       count_q   <= '0;
       reserve_q <= '0;
     end else begin
-      head_q    <= head_q + pop_count;
+      head_q    <= wrap({1'b0, head_q} + {2'b00, pop_count});
       count_q   <= count_q + {2'b00, push} - {1'b0, pop_count};
       reserve_q <= reserve_q + {2'b00, start_column} - {1'b0, pop_count};
     end
@@ -216,10 +225,27 @@ module tmo_grid_prefetch (
 
   // OUTPUTS
   always_comb begin
-    window[0]     = entry_q[head_q][95:0];
-    window[1]     = entry_q[next_head][95:0];
-    window[2]     = entry_q[head_q][191:96];
-    window[3]     = entry_q[next_head][191:96];
+    case (head_q)
+      3'd1:    head_entry = entry_q[1];
+      3'd2:    head_entry = entry_q[2];
+      3'd3:    head_entry = entry_q[3];
+      3'd4:    head_entry = entry_q[4];
+      default: head_entry = entry_q[0];
+    endcase
+    case (next_head)
+      3'd1:    next_entry = entry_q[1];
+      3'd2:    next_entry = entry_q[2];
+      3'd3:    next_entry = entry_q[3];
+      3'd4:    next_entry = entry_q[4];
+      default: next_entry = entry_q[0];
+    endcase
+  end
+
+  always_comb begin
+    window[0]     = head_entry[95:0];
+    window[1]     = next_entry[95:0];
+    window[2]     = head_entry[191:96];
+    window[3]     = next_entry[191:96];
     parity        = parity_q;
     column_count  = count_q;
     credit_valid  = credit_valid_q;

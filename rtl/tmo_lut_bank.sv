@@ -81,11 +81,13 @@ module tmo_lut_bank #(
   logic [1:0]   slot_s12;
   logic         clock_s12;
 
+  // A word that leaves S11 on the edge where the reset asserts is lost, so
+  // that edge writes nothing.
   tmo_sram u_sram (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .chip_enable  (en & access_s11),
+    .chip_enable  (en & access_s11 & ~rst),
     .write_enable (write_s11),
     .address      (address_s11),
     .write_data   (write_data),
