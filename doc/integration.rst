@@ -776,7 +776,9 @@ therefore needs a running clock, and it asserts and releases two to three
 cycles after the pin. This is the block's one clock domain crossing, and it
 is listed as a synchronizer in the sign-off configuration. The pin's wire
 is held to one period (889 ps, 800 ps in the 1.25 GHz grade) with clock
-latency ignored, and hold is not timed.
+latency ignored, and hold is not timed. `rst_n` must be held low for at
+least three periods of the running clock, in functional and shift mode
+alike.
 
 During reset `pix_in_ready`, `grid_ready` and `pix_out_valid` are low.
 After reset every unit is in bypass and statistics are off. The curve
@@ -905,8 +907,9 @@ Stream rules
   Downstream sync timing must be delayed by the same amount.
 - The source must hold an offered word at `pix_in` until it is taken.
 - Configuration packets are sent between frames. The block holds
-  `pix_in_ready` low for 8 cycles after each packet and for 64 cycles after
-  each frame while statistics are on.
+  `pix_in_ready` low after each packet, and after each frame while
+  statistics are on, for the enabled cycles given in :doc:`plan`, section
+  Head.
 - The fabric sends one whole grid for each frame in which the local unit is
   active, in order, and none for other frames. The first grid after reset
   may follow stray words, which are discarded up to the first `grid_sof`.

@@ -29,7 +29,8 @@ transfer happens on an edge where both valid and ready are high.
      - in
      - 1
      - south
-     - reset, active low, asynchronous at the pin, synchronized inside
+     - reset, active low, asynchronous at the pin, synchronized inside, held
+       low for at least three periods of the running `clk`
    * - `scan_en`
      - in
      - 1
@@ -142,9 +143,11 @@ transfer happens on an edge where both valid and ready are high.
      - last node of a grid row
 
 Every output leaves a register, except `pix_in_ready` and `grid_ready`,
-which are each one AND gate after registers (the enable, the accept or link
-state, and the synchronized reset). Every input enters a register, and the
-layout puts one buffer on each port.
+which are each one AND gate after registers. `pix_in_ready` ANDs the
+enable, the head's accept state and the inverted synchronized reset.
+`grid_ready` ANDs only the link state and the inverted synchronized reset,
+so the link takes words while `en` is low. Every input enters a register,
+and the layout puts one buffer on each port.
 
 Pixel stream
 ------------
@@ -181,7 +184,8 @@ unit, and a header inside an open packet starts a new packet.
    * - [31:16]
      - 0
    * - [15:0]
-     - start index (curve: knot; LUT: bank in [10:8], word address in [7:0])
+     - start index (curve: knot; LUT: bank in [10:8], word address in [7:0],
+       [15:11] ignored)
 
 Modes (target 1)
   Each data word sets the mode register; the last one wins.
@@ -215,11 +219,12 @@ Modes (target 1)
        -
 
 Curve (target 2)
-  Data word n writes shadow knot `start + n` with bits [11:0]. Indices of
-  `KNOTS` and above are ignored, and the start index is compared in all 16
-  bits, so a packet that starts at `KNOTS` or above writes no knot. Its last
-  word still marks the shadow complete. The packet's last word, data or header,
-  marks the shadow complete. The shadow becomes active at the next pixel with
+  Data word n writes shadow knot `start + n` with bits [11:0], and bits
+  [35:12] are ignored. Indices of `KNOTS` and above are ignored, and the
+  start index is compared in all 16 bits, so a packet that starts at `KNOTS`
+  or above writes no knot. The word with `pix_in_eof` that ends a curve
+  packet, data or header, marks the shadow complete, and a packet cut short
+  by a header does not. The shadow becomes active at the next pixel with
   `pix_in_sof` (see :doc:`plan`, Tone unit).
 
 LUT (target 3)
@@ -379,18 +384,23 @@ frame.
      - It runs into the next frame. Every word is taken, but the next two
        frames have wrong offsets, because they pair with the wrong grids.
    * - an early `pix_in_eof`
-     - The pixels that follow it without a `pix_in_sof` stall the input:
-       `pix_in_ready` stays low until reset.
+     - Some or all of the pixels that follow it without a `pix_in_sof` can
+       be taken before the input stalls. What the block does with them and
+       with the frames after them is undefined until the next reset.
    * - a `pix_in_sof` inside a frame
      - Ignored. The frame and the next are mapped correctly.
    * - a grid row shorter than the frame needs
-     - That frame has wrong offsets, and the next is mapped correctly.
+     - Depending on the frame's size and on which row is short, that frame
+       has wrong offsets and the next is mapped correctly, or the input
+       stalls until reset.
    * - a grid row longer than the frame needs
      - The input stalls until reset.
    * - a reset inside a frame
      - The source must restart at a `pix_in_sof`, after the configuration
-       packets. The rest of the interrupted frame sent without a
-       `pix_in_sof` stalls the input until the next reset.
+       packets. Of the rest of the interrupted frame sent without a
+       `pix_in_sof`, some or all can be taken before the input stalls. What
+       the block does with it and with the frames after it is undefined
+       until the next reset.
    * - a header without `pix_in_eof`, then a pixel, at a line start without
        a credit
      - The edge that takes a header keeps the row check's exemption, so the

@@ -275,13 +275,18 @@ Frames are at most 4096 pixels wide and 4096 lines tall.
 The head's accept register holds `pix_in_ready` low:
 
 - during reset;
-- from the cycle after an `pix_in_eof` pixel is accepted with statistics
+- from the cycle after a `pix_in_eof` pixel is accepted with statistics
   enabled, until the 64 status words have been inserted. The next value of
   the accept register is taken from `pix_in_valid`, `pix_in_eof` and
-  `pix_in_cfg` at the pins, so that no word is accepted behind such a pixel;
+  `pix_in_cfg` at the pins, so that no word is accepted behind such a pixel.
+  The next word can be taken on the 65th enabled edge after the edge that
+  took the `eof` pixel, so that it follows bin 63 with no gap;
 - for 8 enabled cycles after the last word (`pix_in_eof`) of a
   configuration packet is accepted, so that the packet has reached every
-  unit up to the local unit before the next word enters;
+  unit up to the local unit before the next word enters. Every accepted
+  configuration word with `pix_in_eof` starts the hold, a data word outside
+  a packet included. The next word can be taken on the 9th enabled edge
+  after the edge that took the word with `pix_in_eof`;
 - while the next accepted pixel would start a line of a frame in which the
   local unit is active, and the local unit has not yet filled the window for
   that line (the row check, see `Local unit`_). A configuration word that is
@@ -431,16 +436,22 @@ Reset
 `rst_n` is active low and asynchronous at the pin. It passes a two-flop
 synchronizer behind the wrapper `tmo_reset_sync`; its output resets the
 design synchronously, so reset needs running clocks, and it asserts and
-releases two to three cycles after the pin. Control state resets, and so do
-the valid and flag bits of every pipeline slot and of the output queue.
-Other datapath registers, the curve tables, the LUT and the grid buffer have
-no reset. A curve word writes its knot on the edge that moves it into S2,
-and a `sof` pixel swaps the curve tables on that edge. A LUT word writes its
-bank on the enabled edge that moves it on from S11. A word that has not
-made its write when the synchronized reset asserts is lost and writes
-nothing, a LUT word held in S11 by a stall included, and a `sof` pixel
-still in S1 swaps nothing. The tables keep every earlier write. During reset `pix_in_ready`, `grid_ready` and `pix_out_valid` are
-low. After reset every unit is in bypass and statistics are off.
+releases two to three cycles after the pin. `rst_n` must be held low for at
+least three periods of the running `clk`, in functional and shift mode
+alike. The synchronizer samples the pin on rising edges only, so a shorter
+pulse can be lost, or can assert the synchronized reset only after the pin
+has risen, in which case a word offered in the first cycle after the rise is
+taken and then lost. Control state resets, and so do the valid and flag bits
+of every pipeline slot and of the output queue. Other datapath registers,
+the curve tables, the LUT and the grid buffer have no reset. A curve word
+writes its knot on the edge that moves it into S2, and a `sof` pixel swaps
+the curve tables on that edge. A LUT word writes its bank on the enabled
+edge that moves it on from S11. A word that has not made its write when the
+synchronized reset asserts is lost and writes nothing, a LUT word held in
+S11 by a stall included, and a `sof` pixel still in S1 swaps nothing. The
+tables keep every earlier write. During reset `pix_in_ready`, `grid_ready`
+and `pix_out_valid` are low. After reset every unit is in bypass and
+statistics are off.
 
 Scan and clock gating
 ---------------------
