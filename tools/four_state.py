@@ -6,16 +6,16 @@ ASSERTION = re.compile(r"^ERROR: (\S+): \[ProcAssertFail\]")
 TIME = re.compile(r"^\s+Time: (\d+)\s+Scope: (\S+)")
 
 
-def run(root, rtl_list, cases, build, plusargs, period_ps, timeout):
-    # One four-state run of the packets test through tools/poppy_bench.sh.
+def run(root, rtl_list, cases, build, plusargs, period_ps, timeout, test="packets"):
+    # One four-state run of a bench test through tools/poppy_bench.sh.
     # Returns the exit status (None on a time-out) and the run's log text.
     env = dict(os.environ, RTL_LIST=rtl_list, CASES=cases, BENCH_BUILD=build, BENCH_ARGS=plusargs,
                BENCH_PERIOD_NS="%.3f" % (period_ps / 1000))
-    log = os.path.join(build, "poppy", "test=packets.log")
+    log = os.path.join(build, "poppy", "test=%s.log" % test)
     if os.path.exists(log):
         os.remove(log)
     try:
-        status = subprocess.run([os.path.join(root, "tools", "poppy_bench.sh"), "packets"], cwd=root, env=env,
+        status = subprocess.run([os.path.join(root, "tools", "poppy_bench.sh"), test], cwd=root, env=env,
                                 stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, timeout=timeout).returncode
     except subprocess.TimeoutExpired:
         status = None
