@@ -6,13 +6,12 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 
-# This checkout builds release 1.4: release 1.3's layout of the low-power revision, built from its own sources
-# (make release-1.3), with a metal-only ECO of this checkout's RTL (build/eco). The stages below from synthesis to
-# detailed routing lay the fixed RTL out afresh, which CI runs through placement. Releases 1.1 and 1.2 are built from
-# their own sources (make release-1.1, make release-1.2).
+# This checkout lays its RTL out afresh twice: release 1.8, the low-power revision at 1.125 GHz, by the stages below
+# in build/lp, and release 1.7, the same RTL at the 1.25 GHz grade's 800 ps, by the grade-lp- steps in build/1g25_lp.
+# CI runs both through placement. Release 1.1 is built and signed off from the sources of its release commit, and
+# release 1.2's layout, built from its own, gives the pins and outline that release 1.7 keeps.
 GRADE      = lp
 BUILD     ?= build/$(GRADE)
-ECO        = build/eco
 SYNTH     = $(BUILD)/synth
 FLOORPLAN = $(BUILD)/floorplan
 PLACE     = $(BUILD)/place
@@ -20,8 +19,8 @@ CTS       = $(BUILD)/cts
 GROUTE    = $(BUILD)/groute
 ROUTE     = $(BUILD)/route
 FINAL     = $(BUILD)/final
-# The layout that sign-off and the views read: the ECO's, or with SIGNED=FOLDER a layout of the normal flow.
-SIGNED    ?= $(ECO)
+# The layout that sign-off and the views read, or with SIGNED=FOLDER another layout of the normal flow.
+SIGNED    ?= $(BUILD)
 VIEWS     = $(SIGNED)/views
 EQUIV     = $(BUILD)/equivalence
 CHECK     = $(BUILD)/check
@@ -143,26 +142,31 @@ $(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha
 
 route: $(ROUTE)/$(DESIGN).odb
 
-# RELEASES 1.1, 1.2 AND 1.3
+# EARLIER RELEASES
 # Each release is built from the sources of its release commit, as release 1.0 is built from its own: git gives
 # them into build/release_N_M/src, where their own Makefile builds them alone, with this make's exported settings
 # cleared. Release 1.1 is release 1.0 (its make base) with an ECO, and is signed off from its sources, with its
 # sign-off output where that Makefile's own checks look for it. Release 1.2 adds the 1.25 GHz grade, whose Makefile
-# builds it into build/1g25, and is the start of release 1.5's metal-only ECO. Release 1.3, the low-power revision,
-# is built into build/lp of its sources and is the start of release 1.4's. So no change of this checkout's RTL,
-# constraints, synthesis script or flow settings reaches the releases that these sources build.
+# builds it into build/1g25. Release 1.3 is the low-power revision. The sources of release 1.6's release commit build
+# releases 1.4 (make release-1.6-eco), 1.5 (make release-1.6-grade-eco) and 1.6 (make release-1.6-grade-lp-final),
+# which are no longer signed off. So no change of this checkout's RTL, constraints, synthesis script or flow settings
+# reaches the releases that these sources build. Releases 1.3 to 1.6 are read here for their RTL alone (ERRATA).
 R11_COMMIT = d1a6d90734a4dd1cc6f16c87a80e3352d7cbc320
 R12_COMMIT = fa55cf52880fa456792ae19a53bffcaad6c6abee
 R13_COMMIT = 6b6ad93c5167f002ca130eb3644e7405969dfa8d
+R16_COMMIT = efaf443f97dda5ec4aae64d01fa19cd8893ec5fbf
 R11        = build/release_1_1
 R12        = build/release_1_2
 R13        = build/release_1_3
+R16        = build/release_1_6
 R11_SRC    = $(R11)/src
 R12_SRC    = $(R12)/src
 R13_SRC    = $(R13)/src
+R16_SRC    = $(R16)/src
 R11_NAME   = release 1.1, commit $(shell echo $(R11_COMMIT) | cut -c1-7)
 R12_NAME   = release 1.2, commit $(shell echo $(R12_COMMIT) | cut -c1-7)
 R13_NAME   = release 1.3, commit $(shell echo $(R13_COMMIT) | cut -c1-7)
+R16_NAME   = release 1.6, commit $(shell echo $(R16_COMMIT) | cut -c1-7)
 R11_FLOW   = $(R11_SRC)/build/flow
 R12_FLOW   = $(R12_SRC)/build/1g25
 R13_FLOW   = $(R13_SRC)/build/lp
@@ -179,8 +183,8 @@ release_make = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(EXPORTE
                    $(MAKE) --no-print-directory -C $(R$(1)_SRC) RUN_NAME='$(R$(1)_NAME)'
 
 .PHONY: release-1.1-src release-1.1 signoff-run-1.1 bench-1.1 early-1.1 check-boundary-timing-1.1 \
-        test-boundary-timing-1.1 release-1.2-src release-1.2 release-1.3-src release-1.3
-$(R11_SRC)/Makefile $(R12_SRC)/Makefile $(R13_SRC)/Makefile: build/release_%/src/Makefile: FORCE
+        test-boundary-timing-1.1 release-1.2-src release-1.2 release-1.3-src release-1.3 release-1.6-src
+$(R11_SRC)/Makefile $(R12_SRC)/Makefile $(R13_SRC)/Makefile $(R16_SRC)/Makefile: build/release_%/src/Makefile: FORCE
 	@if [ "$$(cat build/release_$*/commit 2>/dev/null)" != "$(R$(subst _,,$*)_COMMIT)" ] || [ ! -f $@ ]; then \
 	    echo "$(@D): the sources of commit $(R$(subst _,,$*)_COMMIT)"; \
 	    rm -rf $(@D) build/release_$*/commit && mkdir -p $(@D) && \
@@ -191,6 +195,7 @@ $(R11_SRC)/Makefile $(R12_SRC)/Makefile $(R13_SRC)/Makefile: build/release_%/src
 release-1.1-src: $(R11_SRC)/Makefile
 release-1.2-src: $(R12_SRC)/Makefile
 release-1.3-src: $(R13_SRC)/Makefile
+release-1.6-src: $(R16_SRC)/Makefile
 
 # make release-1.1, release-1.2 and release-1.3 build the synthesized netlist, the final layout and the views of
 # each; make release-1.1-TARGET runs any target of its Makefile there.
@@ -213,16 +218,17 @@ release-1.3-%: $(R13_SRC)/Makefile
 	@echo "make $* in $(R13_SRC), $(R13_NAME)"
 	@$(call release_make,13) $*
 
+release-1.6-%: $(R16_SRC)/Makefile
+	@echo "make $* in $(R16_SRC), $(R16_NAME)"
+	@$(call release_make,16) $*
+
 # RELEASE 1.5 SOURCES
-# The grade's fixed RTL: release 1.2's sources with the RTL fix of release 1.4, eco/rtl_1_5.patch, applied. The tree
-# is laid anew when the patch changes. Its own Makefile synthesizes it with release 1.2's script and constraints at
-# 800 ps (make release-1.5-synth), the netlist that the grade's ECO compares cones with and takes its proof hints from.
-# Sign-off reads its RTL with this checkout's bench.
+# Release 1.5's RTL: release 1.2's sources with the RTL fix of release 1.4, eco/rtl_1_5.patch, applied. The tree is
+# laid anew when the patch changes.
 R15        = build/release_1_5
 R15_SRC    = $(R15)/src
 R15_PATCH  = eco/rtl_1_5.patch
 R15_NAME   = release 1.2 sources with $(R15_PATCH)
-R15_FLOW   = $(R15_SRC)/build/1g25
 R15_FILES  = $(R15)/files.f
 R15_STAMP  = $(R12_COMMIT) $(shell sha256sum < $(R15_PATCH) | cut -c1-64)
 
@@ -279,6 +285,10 @@ early-1.1: $(R11_SRC)/Makefile
 
 
 # FINAL DATABASE, GDS AND PICTURE
+ROUTED_CLOCK_SCRIPTS = flow/routed_clock.tcl flow/clock_report.tcl flow/sram_clocks.tcl scripts/check_clock_tree.py
+ROUTED_CLOCK_LIMITS  = $(CLOCK_MEAN_SLOW) $(CLOCK_MEAN_FAST) $(CLOCK_MEAN_TOLERANCE) $(CLOCK_SKEW_LIMIT) $(PORT_SKEW_WINDOW) \
+                       $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(SRAM_CLOCK_SLEW) $(SRAM_CLOCK_TAP) \
+                       $(clock_mean_bounds) $(CLOCK_QUEUE_PORT) $(clock_queue_bounds)
 FINAL_SCRIPTS = flow/extract.tcl flow/final_timing.tcl flow/corners.tcl flow/timing_report.tcl flow/path_classes.tcl \
                 scripts/path_classes.py \
                 flow/enable_paths.tcl flow/checks.tcl flow/scan_enable.tcl flow/picture.py scripts/def2gds.py \
@@ -369,7 +379,8 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/inputs.sha
 	$(call time_layout,$(FINAL))
 	$(if $(HOLD_TRIM_PORT),$(call trim_hold,$(FINAL)))
 	$(call draw_layout,$(FINAL),$@)
-	$(MAKE) --no-print-directory routed-clock ROUTED_CLOCK_FINAL=$(FINAL) ROUTED_CLOCK_OUT=$(FINAL)/clock
+	$(MAKE) --no-print-directory routed-clock ROUTED_CLOCK_FINAL=$(FINAL) ROUTED_CLOCK_OUT=$(FINAL)/clock \
+	    ROUTED_CLOCK_KEEP='the routed clock misses its limits; the layout is kept, and make own-clock-tree fails'
 
 final: $(FINAL)/$(DESIGN).gds
 
@@ -377,10 +388,8 @@ final: $(FINAL)/$(DESIGN).gds
 VIEW_SCRIPTS = flow/views.tcl flow/timing_view.tcl flow/corners.tcl flow/abstract_obstructions.py flow/liberty_figures.py \
                flow/scan_description.py scripts/scan_shift.py $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
 VIEW_HEADER = Generated by make views from the final layout; make release-views copies it to views/. Do not edit.
-# The views are those of the released layout, the ECO's with the scan stitch report of its start's placement, or
-# those of a layout of the normal flow.
 VIEW_FINAL     = $(SIGNED)/final
-VIEW_PLACE_LOG = $(if $(filter $(ECO),$(SIGNED)),$(ECO_START_FLOW),$(SIGNED))/place/place.log
+VIEW_PLACE_LOG = $(SIGNED)/place/place.log
 
 $(VIEWS)/inputs.sha: FORCE | $(VIEW_FINAL)/$(DESIGN).gds
 	$(call stamp,$(VIEW_FINAL)/$(DESIGN).odb $(VIEW_FINAL)/$(DESIGN).spef $(VIEW_FINAL)/$(DESIGN).gds $(VIEW_PLACE_LOG) \
@@ -413,147 +422,9 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.sha
 
 views: $(VIEWS)/$(DESIGN).lef
 
-# METAL-ONLY ECO
-# Release 1.4 is release 1.3's final layout with the fixed RTL patched into its spare cells, by wires alone. The
-# patch is the list of gates in $(ECO_PATCH), whose connections the stage finds by queries on the start's netlist.
-# Its stages: the patched synthesis of the start (the netlist that sign-off's equiv takes, since a fresh synthesis of
-# the fixed RTL restructures far outside the fix), the patch on the final database, the equivalence proofs before any
-# routing, the incremental routing with its checks, and the final steps of the normal flow. make eco-views writes the
-# hand-off views of build/eco, which sign-off reads with -D build=build/eco. The grade's ECO (release 1.5) runs the
-# same rules with the settings of GRADE_ECO_SETTINGS.
-ECO_START_RELEASE ?= 1.3
-ECO_START_COMMIT   = $(R$(subst .,,$(ECO_START_RELEASE))_COMMIT)
-ECO_START_NAME     = $(R$(subst .,,$(ECO_START_RELEASE))_NAME)
-ECO_START_FLOW     = $(R$(subst .,,$(ECO_START_RELEASE))_FLOW)
-ECO_START          = $(ECO_START_FLOW)/final/$(DESIGN)
-ECO_SYNTH          = $(ECO_START_FLOW)/synth/$(DESIGN).v
-# The fresh synthesis of the fixed RTL, for the cone comparison and the proofs' hints, and the target that makes it.
-ECO_FRESH         ?= $(SYNTH)
-ECO_FRESH_TARGET  ?= $(SYNTH)/$(DESIGN).v
-# The targets that lay the sources which sign-off reads beside this checkout.
-ECO_SOURCES       ?=
-ECO_SCRIPTS  = flow/eco.tcl flow/eco_patch.tcl flow/eco_checks.tcl flow/eco_timing.tcl flow/corners.tcl flow/checks.tcl \
-               $(ECO_PATCH)
-ECO_SETTINGS = ECO_START_DEF_SHA256=$(ECO_START_DEF_SHA256) ECO_START_NETLIST_SHA256=$(ECO_START_NETLIST_SHA256) \
-               CLOCK_PERIOD=$(CLOCK_PERIOD) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR)
-ECO_VIEWS    = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
-
-# The start must be the released layout: its final DEF and synthesized netlist by their sha256, and its rebuilt views
-# equal to those committed with the release.
-define check_eco_start
-	echo '$(ECO_START_DEF_SHA256)  $(ECO_START).def' | sha256sum --check --quiet \
-	    || { echo "$(ECO_START).def is not the final DEF of $(ECO_START_NAME)"; false; }
-	echo '$(ECO_START_NETLIST_SHA256)  $(ECO_SYNTH)' | sha256sum --check --quiet \
-	    || { echo "$(ECO_SYNTH) is not the synthesized netlist of $(ECO_START_NAME)"; false; }
-	for file in $(ECO_VIEWS); do \
-	    git show $(ECO_START_COMMIT):$(RELEASE)/$$(echo $$file | sed 's/^$(DESIGN)/$(DESIGN)_$(GRADE)/') \
-	        | cmp -s - $(ECO_START_FLOW)/views/$$file \
-	        || { echo "$(ECO_START_FLOW)/views/$$file differs from the view committed with $(ECO_START_NAME)"; exit 1; }; \
-	done
-endef
-
-.PHONY: eco eco-views
-$(ECO)/synth/inputs.sha: FORCE | release-$(ECO_START_RELEASE) $(ECO_FRESH_TARGET)
-	$(call stamp,$(ECO_SYNTH) $(ECO_START).def $(ECO_FRESH)/$(DESIGN).v $(LAYOUT_COMMON) flow/eco_netlist.tcl \
-	    flow/eco_patch.tcl scripts/compare_cones.py $(ECO_PATCH),$(ECO_SETTINGS))
-
-# The fan-in cone of every endpoint of release 1.3's synthesis is compared with the fresh synthesis of the fixed
-# RTL and with the patched synthesis. cones.txt counts the endpoints whose cones differ, and fresh_cones.txt and
-# patch_cones.txt list them.
-$(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
-	$(check_eco_start)
-	NETLIST=$(ECO_SYNTH) OUT_NETLIST=$@ \
-	    $(LAYOUT) flow/eco_netlist.tcl > $(ECO)/synth/patch.log 2>&1 || { tail -n 30 $(ECO)/synth/patch.log; false; }
-	grep -E '^PATCH eco_' $(ECO)/synth/patch.log
-	{ python3 scripts/compare_cones.py $(ECO_SYNTH) $(ECO_FRESH)/$(DESIGN).v --liberty $(SLOW_LIBS) $(SRAM_LIB) \
-	      --listing $(ECO)/synth/fresh_cones.txt && \
-	  python3 scripts/compare_cones.py $(ECO_SYNTH) $@ --liberty $(SLOW_LIBS) $(SRAM_LIB) \
-	      --listing $(ECO)/synth/patch_cones.txt; } > $(ECO)/synth/cones.txt || { cat $(ECO)/synth/cones.txt; false; }
-	grep -v '^CONES   ' $(ECO)/synth/cones.txt
-
-# Before any patch, the start's own routed clock is judged with the ECO's limits, as the baseline that the ECO's
-# layout is then held to.
-$(ECO)/baseline/check.txt: | release-$(ECO_START_RELEASE)
-	$(MAKE) --no-print-directory routed-clock ROUTED_CLOCK_FINAL=$(ECO_START_FLOW)/final ROUTED_CLOCK_OUT=$(ECO)/baseline
-
-$(ECO)/patch/inputs.sha: FORCE | release-$(ECO_START_RELEASE) $(ECO)/baseline/check.txt
-	$(call stamp,$(ECO_START).odb $(ECO_START).def $(ECO_SYNTH) $(LAYOUT_COMMON) $(ECO_SCRIPTS),$(ECO_SETTINGS))
-
-$(ECO)/patch/$(DESIGN).v: $(ECO)/patch/inputs.sha
-	$(check_eco_start)
-	START_DB=$(ECO_START).odb ECO_STEP=patch OUT_DIR=$(ECO)/patch \
-	    $(LAYOUT) flow/eco.tcl > $(ECO)/patch/patch.log 2>&1 || { tail -n 30 $(ECO)/patch/patch.log; false; }
-	grep -E '^ECO' $(ECO)/patch/patch.log
-
-# Before any routing, the patched synthesis is proved against the RTL, and the netlist of the patched database
-# against the patched synthesis. Both take the hints of the fixed RTL's own synthesis. With release 1.3's the
-# first had no answer after 300 s, against 23 s. Each proof's time is written beside it.
-$(ECO)/equivalence/inputs.sha: FORCE | $(ECO)/patch/$(DESIGN).v $(ECO)/synth/$(DESIGN).v $(ECO_FRESH_TARGET)
-	$(call stamp,$(ECO)/patch/$(DESIGN).v $(ECO)/synth/$(DESIGN).v $(ECO_FRESH)/$(DESIGN).v $(RTL_FILELIST) $(RTL_FILES) \
-	    $(EQUIVALENCE_TOOL_FILES),$(SETTINGS))
-
-$(ECO)/equivalence/passed: $(ECO)/equivalence/inputs.sha
-	start=$$SECONDS; $(call run_equivalence,$(ECO)/synth/$(DESIGN).v,$(ECO_FRESH)/stages,$(ECO)/equivalence/synth); \
-	    echo "patched synthesis against the RTL: $$((SECONDS - start)) s" > $(ECO)/equivalence/times.txt
-	start=$$SECONDS; $(call run_equivalence,$(ECO)/patch/$(DESIGN).v,$(ECO_FRESH)/stages,$(ECO)/equivalence/patch,$(ECO)/synth/$(DESIGN).v); \
-	    echo "patched database against the patched synthesis: $$((SECONDS - start)) s" >> $(ECO)/equivalence/times.txt
-	cat $(ECO)/equivalence/times.txt
-	touch $@
-
-$(ECO)/route/inputs.sha: FORCE | $(ECO)/equivalence/passed
-	$(call stamp,$(ECO_START).odb $(ECO)/patch/$(DESIGN).v $(LAYOUT_COMMON) $(ECO_SCRIPTS),$(ECO_SETTINGS))
-
-$(ECO)/route/$(DESIGN).odb: $(ECO)/route/inputs.sha
-	rm -f $(ECO)/route/drc.rpt
-	START_DB=$(ECO_START).odb ECO_STEP=route PATCHED_NETLIST=$(ECO)/patch/$(DESIGN).v OUT_DIR=$(ECO)/route \
-	    $(LAYOUT) flow/eco.tcl > $(ECO)/route/route.log 2>&1 || { tail -n 30 $(ECO)/route/route.log; false; }
-	grep -E '^ECO (CELLS|NETS|CLOCK|VIOLATIONS)|^CHECK|DRT-0199' $(ECO)/route/route.log | tail -n 12
-
-# The pictures name the ECO's sources and the start's.
-ECO_RUN_NAME = $(strip $(RUN_NAME)), ECO on the layout of $(ECO_START_NAME)
-ROUTED_CLOCK_SCRIPTS = flow/routed_clock.tcl flow/clock_report.tcl flow/sram_clocks.tcl scripts/check_clock_tree.py
-ROUTED_CLOCK_LIMITS  = $(CLOCK_MEAN_SLOW) $(CLOCK_MEAN_FAST) $(CLOCK_MEAN_TOLERANCE) $(CLOCK_SKEW_LIMIT) $(PORT_SKEW_WINDOW) \
-                       $(SRAM_CLOCK_LEAD) $(SRAM_CLOCK_TOLERANCE) $(SRAM_CLOCK_SLEW) $(SRAM_CLOCK_TAP) \
-                       $(clock_mean_bounds) $(CLOCK_QUEUE_PORT) $(clock_queue_bounds)
-
-$(ECO)/final/inputs.sha: FORCE | $(ECO)/route/$(DESIGN).odb
-	$(call stamp,$(ECO)/route/$(DESIGN).odb $(LAYOUT_COMMON) $(FINAL_SCRIPTS) flow/finish.tcl $(ROUTED_CLOCK_SCRIPTS) \
-	    flow/eco_patch.tcl flow/eco_timing.tcl,$(ECO_SETTINGS) $(ROUTED_CLOCK_LIMITS))
-
-$(ECO)/final/$(DESIGN).gds: $(ECO)/final/inputs.sha
-	ROUTED_DB=$(ECO)/route/$(DESIGN).odb OUT_DIR=$(ECO)/final \
-	    $(LAYOUT) flow/finish.tcl > $(ECO)/final/final.log 2>&1 || { tail -n 30 $(ECO)/final/final.log; false; }
-	grep -E '^(SCAN|CHECK)' $(ECO)/final/final.log
-	$(call extract_layout,$(ECO)/final)
-	$(MAKE) --no-print-directory routed-clock ROUTED_CLOCK_FINAL=$(ECO)/final ROUTED_CLOCK_OUT=$(ECO)/final/clock
-	$(call time_layout,$(ECO)/final,ECO_GATES=$(ECO)/route/gates.tsv)
-	grep -E '^ECO SLACK routed .* to ' $(ECO)/final/timing.log
-	$(call draw_layout,$(ECO)/final,$@,--eco-list $(ECO)/route/eco_marks.txt,$(ECO_RUN_NAME))
-
-eco: $(ECO)/final/$(DESIGN).gds $(ECO)/synth/$(DESIGN).v
-
-# Each stage alone, to restart from or stop at.
-.PHONY: eco-baseline eco-synth eco-patch eco-equivalence eco-route
-eco-baseline: $(ECO)/baseline/check.txt
-eco-synth: $(ECO)/synth/$(DESIGN).v
-eco-patch: $(ECO)/patch/$(DESIGN).v
-eco-equivalence: $(ECO)/equivalence/passed
-eco-route: $(ECO)/route/$(DESIGN).odb
-
-# A moved fill cell, a rerouted clock net and a new strap on M8, each put into release 1.3's layout, must each stop
-# the ECO, and a rerouted signal net must only be counted.
-.PHONY: test-eco-checks
-test-eco-checks: release-$(ECO_START_RELEASE)
-	mkdir -p $(ECO)
-	START_DB=$(ECO_START).odb $(LAYOUT) flow/test_eco_checks.tcl > $(ECO)/test_checks.log 2>&1 \
-	    || { tail -n 30 $(ECO)/test_checks.log; false; }
-	grep '^TEST' $(ECO)/test_checks.log
-
-eco-views: views
-
 # RELEASE VIEWS
 # The abstract and the two timing models that chip integration takes. They are committed under views/ with the
-# revision's name in theirs, beside those of releases 1.1 and 1.2, and the sign-off's rebuilt check compares them with the ones just built.
+# level's name in theirs, and the sign-off's rebuilt check compares them with the ones just built.
 RELEASE = views
 RELEASE_FILES = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
 
@@ -592,40 +463,17 @@ test-boundary-timing: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/test_check_boundary_timing.py --model $(VIEWS)/$(DESIGN)_slow.lib --corner SS \
 	    --work $(BOUNDARY)/faults -- $(BOUNDARY_ARGS)
 
-# VIEWS AGAINST THE ECO'S START
-# The abstract must equal the start's, and every Liberty table must stay within 1 ps of the start's but those
-# listed with their cause in views/changes_from_N_M.tsv.
-COMPARE ?= build/compare
-START_VIEWS = $(COMPARE)/release_$(subst .,_,$(ECO_START_RELEASE))_views
-VIEW_CHANGES = $(RELEASE)/changes_from_$(subst .,_,$(ECO_START_RELEASE)).tsv
-.PHONY: compare-views test-compare-views
-compare-views: $(VIEWS)/$(DESIGN).lef
-	rm -rf $(START_VIEWS) && mkdir -p $(START_VIEWS)
-	for file in $(RELEASE_FILES); do \
-	    git show $(ECO_START_COMMIT):$(RELEASE)/$$(echo $$file | sed 's/^$(DESIGN)/$(DESIGN)_$(GRADE)/') > $(START_VIEWS)/$$file || exit 1; \
-	done
-	cmp $(START_VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
-	echo "$(VIEWS)/$(DESIGN).lef equals the abstract of $(ECO_START_NAME)"
-	for corner in slow fast; do \
-	    python3 scripts/compare_liberty.py $(START_VIEWS)/$(DESIGN)_$$corner.lib $(VIEWS)/$(DESIGN)_$$corner.lib \
-	        --tolerance 1 --explained $(VIEW_CHANGES) --corner $$corner || exit 1; \
-	done
-
-# A copy of the start's slow model with one arc 1.5 ps slower, and one without that arc, must each fail.
-test-compare-views:
-	rm -rf $(COMPARE)/faults && mkdir -p $(COMPARE)
-	git show $(ECO_START_COMMIT):$(RELEASE)/$(DESIGN)_$(GRADE)_slow.lib > $(COMPARE)/start_slow.lib
-	python3 scripts/test_compare_liberty.py --reference $(COMPARE)/start_slow.lib --pin pix_out_valid \
-	    --work $(COMPARE)/faults -- --tolerance 1
-
-# PORTS AGAINST RELEASE 1.5
-# A new layout's timing models against those of the release that chips take today, port by port at the SDC's
-# driver and load. Every port figure that moves by more than 1 ps must be listed with its cause in PORT_CHANGES,
-# which is written once the new views exist, so the comparison fails until then. The hold requirement of
-# pix_out_ready at FF must not rise, because the chip top has only 5.6 ps of hold there (design review H2).
-PORT_REFERENCE ?= $(RELEASE)/$(DESIGN)_1g25
-PORT_CHANGES   ?= $(RELEASE)/changes_from_1_5.tsv
-PORT_BOUNDS    ?= fast:pix_out_ready:hold
+# PORTS AGAINST THE RELEASE IN USE
+# A new layout's timing models against those of the release that chips at its speed took before, as committed at
+# release 1.6's release commit, port by port at the SDC's driver and load. Every port figure that moves by more than
+# 1 ps must be listed with its cause in PORT_CHANGES, which is written once the new views exist, so the comparison
+# fails until then. PORT_BOUNDS names requirements that must not rise at all. Release 1.8 is held to release 1.4's
+# models, and release 1.7 to release 1.6's (the grade-lp- steps).
+PORT_REFERENCE ?= $(RELEASE)/$(DESIGN)_lp
+PORT_CHANGES   ?= $(RELEASE)/changes_from_1_4.tsv
+PORT_BOUNDS    ?=
+COMPARE        ?= build/compare
+PORT_MODELS     = $(COMPARE)/reference
 PORT_DRIVER     = $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) .*/\1/p' $(CONSTRAINTS_DIR)/func.sdc)
 PORT_LOAD       = $(shell sed -n 's/^set_load \([0-9.]*\) .*/\1/p' $(CONSTRAINTS_DIR)/func.sdc)
 PORT_ARGS = --driver-lib slow=$(filter %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SLOW_LIBS)) \
@@ -633,17 +481,22 @@ PORT_ARGS = --driver-lib slow=$(filter %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SLOW
             --driver-cell '$(PORT_DRIVER)' --load '$(PORT_LOAD)'
 
 .PHONY: compare-ports test-compare-ports
-compare-ports: $(VIEWS)/$(DESIGN).lef
+$(PORT_MODELS)_fast.lib $(PORT_MODELS)_slow.lib: $(PORT_MODELS)_%.lib: FORCE
+	mkdir -p $(COMPARE)
+	git show $(R16_COMMIT):$(PORT_REFERENCE)_$*.lib > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+compare-ports: $(VIEWS)/$(DESIGN).lef $(PORT_MODELS)_slow.lib $(PORT_MODELS)_fast.lib
 	python3 scripts/compare_ports.py $(PORT_ARGS) --explained $(PORT_CHANGES) $(addprefix --no-higher ,$(PORT_BOUNDS)) \
-	    $(foreach corner,slow fast,--reference $(corner)=$(PORT_REFERENCE)_$(corner).lib \
+	    $(foreach corner,slow fast,--reference $(corner)=$(PORT_MODELS)_$(corner).lib \
 	                               --model $(corner)=$(VIEWS)/$(DESIGN)_$(corner).lib)
 
 # Copies of the reference's FF model with the bounded hold 1 ps higher, with an unexplained port 3 ps later, with a
 # port taken out and with a garbled value must each fail, as must an explanation that matches no move and a corner
 # without its model.
-test-compare-ports:
+test-compare-ports: $(PORT_MODELS)_fast.lib
 	rm -rf $(COMPARE)/port_faults
-	python3 scripts/test_compare_ports.py --reference $(PORT_REFERENCE)_fast.lib --corner fast \
+	python3 scripts/test_compare_ports.py --reference $(PORT_MODELS)_fast.lib --corner fast \
 	    --driver-lib $(filter %_INVBUF_RVT_FF_nldm_220122.lib.gz,$(FAST_LIBS)) --work $(COMPARE)/port_faults \
 	    -- --driver-cell '$(PORT_DRIVER)' --load '$(PORT_LOAD)'
 
@@ -666,30 +519,12 @@ compare-lef: $(VIEWS)/$(DESIGN).lef
 	else echo "LEF differs from release $(LEF_RELEASE)'s in $$(diff $(COMPARE)/release_$(subst .,_,$(LEF_RELEASE)).lef \
 	    $(VIEWS)/$(DESIGN).lef | grep -c '^[<>]') lines"; fi
 
-# RELEASE 1.5
-# The grade's metal-only ECO runs this checkout's ECO rules and own checks with the grade's fixed RTL, constraints,
-# period, patch and start, in folders of its own: make grade-eco, make grade-signoff-run, make grade-TARGET.
-GRADE_ECO_SETTINGS = GRADE=1g25 ECO=build/eco_1g25 ECO_START_RELEASE=1.2 ECO_PATCH=$(GRADE_ECO_PATCH) \
-                     ECO_START_DEF_SHA256=$(GRADE_ECO_START_DEF_SHA256) \
-                     ECO_START_NETLIST_SHA256=$(GRADE_ECO_START_NETLIST_SHA256) \
-                     ECO_FRESH=$(R15_FLOW)/synth ECO_FRESH_TARGET=release-1.5-synth ECO_SOURCES=release-1.5-src \
-                     RTL_FILELIST=$(R15_FILES) CONSTRAINTS_DIR=$(R15_SRC)/constraints SDC=$(R15_SRC)/constraints/func.sdc \
-                     CLOCK_MEAN_SLOW=$(GRADE_CLOCK_MEAN_SLOW) CLOCK_MEAN_FAST=$(GRADE_CLOCK_MEAN_FAST) \
-                     CLOCK_MEAN_TOLERANCE=$(GRADE_CLOCK_MEAN_TOLERANCE) CLOCK_SKEW_LIMIT=$(GRADE_CLOCK_SKEW_LIMIT) \
-                     SRAM_CLOCK_LEAD=$(GRADE_SRAM_CLOCK_LEAD) SRAM_CLOCK_TOLERANCE=$(GRADE_SRAM_CLOCK_TOLERANCE) \
-                     SRAM_CLOCK_SLEW=$(GRADE_SRAM_CLOCK_SLEW) SRAM_CLOCK_TAP=$(GRADE_SRAM_CLOCK_TAP) \
-                     BOUNDARY=build/boundary_1g25 SCAN=build/scan_1g25 COMPARE=build/compare_1g25 \
-                     CASES_RTL=$(R15_SRC)
-
-grade-%: release-1.5-src
-	@echo "make $* for release 1.5"
-	@$(MAKE) --no-print-directory $* $(GRADE_ECO_SETTINGS)
-
-# RELEASE 1.6
+# RELEASE 1.7
 # The low-power revision laid out afresh at the grade's 800 ps from this checkout's RTL, flow and settings, in
 # build/1g25_lp: make grade-lp-final, make grade-lp-signoff-run, make grade-lp-TARGET. Its constraints are this
 # checkout's with the grade's period, which make grade-lp-constraints writes into constraints/1g25_lp and CI
-# requires to be current.
+# requires to be current. Its models are held to release 1.6's, and the hold requirement of pix_out_ready at FF must
+# not rise, because the chip top has only 5.6 ps of hold there (design review H2).
 LP_GRADE_CONSTRAINTS = constraints/1g25_lp
 LP_GRADE_PERIOD      = 800
 lp_grade_sdc = { echo "\# Generated by make grade-lp-constraints from $(1) with the grade's period. Do not edit."; \
@@ -709,7 +544,9 @@ GRADE_LP_SETTINGS = GRADE=1g25_lp SIGNED=build/1g25_lp SIGNOFF_SOURCES=release-1
                     CLOCK_QUEUE_LATEST_SLOW=$(LP_GRADE_CLOCK_QUEUE_LATEST_SLOW) \
                     CLOCK_QUEUE_EARLIEST_FAST=$(LP_GRADE_CLOCK_QUEUE_EARLIEST_FAST) \
                     CLOCK_QUEUE_LATEST_FAST=$(LP_GRADE_CLOCK_QUEUE_LATEST_FAST) \
-                    LEF_RELEASE=1.2 IR_TARGET=$(LP_GRADE_IR_TARGET) HOLD_TRIM_PORT=pix_out_ready
+                    LEF_RELEASE=1.2 IR_TARGET=$(LP_GRADE_IR_TARGET) HOLD_TRIM_PORT=pix_out_ready \
+                    PORT_REFERENCE=$(RELEASE)/$(DESIGN)_1g25_lp PORT_CHANGES=$(RELEASE)/changes_from_1_6.tsv \
+                    PORT_BOUNDS=fast:pix_out_ready:hold
 
 .PHONY: grade-lp-constraints check-grade-lp-constraints
 grade-lp-constraints:
@@ -727,13 +564,13 @@ check-grade-lp-constraints:
 	done
 
 grade-lp-%:
-	@echo "make $* for release 1.6"
+	@echo "make $* for release 1.7"
 	@$(MAKE) --no-print-directory $* $(GRADE_LP_SETTINGS)
 
 # STATIC IR SHARE
 # The specification's 3% of drop is shared with the chip's grid, so a level may hold its worst rail to an own
 # IR_TARGET (%), read from its last whole sign-off. A copy of that report just over the target must fail.
-IR_TARGET ?=
+IR_TARGET ?= $(LP_IR_TARGET)
 .PHONY: own-ir test-own-ir
 own-ir:
 	test -n '$(IR_TARGET)' || { echo "no IR_TARGET for $(GRADE)"; false; }
@@ -753,23 +590,19 @@ test-own-ir:
 # The sign-off tool runs whole on the final layout, then the project's own checks of the targets that it does not
 # measure. Each step runs even when an earlier one failed, and the last line counts them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# Release 1.1 is signed off from its own sources (make release-1.1), with its own checks run by its own Makefile.
-# Release 1.4 is the ECO of this checkout's RTL on release 1.3, and release 1.5 the ECO of the grade's fixed RTL on
-# release 1.2 (the grade- steps), each with the own checks of an ECO's layout.
-ECO_OWN_STEPS = signoff-run check-boundary-timing test-boundary-timing compare-views test-compare-views own-floorplan \
-                own-clock-tree test-routed-clock own-enable-slack bench-4state own-scan-shift test-eco-checks
-# Release 1.6 is this checkout's layout at the grade's period (the grade-lp- steps), with the own checks of a new
-# layout: its IR share, its models against release 1.5's port by port, and its abstract against release 1.2's.
-LP_GRADE_OWN_STEPS = signoff-run own-ir test-own-ir check-boundary-timing test-boundary-timing compare-ports \
-                     test-compare-ports compare-lef own-floorplan own-clock-tree test-routed-clock own-enable-slack \
-                     bench-4state own-scan-shift test-scan-shift cases gap-cases test-gap-cases
+# Release 1.1 is signed off from its own sources (make release-1.1), with its own checks run by its own Makefile,
+# and the errata of releases 1.1 to 1.6 are shown on their RTL. Releases 1.8 and 1.7 (the grade-lp- steps) are this
+# checkout's layouts, each with the own checks of a new layout: its IR share, its models against those of the
+# release that it replaces port by port, and its abstract against that of the release whose pins it keeps.
+LAYOUT_OWN_STEPS = signoff-run own-ir test-own-ir check-boundary-timing test-boundary-timing compare-ports \
+                   test-compare-ports compare-lef own-floorplan own-clock-tree test-routed-clock own-enable-slack \
+                   bench-4state own-scan-shift test-scan-shift cases gap-cases test-gap-cases
 SIGNOFF_STEPS = signoff-run-1.1 check-boundary-timing-1.1 test-boundary-timing-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS)) \
-                release-1.3 $(ECO_OWN_STEPS) cases errata-1.1 errata-1.2 errata-1.3 compare-1.3 \
-                release-1.2 $(addprefix grade-,$(ECO_OWN_STEPS)) cases-1.5 compare-1.2 \
-                $(addprefix grade-lp-,$(LP_GRADE_OWN_STEPS))
+                errata-1.1 errata-1.2 errata-1.3 errata-1.5 errata-1.6 $(LAYOUT_OWN_STEPS) \
+                release-1.2 $(addprefix grade-lp-,$(LAYOUT_OWN_STEPS))
 
-# The releases whose builds the configuration reads beside the layout: an ECO's start, or a frozen table's.
-SIGNOFF_SOURCES ?= release-$(ECO_START_RELEASE) $(ECO_SOURCES)
+# The releases whose builds the configuration reads beside the layout: those of its frozen table's start.
+SIGNOFF_SOURCES ?= release-1.1
 signoff-run: $(SIGNED)/synth/$(DESIGN).v $(VIEW_FINAL)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(SIGNOFF_SOURCES)
 	signoff run $(CONFIG) -D build=$(SIGNED) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
@@ -788,9 +621,11 @@ own-clock-tree: $(if $(OWN_CLOCK_ROUTED),$(VIEW_FINAL),$(FINAL))/$(DESIGN).gds
 
 # ROUTED CLOCK
 # The clock of a final layout on its extracted wires, in one session a corner, judged by the own clock tree check with
-# the mean register arrival and the SRAM clock edges as well. A metal-only ECO rebuilds no tree, so its clock is
-# judged here: make routed-clock ROUTED_CLOCK_FINAL=FOLDER, where FOLDER holds the final database and its SPEF. It
-# fails when a limit is missed. It has no make prerequisite, so that a stage that writes FOLDER can call it.
+# the mean register arrival and the SRAM clock edges as well: make routed-clock ROUTED_CLOCK_FINAL=FOLDER, where
+# FOLDER holds the final database and its SPEF. It fails when a limit is missed, unless ROUTED_CLOCK_KEEP gives a
+# line to print instead. The final stage gives one, so that a layout that misses is kept, and make own-clock-tree,
+# which make signoff runs on the same tables, fails. It has no make prerequisite, so that a stage that writes FOLDER
+# can call it.
 ROUTED_CLOCK_FINAL ?= $(VIEW_FINAL)
 ROUTED_CLOCK_OUT   ?= $(ROUTED_CLOCK_FINAL)/clock
 routed_clock_tables = $(1)/clock_arrivals.tsv --slews $(1)/clock_slews.tsv --sram-tap $(SRAM_CLOCK_TAP) \
@@ -835,7 +670,7 @@ routed-clock:
 	done
 	python3 scripts/check_clock_tree.py $(call routed_clock_tables,$(ROUTED_CLOCK_OUT)) --max-skew $(CLOCK_SKEW_LIMIT) \
 	    --port-window $(PORT_SKEW_WINDOW) --lead $(SRAM_CLOCK_LEAD) --lead-tolerance $(SRAM_CLOCK_TOLERANCE) \
-	    $(clock_queue_bounds) | tee $(ROUTED_CLOCK_OUT)/check.txt
+	    $(clock_queue_bounds) | tee $(ROUTED_CLOCK_OUT)/check.txt $(if $(ROUTED_CLOCK_KEEP),|| echo "$(ROUTED_CLOCK_KEEP)")
 
 # Copies of the routed tables with one fault each must fail the check.
 test-routed-clock:
@@ -946,19 +781,22 @@ model-test:
 	python3 -m unittest discover -s model
 
 # PACKETS CASES
-# Each case of the packets run alone, in two and four states, on the RTL of the tree CASES_RTL with this checkout's
-# bench and cases, at the period of the constraints in use. CASES_EXPECT_FAIL names the cases that must fail on that
-# RTL.
+# Each case of the packets run alone, and the runs of CASES_TESTS whole, in two and four states, on the RTL of the
+# tree CASES_RTL with this checkout's bench and cases, at the period of the constraints in use. CASES_EXPECT_FAIL
+# names the cases and runs that must fail on that RTL, each with the text that its failure must hold after a colon
+# (an underscore stands for a space).
 CASES_RTL ?= .
 CASES_STATES ?= both
 CASES_EXPECT_FAIL ?=
+CASES_TESTS ?= bypass
 # A release's tree (build/release_N_M/src) runs in a folder named after the release, this checkout's in one of its own,
 # each with the period in its name.
 CASES_FOLDER = $(if $(filter .,$(CASES_RTL)),checkout,$(notdir $(patsubst %/src,%,$(CASES_RTL))))_$(CLOCK_PERIOD)ps
 .PHONY: cases gap-cases test-gap-cases compare-rtl
 cases:
 	python3 scripts/run_cases.py --source $(CASES_RTL) --states $(CASES_STATES) --period-ps $(CLOCK_PERIOD) \
-	    --work build/cases/$(CASES_FOLDER) $(if $(CASES_EXPECT_FAIL),--expect-fail $(CASES_EXPECT_FAIL))
+	    --work build/cases/$(CASES_FOLDER) $(if $(CASES_TESTS),--tests $(CASES_TESTS)) \
+	    $(if $(CASES_EXPECT_FAIL),--expect-fail $(CASES_EXPECT_FAIL))
 
 # Malformed streams with the local unit on, on the RTL of CASES_RTL. Each must have the outcome that
 # scripts/gap_outcomes.txt gives it.
@@ -986,36 +824,24 @@ test-gap-cases:
 	done
 
 # ERRATA
-# Each packets case alone on the RTL of releases 1.1, 1.2 and 1.3, from their sources. The cases of faults E1 and E2
-# must fail there, and the stalled LUT word, which the specification now states, must pass.
-ERRATA_CASES = stray_after_frame stray_after_reset curve_word_at_reset sof_pixel_at_reset
-.PHONY: errata-1.1 errata-1.2 errata-1.3 compare-1.3
+# The packets cases alone and the bypass run whole, on the RTL of earlier releases from their sources. Releases 1.1
+# to 1.3 fail the cases of E1 and E2, and every release fails E5's case and E6's frames, whose short last cells make
+# an output pixel leave late after the one before it. The stalled LUT word, which the specification states, passes on
+# all. Release 1.5's RTL is release 1.2's with eco/rtl_1_5.patch, and releases 1.4 and 1.6 are proved against the RTL
+# of release 1.6's release commit.
+E1_E2_CASES  = stray_after_frame stray_after_reset curve_word_at_reset sof_pixel_at_reset
+E5_E6_FAULTS = lut_word_leaving_s11 bypass:after_the_pixel_before_it
+.PHONY: errata-1.1 errata-1.2 errata-1.3 errata-1.5 errata-1.6
 errata-1.1: $(R11_SRC)/Makefile
 errata-1.2: $(R12_SRC)/Makefile
 errata-1.3: $(R13_SRC)/Makefile
 errata-1.1 errata-1.2 errata-1.3: errata-%:
-	$(MAKE) --no-print-directory cases CASES_RTL=$(R$(subst .,,$*)_SRC) CASES_EXPECT_FAIL='$(ERRATA_CASES)'
+	$(MAKE) --no-print-directory cases CASES_RTL=$(R$(subst .,,$*)_SRC) CASES_EXPECT_FAIL='$(E1_E2_CASES) $(E5_E6_FAULTS)'
 
-# The packets cases on the grade's fixed RTL at the grade's period, which must all pass.
-.PHONY: cases-1.5
-cases-1.5: $(R15_SRC)/Makefile
-	$(MAKE) --no-print-directory cases CASES_RTL=$(R15_SRC) CONSTRAINTS_DIR=$(R15_SRC)/constraints
-
-# The eleven runs of release 1.3's bench drive this checkout's RTL with release 1.3's beside it, and no output may
-# differ in any cycle.
-RELEASE_1_3_RUNS = '+test=workload' '+test=stalls +seed=1' '+test=stalls +seed=2' '+test=config' '+test=grid' \
-                   '+test=reset' '+test=status' '+test=midframe' '+test=bypass' '+test=prefetch' '+test=scan'
-compare-1.3: $(R13_SRC)/Makefile
-	python3 scripts/compare_rtl.py --reference $(R13_SRC) --candidate . --work build/compare/release_1_3 \
-	    $(RELEASE_1_3_RUNS)
-
-# RELEASE 1.5 AGAINST RELEASE 1.2
-# The runs of release 1.2's design file, at its period, drive the grade's fixed RTL with release 1.2's beside it, and
-# no output may differ in any cycle.
-.PHONY: compare-1.2
-compare-1.2: $(R12_SRC)/Makefile $(R15_SRC)/Makefile
-	python3 scripts/compare_rtl.py --reference $(R12_SRC) --candidate $(R15_SRC) --work build/compare/release_1_2 \
-	    --design $(R12_SRC)/designs/$(DESIGN)_1g25.json
+errata-1.5: $(R15_SRC)/Makefile
+errata-1.6: $(R16_SRC)/Makefile
+errata-1.5 errata-1.6: errata-%:
+	$(MAKE) --no-print-directory cases CASES_RTL=$(R$(subst .,,$*)_SRC) CASES_EXPECT_FAIL='$(E5_E6_FAULTS)'
 
 # LOCKSTEP COMPARISON
 # Every bench run drives the RTL of COMPARE_CANDIDATE, with that of COMPARE_REFERENCE beside it on the same inputs,
@@ -1050,10 +876,11 @@ test-lint:
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
-# The bench of release 1.1 from its own sources and the benches of both fixed RTLs, the errata of releases 1.1, 1.2
-# and 1.3, then release 1.6 (this checkout's RTL at the grade's period) with its constraints held current, through
-# placement and the early sign-off, and the port comparison's fault test.
-CI_STEPS = lock bench-1.1 grade-bench model-test lint test-lint bench bench-4state errata-1.1 errata-1.2 errata-1.3 \
+# The bench of release 1.1 from its own sources, the errata of releases 1.1 to 1.6, this checkout's bench, then
+# releases 1.8 and 1.7 (the grade-lp- steps, with their constraints held current) through placement, equivalence and
+# the early sign-off, and the port comparison's fault test.
+CI_STEPS = lock bench-1.1 model-test lint test-lint bench bench-4state errata-1.1 errata-1.2 errata-1.3 errata-1.5 \
+           errata-1.6 place equivalence early check-floorplan scan-shift \
            check-grade-lp-constraints grade-lp-bench grade-lp-place grade-lp-equivalence grade-lp-early \
            grade-lp-check-floorplan grade-lp-test-check-floorplan grade-lp-scan-shift grade-lp-test-scan-shift \
            test-compare-ports

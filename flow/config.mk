@@ -5,8 +5,8 @@ export RTL_FILELIST ?= rtl/files.f
 export THREADS      = 8
 
 # CLOCK PERIOD
-# The functional period in ps, read from the functional SDC, which the shift SDC must repeat. The grade's ECO
-# names the grade's constraints folder on make's command line.
+# The functional period in ps, read from the functional SDC, which the shift SDC must repeat. The 1.25 GHz grade
+# names its constraints folder on make's command line.
 period_sdc_dir := $(or $(CONSTRAINTS_DIR),constraints)
 CLOCK_PERIOD := $(shell sed -n 's/^set period \([0-9]*\)$$/\1/p' $(period_sdc_dir)/func.sdc)
 ifneq ($(CLOCK_PERIOD),$(shell sed -n 's/^set functional_period \([0-9]*\)$$/\1/p' $(period_sdc_dir)/shift.sdc))
@@ -105,16 +105,22 @@ export SRAM_CLOCK_TOLERANCE = 15
 export SRAM_CLOCK_GATES     = $(foreach cell,x5_ASAP7_75t_SL x3_ASAP7_75t_SL x5_ASAP7_75t_L x4_ASAP7_75t_L x3_ASAP7_75t_L \
                                 x5_ASAP7_75t_R x3_ASAP7_75t_R,ICG$(cell))
 # The tree stage's estimate reads the root's long wires slow, so each kind of tap aims SRAM_CLOCK_LEAD_BIAS ps off
-# the lead. A gate on the root stands SRAM_CLOCK_GATE_SETBACK um back from its SRAM, which sets the mean arrival:
-# 30 um put it within 0.7 ps of release 1.2's at SS and FF (runs/study_1g25_lp.rst).
+# the lead. A gate on the root stands SRAM_CLOCK_GATE_SETBACK um back from its SRAM, which sets the mean arrival,
+# since the root's wires to those gates load the root that drives the register tree. With the five-entry column
+# queue the tree builder put its first buffer 80 um from the root, against 43 um, and 30 um left the mean 8.4 and 7.6
+# ps late at SS and FF at 800 ps, and 12.3 and 9.1 ps at 889 ps. On that tree 15 um more moved the mean by 6 ps at
+# both corners, so 55 um aims near the middle of the bounds.
 export SRAM_CLOCK_LEAD_BIAS = 4
-export SRAM_CLOCK_GATE_SETBACK = 30
+export SRAM_CLOCK_GATE_SETBACK = 55
 export SRAM_CLOCK_TRIM_BUFFERS = $(foreach cell,x4f_ASAP7_75t_SL x3_ASAP7_75t_SL x2_ASAP7_75t_SL x4f_ASAP7_75t_L x3_ASAP7_75t_L \
                                    x2_ASAP7_75t_L x4f_ASAP7_75t_R x3_ASAP7_75t_R x2_ASAP7_75t_R,BUF$(cell))
 export SRAM_CLOCK_TAP_DELAY = 30
 export SRAM_CLOCK_ROOT_REACH = 90
 export SRAM_CLOCK_TRIM      = 5
 export SRAM_CLOCK_SLEW      = 80
+# The trim keeps the estimated edge this far under SRAM_CLOCK_SLEW: a gate on the root's wires read 79.5 ps at the
+# tree stage and 80.2 ps routed.
+export SRAM_CLOCK_SLEW_MARGIN = 3
 # The routed clock check requires this cell in front of every SRAM's clock pin, a clock gate (gate) or a buffer.
 export SRAM_CLOCK_TAP       = gate
 # Registers on port paths stay within 5% of the period of the mean clock arrival, which the budgets count from.
@@ -147,38 +153,7 @@ export ROUTE_ADJUSTMENTS = M2 0.3 M3 0.2 M4-M7 0.1
 fillers             = FILLER FILLERxp5 DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1
 export FILL_CELLS   = $(foreach vt,$(VTS),$(foreach cell,$(fillers),$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
 
-# METAL-ONLY ECO
-# Release 1.4 patches the fixed RTL into spare cells and wires of release 1.3's final layout. The stage stops
-# unless its start is release 1.3's, by the sha256 of the final DEF and of the synthesized netlist.
-export ECO_PATCH            ?= eco/patch_1_4.tsv
-ECO_START_DEF_SHA256        ?= 4d5264a5583b617ab57d97629c63b0855e24c8e227e5277a5e9ddd19b40ad98b
-ECO_START_NETLIST_SHA256    ?= 11150f671b62565912dc4313e47b1e05b5af12bf52d7f709769eb27fb566ec0f
-
-# Release 1.5 patches the grade's fixed RTL into release 1.2's final layout in the same way, timed at the grade's
-# 800 ps. Both hashes are those of the release run from a clean clone of commit ca8e266 (runs/release_1_4.rst), and
-# the DEF hash begins with the twelve digits that release 1.2's record gives (runs/release_1_2.rst).
-GRADE_ECO_PATCH                = eco/patch_1_5.tsv
-GRADE_ECO_START_DEF_SHA256     = 194f9f916c538344b2a278e68c3a80d931b87adb63dd284862c2847135be93de
-GRADE_ECO_START_NETLIST_SHA256 = f87106a3f4bb684ab69f25f35fe6eab60efbf6c29a27c12542529f5029ff4b76
-# The grade's chip top balances to release 1.2's mean register clock arrival, which its sign-off read as 218.3 ps at
-# SS and 147.7 ps at FF.
-GRADE_CLOCK_MEAN_SLOW          = 218.3
-GRADE_CLOCK_MEAN_FAST          = 147.7
-# The grade's other routed clock limits are release 1.2's routed figures with 2 ps for the coupling of the ECO's new
-# wires, which moved no clock pin by more than 0.15 ps in release 1.4's ECO (runs/routed_clock.rst).
-# The mean is 0.05 ps from sign-off's, and 2 ps stays well inside the chip top's 10 ps.
-GRADE_CLOCK_MEAN_TOLERANCE     = 2
-# The skew is 27.5 ps at SS.
-GRADE_CLOCK_SKEW_LIMIT         = 30
-# The leads at SS run from 39.4 ps (bank 2) to 83.0 ps (bank 6, whose buffer stands 101 um from its SRAM).
-GRADE_SRAM_CLOCK_LEAD          = 61
-GRADE_SRAM_CLOCK_TOLERANCE     = 24
-# Banks 6 and 7 see 100.8 and 105.0 ps at SS, over SRAM_CLOCK_SLEW, and an ECO by wires alone cannot mend that.
-GRADE_SRAM_CLOCK_SLEW          = 107
-# The grade's tree stage hung each SRAM on the register tree through a buffer of its own.
-GRADE_SRAM_CLOCK_TAP           = buffer
-
-# RELEASE 1.6 CLOCK LIMITS
+# RELEASE 1.7 CLOCK LIMITS
 # The grade's chip top balances to release 1.2's mean register clock arrival (218.3 ps at SS, 147.7 ps at FF).
 # pix_out_ready has 5.6 ps of hold at FF at the top, so the FF mean may come at most 2 ps later than release 1.2's.
 LP_GRADE_CLOCK_MEAN_SLOW       = 218.3
@@ -204,7 +179,8 @@ LP_GRADE_CLOCK_QUEUE_LATEST_SLOW   = 10
 LP_GRADE_CLOCK_QUEUE_EARLIEST_FAST = -10
 LP_GRADE_CLOCK_QUEUE_LATEST_FAST   = 6
 
-# RELEASE 1.6 IR SHARE
-# The integration notes give the grade 2.25% of the specification's 3% of static drop and the chip's grid the
-# rest, so release 1.6 keeps to the grade's share.
+# IR SHARE
+# The integration notes give the block 2.25% of the specification's 3% of static drop and the chip's grid the
+# rest, at either speed.
+LP_IR_TARGET       = 2.25
 LP_GRADE_IR_TARGET = 2.25

@@ -121,9 +121,22 @@ set root_tap [[[lindex [$port_net getITerms] 0] getInst] getFirstOutput]
 # the root stands SRAM_CLOCK_GATE_SETBACK um from its SRAM toward the root's nearest pin, which shortens the root's
 # wire by as much, and a trim buffer at the SRAM's pin drives the pin. At 800 ps 10 um of setback moved the mean
 # by 2 ps at SS and the leads by less than 1 ps.
+#
+# The root's own buffers carry the whole register tree, and an SRAM's wire on one of them slows every register, so a
+# gate hung on such a trunk stands at the trunk's nearest pin and a trim buffer at the SRAM drives the wire.
 set hung [dict create]
 set aims [dict create]
 set root_hung [dict create]
+set trunk_hung [dict create]
+proc place_on_trunk {name gate tap x y} {
+    if {![is_trunk_tap $tap $::root_tap]} {
+        dict unset ::trunk_hung $name
+        return
+    }
+    lassign [nearest_point $tap $x $y] tap_x tap_y
+    dict set ::trunk_hung $name [list $tap_x $tap_y]
+    place_inst -name [get_full_name $gate] -location [list $tap_x $tap_y]
+}
 dict for {name gate} $sram_gates {
     set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == clk"]
     set pin_box [[[sta::sta_to_db_inst [get_cells $name]] findITerm clk] getBBox]
@@ -145,6 +158,7 @@ dict for {name gate} $sram_gates {
     set tap [lindex [choose_tap $taps $target $::env(SRAM_CLOCK_TAP_DELAY) $x $y 1e9] 0]
     replace_cell $gate [lindex $::env(SRAM_CLOCK_GATES) 0]
     hang_gate $gate $tap $x $y
+    place_on_trunk $name $gate $tap $x $y
     if {[dict exists $root_hung $name]} {
         place_inst -name [get_full_name $gate] -location [dict get $root_hung $name]
     }
@@ -163,6 +177,7 @@ for {set round 0} {$round < 3} {incr round} {
         set new_tap [lindex [choose_tap $taps $target $delay $x $y 1e9] 0]
         if {$new_tap eq $tap} continue
         hang_gate $gate $new_tap $x $y
+        place_on_trunk $name $gate $new_tap $x $y
         dict set hung $name [list $gate $new_tap $taps $pin $x $y]
         incr moved
     }
@@ -180,7 +195,8 @@ detailed_placement
 # A gate on the root's wires sees so slow an edge that one step of the gate moved the lead by 30 ps, between 35 and
 # 65 ps. Where the gate alone leaves its SRAM more than SRAM_CLOCK_TRIM early, a buffer from SRAM_CLOCK_TRIM_BUFFERS
 # behind it takes the rest of the lead, and the root keeps the gate's light clock pin, which sets the mean arrival.
-# The gates on the root stand back from their SRAMs and always take a buffer, which goes in before the gate is sized.
+# The gates on the root or a trunk stand back from their SRAMs and always take a buffer, which goes in before the
+# gate is sized.
 estimate_parasitics -placement
 set trims [dict create]
 set index 0
@@ -188,7 +204,7 @@ dict for {name entry} $hung {
     lassign $entry gate tap taps pin
     set target [expr {[mean_clock_time [dict get $launch_registers $name]] - [dict get $aims $name]}]
     set buffer ""
-    if {[dict exists $root_hung $name]} {
+    if {[dict exists $root_hung $name] || [dict exists $trunk_hung $name]} {
         set buffer [add_sram_clock_buffer $pin [lindex $::env(SRAM_CLOCK_TRIM_BUFFERS) 0] [incr index]]
     }
     if {![trim_sram_clock $gate $::env(SRAM_CLOCK_GATES) $pin $target 1]} {
@@ -232,6 +248,47 @@ dict for {name entry} $hung {
 estimate_parasitics -placement
 read_modes
 report_scene_slacks "CTS"
+
+# QUEUE CLOCK GATES
+# The registers that capture CLOCK_QUEUE_PORT have the narrowest window between setup at SS and hold at FF, and each
+# ps that they come later at FF costs a ps of the port's hold. A clock gate of theirs whose registers come within a
+# ps of the window's late end at FF, from the mean register arrival, takes the fastest threshold of its footprint.
+# Gates whose registers are earlier stay, since an earlier register costs the port's setup and widens the spread of
+# the port registers.
+if {$::env(CLOCK_QUEUE_PORT) ne ""} {
+    set tree_registers [lmap pin [get_pins -of_objects [get_cells -filter "is_sequential == 1" *] -filter "is_register_clock == 1"] {
+        expr {[string match $::env(SPARE_NAMES) [get_name [get_cells -of_objects $pin]]] ? [continue] : [get_full_name $pin]}
+    }]
+    set mean_fast 0.0
+    foreach pin $tree_registers {
+        lassign [clock_arrival [get_pins $pin] func_fast] early late
+        set mean_fast [expr {$mean_fast + ($early + $late) / 2.0}]
+    }
+    set mean_fast [expr {$mean_fast / [llength $tree_registers]}]
+    set queue_gates [dict create]
+    foreach pin [queue_registers $::env(CLOCK_QUEUE_PORT)] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        if {![string match ICG* [get_property $cell ref_name]]} continue
+        lassign [clock_arrival $pin func_fast] early late
+        set offset [expr {($early + $late) / 2.0 - $mean_fast}]
+        set name [get_full_name $cell]
+        if {![dict exists $queue_gates $name] || $offset > [lindex [dict get $queue_gates $name] 1]} {
+            dict set queue_gates $name [list $cell $offset]
+        }
+    }
+    set swapped 0
+    dict for {name entry} $queue_gates {
+        lassign $entry cell offset
+        set master [get_property $cell ref_name]
+        if {$offset < $::env(CLOCK_QUEUE_LATEST_FAST) - 1 || ![regexp {^(ICG.*_ASAP7_75t_)(L|R)$} $master - stem]} continue
+        replace_cell $cell ${stem}SL
+        incr swapped
+        puts [format "CLOCK queue gate %s %s to SLVT, its latest register %+.1f ps from the mean at FF" $name $master $offset]
+    }
+    estimate_parasitics -placement
+    puts "CLOCK queue: $swapped of [dict size $queue_gates] clock gates of the $::env(CLOCK_QUEUE_PORT) registers to SLVT"
+}
 
 # REPAIR
 # scan_en is held by case analysis in every mode, so timing repair sees nothing on its tree and would take it

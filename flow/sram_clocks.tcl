@@ -76,17 +76,28 @@ proc nearest_point {tap x y} {
 }
 
 # The tap whose arrival at its pin nearest the SRAM, with the delay of the cells and half a picosecond for each
-# micron of wire from there to the SRAM, comes nearest the target, as {tap miss}. Only taps within reach um of the
-# SRAM are taken, and none if none is.
+# micron of wire from there to the SRAM, comes nearest the target, as {tap miss}. A trim buffer can delay an early
+# clock but nothing can speed a late one, so a tap later than the target by more than SRAM_CLOCK_TRIM is taken only
+# where no other is. Only taps within reach um of the SRAM are taken, and none if none is.
 proc choose_tap {taps target delay x y reach} {
     set ranked {}
     foreach tap $taps {
         lassign [nearest_point $tap $x $y] - - distance pin
         if {$distance > $reach} continue
-        lappend ranked [list [expr {abs([clock_time $pin] + $delay + 0.5 * $distance - $target)}] $tap]
+        set miss [expr {[clock_time $pin] + $delay + 0.5 * $distance - $target}]
+        lappend ranked [list [expr {$miss > $::env(SRAM_CLOCK_TRIM)}] [expr {abs($miss)}] $tap]
     }
     if {![llength $ranked]} { return [list "" inf] }
-    return [lreverse [lindex [lsort -real -index 0 $ranked] 0]]
+    lassign [lindex [lsort -integer -index 0 [lsort -real -index 1 $ranked]] 0] - miss tap
+    return [list $tap $miss]
+}
+
+# Whether a tap is a buffer that the root drives.
+proc is_trunk_tap {tap root_tap} {
+    set inst [$tap getInst]
+    if {$inst eq [$root_tap getInst]} { return 0 }
+    set input [$inst findITerm A]
+    return [expr {$input ne "NULL" && [$input getNet] eq [$root_tap getNet]}]
 }
 
 # Moves the gate's clock input to the tap, with the gate beside the SRAM's clock pin.
@@ -230,7 +241,7 @@ proc size_sram_clock_buffer {buffer cells pin target} {
     foreach cell $cells {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
-        if {[late_slew $pin] > $::env(SRAM_CLOCK_SLEW)} continue
+        if {[late_slew $pin] > $::env(SRAM_CLOCK_SLEW) - $::env(SRAM_CLOCK_SLEW_MARGIN)} continue
         set error [expr {abs([clock_time $pin] - $target)}]
         if {$best eq "" || $error < $best_error} {
             set best $cell
@@ -253,7 +264,7 @@ proc trim_sram_clock {driver cells pin target {early 0}} {
     foreach cell $cells {
         replace_cell $driver $cell
         estimate_parasitics -placement
-        if {[late_slew $pin] > $::env(SRAM_CLOCK_SLEW)} continue
+        if {[late_slew $pin] > $::env(SRAM_CLOCK_SLEW) - $::env(SRAM_CLOCK_SLEW_MARGIN)} continue
         set offset [expr {[clock_time $pin] - $target}]
         set error [expr {abs($offset)}]
         if {$best eq "" || $error < $best_error} {

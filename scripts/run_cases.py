@@ -95,8 +95,9 @@ def build_two_state(bench_list, work):
 
 # RUNS
 
-def run_two_state(binary, cases, name, assertions_on, period_ps):
-    command = [binary, "+test=packets", "+case=" + name, "+cases=" + cases, "+period_ns=%.3f" % (period_ps / 1000)]
+def run_two_state(binary, cases, test, case, assertions_on, period_ps):
+    command = [binary, "+test=" + test] + (["+case=" + case] if case else []) + \
+              ["+cases=" + cases, "+period_ns=%.3f" % (period_ps / 1000)]
     if not assertions_on:
         command.insert(1, "+verilator+noassert")
     try:
@@ -142,12 +143,12 @@ def bench_failure(line):
     return "%s: %s" % (kind, reason), [int(cycles[0])] if cycles else []
 
 
-def judge(name, cases, status, text, assertions, period_ps):
+def judge(name, case_dir, cases, status, text, assertions, period_ps):
     # (passed, what fired and where); CannotRun where the log tells nothing
     if status is None:
         return False, "time-out after %d s" % RUN_TIMEOUT
     lines = [line for line in text.splitlines() if not line.startswith("- ")]
-    if not any(line.startswith("CASE %s/packets/%s" % (cases, name)) for line in lines):
+    if not any(line.startswith("CASE %s/%s" % (cases, case_dir)) for line in lines):
         raise CannotRun("%s: the run never loaded the case (exit %s, last line %r)"
                         % (name, status, lines[-1] if lines else ""))
     events = assertions(text, period_ps)
@@ -165,16 +166,23 @@ def judge(name, cases, status, text, assertions, period_ps):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run each packets case alone on the RTL of a source tree.")
+    parser = argparse.ArgumentParser(description="Run each packets case alone, and whole bench tests, on the RTL of a "
+                                                 "source tree.")
     parser.add_argument("--source", default=ROOT, help="tree whose rtl/files.f gives the RTL")
     parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "cases"))
     parser.add_argument("--states", choices=("two", "four", "both"), default="both")
     parser.add_argument("--period-ps", type=int, required=True, help="clock period of the constraints in use")
     parser.add_argument("--no-assertions", action="store_true", help="two-state runs with assertions off")
-    parser.add_argument("--expect-fail", nargs="*", default=[], metavar="CASE")
+    parser.add_argument("--tests", nargs="*", default=[], metavar="TEST", help="whole bench tests to run as well")
+    parser.add_argument("--expect-fail", nargs="*", default=[], metavar="CASE[:TEXT]",
+                        help="a case or test that must fail, with TEXT (an underscore for each space) in its failure")
     parser.add_argument("names", nargs="*", metavar="CASE")
     args = parser.parse_args()
+    expected_failures = {}
+    for entry in args.expect_fail:
+        name, text = (entry.split(":", 1) + [""])[:2]
+        expected_failures[name] = text.replace("_", " ")
 
     cases = os.path.abspath(args.cases)
     packets = os.path.join(cases, "packets")
@@ -191,26 +199,35 @@ def main():
             raise CannotRun("a period of %d ps" % args.period_ps)
         if not names:
             raise CannotRun("no case under %s" % packets)
+        unknown = sorted(set(expected_failures) - set(names) - set(args.tests))
+        if unknown:
+            raise CannotRun("an expected failure names no case or test run here: %s" % " ".join(unknown))
         rtl_list, bench_list = prepare(os.path.abspath(args.source), work)
         binary = build_two_state(bench_list, work) if "two" in states else None
-        for name in names:
+        runs = [(name, "packets", name, "packets/" + name) for name in names]
+        runs += [(test, test, "", test) for test in args.tests]
+        for name, test, case, case_dir in runs:
             for state in states:
                 if state == "two":
-                    status, text = run_two_state(binary, cases, name, not args.no_assertions, args.period_ps)
-                    passed, detail = judge(name, cases, status, text, two_state_assertions, args.period_ps)
+                    status, text = run_two_state(binary, cases, test, case, not args.no_assertions, args.period_ps)
+                    passed, detail = judge(name, case_dir, cases, status, text, two_state_assertions, args.period_ps)
                 else:
                     status, text = four_state.run(ROOT, rtl_list, cases, os.path.join(work, "four_state"),
-                                                  "+case=" + name, args.period_ps, RUN_TIMEOUT)
-                    passed, detail = judge(name, cases, status, text, four_state_assertions, args.period_ps)
-                expected = name not in args.expect_fail
-                if passed != expected:
+                                                  "+case=" + case if case else "", args.period_ps, RUN_TIMEOUT, test)
+                    passed, detail = judge(name, case_dir, cases, status, text, four_state_assertions, args.period_ps)
+                if name in expected_failures:
+                    expected = passed is False and expected_failures[name] in detail
+                    ok = expected
+                else:
+                    ok = passed
+                if not ok:
                     unexpected += 1
                 print("%-22s %s-state %s  %s%s" % (name, state, "pass" if passed else "FAIL", detail,
-                                                   "" if passed == expected else "  (unexpected)"), flush=True)
+                                                   "" if ok else "  (unexpected)"), flush=True)
     except CannotRun as error:
         print("CANNOT RUN %s" % error)
         return 2
-    print("%d runs, %d not as expected" % (len(names) * len(states), unexpected))
+    print("%d runs, %d not as expected" % (len(runs) * len(states), unexpected))
     return 1 if unexpected else 0
 
 

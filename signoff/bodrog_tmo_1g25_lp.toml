@@ -1,5 +1,5 @@
 include = "signoff/bodrog_tmo_1g25_lp.limits.toml"
-# Release 1.6, the low-power revision at the 1.25 GHz grade's period: this checkout's RTL laid out afresh at 800 ps.
+# Release 1.7, the low-power revision at the 1.25 GHz grade's period: this checkout's RTL laid out afresh at 800 ps.
 design = "designs/bodrog_tmo_1g25_lp.json"
 
 # MODES
@@ -30,7 +30,7 @@ name = "fakeram_256x128"
 [frozen]
 start = "$grade/final/bodrog_tmo.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.6 drops into the place of releases 1.2 and 1.5 in the chip floorplan, so its pins and outline stay"
+reason = "release 1.7 drops into the place of releases 1.2, 1.5 and 1.6 in the chip floorplan, so its pins and outline stay"
 
 # RESET
 [[crossing]]
@@ -60,6 +60,14 @@ fails = "bench:run/test=prefetch"
 [[fault]]
 patch = "tests/faults/e1_exempt_taken_word.patch"
 fails = "bench:run/test=packets"
+
+[[fault]]
+patch = "tests/faults/e5_lut_write_at_reset.patch"
+fails = "bench:run/test=packets"
+
+[[fault]]
+patch = "tests/faults/e6_four_columns.patch"
+fails = "bench:run/test=bypass"
 
 # RELEASE VIEWS
 [[rebuilt]]

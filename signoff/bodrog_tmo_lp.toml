@@ -1,6 +1,5 @@
 include = "signoff/bodrog_tmo_lp.limits.toml"
-# Release 1.4 of the low-power revision of the 1.125 GHz block: release 1.3's layout with a metal-only ECO of this
-# checkout's RTL.
+# Release 1.8, the low-power revision of the 1.125 GHz block: this checkout's RTL laid out afresh at 889 ps.
 design = "designs/bodrog_tmo_lp.json"
 
 # MODES
@@ -12,12 +11,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The ECO's build folder, whose synth folder holds release 1.3's synthesized netlist with the ECO's patch, the netlist
-# that the layout is proved against. start is release 1.3's build, which make release-1.3 makes from its release
-# commit's sources. An experiment in another folder is judged with -D build=FOLDER.
+# The level's build folder; an experiment in another folder is judged with -D build=FOLDER. base is the build of
+# release 1.1, which make release-1.1 makes from its release commit's sources.
 [vars]
-build = "build/eco"
-start = "build/release_1_3/src/build/lp"
+build = "build/lp"
+base = "build/release_1_1/src/build/flow"
 
 # VIEWS
 [files]
@@ -28,13 +26,11 @@ gds = "$build/final/bodrog_tmo.gds"
 [[macro]]
 name = "fakeram_256x128"
 
-# METAL-ONLY ECO OF RELEASE 1.3
-# Release 1.3's pins and outline are release 1.1's, which its own sign-off compared.
+# DROP-IN FOR THE 1.125 GHZ BLOCK
 [frozen]
-start = "$start/final/bodrog_tmo.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-reason = "release 1.4 is a metal-only fix of release 1.3: every cell, fill and taps included, keeps its master and place, the supply straps on M8 and M9 stay, and the pins and outline stay for the chip floorplan"
+start = "$base/final/bodrog_tmo.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.8 drops into the place of releases 1.1 and 1.4 in the chip floorplan, so its pins and outline stay"
 
 # RESET
 [[crossing]]
@@ -64,6 +60,14 @@ fails = "bench:run/test=prefetch"
 [[fault]]
 patch = "tests/faults/e1_exempt_taken_word.patch"
 fails = "bench:run/test=packets"
+
+[[fault]]
+patch = "tests/faults/e5_lut_write_at_reset.patch"
+fails = "bench:run/test=packets"
+
+[[fault]]
+patch = "tests/faults/e6_four_columns.patch"
+fails = "bench:run/test=bypass"
 
 # RELEASE VIEWS
 [[rebuilt]]
