@@ -404,10 +404,11 @@ frame.
    * - a header without `pix_in_eof`, then a pixel, at a line start without
        a credit
      - The edge that takes a header keeps the row check's exemption, so the
-       pixel is taken in the next cycle without a credit. With the grid
-       late, as after reset, the frame reads a window that its grid has not
-       filled, and 998 of its 1,024 pixels came out wrong. With the grid
-       already in, it came out right. The next frame is mapped correctly.
+       pixel is taken in the next cycle without a credit, and the frame can
+       come out wrong. With the grid late, as after reset, the frame reads a
+       window that its grid has not filled, and 998 of its 1,024 pixels came
+       out wrong; with the grid already in, 2 of them did. The next frame is
+       mapped correctly.
    * - a data word outside a packet, then a pixel, at a line start without
        a credit
      - The word is taken and ignored, and the pixel waits for its credit.
