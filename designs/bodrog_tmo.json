@@ -42,17 +42,17 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=config",
-      "+test=grid",
-      "+test=reset",
-      "+test=status",
-      "+test=midframe",
-      "+test=bypass",
-      "+test=prefetch",
-      "+test=scan"
+      "+test=workload +cases=build/release_1_1/src/tests/cases",
+      "+test=stalls +seed=1 +cases=build/release_1_1/src/tests/cases",
+      "+test=stalls +seed=2 +cases=build/release_1_1/src/tests/cases",
+      "+test=config +cases=build/release_1_1/src/tests/cases",
+      "+test=grid +cases=build/release_1_1/src/tests/cases",
+      "+test=reset +cases=build/release_1_1/src/tests/cases",
+      "+test=status +cases=build/release_1_1/src/tests/cases",
+      "+test=midframe +cases=build/release_1_1/src/tests/cases",
+      "+test=bypass +cases=build/release_1_1/src/tests/cases",
+      "+test=prefetch +cases=build/release_1_1/src/tests/cases",
+      "+test=scan +cases=build/release_1_1/src/tests/cases"
     ]
   },
   "spec": "build/release_1_1/src/doc/plan.rst",

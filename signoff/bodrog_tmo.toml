@@ -60,7 +60,7 @@ reason = "the grid link carries one node in bits [95:0]; bits [127:96] are speci
 # FAULTS
 [[fault]]
 patch = "tests/faults/r1_ce_in_enable_only_1_1.patch"
-fails = "bench:run/test=prefetch"
+fails = "bench:run/test=prefetch,cases=cases"
 
 # RELEASE VIEWS
 # The abstract and the timing models that chip integration takes, committed under views/ by make release-views.
