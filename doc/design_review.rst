@@ -341,7 +341,8 @@ Bench runs are named by their `+test=` value.
        without eof is taken and the next word is a pixel. The edge that
        takes a header keeps the exemption (E1), so the pixel is taken
        without a credit, as in E1. With the grid late, the frame reads a
-       window that its grid has not filled.
+       window that its grid has not filled; with the five-entry column queue
+       (E6) 2 pixels of a frame whose grid was in came out wrong too.
      - documents
      - None in the logic. The stream breaks the packet rule of the
        interface, which now gives its outcome (Malformed streams), and the
@@ -349,8 +350,8 @@ Bench runs are named by their `+test=` value.
        Without the header's exemption, the data word of a well-formed
        modes packet at such a line start is taken a cycle later, as with
        the first form of E1's fix in `grid` (:doc:`../runs/bench_1_4`).
-     - ``make gap-cases`` on this checkout's RTL and ``make
-       grade-gap-cases`` on the grade's, which fail where a stream's
+     - ``make gap-cases`` and ``make grade-lp-gap-cases`` on this
+       checkout's RTL at 889 and 800 ps, which fail where a stream's
        outcome differs from ``scripts/gap_outcomes.txt``: streams
        ``header_then_pixel`` and ``header_then_pixel_grid_late``, beside
        ``data_word_then_pixel`` and ``data_word_then_pixel_grid_late``,

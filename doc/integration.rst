@@ -8,18 +8,23 @@ notes give what the chip top, the fabric and the firmware need for release
 1.1 of the block, at 1.125 GHz, for its 1.25 GHz grade (section The 1.25 GHz
 grade), for the low-power revision of the 1.125 GHz block (section The
 low-power revision), for its metal-only fix, release 1.4 (section Release
-1.4), for the same fix in the grade, release 1.5 (section Release 1.5), and
-for the low-power revision laid out at 800 ps, release 1.6 (section Release
-1.6). Ports and packets are in :doc:`interface`.
+1.4), for the same fix in the grade, release 1.5 (section Release 1.5), for
+the low-power revision laid out at 800 ps, release 1.6 (section Release
+1.6), and for the RTL that mends E5 and E6 laid out at 889 ps, release 1.8
+(section Release 1.8), and at 800 ps, release 1.7 (section Release 1.7).
+Ports and packets are in :doc:`interface`.
 
-A chip that is still to be closed at 1.125 GHz should take release 1.4 in
-the place of release 1.1. It has the same pins, outline, function and
-latency, lower power (54.7 mW against 72.4 mW on the workload) and neither
-E1 nor E2. At 1.25 GHz it should take release 1.6 in the place of release
-1.5: the same pins, outline, function and latency, 60.7 mW against 80.7 mW
-on the workload, and neither E1 nor E2. The release run of ``make
-signoff`` signed off all four levels from a clean clone (record
-``runs/release_1_6.rst``).
+A chip that is still to be closed at 1.125 GHz should take release 1.8 in
+the place of releases 1.1 and 1.4. It has the same pins, outline, function
+and latency, 55.0 mW on the workload (release 1.4: 54.7 mW, release 1.1:
+72.4 mW) and none of the faults E1, E2, E5 and E6. At 1.25 GHz release 1.7 is
+the same RTL laid out at 800 ps; a new chip can close its top with its own
+models, but it is not signed off and is no drop-in for a top closed with
+release 1.5 or 1.6 (section Release 1.7). Releases 1.4,
+1.5 and 1.6 are no longer signed off and stay for chips closed with them,
+with the errata E5 and E6 (section Errata). The views, tables and make
+targets that sections The 1.25 GHz grade and Release 1.4 to Release 1.6 name
+are those of release 1.6's release commit efaf443.
 
 Unless another run or the grade is named, every figure comes from the whole
 sign-off of the release 1.1 layout (record ``runs/signoff_6.rst``, Sixth whole
@@ -240,13 +245,15 @@ The clock is release 1.3's, read from the routed layout's extracted
 timing: mean arrival at the registers 223.6 ps at SS and 151.2 ps at FF,
 skew 21.5 ps, port registers within 10.9 ps of the mean.
 
-Errata of releases 1.1, 1.2 and 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Errata
+~~~~~~
 
-Releases 1.1, 1.2 and 1.3 have both faults, which releases 1.4 and 1.5
-fix. Each case of the bench's
-``packets`` run, run alone on their own RTL (``make errata-1.1``, ``make
-errata-1.2``), fails as on release 1.3:
+Releases 1.1, 1.2 and 1.3 have E1 and E2, which releases 1.4 to 1.6 fix,
+and every release up to 1.6 has E5 and E6, which releases 1.7 and 1.8 fix
+(design review, rows E5 and E6). ``make errata-1.1`` to ``errata-1.3``,
+``errata-1.5`` and ``errata-1.6`` (the RTL of releases 1.4 and 1.6) run each
+case of the bench's ``packets`` run alone, and its ``bypass`` run, on each
+release's RTL. On releases 1.1, 1.2 and 1.3 the cases of E1 and E2 fail:
 
 .. list-table::
    :header-rows: 1
@@ -269,10 +276,27 @@ Firmware that uses releases 1.1, 1.2 or 1.3 must send no data word outside a
 packet while the local unit is on, and must reload the curve after a reset
 that can meet a curve packet or a frame start.
 
-On every release, 1.4 and 1.5 included, a header without `pix_in_eof`
+On every release up to 1.6:
+
+- E5: a LUT word that leaves S11 on the edge where the synchronized reset
+  asserts, which happens when `pix_out_ready` lets the output queue move in
+  the cycle after `rst_n` falls, writes its bank (case
+  ``lut_word_leaving_s11``, which fails at the first output word after the
+  reset). Firmware must reload the LUT after a reset that can meet a LUT
+  packet.
+- E6: with the local unit on, a frame 64k + r pixels wide (k at least 1, r
+  from 1 to 9) loses 10 - r cycles before the first pixel of each line after
+  the first, so it runs below one pixel per cycle (frames of 65, 73, 130 and
+  137 pixels in ``bypass``, where the first late pixel leaves 10 cycles
+  after the pixel before it). Widths of 64k and 64k + 10 to 64k + 63 lose
+  nothing. The video timing must avoid those widths or leave that many
+  idle cycles a line.
+
+On every release, 1.4 to 1.8 included, a header without `pix_in_eof`
 that is taken at a line start without a credit lets the next pixel in
 without one (design review E4). With the grid late, that frame comes out
-wrong. Firmware must therefore end every configuration packet with a word
+wrong, and on releases 1.7 and 1.8 a few of its pixels can come out wrong
+with the grid in. Firmware must therefore end every configuration packet with a word
 that carries `pix_in_eof` before it sends a pixel. The outcomes of this and
 the other malformed streams are listed in section Malformed streams of
 :doc:`interface`.
@@ -419,12 +443,134 @@ leakage. The static drop of the worst rail is 1.04% (7.3 mV), fed at the
 same 11 M9 pins of each net, against the 2.25% that the chip grid's 0.75%
 leaves; the block's own target is 2.25%.
 
+Release 1.8
+-----------
+
+Release 1.8 is the low-power revision of the 1.125 GHz block with the fixes
+of E1, E2, E5 and E6, laid out afresh at 889 ps from synthesis up (record
+``runs/signoff_12.rst``, Sign-off 12). It drops into the place of releases
+1.1 and 1.4:
+
+- The pins, their order and shapes, and the die and core are those of
+  release 1.1; the sign-off's frozen check compares them with release 1.1's
+  final layout, and the abstract ``views/bodrog_tmo_lp.lef`` is
+  byte-identical to ``views/bodrog_tmo.lef``. The nine SRAMs stand in the
+  same places.
+- The function, the latency of 18 cycles, the packets, the firmware
+  sequence, scan in 8 chains at 100 MHz with the SRAM enables held off in
+  shift, and the port budgets are release 1.4's. Frames whose last grid cell
+  is 1 to 9 pixels wide now stream at one pixel per cycle, and a LUT word
+  caught by a reset as it leaves S11 is lost (section Errata).
+
+The chip top takes the release's own views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.8
+   * - ``views/bodrog_tmo_lp.lef``
+     - equal to release 1.1's and 1.4's
+   * - ``views/bodrog_tmo_lp_slow.lib``, ``views/bodrog_tmo_lp_fast.lib``
+     - take: a new layout, so every arc is new; the cell is still named
+       ``bodrog_tmo``. At the chip's operating point 159 figures moved by
+       more than 1 ps from release 1.4's, each listed with its cause in
+       ``views/changes_from_1_4.tsv``
+   * - GDS, netlists, SPEF, SDC, scan description
+     - take from ``make views`` (``build/lp/views/``)
+
+Clock insertion, from its sign-off and the own routed clock check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean clock arrival at the registers
+     - 223.3 ps (release 1.4: 223.6)
+     - 176.3 ps
+     - 151.7 ps (151.2)
+   * - skew at the registers
+     - 18.2 ps (21.4)
+     - not reported
+     - not reported
+   * - port registers from the mean arrival
+     - 5.9 ps (10.9)
+     - not reported
+     - not reported
+
+The mean is within 10 ps of release 1.1's (215.8 and 145.8 ps), as the
+low-power revision's is, so a top balanced to release 1.1 or 1.4 keeps its
+balance.
+
+Ports that moved, for a top closed with release 1.4's models:
+
+- `pix_in_sof`, `pix_in_cfg`, `pix_in_valid`, `pix_in_eof`: the head's row
+  check with the E1 and E2 fix is synthesized with the head, where release
+  1.4 took it through spare cells. `pix_in_sof`'s setup requirement fell by
+  up to 107.5 ps at SS; the others moved both ways by up to 46.5 ps at SS.
+- Outputs: every `pix_out_*` output leaves the block 8 to 20 ps earlier at
+  FF (26 to 41 ps at SS), and the scan outputs 58 ps earlier at FF.
+- Grid and pixel inputs: moved both ways by up to 42.4 ps at SS (18.7 ps at
+  FF) with the new placement; `grid_ready` up to 48.3 ps earlier at SS.
+- `clk`: the model's insertion delays moved by up to 9.7 ps.
+
+Every moved figure stays within the block's budgets, and the boundary check
+found the models within 0.94 ps of the block on every timed port.
+
+Power on the workload at 889 ps, TT: 54.97 mW (release 1.4: 54.7 mW), of
+which 38.38 mW the SRAMs and 1.22 mW leakage. The static drop of the worst
+rail is 1.03% (7.2 mV), fed at the same 11 M9 pins of each net, against the
+block's own target of 2.25%.
+
+Release 1.7
+-----------
+
+Release 1.7 is the same RTL as release 1.8 laid out afresh at 800 ps
+(record ``runs/signoff_12.rst``, Sign-off 12). Its sign-off passes, but it
+is not signed off, because three of its own checks fail (below). It keeps
+the pins, pin order, shapes, die, core and SRAM places of release 1.2, which
+the sign-off's frozen check compares, and ``views/bodrog_tmo_1g25_lp.lef``
+is byte-identical to release 1.2's and 1.6's. The function, latency, packets,
+firmware sequence, scan and port budgets are release 1.6's, with E5 and E6
+mended as on release 1.8.
+
+The chip top takes the release's own views: ``views/bodrog_tmo_1g25_lp.lef``,
+``views/bodrog_tmo_1g25_lp_slow.lib`` and ``_fast.lib``, and the rest from
+``make grade-lp-views`` (``build/1g25_lp/views/``). 165 figures of its
+models moved by more than 1 ps from release 1.6's, each listed with its
+cause in ``views/changes_from_1_6.tsv``; the boundary check found the models
+within 0.88 ps of the block.
+
+Clock insertion, from its sign-off: mean arrival at the registers 221.4 ps
+at SS, 174.8 ps at TT and 150.4 ps at FF (release 1.6: 218.0, 171.6 and
+147.2 ps), skew 17.9 ps and port registers within 8.4 ps of the mean at SS.
+The FF mean is 2.7 ps after release 1.2's, where the grade's bar allows 2 ps.
+
+`pix_out_ready` is the port that stops release 1.7 from dropping into a top
+closed with release 1.5's or 1.6's models. Its hold requirement at FF is
+124.35 ps falling and 123.90 ps rising, against release 1.6's 110.14 and
+107.95 ps, so such a top, with 5.6 ps of hold at that pin, needs 14 to 16 ps
+more delay on it. Its setup requirement at SS fell by up to 3.6 ps. A new
+chip that closes its top with release 1.7's own models is not affected. The
+other moved ports: the outputs leave the block 2 to 17 ps later, the scan
+outputs 70 to 91 ps earlier at SS, `grid_ready` 35 to 88 ps earlier at SS,
+and the grid and pixel inputs moved both ways by up to 64.7 ps at SS
+(`pix_in_eof`).
+
+Power on the workload at 800 ps, TT: 61.46 mW (release 1.6: 60.73 mW), of
+which 42.58 mW the SRAMs and 1.24 mW leakage. The static drop of the worst
+rail is 0.99% (6.9 mV), against the block's own target of 2.25%.
+
 Hand-off views
 --------------
 
-``make views`` writes every view from the final layout into
-``build/flow/views/``, and ``make release-views`` copies the abstract and
-the two timing models to ``views/``. The timing models and the SPEF are of
+``make views`` writes every view of release 1.8 from the final layout into
+``build/lp/views/`` (``make grade-lp-views``: release 1.7's, into
+``build/1g25_lp/views/``), and ``make release-views`` copies the abstract
+and the two timing models to ``views/``. The timing models and the SPEF are of
 the same wires that sign-off timed, because the final stage extracts with
 sign-off's own extractor.
 

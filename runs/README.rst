@@ -462,6 +462,51 @@ the commit named, with the change the record describes.
      - 0
      - 0
      - 6,015 (release 1.6)
+   * - :doc:`clock_tree_1_7_1_8` (run 1, 800 ps)
+     - working tree on ec8d02f
+     - final stage; routed clock 7.6 ps late at FF
+     - +2.7
+     - 0
+     - -1.9
+     - 0
+     - 0
+     - not kept
+   * - :doc:`clock_tree_1_7_1_8` (run 1, 889 ps)
+     - working tree on ec8d02f
+     - final stage; routed clock 12.3 ps late at SS
+     - +40.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - not kept
+   * - :doc:`clock_tree_1_7_1_8` (runs 2 to 11)
+     - working trees on ec8d02f
+     - tree stage or final stage, each with its miss
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - not kept
+   * - :doc:`signoff_12` (release 1.8)
+     - 47bbc24 (views; layout of run 8 on the working tree of ec8d02f, flow as 50e3917)
+     - whole sign-off, SIGNOFF PASS, 54.97 mW
+     - +40.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,174
+   * - :doc:`signoff_12` (release 1.7)
+     - 47bbc24 (views; layout of run 12 on the working tree of ec8d02f, flow as 50e3917)
+     - whole sign-off, SIGNOFF PASS, 61.46 mW; three own checks fail
+     - +2.8
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 6,183
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
@@ -485,7 +530,9 @@ of :file:`signoff.csv` are now those of :doc:`eco_1_4`. The pictures with
 release 1.6 (:file:`power_budget_1g25_lp.tsv`) is derived in
 :doc:`power_study_1g25`. The pictures with ``_1_6`` are those of release
 1.6's layout of :doc:`signoff_11`, drawn by its final stage and ``make
-grade-lp-ir-map``, and the level's rows of :file:`signoff.csv` were written
-by that run.
+grade-lp-ir-map``. The pictures with ``_1_8`` and ``_1_7`` are those of
+releases 1.8 and 1.7 of :doc:`signoff_12`, drawn by their final stages and
+``make ir-map`` and ``make grade-lp-ir-map``, and the rows of both levels
+in :file:`signoff.csv` were written by those runs.
 Slacks from the sign-off runs are the tool's own, with extracted
 parasitics; the others are the flow's.

@@ -43,35 +43,35 @@ bodrog_tmo_1g25_lp,bench_pixels_per_cycle,1
 bodrog_tmo_1g25_lp,bench_scan_chains,0
 bodrog_tmo_1g25_lp,bench_scan_shift_edges,5694
 bodrog_tmo_1g25_lp,bench_scan_shift_words,1926
-bodrog_tmo_1g25_lp,cell_area_um2,6015.43
+bodrog_tmo_1g25_lp,cell_area_um2,6182.9
 bodrog_tmo_1g25_lp,core_area_um2,33673.5
 bodrog_tmo_1g25_lp,die_area_um2,35312.1
 bodrog_tmo_1g25_lp,excepted_endpoints,12
 bodrog_tmo_1g25_lp,exceptions,8
-bodrog_tmo_1g25_lp,hold_slack_ns,0.008328
+bodrog_tmo_1g25_lp,hold_slack_ns,0.000882
 bodrog_tmo_1g25_lp,max_delays_ns,0.8
 bodrog_tmo_1g25_lp,period_ns,0.8
-bodrog_tmo_1g25_lp,power_mw,60.732
-bodrog_tmo_1g25_lp,setup_slack_ns,0.004604
-bodrog_tmo_1g25_lp,synth_cells,29675
-bodrog_tmo_1g25_lp,timed_endpoints,35025
-bodrog_tmo_1g25_lp,wire_length_um,263430
+bodrog_tmo_1g25_lp,power_mw,61.4611
+bodrog_tmo_1g25_lp,setup_slack_ns,0.002825
+bodrog_tmo_1g25_lp,synth_cells,30236
+bodrog_tmo_1g25_lp,timed_endpoints,35833
+bodrog_tmo_1g25_lp,wire_length_um,267793
 bodrog_tmo_lp,bench_cycles,35329
 bodrog_tmo_lp,bench_latency_cycles,18
 bodrog_tmo_lp,bench_pixels_per_cycle,1
 bodrog_tmo_lp,bench_scan_chains,0
 bodrog_tmo_lp,bench_scan_shift_edges,5694
 bodrog_tmo_lp,bench_scan_shift_words,1926
-bodrog_tmo_lp,cell_area_um2,5997.85
+bodrog_tmo_lp,cell_area_um2,6173.86
 bodrog_tmo_lp,core_area_um2,33673.5
 bodrog_tmo_lp,die_area_um2,35312.1
 bodrog_tmo_lp,excepted_endpoints,12
 bodrog_tmo_lp,exceptions,8
-bodrog_tmo_lp,hold_slack_ns,0.009267
+bodrog_tmo_lp,hold_slack_ns,0.008486
 bodrog_tmo_lp,max_delays_ns,0.889
 bodrog_tmo_lp,period_ns,0.889
-bodrog_tmo_lp,power_mw,54.7405
-bodrog_tmo_lp,setup_slack_ns,0.036043
-bodrog_tmo_lp,synth_cells,29190
-bodrog_tmo_lp,timed_endpoints,35051
-bodrog_tmo_lp,wire_length_um,265882
+bodrog_tmo_lp,power_mw,54.9724
+bodrog_tmo_lp,setup_slack_ns,0.040853
+bodrog_tmo_lp,synth_cells,29855
+bodrog_tmo_lp,timed_endpoints,35783
+bodrog_tmo_lp,wire_length_um,272848
