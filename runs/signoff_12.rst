@@ -100,6 +100,24 @@ closed with release 1.5's or 1.6's models has 5.6 ps of hold at that pin,
 and needs 14 to 16 ps more to take release 1.7. A new chip closed with
 release 1.7's own models is not affected.
 
+Release 1.1
+-----------
+
+Release 1.1's bench had read this checkout's ``tests/cases``, so the
+``bypass`` frames with short last cells failed its bench on E6 in CI
+(commit 47bbc24). Its design file now points each run at the cases of its
+own release commit (7bf771f), and its whole sign-off, run again without
+``--record`` on its build from that commit, compared its figures with its
+rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   figures: ... synth_cells=28863 cell_area_um2=5876.2 wire_length_um=2.5844e+05 power_mw=72.382
+            period_ns=0.889 setup_slack_ns=0.032783 hold_slack_ns=0.009252 ...
+   SIGNOFF PASS bodrog_tmo: 32 passed; not applicable: antenna, levels
+
+Its own checks (``make release-1.1-TARGET``) were not run again.
+
 Figures
 -------
 
