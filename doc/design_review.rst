@@ -531,7 +531,8 @@ Bench runs are named by their `+test=` value.
        falling edge.
      - The routed clock check (:doc:`../runs/signoff_11`) and ``make
        grade-lp-compare-ports`` with its fault test
-       (:doc:`../runs/ports_1_6`).
+       (:doc:`../runs/ports_1_6`). Release 1.7 misses both, and its models
+       are compared with release 1.6's (:doc:`../runs/signoff_12`).
    * - H3
      - The SRAM clock-pin power was priced at half its value: the view
        charges 1.345 pJ on both edges, 3.36 mW per ungated macro at 1.25
