@@ -810,6 +810,18 @@ at SS and 151.2 ps at FF (release 1.1: 215.8 and 145.8 ps) and a skew of
 21.4 ps (17.2 ps), with the port registers within 10.9 ps of the mean
 (7.3 ps) (:doc:`../runs/signoff_10`).
 
+With the five-entry column queue the tree builder put its first buffer 80
+um from the root instead of 43 um, and the mean came about 10 ps late at
+both periods. The gates on the root now stand 55 um back from their SRAMs,
+which takes about 6 ps off the mean for each 15 um. A gate whose best tap
+is a buffer that the root drives stands at that buffer's nearest pin, with
+a trim buffer at its SRAM, so that no SRAM wire loads the trunk of the
+register tree, and a tap later than its target is taken only where no
+earlier one is, since a trim buffer can delay a clock but not speed it. At
+800 ps the clock gates of the `pix_out_ready` registers that stand within 1
+ps of the queue window's late end at FF take SLVT at the tree stage
+(:doc:`../runs/clock_tree_1_7_1_8`).
+
 The tree stage reads the mean arrival 23.5 ps too late at SS, because its
 estimate puts 38% more capacitance on the root's net than extraction finds
 on its wide, widely spaced wires, so the mean bound is judged on the routed
@@ -847,4 +859,15 @@ synthesis, before any routing. Only the nets that the patch touches lose
 their wires, and the router routes them again. The stage stops when its
 start differs from release 1.3's by hash, when any cell, clock net or wire
 on M8 and M9 changes, or when the routed clock leaves its limits
-(:doc:`../runs/eco_1_4`).
+(:doc:`../runs/eco_1_4`). The patch and the ECO's scripts stand at release
+1.6's release commit efaf443, which builds releases 1.4 to 1.6.
+
+Releases 1.8 and 1.7
+--------------------
+
+The RTL with E5 and E6 mended changes registers (the fifth column of the
+queue), so it cannot be put into an earlier layout by wires alone. It is
+laid out afresh at 889 ps (release 1.8, level ``bodrog_tmo_lp``) and at 800
+ps (release 1.7, level ``bodrog_tmo_1g25_lp``) by the same flow, each
+keeping the pins and outline of the release it replaces, and each held to
+the models of that release port by port (:doc:`../runs/signoff_12`).
