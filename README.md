@@ -257,8 +257,8 @@ Every release:
   write enable, and does not exercise the grid buffer's gate.
 - Sign-off's DRC runs on a sample of windows, LVS traces metal to the cell
   pins only, and SRAM timing and power rest on a typical-only view.
-- About 476 of 26,599 compare points of the rtl check rest on random runs
-  rather than a proof.
+- About 476 of 26,599 compare points of the rtl check (release 1.8) rest
+  on random runs rather than a proof.
 - Back-to-back active frames have about 13 cycles of `pix_in_ready` low
   between them, and the grid link takes at most one word every two cycles;
   both are within the specification.
@@ -269,7 +269,6 @@ release commit efaf443.
 Release 1.1, unchanged from its release:
 
 - It has faults E1, E2, E5 and E6 of the design review (errata above).
-
 - The latest register clock at SS is 262 ps by the own check, against an
   aim of 250 ps ([record](runs/signoff_5.rst)); setup is limited by the
   `pix_out_ready` port paths (+32.8 ps).
