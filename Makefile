@@ -98,7 +98,7 @@ CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/sram_clocks.tcl flow/clock_repo
               $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc
 
 $(CTS)/inputs.sha: FORCE | $(PLACE)/$(DESIGN).odb
-	$(call stamp,$(PLACE)/$(DESIGN).odb $(LAYOUT_COMMON) $(CTS_SCRIPTS),$(if $(CLOCK_QUEUE_PORT),CLOCK_QUEUE_PORT=$(CLOCK_QUEUE_PORT)))
+	$(call stamp,$(PLACE)/$(DESIGN).odb $(LAYOUT_COMMON) $(CTS_SCRIPTS),$(if $(CLOCK_QUEUE_PORT),CLOCK_QUEUE_PORT=$(CLOCK_QUEUE_PORT) QUEUE_PORT_DELAY=$(QUEUE_PORT_DELAY))$(if $(PORT_GATE_GUARD), PORT_GATE_GUARD=$(PORT_GATE_GUARD)) SRAM_CLOCK_GATE_SETBACK=$(SRAM_CLOCK_GATE_SETBACK))
 
 $(CTS)/$(DESIGN).odb: $(CTS)/inputs.sha
 	PLACED_DB=$(PLACE)/$(DESIGN).odb OUT_DIR=$(CTS) \
@@ -354,17 +354,21 @@ $(FINAL)/inputs.sha: FORCE | $(ROUTE)/$(DESIGN).odb
 
 # With HOLD_TRIM_PORT set, the endpoints of that port whose hold slack at FF lies under HOLD_TRIM_TARGET get faster
 # clock gates and slower data cells of the same footprint after the first timing on extracted wires, where the
-# margins allow (flow/hold_trim.tcl); the layout is then extracted and timed again. The chip top reads the port's
-# hold requirement at FF from the fastest of those paths: release 1.5's is 111.33 ps on the falling edge. On three
-# layouts at 800 ps the model's requirement was 121.4 to 122.8 ps less the fastest slack (112.35 ps at 9.7 ps, 110.41
-# at 12.4, 110.14 at 11.3), so a target of 11.5 ps puts it up to 0.7 ps under release 1.5's. The setup margin of 4
-# ps lies above the 1 ps by which sign-off's setup has differed from the flow's on these paths.
+# margins allow, and those whose setup at SS lies under HOLD_TRIM_SETUP_FLOOR get faster cells where the port's hold
+# allows (flow/hold_trim.tcl); the layout is then extracted and timed again. The chip top reads the port's hold
+# requirement at FF from the fastest of those paths. On five layouts at 800 ps the model's requirement lay 24.7 to
+# 27.5 ps under the FF mean register arrival less the fastest slack (runs/port_window_1_7.rst), so with the mean near
+# 145 ps a target of 15 ps puts it at least 2 ps under release 1.6's 107.95 ps on the rising edge. The setup margin
+# of 4 ps lies above the 1 ps by which sign-off's setup has differed from the flow's on these paths.
 HOLD_TRIM_PORT ?=
-export HOLD_TRIM_TARGET = 11.5
+export HOLD_TRIM_TARGET = 15
 export HOLD_TRIM_ROUNDS = 3
 export HOLD_TRIM_SETUP_MARGIN = 4
 export HOLD_TRIM_HOLD_MARGIN = 5
-HOLD_TRIM_SETTINGS = $(HOLD_TRIM_TARGET) $(HOLD_TRIM_ROUNDS) $(HOLD_TRIM_SETUP_MARGIN) $(HOLD_TRIM_HOLD_MARGIN)
+# The setup floor is that 1 ps and half a ps more.
+export HOLD_TRIM_SETUP_FLOOR = 1.5
+HOLD_TRIM_SETTINGS = $(HOLD_TRIM_TARGET) $(HOLD_TRIM_ROUNDS) $(HOLD_TRIM_SETUP_MARGIN) $(HOLD_TRIM_HOLD_MARGIN) \
+                     $(HOLD_TRIM_SETUP_FLOOR)
 define trim_hold
 	FINAL_DB=$(1)/$(DESIGN).odb SPEF=$(1)/$(DESIGN).spef HOLD_TRIM_PORT=$(HOLD_TRIM_PORT) OUT_DIR=$(1) \
 	    $(LAYOUT) flow/hold_trim.tcl > $(1)/hold_trim.log 2>&1 || { tail -n 30 $(1)/hold_trim.log; false; }
@@ -545,6 +549,8 @@ GRADE_LP_SETTINGS = GRADE=1g25_lp SIGNED=build/1g25_lp SIGNOFF_SOURCES=release-1
                     CLOCK_QUEUE_EARLIEST_FAST=$(LP_GRADE_CLOCK_QUEUE_EARLIEST_FAST) \
                     CLOCK_QUEUE_LATEST_FAST=$(LP_GRADE_CLOCK_QUEUE_LATEST_FAST) \
                     LEF_RELEASE=1.2 IR_TARGET=$(LP_GRADE_IR_TARGET) HOLD_TRIM_PORT=pix_out_ready \
+                    QUEUE_PORT_DELAY='$(LP_GRADE_QUEUE_PORT_DELAY)' \
+                    PORT_GATE_GUARD=$(LP_GRADE_PORT_GATE_GUARD) SRAM_CLOCK_GATE_SETBACK=$(LP_GRADE_SRAM_CLOCK_GATE_SETBACK) \
                     PORT_REFERENCE=$(RELEASE)/$(DESIGN)_1g25_lp PORT_CHANGES=$(RELEASE)/changes_from_1_6.tsv \
                     PORT_BOUNDS=fast:pix_out_ready:hold
 
@@ -646,6 +652,12 @@ clock_mean_bounds = $(if $(CLOCK_MEAN_EARLY_SLOW),--mean-early slow=$(CLOCK_MEAN
                     $(if $(CLOCK_MEAN_EARLY_FAST),--mean-early fast=$(CLOCK_MEAN_EARLY_FAST)) \
                     $(if $(CLOCK_MEAN_LATE_FAST),--mean-late fast=$(CLOCK_MEAN_LATE_FAST))
 export CLOCK_QUEUE_PORT =
+# With QUEUE_PORT_DELAY (cells) set as well, CLOCK_QUEUE_PORT meets those cells at its pin before setup repair
+# (flow/cts.tcl).
+export QUEUE_PORT_DELAY =
+# With PORT_GATE_GUARD set, the clock gates of port registers near the port window's late end are resized at the tree
+# stage (flow/cts.tcl).
+export PORT_GATE_GUARD =
 CLOCK_QUEUE_EARLIEST_SLOW =
 CLOCK_QUEUE_LATEST_SLOW   =
 CLOCK_QUEUE_EARLIEST_FAST =

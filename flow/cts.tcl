@@ -290,6 +290,94 @@ if {$::env(CLOCK_QUEUE_PORT) ne ""} {
     puts "CLOCK queue: $swapped of [dict size $queue_gates] clock gates of the $::env(CLOCK_QUEUE_PORT) registers to SLVT"
 }
 
+# PORT CLOCK GATES
+# Every register on a port path must stand within PORT_SKEW_WINDOW ps of the mean register arrival at each corner.
+# With PORT_GATE_GUARD set, a clock gate whose latest port register comes within that many ps of the window's late
+# end at either corner takes the next larger cell of its family and threshold (ICGx1 to x5, or the DC cells from
+# x2p67 to x8), once, so that its registers come earlier. Repair and detailed placement follow.
+if {$::env(PORT_GATE_GUARD) ne ""} {
+    set ladders {{x1 x2 x3 x4 x5} {x2p67DC x4DC x5p33DC x6p67DC x8DC}}
+    set tree_registers [lmap pin [get_pins -of_objects [get_cells -filter "is_sequential == 1" *] -filter "is_register_clock == 1"] {
+        expr {[string match $::env(SPARE_NAMES) [get_name [get_cells -of_objects $pin]]] ? [continue] : [get_full_name $pin]}
+    }]
+    set means {}
+    foreach scene [list func_slow func_fast] {
+        set sum 0.0
+        foreach pin $tree_registers {
+            lassign [clock_arrival [get_pins $pin] $scene] early late
+            set sum [expr {$sum + ($early + $late) / 2.0}]
+        }
+        dict set means $scene [expr {$sum / [llength $tree_registers]}]
+    }
+    set late_gates [dict create]
+    foreach pin [port_registers] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        if {![string match ICG* [get_property $cell ref_name]]} continue
+        foreach scene [list func_slow func_fast] {
+            lassign [clock_arrival $pin $scene] early late
+            set offset [expr {($early + $late) / 2.0 - [dict get $means $scene]}]
+            if {$offset > $::env(PORT_SKEW_WINDOW) - $::env(PORT_GATE_GUARD)} {
+                dict set late_gates [get_full_name $cell] [list $cell $scene $offset]
+            }
+        }
+    }
+    dict for {name entry} $late_gates {
+        lassign $entry cell scene offset
+        set master [get_property $cell ref_name]
+        if {![regexp {^ICG(x[0-9p]+(?:DC)?)_(ASAP7_75t_(?:SL|L|R))$} $master - size tail]} { error "$master: no ICG size in its name" }
+        set next ""
+        foreach ladder $ladders {
+            set at [lsearch -exact $ladder $size]
+            if {$at >= 0 && $at < [llength $ladder] - 1} { set next ICG[lindex $ladder $at+1]_$tail }
+        }
+        if {$next eq ""} { puts "CLOCK port gate $name $master has no larger cell"; continue }
+        replace_cell $cell $next
+        puts [format "CLOCK port gate %s %s to %s, a port register %+.1f ps from the mean in %s" $name $master $next $offset $scene]
+    }
+    estimate_parasitics -placement
+    puts "CLOCK port gates: [dict size $late_gates] clock gates of late port registers resized"
+}
+
+# QUEUE PORT DELAY
+# The chip top reads CLOCK_QUEUE_PORT's hold requirement at FF from its fastest path, and hold repair pads that port's
+# paths only where their setup at SS allows, which it may not on every layout. With QUEUE_PORT_DELAY set (a list of
+# cells), the port meets those cells in a chain at its pin, ahead of its port buffer, before setup repair, so that
+# every path from the port takes the same delay and setup repair builds the fanout behind it. The cells are kept as
+# they are.
+if {$::env(CLOCK_QUEUE_PORT) ne "" && $::env(QUEUE_PORT_DELAY) ne ""} {
+    set port_net [sta::sta_to_db_net [get_nets -of_objects [get_ports $::env(CLOCK_QUEUE_PORT)]]]
+    set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} { error "$::env(CLOCK_QUEUE_PORT): [llength $loads] loads on the port's net, not its buffer alone" }
+    set load [lindex $loads 0]
+    set port_buffer [get_cells [[$load getInst] getName]]
+    set box [[$load getInst] getBBox]
+    set driven $port_net
+    set index 0
+    foreach cell $::env(QUEUE_PORT_DELAY) {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} { error "no cell $cell" }
+        set delay [odb::dbInst_create $block $master queue_port_delay_$index]
+        set delayed [odb::dbNet_create $block queue_port_delay_${index}_net]
+        foreach iterm [$delay getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            $iterm connect [expr {[$iterm isInputSignal] ? $driven : $delayed}]
+        }
+        $delay setLocation [$box xMin] [$box yMin]
+        $delay setPlacementStatus PLACED
+        set driven $delayed
+        incr index
+    }
+    unset_dont_touch $port_buffer
+    $load disconnect
+    $load connect $driven
+    set_dont_touch $port_buffer
+    set_dont_touch [get_cells queue_port_delay_*]
+    set_dont_touch [get_nets queue_port_delay_*_net]
+    estimate_parasitics -placement
+    puts "QUEUE $::env(CLOCK_QUEUE_PORT) meets $::env(QUEUE_PORT_DELAY) ahead of its port buffer [get_full_name $port_buffer]"
+}
+
 # REPAIR
 # scan_en is held by case analysis in every mode, so timing repair sees nothing on its tree and would take it
 # apart. Its slew is repaired first, with a margin for the routed wires, and the tree is then kept as it is.

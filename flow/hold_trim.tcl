@@ -60,9 +60,8 @@ proc worst_slack {paths} {
     if {![llength $paths]} { return 1e9 }
     return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
-proc gate_margins {gate} {
+proc register_margins {registers} {
     set data {}
-    set registers [gate_registers $gate]
     foreach register $registers {
         foreach pin [get_pins -of_objects $register -filter "direction == input && !is_clock"] { lappend data $pin }
     }
@@ -73,6 +72,7 @@ proc gate_margins {gate} {
     set hold_fast [worst_slack [find_timing_paths -from $registers -path_delay min -group_path_count 1000 -endpoint_path_count 1]]
     return [list $setup [expr {min($hold_slow, $hold_fast)}]]
 }
+proc gate_margins {gate} { return [register_margins [gate_registers $gate]] }
 set start [lindex [port_fastest_hold $port] 0]
 for {set round 1} {$round <= $::env(HOLD_TRIM_ROUNDS)} {incr round} {
     lassign [port_fastest_hold $port] worst paths
@@ -138,6 +138,57 @@ for {set round 1} {$round <= $::env(HOLD_TRIM_ROUNDS)} {incr round} {
         incr swapped
         puts [format "TRIM data round %d %-45s hold %5.1f ps, %s to %s, setup %.1f ps" $round [get_full_name $endpoint] \
                   $slack $master $target $setup]
+    }
+    if {!$swapped} break
+}
+
+# SETUP
+# Last, each endpoint of the port whose setup at SS lies under HOLD_TRIM_SETUP_FLOOR ps gets the cell that drives its
+# data pin one threshold faster, and then its register, a swap of the same footprint each. A register that times a
+# path to an output port keeps its cell, as its clock-to-output delay is the chip top's hold there. A swap is taken
+# back unless the endpoint's setup improves, the port's fastest hold at FF does not fall, and, for a register, the
+# paths that it launches keep HOLD_TRIM_HOLD_MARGIN ps of hold.
+proc port_setup_paths {port} {
+    set_mode func_slow
+    return [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+}
+proc endpoint_setup {endpoint} {
+    set_mode func_slow
+    return [worst_slack [find_timing_paths -to $endpoint -path_delay max -group_path_count 10 -endpoint_path_count 1]]
+}
+set floor_hold [lindex [port_fastest_hold $port] 0]
+for {set round 1} {$round <= $::env(HOLD_TRIM_ROUNDS)} {incr round} {
+    set swapped 0
+    foreach path [port_setup_paths $port] {
+        set slack [get_property $path slack]
+        if {$slack >= $::env(HOLD_TRIM_SETUP_FLOOR)} continue
+        set endpoint [get_property $path endpoint]
+        set register [get_cells -of_objects $endpoint]
+        set driver [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"] 0]]
+        set candidates [list [get_full_name $driver] data]
+        if {![llength [find_timing_paths -from $register -to [all_outputs] -path_delay max]]} {
+            lappend candidates [get_full_name $register] register
+        }
+        foreach {name kind} $candidates {
+            set before [endpoint_setup $endpoint]
+            if {$before >= $::env(HOLD_TRIM_SETUP_FLOOR)} break
+            set master [swap_threshold $name {R L SL}]
+            if {$master eq ""} continue
+            set target [[[$block findInst $name] getMaster] getName]
+            set after [endpoint_setup $endpoint]
+            set hold [lindex [port_fastest_hold $port] 0]
+            set launch 1e9
+            if {$kind eq "register"} { lassign [register_margins [get_cells $name]] - launch }
+            if {$after <= $before || $hold < $floor_hold || $launch < $::env(HOLD_TRIM_HOLD_MARGIN)} {
+                restore_master $name $master
+                puts [format "TRIM setup round %d %-45s %s kept: %s gives setup %.1f ps, port hold %.1f, launch hold %.1f" \
+                          $round $name $master $target $after $hold $launch]
+                continue
+            }
+            incr swapped
+            puts [format "TRIM setup round %d %-45s %s to %s: setup %.1f to %.1f ps at %s, port hold %.1f" $round $name \
+                      $master $target $before $after [get_full_name $endpoint] $hold]
+        }
     }
     if {!$swapped} break
 }
