@@ -180,13 +180,13 @@ LP_GRADE_CLOCK_QUEUE_EARLIEST_FAST = -10
 LP_GRADE_CLOCK_QUEUE_LATEST_FAST   = 6
 
 # RELEASE 1.7 PORT WINDOW
-# pix_out_ready's hold requirement at FF must not rise over release 1.6's (design review H2), and each of its paths
-# has only 15 to 23 ps between setup at SS and hold at FF. The requirement that the chip top reads follows the mean
-# register arrival one for one, at no cost to any slack, so the SRAM gates on the root stand 75 um back from their
-# SRAMs at this grade, against 55 um at 889 ps (runs/port_window_1_7.rst). Two SLVT buffers at the port's pin, ahead
-# of its port buffer, give every path about 14 ps more at FF for 23 ps at SS, which setup repair builds the fanout
-# around; one RVT buffer gave 11 ps for 22 ps. The clock gate of a port register that comes within 1.5 ps of the port
-# window's late end at the tree stage takes a larger cell.
+# pix_out_ready's hold requirement at FF must not rise over release 1.6's (design review H2), and some of its
+# endpoints have only about 15 ps between setup at SS and hold at FF. The requirement that the chip top reads follows
+# the FF mean register arrival, from which every slack counts, so the SRAM gates on the root stand 75 um back from
+# their SRAMs at this grade, against 55 um at 889 ps (runs/port_window_1_7.rst). Two SLVT buffers at the port's pin,
+# ahead of its port buffer, give every path from it about 17 ps more at FF for 29 ps at SS, which setup repair builds
+# the fanout around; one RVT buffer gave 11 ps for 22 ps. The clock gate of a port register that comes within 1.5 ps
+# of the port window's late end at the tree stage takes a larger cell.
 LP_GRADE_SRAM_CLOCK_GATE_SETBACK = 75
 LP_GRADE_QUEUE_PORT_DELAY        = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 LP_GRADE_PORT_GATE_GUARD         = 1.5
