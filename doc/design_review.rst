@@ -526,13 +526,14 @@ Bench runs are named by their `+test=` value.
        release 1.2's 147.7 ps, the SS mean within 10 ps of 218.3 ps. Each
        port's setup and hold requirement in the new models is compared with
        release 1.5's; `pix_out_ready`'s hold requirement at FF may not
-       rise, and every other port that moved is listed with its cause. The
-       final stage's hold trim holds it 1.19 ps under release 1.5's on the
-       falling edge.
+       rise, and every other port that moved is listed with its cause.
+       Release 1.7's models are compared with release 1.6's: its SRAM gates
+       on the root stand 75 um back, two SLVT buffers stand at the port's
+       pin, and the final stage's hold trim aims at 15 ps of hold at FF
+       (:doc:`../runs/port_window_1_7`).
      - The routed clock check (:doc:`../runs/signoff_11`) and ``make
        grade-lp-compare-ports`` with its fault test
-       (:doc:`../runs/ports_1_6`). Release 1.7 misses both, and its models
-       are compared with release 1.6's (:doc:`../runs/signoff_12`).
+       (:doc:`../runs/ports_1_6`); for release 1.7, :doc:`../runs/signoff_13`.
    * - H3
      - The SRAM clock-pin power was priced at half its value: the view
        charges 1.345 pJ on both edges, 3.36 mW per ungated macro at 1.25

@@ -17,10 +17,10 @@ Ports and packets are in :doc:`interface`.
 A chip that is still to be closed at 1.125 GHz should take release 1.8 in
 the place of releases 1.1 and 1.4. It has the same pins, outline, function
 and latency, 55.0 mW on the workload (release 1.4: 54.7 mW, release 1.1:
-72.4 mW) and none of the faults E1, E2, E5 and E6. At 1.25 GHz release 1.7 is
-the same RTL laid out at 800 ps; a new chip can close its top with its own
-models, but it is not signed off and is no drop-in for a top closed with
-release 1.5 or 1.6 (section Release 1.7). Releases 1.4,
+72.4 mW) and none of the faults E1, E2, E5 and E6. At 1.25 GHz a chip takes
+release 1.7, the same RTL laid out at 800 ps, in the place of releases 1.5
+and 1.6; a top closed with their models checks the ports that moved
+(section Release 1.7). Releases 1.4,
 1.5 and 1.6 are no longer signed off and stay for chips closed with them,
 with the errata E5 and E6 (section Errata). The views, tables and make
 targets that sections The 1.25 GHz grade and Release 1.4 to Release 1.6 name
@@ -529,40 +529,43 @@ Release 1.7
 -----------
 
 Release 1.7 is the same RTL as release 1.8 laid out afresh at 800 ps
-(record ``runs/signoff_12.rst``, Sign-off 12). Its sign-off passes, but it
-is not signed off, because three of its own checks fail (below). It keeps
-the pins, pin order, shapes, die, core and SRAM places of release 1.2, which
-the sign-off's frozen check compares, and ``views/bodrog_tmo_1g25_lp.lef``
-is byte-identical to release 1.2's and 1.6's. The function, latency, packets,
+(record ``runs/signoff_13.rst``, Sign-off 13). It keeps the pins, pin order,
+shapes, die, core and SRAM places of release 1.2, which the sign-off's
+frozen check compares, and ``views/bodrog_tmo_1g25_lp.lef`` is
+byte-identical to release 1.2's and 1.6's. The function, latency, packets,
 firmware sequence, scan and port budgets are release 1.6's, with E5 and E6
 mended as on release 1.8.
 
 The chip top takes the release's own views: ``views/bodrog_tmo_1g25_lp.lef``,
 ``views/bodrog_tmo_1g25_lp_slow.lib`` and ``_fast.lib``, and the rest from
-``make grade-lp-views`` (``build/1g25_lp/views/``). 165 figures of its
+``make grade-lp-views`` (``build/1g25_lp/views/``). 154 figures of its
 models moved by more than 1 ps from release 1.6's, each listed with its
 cause in ``views/changes_from_1_6.tsv``; the boundary check found the models
-within 0.88 ps of the block.
+within 0.58 ps of the block.
 
-Clock insertion, from its sign-off: mean arrival at the registers 221.4 ps
-at SS, 174.8 ps at TT and 150.4 ps at FF (release 1.6: 218.0, 171.6 and
-147.2 ps), skew 17.9 ps and port registers within 8.4 ps of the mean at SS.
-The FF mean is 2.7 ps after release 1.2's, where the grade's bar allows 2 ps.
+Clock insertion, from its sign-off: mean arrival at the registers 214.8 ps
+at SS, 168.9 ps at TT and 144.9 ps at FF (release 1.6: 218.0, 171.6 and
+147.2 ps), skew 19.2 ps and port registers within 6.2 ps of the mean at SS.
+The FF mean is 2.8 ps before release 1.2's, where the grade's bar allows 10
+ps before and 2 ps after, so a top balanced to release 1.2's mean keeps its
+balance.
 
-`pix_out_ready` is the port that stops release 1.7 from dropping into a top
-closed with release 1.5's or 1.6's models. Its hold requirement at FF is
-124.35 ps falling and 123.90 ps rising, against release 1.6's 110.14 and
-107.95 ps, so such a top, with 5.6 ps of hold at that pin, needs 14 to 16 ps
-more delay on it. Its setup requirement at SS fell by up to 3.6 ps. A new
-chip that closes its top with release 1.7's own models is not affected. The
-other moved ports: the outputs leave the block 2 to 17 ps later, the scan
-outputs 70 to 91 ps earlier at SS, `grid_ready` 35 to 88 ps earlier at SS,
-and the grid and pixel inputs moved both ways by up to 64.7 ps at SS
-(`pix_in_eof`).
+`pix_out_ready`'s hold requirement at FF is 105.87 ps falling and 104.24 ps
+rising, against release 1.6's 110.14 and 107.95 ps, so a top with 5.6 ps of
+hold at that pin keeps it. Two SLVT buffers stand at the pin ahead of its
+port buffer. Its setup requirement at SS is 7.53 ps (falling) and 9.87 ps
+(rising) later than release 1.6's, within the 578 ps budget that the block
+is signed off against. The other moved ports: the clock's minimum insertion
+in the models is 13.2 ps earlier at FF and 17.1 ps at SS (its maximum within
+1.4 ps); the pixel outputs leave the block 1 to 8 ps later at FF, and
+between 11.5 ps earlier (`pix_out_data`) and 10.2 ps later (`pix_out_sof`)
+at SS; the scan outputs up to 73 ps later at SS; `grid_ready` up to 95 ps
+and `pix_in_ready` up to 32 ps earlier at SS; and the grid and pixel inputs
+moved both ways by up to 56.5 ps at SS (`pix_in_data`).
 
-Power on the workload at 800 ps, TT: 61.46 mW (release 1.6: 60.73 mW), of
-which 42.58 mW the SRAMs and 1.24 mW leakage. The static drop of the worst
-rail is 0.99% (6.9 mV), against the block's own target of 2.25%.
+Power on the workload at 800 ps, TT: 61.72 mW (release 1.6: 60.73 mW), of
+which 42.58 mW the SRAMs and 1.26 mW leakage. The static drop of the worst
+rail is 0.94% (6.6 mV), against the block's own target of 2.25%.
 
 Hand-off views
 --------------

@@ -871,3 +871,18 @@ laid out afresh at 889 ps (release 1.8, level ``bodrog_tmo_lp``) and at 800
 ps (release 1.7, level ``bodrog_tmo_1g25_lp``) by the same flow, each
 keeping the pins and outline of the release it replaces, and each held to
 the models of that release port by port (:doc:`../runs/signoff_12`).
+
+At 800 ps some of `pix_out_ready`'s endpoints have only about 15 ps between
+setup at SS and hold at FF, and the chip top's hold at that pin allows its
+hold requirement no rise over release 1.6's. The requirement that the
+models give follows the FF mean register arrival, while the port budgets
+count from the register nearest the mean, so an earlier tree lowers it and
+moves no slack. Release 1.7's level therefore sets the SRAM gates on the root 75 um
+back from their SRAMs (55 um at 889 ps), which brings the mean earlier, and
+puts two BUFx2 SLVT cells at the port's pin, ahead of its port buffer,
+before setup repair, so that every path from the port takes the same delay.
+At the tree stage, the clock gate of a port register within 1.5 ps of the
+port window's late end takes the next larger cell. The final stage's hold
+trim aims at 15 ps of hold at FF, and then gives the port's endpoints with
+less than 1.5 ps of setup at SS faster cells of the same footprint where
+the port's fastest hold does not fall (:doc:`../runs/port_window_1_7`).

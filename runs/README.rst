@@ -507,6 +507,24 @@ the commit named, with the change the record describes.
      - 0
      - 0
      - 6,183
+   * - :doc:`port_window_1_7` (runs A to L)
+     - working trees on dbe12b6's files
+     - tree stage or final stage, each with its result
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - not kept
+   * - :doc:`signoff_13` (release 1.7)
+     - c1fc946 (views; layout of dbe12b6's flow)
+     - whole sign-off, SIGNOFF PASS, 61.72 mW; every own check passes
+     - +3.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,144
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map
@@ -530,9 +548,11 @@ of :file:`signoff.csv` are now those of :doc:`eco_1_4`. The pictures with
 release 1.6 (:file:`power_budget_1g25_lp.tsv`) is derived in
 :doc:`power_study_1g25`. The pictures with ``_1_6`` are those of release
 1.6's layout of :doc:`signoff_11`, drawn by its final stage and ``make
-grade-lp-ir-map``. The pictures with ``_1_8`` and ``_1_7`` are those of
-releases 1.8 and 1.7 of :doc:`signoff_12`, drawn by their final stages and
-``make ir-map`` and ``make grade-lp-ir-map``, and the rows of both levels
-in :file:`signoff.csv` were written by those runs.
+grade-lp-ir-map``. The pictures with ``_1_8`` are those of release 1.8 of
+:doc:`signoff_12`, drawn by its final stage and ``make ir-map``, and the
+release's rows of :file:`signoff.csv` were written by that run. The
+pictures with ``_1_7`` are those of release 1.7 of :doc:`signoff_13`, drawn
+by its final stage and ``make grade-lp-ir-map``, and the level's rows of
+:file:`signoff.csv` were written by that run.
 Slacks from the sign-off runs are the tool's own, with extracted
 parasitics; the others are the flow's.

@@ -108,9 +108,9 @@ Runs
 
 Runs 3 (the trunk moved before the SRAM taps, stopped at the tree stage)
 and 11 were given up. Release 1.8 is run 8's layout; its sign-off record is
-:doc:`signoff_12`. Release 1.7 is run 10's layout, which the final stage
-now keeps although the routed clock misses the FF mean by 0.7 ps; its open
-items are in :doc:`signoff_12`.
+:doc:`signoff_12`. Run 10's layout was release 1.7's first, signed off in
+:doc:`signoff_12` with three own checks missed; the layout that replaces it
+is that of :doc:`port_window_1_7`, signed off in :doc:`signoff_13`.
 
 What was not done
 -----------------

@@ -43,19 +43,19 @@ bodrog_tmo_1g25_lp,bench_pixels_per_cycle,1
 bodrog_tmo_1g25_lp,bench_scan_chains,0
 bodrog_tmo_1g25_lp,bench_scan_shift_edges,5694
 bodrog_tmo_1g25_lp,bench_scan_shift_words,1926
-bodrog_tmo_1g25_lp,cell_area_um2,6182.9
+bodrog_tmo_1g25_lp,cell_area_um2,6144.08
 bodrog_tmo_1g25_lp,core_area_um2,33673.5
 bodrog_tmo_1g25_lp,die_area_um2,35312.1
 bodrog_tmo_1g25_lp,excepted_endpoints,12
 bodrog_tmo_1g25_lp,exceptions,8
-bodrog_tmo_1g25_lp,hold_slack_ns,0.000882
+bodrog_tmo_1g25_lp,hold_slack_ns,0.009714
 bodrog_tmo_1g25_lp,max_delays_ns,0.8
 bodrog_tmo_1g25_lp,period_ns,0.8
-bodrog_tmo_1g25_lp,power_mw,61.4611
-bodrog_tmo_1g25_lp,setup_slack_ns,0.002825
+bodrog_tmo_1g25_lp,power_mw,61.724
+bodrog_tmo_1g25_lp,setup_slack_ns,0.003418
 bodrog_tmo_1g25_lp,synth_cells,30236
 bodrog_tmo_1g25_lp,timed_endpoints,35833
-bodrog_tmo_1g25_lp,wire_length_um,267793
+bodrog_tmo_1g25_lp,wire_length_um,266315
 bodrog_tmo_lp,bench_cycles,35329
 bodrog_tmo_lp,bench_latency_cycles,18
 bodrog_tmo_lp,bench_pixels_per_cycle,1

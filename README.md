@@ -24,14 +24,14 @@ cycles, scan and locked bench as the releases it replaces:
   byte-identical to release 1.1's ([record](runs/signoff_12.rst)).
 - **Release 1.7, the low-power revision at 1.25 GHz (800 ps)**, level
   `bodrog_tmo_1g25_lp`, `make grade-lp-final`, in the place of releases 1.5
-  and 1.6. Whole sign-off with `--record`: SIGNOFF PASS, 31 checks, 61.46 mW
-  against the goal of at most 64.5 mW, setup +2.8 ps at SS, hold +0.9 ps at
-  FF. It is **not signed off**: three own checks fail. Its mean register
-  clock at FF comes 2.7 ps after release 1.2's (2 ps allowed), and the hold
-  requirement of `pix_out_ready` at FF in its models is 124.35 / 123.90 ps
-  against release 1.6's 110.14 / 107.95 ps, which must not rise (design
-  review H2), so it is no drop-in for a chip top closed with release 1.5's
-  or 1.6's models ([record](runs/signoff_12.rst)).
+  and 1.6. Whole sign-off with `--record`: SIGNOFF PASS, 31 checks, 61.72 mW
+  against the goal of at most 64.5 mW, setup +3.4 ps at SS, hold +9.7 ps at
+  FF, static drop 0.94%, and every own check passes. Its mean register
+  clock at FF is 144.9 ps (release 1.2's 147.7 ps, from 10 ps earlier to 2
+  ps later allowed), and the hold requirement of `pix_out_ready` at FF in
+  its models is 105.87 / 104.24 ps against release 1.6's 110.14 / 107.95
+  ps, which must not rise (design review H2); its LEF is byte-identical to
+  release 1.2's ([record](runs/signoff_13.rst)).
 
 The mends ([design review](doc/design_review.rst), rows E5 and E6):
 
@@ -43,13 +43,17 @@ The mends ([design review](doc/design_review.rst), rows E5 and E6):
   wide (r from 1 to 9) lost 10 - r cycles on each line after the first with
   the local unit on. The queue now holds five columns.
 
-A new chip at 1.125 GHz takes release 1.8. A new chip at 1.25 GHz can close
-its top with release 1.7's own models, with the open items below; a chip
-closed with release 1.5 or 1.6 keeps it, with the errata E5 and E6, until
-release 1.7 meets the H2 bar. Both layouts and their views are built from
-the flow of commit 50e3917 and the views of 47bbc24
-([clock tree record](runs/clock_tree_1_7_1_8.rst)); later commits add only
-records and documents.
+A new chip at 1.125 GHz takes release 1.8, and a new chip at 1.25 GHz
+release 1.7. A chip top closed with release 1.5's or 1.6's models can take
+release 1.7 in their place once it has checked the ports whose figures
+moved, which `views/changes_from_1_6.tsv` and the integration notes list
+with their causes.
+Release 1.8 is built from the flow of commit 50e3917 and the views of
+47bbc24 ([clock tree record](runs/clock_tree_1_7_1_8.rst)), and release 1.7
+from the flow of dbe12b6 and the views of c1fc946
+([port window record](runs/port_window_1_7.rst)). Commit 05250fc built
+both layouts again with the same final DEFs; later commits add only records
+and documents.
 
 ![Routed layout of release 1.8, cells coloured by unit](runs/layout_1_8.png)
 
@@ -86,31 +90,32 @@ interface on every release ([integration notes](doc/integration.rst)).
 ## Targets and results
 
 Figures are sign-off's, from [signoff_7](runs/signoff_7.rst) for release 1.1
-(equal to its release record) and [signoff_12](runs/signoff_12.rst) for
-releases 1.8 and 1.7 (the layouts of commit 50e3917's flow), unless another
-run is named. Release 1.7 misses three own checks and is not signed off.
+(equal to its release record), [signoff_12](runs/signoff_12.rst) for
+release 1.8 (the layout of commit 50e3917's flow) and
+[signoff_13](runs/signoff_13.rst) for release 1.7 (the layout of commit
+dbe12b6's flow), unless another run is named.
 
 | target | specification | release 1.1, 889 ps | release 1.8, 889 ps | release 1.7, 800 ps |
 |---|---|---|---|---|
-| clock | the period at SS, 0.63 V, 100 C | setup +32.8 ps (func, SS), shift +832 ps | setup +40.9 ps, shift +819 ps | setup +2.8 ps, shift +738 ps |
-| hold | met at SS and FF | +29.1 ps at SS, +9.3 ps at FF, both modes | +24.8 ps, +8.5 ps | +13.9 ps, +0.9 ps |
+| clock | the period at SS, 0.63 V, 100 C | setup +32.8 ps (func, SS), shift +832 ps | setup +40.9 ps, shift +819 ps | setup +3.4 ps, shift +739 ps |
+| hold | met at SS and FF | +29.1 ps at SS, +9.3 ps at FF, both modes | +24.8 ps, +8.5 ps | +22.1 ps, +9.7 ps |
 | uncertainty and derates | 27 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | in the SDC of both modes; sdc check passes | the same | the same; every time but the port budgets follows `set period` |
-| port budgets | 400 ps west, 356 ps north, 578 ps east | met; port registers within 7.3 ps of the mean arrival | met; within 5.9 ps | met; within 8.4 ps |
-| clock tree | built, sharp edges; revision within 10 ps of release 1.1's mean arrival | mean arrival 215.8 / 145.8 ps at SS / FF, skew 17.2 ps, slew 26.9 ps at TT | 223.3 / 151.7 ps, 18.2 ps, 30.9 ps; routed SRAM leads 37.8 to 59.0 ps | 221.4 / 150.4 ps (own bar: FF at most 149.7 ps, missed), 17.9 ps, 25.8 ps; SRAM leads 40.3 to 57.1 ps |
-| power | revision: at most 58.0 mW on the workload at TT (64.5 mW at 800 ps) | 72.4 mW | 55.0 mW | 61.5 mW |
+| port budgets | 400 ps west, 356 ps north, 578 ps east | met; port registers within 7.3 ps of the mean arrival | met; within 5.9 ps | met; within 6.2 ps |
+| clock tree | built, sharp edges; revision within 10 ps of release 1.1's mean arrival | mean arrival 215.8 / 145.8 ps at SS / FF, skew 17.2 ps, slew 26.9 ps at TT | 223.3 / 151.7 ps, 18.2 ps, 30.9 ps; routed SRAM leads 37.8 to 59.0 ps | 214.8 / 144.9 ps (own bar: FF 137.7 to 149.7 ps), 19.2 ps, 27.2 ps; routed SRAM leads 41.6 to 61.2 ps |
+| power | revision: at most 58.0 mW on the workload at TT (64.5 mW at 800 ps) | 72.4 mW | 55.0 mW | 61.7 mW |
 | throughput, latency | 1 pixel a cycle, at most 22 cycles | 1.0000 and 18 cycles (bench); frames of 64k + 1 to 64k + 9 pixels slower (E6) | 1.0000 and 18 cycles, at every width | the same |
 | SRAMs in scan shift | no read or write | `ce_in`, `we_in` low in all 2,314 shift cycles; bench `scan` | low in all 2,366 shift cycles | low in all 2,364 shift cycles |
-| enable slack by group | recorded | flops 169.5, gates 214.6, SRAM enables 279.6, `pix_in_ready` 151.8 ps | 160.5, 243.0, 379.0, 157.6 ps | 135.8, 162.1, 261.2, 141.9 ps |
-| outline | 230.256 x 153.360 um die | 55.4% utilization | the same die, 56.3% (ceiling 60%) | the same die, 56.3% |
-| size | about 50,000 cells | 28,863 synthesized, 33,913 placed | 29,855, 36,390 | 30,236, 36,234 |
-| SLVT share | at most 25% of cells | 9.5% | 9.2% | 12.6% |
+| enable slack by group | recorded | flops 169.5, gates 214.6, SRAM enables 279.6, `pix_in_ready` 151.8 ps | 160.5, 243.0, 379.0, 157.6 ps | 153.0, 188.8, 253.8, 136.3 ps |
+| outline | 230.256 x 153.360 um die | 55.4% utilization | the same die, 56.3% (ceiling 60%) | the same die, 56.2% |
+| size | about 50,000 cells | 28,863 synthesized, 33,913 placed | 29,855, 36,390 | 30,236, 36,097 |
+| SLVT share | at most 25% of cells | 9.5% | 9.2% | 19.5% |
 | routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | the same | the same |
-| static IR drop | at most 3% per rail | 2.30%, SRAMs at 3 mW | 1.03%, SRAMs at 3 mW (own target 2.25%) | 0.99%, SRAMs at 3.34 mW |
+| static IR drop | at most 3% per rail | 2.30%, SRAMs at 3 mW | 1.03%, SRAMs at 3 mW (own target 2.25%) | 0.94%, SRAMs at 3.34 mW |
 | DRC, LVS | clean | pass (ASAP7: metal traced to cell pins) | pass | pass |
 | scan | full scan, 8 chains at 100 MHz | 8 chains, shift simulated on the routed netlist | the same | the same |
 | bench, mutants, coverage | pass | 11 runs; 30/30 and 20/20 mutants; 99.8% lines, 99.6% branches | 12 runs; every mutant killed; 99.8% lines, 99.7% branches | the same at 800 ps |
 | spare cells | 1 to 2% of cell area | 816 in 48 groups, by ECO | 884 in 52 groups, 1.6% of cell area | the same |
-| hand-off views | LEF, Liberty at SS and FF | models within 0.42 ps of the block | within 0.94 ps; LEF equal to 1.1's; 159 figures moved from 1.4, each explained | within 0.88 ps; LEF equal to 1.2's; 165 figures moved from 1.6, `pix_out_ready`'s FF hold over the H2 bar |
+| hand-off views | LEF, Liberty at SS and FF | models within 0.42 ps of the block | within 0.94 ps; LEF equal to 1.1's; 159 figures moved from 1.4, each explained | within 0.58 ps; LEF equal to 1.2's; 154 figures moved from 1.6, each explained; `pix_out_ready`'s FF hold 3.71 ps under the H2 bar |
 
 Paths and power through the SRAMs are estimates, because their view is
 typical only. The [integration notes](doc/integration.rst) give the views,
@@ -212,35 +217,33 @@ do the rest. `build/` holds every result and is never committed.
 
 ## Open items
 
-Release 1.7 ([record](runs/signoff_12.rst)):
+Release 1.7 ([record](runs/signoff_13.rst)):
 
-- It is not signed off. Its routed mean register clock at FF is 150.4 ps,
-  2.7 ps after release 1.2's, where 2 ps is allowed, so `make
-  grade-lp-own-clock-tree` fails, and `make grade-lp-test-routed-clock`
-  with it, since its faults start from tables that pass. With this RTL the
-  tree builder put its first buffer 80 um from the root, and the changes of
-  the [clock tree record](runs/clock_tree_1_7_1_8.rst) brought release 1.8
-  inside its bounds and release 1.7 to within 0.7 ps of its.
-- The hold requirement of `pix_out_ready` at FF in its models is 124.35 /
-  123.90 ps (falling / rising), 14.2 and 16.0 ps over release 1.6's, where
-  the H2 bar allows no rise, so `make grade-lp-compare-ports` fails. The
-  port's window between setup at SS and hold at FF is about 11 ps narrower
-  than on release 1.6's layout, and the final stage's hold trim stopped at
-  1.2 ps of hold at FF with 3.9 ps of setup at SS. The cause was not
-  studied.
-- Its sign-off slack is +2.8 ps of setup at SS and +0.9 ps of hold at FF,
-  both on `pix_out_ready`'s paths.
-- These misses are the project's own checks, and stand here rather than in
-  `signoff/pending`, whose rows the lock admits only from its own list;
-  nothing that sign-off judges fails.
+- Its setup at SS is +3.4 ps, on `pix_out_ready`'s paths, and the port's
+  hold requirement at FF stands 3.71 ps under release 1.6's on the rising
+  edge. Some of the port's endpoints have only about 15 ps between setup at
+  SS and hold at FF; the fanout behind the port was left to setup repair,
+  and no tree was built to bring its two arms together
+  ([port window record](runs/port_window_1_7.rst)).
+- `pix_out_ready`'s setup requirement at SS is up to 9.87 ps later than
+  release 1.6's, and the clock's minimum insertion in the models 13.2 ps
+  (FF) to 17.1 ps (SS) earlier; a top closed with release 1.6 checks them
+  with the other moved figures.
+- Its SLVT share rose to 19.5% (the first layout of this RTL: 12.6%); the
+  cells that took it were not traced.
+- The SRAM gates' setback of 75 um is one point of a response that was not
+  monotonic over the runs. Of the thirteen runs recorded, the port window
+  check (10 ps) stopped four at the tree stage (10.0 to 10.2 ps) and failed
+  two routed (10.1 and 10.5 ps); this layout's port registers stand within
+  9.5 ps of the mean on its own routed check.
 
 Releases 1.8 and 1.7:
 
-- Hold buffers are 1,796 and 1,249 cells (release 1.6: 1,146); the cause
+- Hold buffers are 1,796 and 1,290 cells (release 1.6: 1,146); the cause
   was not traced.
-- The SRAM gates on the root stand 55 um back from their SRAMs, a figure
-  taken from one tree's response (6 ps of mean a 15 um). The tree builder's
-  placement of its first buffer was not traced further.
+- At 889 ps the SRAM gates on the root stand 55 um back from their SRAMs, a
+  figure taken from one tree's response (6 ps of mean a 15 um). The tree
+  builder's placement of its first buffer was not traced further.
 - With the five-entry column queue, a header without `pix_in_eof` followed
   by a pixel at a line start without a credit (E4) leaves 2 wrong pixels in
   a frame whose grid is in; the interface gives that outcome.
