@@ -69,6 +69,12 @@ fails = "bench:run/test=packets"
 patch = "tests/faults/e6_four_columns.patch"
 fails = "bench:run/test=bypass"
 
+# ADMISSION BENCH
+[[extra_bench]]
+top = "bodrog_tmo_admission_tb"
+files = ["tests/admission/bodrog_tmo_admission_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # RELEASE VIEWS
 [[rebuilt]]
 committed = "views/bodrog_tmo_lp.lef"
