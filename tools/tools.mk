@@ -36,3 +36,11 @@ define run_bench_4state
 	RTL_LIST=$(RTL_FILELIST) BENCH_BUILD=build/tb_$(GRADE) \
 	    BENCH_PERIOD_NS=$(shell awk 'BEGIN { printf "%.3f", $(CLOCK_PERIOD) / 1000 }') tools/poppy_bench.sh
 endef
+
+# ADMISSION BENCH
+# poppy runs the admission bench in four states, with the seeds of ADMISSION_SEEDS, on the RTL of the file list $(1)
+# at the functional period, in the folder $(2).
+define run_admission_bench
+	RTL_LIST=$(1) BENCH_BUILD=$(2) \
+	    BENCH_PERIOD_NS=$(shell awk 'BEGIN { printf "%.3f", $(CLOCK_PERIOD) / 1000 }') tools/poppy_admission.sh $(ADMISSION_SEEDS)
+endef
