@@ -602,7 +602,7 @@ test-own-ir:
 # release that it replaces port by port, and its abstract against that of the release whose pins it keeps.
 LAYOUT_OWN_STEPS = signoff-run own-ir test-own-ir check-boundary-timing test-boundary-timing compare-ports \
                    test-compare-ports compare-lef own-floorplan own-clock-tree test-routed-clock own-enable-slack \
-                   bench-4state own-scan-shift test-scan-shift cases gap-cases test-gap-cases
+                   bench-4state admission-bench own-scan-shift test-scan-shift cases gap-cases test-gap-cases
 SIGNOFF_STEPS = signoff-run-1.1 check-boundary-timing-1.1 test-boundary-timing-1.1 $(addprefix release-1.1-,$(R11_OWN_STEPS)) \
                 errata-1.1 errata-1.2 errata-1.3 errata-1.5 errata-1.6 $(LAYOUT_OWN_STEPS) \
                 release-1.2 $(addprefix grade-lp-,$(LAYOUT_OWN_STEPS))
@@ -789,6 +789,34 @@ bench:
 bench-4state:
 	$(call run_bench_4state)
 
+# ADMISSION BENCH
+# The admission bench in four states on this checkout's RTL, at the level's period, with the seeds of the sign-off
+# configurations. make test-admission-bench runs it on a copy of the RTL with ADMISSION_FAULT applied, which takes the
+# first word after a status packet one enabled edge late when the pipeline stalls with bin 62 in S1, and every seed
+# must fail there.
+ADMISSION       = build/admission_$(GRADE)
+ADMISSION_FAULT = tests/faults/status_hold_bin62.patch
+ADMISSION_SEEDS = 1 2 3
+.PHONY: admission-bench test-admission-bench
+admission-bench:
+	$(call run_admission_bench,$(RTL_FILELIST),$(ADMISSION)/checkout)
+
+test-admission-bench:
+	rm -rf $(ADMISSION)/fault
+	mkdir -p $(ADMISSION)/fault
+	cp -r rtl $(ADMISSION)/fault/
+	patch -s -d $(ADMISSION)/fault -p1 < $(ADMISSION_FAULT)
+	sed 's@^rtl/@$(ADMISSION)/fault/rtl/@' $(RTL_FILELIST) > $(ADMISSION)/fault/files.f
+	status=0; $(call run_admission_bench,$(ADMISSION)/fault/files.f,$(ADMISSION)/fault/run) \
+	    > $(ADMISSION)/fault/runs.log || status=$$?; \
+	cat $(ADMISSION)/fault/runs.log; \
+	test $$status -eq 1 || { echo "test-admission-bench: exit $$status on the planted fault, where a failed run exits 1"; false; }
+	late=$$(grep -c '^FAIL .*BENCH FAIL .*pix_in_ready 0, expected 1: .*status hold of input word [0-9]* at enabled edge 64 of 64' \
+	    $(ADMISSION)/fault/runs.log); \
+	test $$late -eq $(words $(ADMISSION_SEEDS)) || \
+	    { echo "test-admission-bench: $$late of $(words $(ADMISSION_SEEDS)) seeds saw the late word"; false; }
+	echo "test-admission-bench: every seed failed on the word after a status packet, as it must"
+
 model-test:
 	python3 -m unittest discover -s model
 
@@ -891,9 +919,9 @@ test-lint:
 # The bench of release 1.1 from its own sources, the errata of releases 1.1 to 1.6, this checkout's bench, then
 # releases 1.8 and 1.7 (the grade-lp- steps, with their constraints held current) through placement, equivalence and
 # the early sign-off, and the port comparison's fault test.
-CI_STEPS = lock bench-1.1 model-test lint test-lint bench bench-4state errata-1.1 errata-1.2 errata-1.3 errata-1.5 \
+CI_STEPS = lock bench-1.1 model-test lint test-lint bench bench-4state admission-bench test-admission-bench errata-1.1 errata-1.2 errata-1.3 errata-1.5 \
            errata-1.6 place equivalence early check-floorplan scan-shift \
-           check-grade-lp-constraints grade-lp-bench grade-lp-place grade-lp-equivalence grade-lp-early \
+           check-grade-lp-constraints grade-lp-bench grade-lp-admission-bench grade-lp-place grade-lp-equivalence grade-lp-early \
            grade-lp-check-floorplan grade-lp-test-check-floorplan grade-lp-scan-shift grade-lp-test-scan-shift \
            test-compare-ports
 

@@ -69,6 +69,15 @@ fails = "bench:run/test=packets"
 patch = "tests/faults/e6_four_columns.patch"
 fails = "bench:run/test=bypass"
 
+# The locked bench passes with this fault, which only the admission bench sees. Sign-off runs that bench only
+# inside the coverage and mutants checks, where a failed run is an error rather than a failed item, so the fault is
+# judged by the admission bench's own four-state runs.
+[[fault]]
+name = "status_hold_bin62"
+patch = "tests/faults/status_hold_bin62.patch"
+command = "make grade-lp-admission-bench"
+says = "at enabled edge 64 of 64"
+
 # ADMISSION BENCH
 [[extra_bench]]
 top = "bodrog_tmo_admission_tb"

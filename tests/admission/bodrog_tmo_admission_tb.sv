@@ -87,7 +87,6 @@ module bodrog_tmo_admission_tb;
     logic        sof;
     logic        eol;
     logic        eof;
-    logic        known;              // the data must match as well as the flags
     logic [35:0] data;
   } output_t;
 
@@ -120,8 +119,10 @@ module bodrog_tmo_admission_tb;
     return {target, 16'h0000, 16'(draw())};
   endfunction
 
+  // Tone and gamut stay in bypass, because their tables are not reset and no
+  // packet loads them, so every output word is known.
   function automatic logic [35:0] modes_word();
-    return {32'h0, chance(STATS_PCT), chance(50), 1'b0, chance(50)};
+    return {32'h0, chance(STATS_PCT), 3'b000};
   endfunction
 
   // The local unit stays off, so that no packet can hold the input for a grid.
@@ -303,7 +304,7 @@ module bodrog_tmo_admission_tb;
       return word.eof ? CONFIG_HOLD : NO_HOLD;
     end
 
-    expected.push_back('{1'b0, word.sof, word.eol, word.eof, !modes[0] && !modes[2], word.data});
+    expected.push_back('{1'b0, word.sof, word.eol, word.eof, word.data});
     if (!modes[3])
       return NO_HOLD;
     bin = 6'(max_channel(word.data) >> 6);
@@ -312,7 +313,7 @@ module bodrog_tmo_admission_tb;
     if (!word.eof)
       return NO_HOLD;
     for (int i = 0; i < STATUS_WORDS; i++) begin
-      expected.push_back('{1'b1, i == 0, i == STATUS_WORDS - 1, i == STATUS_WORDS - 1, 1'b1,
+      expected.push_back('{1'b1, i == 0, i == STATUS_WORDS - 1, i == STATUS_WORDS - 1,
                            {6'd0, 6'(i), 1'b0, 23'(histogram[i])}});
       histogram[i] = 0;
     end
@@ -334,10 +335,9 @@ module bodrog_tmo_admission_tb;
     if (expected.size() == 0)
       fail($sformatf("output word %0d was not expected: %s", words_out, describe(word)));
     want = expected.pop_front();
-    if (word[39:36] !== {want.status, want.sof, want.eol, want.eof} || (want.known && word[35:0] !== want.data))
-      fail($sformatf("output word %0d is %s, expected %s%s", words_out, describe(word),
-                     describe({want.status, want.sof, want.eol, want.eof, want.data}),
-                     want.known ? "" : " (data not compared)"));
+    if (word[39:36] !== {want.status, want.sof, want.eol, want.eof} || word[35:0] !== want.data)
+      fail($sformatf("output word %0d is %s, expected %s", words_out, describe(word),
+                     describe({want.status, want.sof, want.eol, want.eof, want.data})));
     words_out++;
   endtask
 
