@@ -525,6 +525,15 @@ the commit named, with the change the record describes.
      - 0
      - 0
      - 6,144
+   * - :doc:`admission_bench`
+     - 0799def
+     - RTL, admission bench and planted faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map

@@ -113,7 +113,7 @@ dbe12b6's flow), unless another run is named.
 | static IR drop | at most 3% per rail | 2.30%, SRAMs at 3 mW | 1.03%, SRAMs at 3 mW (own target 2.25%) | 0.94%, SRAMs at 3.34 mW |
 | DRC, LVS | clean | pass (ASAP7: metal traced to cell pins) | pass | pass |
 | scan | full scan, 8 chains at 100 MHz | 8 chains, shift simulated on the routed netlist | the same | the same |
-| bench, mutants, coverage | pass | 11 runs; 30/30 and 20/20 mutants; 99.8% lines, 99.6% branches | 12 runs; every mutant killed; 99.8% lines, 99.7% branches | the same at 800 ps |
+| bench, mutants, coverage | pass | 11 runs; 30/30 and 20/20 mutants; 99.8% lines, 99.6% branches | 12 runs and 3 of the [admission bench](runs/admission_bench.rst); every mutant killed; 99.8% lines, 99.7% branches | the same at 800 ps |
 | spare cells | 1 to 2% of cell area | 816 in 48 groups, by ECO | 884 in 52 groups, 1.6% of cell area | the same |
 | hand-off views | LEF, Liberty at SS and FF | models within 0.42 ps of the block | within 0.94 ps; LEF equal to 1.1's; 159 figures moved from 1.4, each explained | within 0.58 ps; LEF equal to 1.2's; 154 figures moved from 1.6, each explained; `pix_out_ready`'s FF hold 3.71 ps under the H2 bar |
 
@@ -132,17 +132,18 @@ of its release commit (`make release-1.1` takes them from git), then checks
 this checkout's RTL: the model's unit tests, Verilator's lint of the RTL
 (waivers and their reasons in `rtl/lint.vlt`) and its check on a planted
 fault, the bench with coverage and mutants, the four-state runs of the
-bench, and the errata on the RTL of releases 1.1 to 1.6 (`errata-1.1`,
-`errata-1.2`, `errata-1.3`, `errata-1.5`, `errata-1.6`), where the cases of
-E1 and E2 (releases 1.1 to 1.3) and of E5 and E6 (all) must fail. It takes
-release 1.8 through synthesis, floorplan and placement, with equivalence of
-the placed netlist with the RTL, the early sign-off, the floorplan check and
+bench, the admission bench in four states and on its planted fault, and the
+errata on the RTL of releases 1.1 to 1.6 (`errata-1.1`, `errata-1.2`,
+`errata-1.3`, `errata-1.5`, `errata-1.6`), where the cases of E1 and E2
+(releases 1.1 to 1.3) and of E5 and E6 (all) must fail. It takes release
+1.8 through synthesis, floorplan and placement, with equivalence of the
+placed netlist with the RTL, the early sign-off, the floorplan check and
 the scan shift simulation. For release 1.7 it checks that
 `constraints/1g25_lp` is what `make grade-lp-constraints` writes, runs the
-bench at 800 ps and does the same through placement, with the floorplan and
-scan checks' fault tests, and the port comparison's fault test. It
-passed all 27 steps in 18 minutes 10 seconds from a clean clone of commit
-9f01cc3 with an empty HOME.
+bench and the admission bench at 800 ps and does the same through
+placement, with the floorplan and scan checks' fault tests, and the port
+comparison's fault test. It passed all 27 steps in 18 minutes 10 seconds
+from a clean clone of commit 9f01cc3 with an empty HOME.
 
 CI leaves to `make signoff` the layouts: the builds of releases 1.1 and
 1.2, the tree, routing and final stage of releases 1.8 and 1.7 (at 800 ps
@@ -164,15 +165,15 @@ own checks: the IR target of 2.25% and its fault test, the boundary timing
 and its fault test, the comparison of its models with those of the release
 it replaces (release 1.4's and 1.6's, as committed at release 1.6's release
 commit efaf443; `make compare-ports` with `views/changes_from_1_4.tsv`, and
-at 800 ps with `views/changes_from_1_6.tsv` and the bar on `pix_out_ready`'s
-hold at FF) and its fault test, the LEF against release 1.1's or 1.2's,
-floorplan, the routed clock and its fault test, the enable slack record,
-the four-state bench, the scan shift of the routed netlist and its fault
-test, and the cases and gap cases with the gap cases' fault test. The final
-stage keeps a layout whose routed clock misses its bounds, and `make
-own-clock-tree` then fails on it. `make views` and `make grade-lp-views`
-write the views, and `make release-views` and `make
-grade-lp-release-views` copy their LEF and Liberty files to `views/`.
+at 800 ps with `views/changes_from_1_6.tsv` and the bar on
+`pix_out_ready`'s hold at FF) and its fault test, the LEF against release
+1.1's or 1.2's, floorplan, the routed clock and its fault test, the enable
+slack record, the four-state bench, the admission bench, the scan shift of
+the routed netlist and its fault test, and the cases and gap cases with the
+gap cases' fault test. The final stage keeps a layout whose routed clock
+misses its bounds, and `make own-clock-tree` then fails on it. `make views`
+and `make grade-lp-views` write the views, and `make release-views` and
+`make grade-lp-release-views` copy their LEF and Liberty files to `views/`.
 `make timing-classes` runs sign-off's timing alone on the final layout and
 tables the worst path of each class beside the flow's, and `make
 power-by-unit` tables the last sign-off's power by unit and by kind
@@ -196,6 +197,8 @@ do the rest. `build/` holds every result and is never committed.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, its tests and the case generator |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
+| `tests/admission/` | the admission bench, which checks `pix_in_ready` against the enable in every cycle |
+| `tests/faults/` | planted faults that the benches must catch |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | floorplan, power grid, placement, scan, spare cell and clock tree scripts and settings of the revision |
 | `scripts/` | the floorplan, clock tree, scan and boundary timing checks, record scripts (power by unit, path classes), and the GDS stream |
@@ -249,6 +252,11 @@ Releases 1.8 and 1.7:
   a frame whose grid is in; the interface gives that outcome.
 - The release run of `make signoff SIGNOFF_FLAGS=--release` from a clean
   clone was not made for these layouts.
+- The admission bench runs with the local unit, tone and gamut off, so
+  `pix_in_ready` is not compared while the row check holds the input.
+  Sign-off runs it only inside its coverage and mutants checks, which do
+  not count it at a release, and its fault row is judged by the bench's own
+  four-state runs ([record](runs/admission_bench.rst)).
 
 Every release:
 
