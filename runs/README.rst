@@ -534,6 +534,15 @@ the commit named, with the change the record describes.
      - n/a
      - n/a
      - n/a
+   * - :doc:`signoff_14` (releases 1.8 and 1.7)
+     - 0799def (layouts of 50e3917's and dbe12b6's flow)
+     - whole sign-off of both levels, SIGNOFF PASS, 54.97 and 61.72 mW
+     - +40.9 / +3.4
+     - 0
+     - +8.5 / +9.7
+     - 0
+     - 0
+     - 6,174 / 6,144
 
 The placement picture (:file:`placement.png`) was written by
 ``flow/picture.py`` from the placed DEF of commit 85595a0, and the IR map

@@ -33,6 +33,11 @@ cycles, scan and locked bench as the releases it replaces:
   ps, which must not rise (design review H2); its LEF is byte-identical to
   release 1.2's ([record](runs/signoff_13.rst)).
 
+With the admission bench and its planted fault added to both
+configurations, the whole sign-off of each level passed again on the same
+layouts, with the same figures and 32 checks, the record check among them
+([record](runs/signoff_14.rst)).
+
 The mends ([design review](doc/design_review.rst), rows E5 and E6):
 
 - E5: a LUT word that left S11 on the edge where the synchronized reset
