@@ -147,8 +147,8 @@ the scan shift simulation. For release 1.7 it checks that
 `constraints/1g25_lp` is what `make grade-lp-constraints` writes, runs the
 bench and the admission bench at 800 ps and does the same through
 placement, with the floorplan and scan checks' fault tests, and the port
-comparison's fault test. It passed all 27 steps in 18 minutes 10 seconds
-from a clean clone of commit 9f01cc3 with an empty HOME.
+comparison's fault test. It passed all 30 steps in 7 minutes 52 seconds
+from a clean clone of commit a08a832 with an empty HOME.
 
 CI leaves to `make signoff` the layouts: the builds of releases 1.1 and
 1.2, the tree, routing and final stage of releases 1.8 and 1.7 (at 800 ps
